@@ -1,0 +1,110 @@
+Staysail-HPU design review
+==========================
+
+Before design work the plan was worked through against the requirements alone, case by case, to find its faults.
+Each fault below is shown by a concrete failing case, and the plan, now the specification, carries every fix.
+A second pass over the revised plan found the cases S1 to S6.
+
+Bench runs are selected with ``+test=`` on the top-level testbench.
+The netlist and layout runs belong to the first full pass of ``make signoff``.
+The layout runs (signoff timing, ir and the scan shift simulation) have not been done yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 34 15
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A read hits a hot line while the table has free slots. Nothing drains the line, because drains came only from evictions, fences and power-down, so the read is never released and the stream stops. Under same-word adds from every subpartition a drain would also never find the slot idle.
+     - serious
+     - A read hit sends its slot to the top as a drain request. The slot is marked draining in every copy, adds to it are declined, and its drain read starts within the queue depth plus the pipeline.
+     - ``test=read_hold``
+   * - R2
+     - A slot holding line A is evicted, and A misses at once. A read of A from the subpartition that added to it is declined without ``wait`` and reaches the home bank ahead of A's partials (up to 64 beats for a line, 2,048 at power-down). A new line installed in the slot before the drain adds onto A's partial.
+     - serious
+     - An evicted slot stays draining until its last acknowledge, so adds are declined and reads wait. Neither the slot nor the line is installed again before then.
+     - ``test=evict_read``, ``test=murphi``
+   * - R3
+     - An FP32 update writes back three cycles after its read, in the same cycle as a later integer update of another line. The 1R1W macro is offered two writes, and one update is lost.
+     - serious
+     - Both kinds write back at W. The integer sum rides delay registers, forwarding selects the youngest in-flight write, and an update of a word with an FP32 update in flight stalls.
+     - ``test=mixed_kind``, Murphi pipeline model
+   * - R4
+     - VDDS comes up while the subpartition is idle. The root gate's enable is low, so no edge reaches the synchronously reset registers during reset. The copy and valid bits come up random and ``part_busy`` is unknown when the clamps open. The top's gates fail the same way under ``rst_n``.
+     - serious
+     - Each domain's reset is ORed into every gate enable of that domain. The top's per-partition gates take the synchronized ``vdds_rst_n``.
+     - four-state reset simulation, sequencing netlist simulation
+   * - R5
+     - ``rst_n`` alone clears the table master while the copies keep their lines and go on accepting. The next install into slot 0 adds onto the old partial, and a held read is never released. ``vdds_rst_n`` alone leaves the master with lines that no copy holds.
+     - serious
+     - A clear line on the table bus, asserted out of reset and held while either reset is low, empties every copy, its valid bits and the master, and releases every hold. Partials held at a reset are discarded, as the specification states.
+     - ``test=resets``
+   * - R6
+     - Every read stalled its stream for three cycles, hit or miss. With one read in four requests a subpartition ran at 0.57 requests per cycle.
+     - serious
+     - Only a read hit lowers ready, once the hit is known. The one request that transfers behind it is declined with ``wait``, which keeps the stream in order.
+     - ``test=read_hold``, ``test=random``
+   * - R7
+     - A fence drain reads partition 3's copy of a line, an add to the line is then accepted, and a read of the line is released by the fence's acknowledges without that add.
+     - serious
+     - No add is accepted into a slot between its drain command and its last acknowledge (R1, R2). A fence closes ready like a read hit.
+     - ``test=fence``, ``test=murphi``
+   * - R8
+     - ``pc_drain_req`` evicts every line, but sampling goes on and a line reaches the install threshold. It is installed and accepts adds, ``pc_drain_done`` rises, and VDDS goes off with its partials.
+     - serious
+     - ``pc_drain_req`` closes installs until ``vdds_rst_n`` is released again, and ``pc_drain_done`` needs an empty table with every acknowledge in.
+     - ``test=power``
+   * - R9
+     - Isolation is released before the partition registers have been clocked in reset, so strobes such as partition 0's ``cfg_valid`` are unknown at release and can corrupt the top's registers.
+     - serious
+     - Power-up holds ``vdds_rst_n`` low for at least 8 cycles, with the gates forced open (R4), before ``pc_iso_en`` is released.
+     - sequencing netlist simulation
+   * - R10
+     - ``pc_iso_en`` (500 ps input delay) reaches the ``sp_req_ready`` clamp and port (400 ps output delay) over about 380 um of wire. That leaves 70 ps for a path that needs about 330 ps.
+     - serious
+     - ``pc_iso_en`` is registered in VDD flops beside the clamps, one per strip row and one per spine row, and the clamps follow it one cycle later.
+     - signoff timing in ``func`` and ``func_iso`` (not run yet)
+   * - R11
+     - The top grid's 1.8% share of the IR drop cannot be met with one source point per bump. The macros alone draw 1.3 W/mm2 over a partition, which gives about 2.2% with point sources.
+     - serious
+     - Each bump feeds source points over its pad footprint on M9, most M8 and M9 straps over the partitions are VDDS and VSS, and the split is 2.0% top and 0.4% partition.
+     - signoff ir at both levels with the committed bump map (not run yet)
+   * - R12
+     - The plan called 50,000 a cell limit, while the size check allows 1.5 times the ``cells`` setting.
+     - minor
+     - ``cells`` is twice the estimate (50,000 and 32,000), so the check allows 75,000 and 48,000. The sizing parameter aims at 25,000 and 16,000.
+     - signoff size (not run yet)
+   * - S1
+     - A read, fence or configuration write that transfers right behind a held read is declined with ``wait`` but loses its own action: no drain request, fence pass or register write. The hold is released by the first read's drain and the trailing request is never served.
+     - serious
+     - A trailing request is processed by its own rules and only its ``wait`` is forced high. ``sp_release`` pulses only when every drain and fence pass that the hold depends on has completed.
+     - ``test=fence``
+   * - S2
+     - An integer update five cycles behind another to the same word reads the macro in the same edge as the older write. The macro is read-before-write, so the update adds onto the old word.
+     - serious
+     - A fifth forwarding source, W+1, keeps the last written word and its address for one more cycle (sources P4, P5, P6, W, W+1, youngest first). Stalled FP32 updates and drain reads never read a word in the edge of its write.
+     - ``test=mixed_kind``, Murphi pipeline model
+   * - S3
+     - A fence is accepted just before ``pc_iso_en`` rises. Its release arrives after the clamps are active, the clamp holds ``sp_release`` low, and the subpartition waits for good.
+     - serious
+     - ``sp_release`` is clamped to 1 by an OR2, and a release with no hold open is ignored by the subpartition.
+     - ``test=power``
+   * - S4
+     - An add of the other kind, or another atomic, hits a slot that holds a partial or is draining, and overtakes the partial at the home bank.
+     - serious
+     - It is declined with ``wait``, the line is drained, and the hold is released after the last acknowledge.
+     - ``test=mixed_kind``, ``test=config_ops``
+   * - S5
+     - Acknowledges of home writes sent before a reset arrive after it and are counted for a new drain, which is then released before its own writes are applied.
+     - serious
+     - The top's count of unacknowledged home writes survives ``vdds_rst_n``, and nothing is installed until it is zero. ``rst_n``, which clears the count, has a minimum length of 72 cycles, longer than the 64-cycle acknowledge bound.
+     - ``test=resets``
+   * - S6
+     - Scan shifts data into the flops that register ``pc_iso_en``. They clamp the partitions' scan outputs to 0, so no partition chain can be read.
+     - serious
+     - Those flops are not scan flops and have no reset, and ``pc_iso_en`` is held low inside the top in ``scan_mode``.
+     - scan shift simulation with all 36 chains carrying different random data (first full pass, not run yet)
