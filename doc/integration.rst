@@ -1,0 +1,151 @@
+Staysail-HPU integration notes
+==============================
+
+Staysail-HPU is delivered as one hard block, ``staysail_top``, with the eight ``staysail_part`` partitions placed inside it.
+It sits in an L2 slice between the slice's eight subpartitions and the home bank, and takes a power controller's sequence for its switched rail.
+The port list, the decision table and the ordering rules are in the *Staysail-HPU interface*.
+These notes give what the block needs from its surroundings and what is handed over.
+
+Clock
+-----
+
+The block has one clock, ``clk``, at 1.0 GHz in function and at most 100 MHz in scan shift.
+Every port is synchronous to its rising edge except the resets and, in shift, the scan inputs.
+There is no divided or generated clock.
+The clock root and the root clock gates are inside the block, so the chip's clock tree ends at the ``clk`` pin.
+
+The port budgets below are those the block is timed with.
+Every input is driven by a ``BUFx2_ASAP7_75t_L`` and every output drives 4 fF.
+
+=======================  ===============  ================  ========================================
+ports                    input delay      output delay      neighbour
+=======================  ===============  ================  ========================================
+``sp*``                  400 ps           400 ps            subpartition front end, adjacent
+``home_*``               550 ps           550 ps            home bank
+``pc_*``                 500 ps           500 ps            power controller
+=======================  ===============  ================  ========================================
+
+Resets
+------
+
+=================  ==============  =============================================================
+reset              minimum length  notes
+=================  ==============  =============================================================
+``rst_n``          72 cycles       VDD domain. Must cover the home bank's 64-cycle acknowledge bound.
+``vdds_rst_n``     8 cycles        VDDS domain, all partitions. Held low through every VDDS power-up.
+=================  ==============  =============================================================
+
+Both are asserted low, may assert at any time and are released through two-stage synchronizers inside the block.
+They can be asserted alone or together.
+Partials held in the block at either reset are discarded, so a reset in mid-kernel loses the atomics that the block had accepted.
+After either reset ends, a request can transfer in the first cycle and is decided normally.
+
+``rst_n`` must stay low for 72 cycles, because the block forgets its count of home writes in flight and every acknowledge of a write sent before the reset must arrive while it is low.
+While ``rst_n`` alone is low the partitions keep running and decline every request without ``wait``.
+While ``vdds_rst_n`` is low every ``sp_req_ready`` is low.
+After ``vdds_rst_n`` the block may delay its first install by up to the 64-cycle acknowledge bound, while it waits for acknowledges of writes sent before the reset.
+
+Power controller
+----------------
+
+VDDS is switched by the package's load switch, which the power controller drives.
+The block only sequences around it, through ``pc_drain_req``, ``pc_drain_done`` and ``pc_iso_en``.
+
+Power-down:
+
+1. Raise ``pc_drain_req`` and keep it high.
+2. Wait for ``pc_drain_done``. Every partial has then reached the home bank and been acknowledged.
+3. Raise ``pc_iso_en``.
+4. Switch VDDS off.
+
+Power-up:
+
+1. Switch VDDS on with ``vdds_rst_n`` low.
+2. Keep ``vdds_rst_n`` low for at least 8 cycles of a running ``clk``.
+3. Release ``pc_iso_en``.
+4. Release ``vdds_rst_n``. ``pc_drain_req`` may be lowered at any point after ``pc_drain_done``, and installs reopen only after this release.
+
+``pc_iso_en`` is registered inside the block, so the clamps follow it one cycle later.
+``clk`` must run whenever ``pc_iso_en`` changes.
+While the clamps are active every subpartition sees ``sp_req_ready`` and ``sp_release`` high and every request declined without ``wait``, so traffic need not stop for power-down.
+No output of the block is unknown while VDDS is off.
+
+Home bank
+---------
+
+The home port is a 128-bit valid/ready stream of masked reduce-add writes (integer wrapping or FP32, by ``home_wr_fp``).
+The home bank must:
+
+* Acknowledge every write within 64 cycles of its transfer, with one ``home_ack`` pulse per write, in write order.
+* Acknowledge a write only once it has been applied, so that a read it serves afterwards sees the write.
+* Apply the lanes of ``home_wr_mask`` only.
+
+The block relies on the acknowledge bound for its minimum ``rst_n`` length and for the delay of installs after ``vdds_rst_n``.
+A slower bank only lengthens holds, but an acknowledge later than 64 cycles across an ``rst_n`` would be counted against a later drain.
+
+Subpartitions
+-------------
+
+Each subpartition's front end must follow these rules:
+
+* Take the decision at the third edge after each transfer, on ``sp_dec_accept`` and ``sp_dec_wait``.
+* Send every declined request (``accept`` low) to the home bank.
+* With ``wait`` high, hold the request, or for an accepted fence its completion, until the next ``sp_release`` of that subpartition.
+* Expect at most one more transfer after the one that opened a hold, since ``sp_req_ready`` falls two edges after it. That request is decided normally but always with ``wait`` high.
+* Ignore an ``sp_release`` when no hold is open. While the block is clamped ``sp_release`` is held high.
+
+Reads, other atomics and fences are held for a drain of their line or a fence pass.
+The length of a hold is set by the drain merge and by the home bank's acknowledges, so the front end must not time it out.
+
+Configuration
+-------------
+
+The block is configured in band, through CONFIG requests (opcode 7) on subpartition 0.
+A packet writes register ``addr[3:0]`` with ``data[31:0]`` and takes effect within eight cycles of its decision, in request order.
+CONFIG on subpartitions 1 to 7 is declined without ``wait`` and should not be sent.
+The registers and their reset values are listed in the *Staysail-HPU interface*, section "Configuration".
+After ``rst_n`` hot-line detection is off (``enable`` is 0), so software must write ``enable`` to use the block.
+
+Scan
+----
+
+The block has 36 scan chains: ``scan_in[3:0]`` and ``scan_out[3:0]`` are the top's, and bits 4+4p to 7+4p are partition p's.
+Each chain stays in one power domain, so the partition chains can be tested only with VDDS on.
+In test, ``scan_mode`` is held high, ``scan_en`` selects shift, and ``clk`` shifts at 100 MHz or less.
+``scan_mode`` bypasses the reset synchronizers, holds the clock gates open and keeps the isolation clamps open.
+In function ``scan_mode`` and ``scan_en`` must be tied low.
+
+Supplies
+--------
+
+=======  ==========  =============================================================================
+net      nominal     use
+=======  ==========  =============================================================================
+VDD      0.7 V       the top, always on
+VDDS     0.7 V       the eight partitions, switched off outside the block when no kernel uses atomics
+VSS      0 V         shared ground
+=======  ==========  =============================================================================
+
+All three nets come from bumps at 50 um pitch for each net, through M9 and M8 straps.
+The bump map is generated from the grid pattern and kept in the top's sign-off configuration.
+For the current die of 216.0 x 428.22 um it holds 45 VDD, 36 VDDS and 32 VSS bumps with 16 um pads.
+The static drop inside the block is at most 3% of 0.7 V on each rail at 1.25 times the full-rate FP32 workload's power, counted from the bumps.
+The block has no level shifters, because both rails are at the same voltage.
+
+Hand-off views
+--------------
+
+===============  ===============================================  ===============
+view             file                                             state
+===============  ===============================================  ===============
+GDS              ``build/staysail_top/6_final.gds``               not built yet
+LEF              top LEF                                          not built yet
+Liberty          top Liberty at SS, TT and FF                     not built yet
+netlist          top final netlist                                not built yet
+SPEF             top SPEF at each corner                          not built yet
+SDC              ``constraints/staysail_top.sdc``                 not written yet
+UPF              top UPF                                          not written yet
+partition views  ``build/staysail_part/views/``                   not built yet
+sequencing       VDDS-off netlist simulation results              not run yet
+IR maps          VDD, VDDS and VSS drop maps                      not run yet
+===============  ===============================================  ===============
