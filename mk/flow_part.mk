@@ -1,0 +1,75 @@
+PART := $(BUILD)/staysail_part
+PART_CONFIG := flow/staysail_part/config.mk
+part_setting = $(shell sed -n 's/^$(1) *[:?]*= *//p' $(PART_CONFIG))
+PART_RTL ?= $(filter-out model/%,$(wildcard $(shell jq -r '.files[]' designs/staysail_part.json)))
+PART_CPUS := $(call part_setting,CPUS)
+PART_THREADS := $(call part_setting,THREADS)
+PART_TOOLS := $(shell yosys -V; openroad -version 2>&1 | head -1)
+PART_ENV = CONFIG=$(PART_CONFIG) KIT=$(KIT) RESULTS=$(PART) SDC=constraints/staysail_part.sdc
+PART_YOSYS = env $(PART_ENV) taskset -c $(PART_CPUS) yosys -q
+PART_OPENROAD = env $(PART_ENV) taskset -c $(PART_CPUS) openroad -no_init -no_splash -exit -threads $(PART_THREADS)
+PART_COMMON := flow/common/settings.tcl flow/common/platform.tcl flow/common/open.tcl flow/common/checks.tcl flow/common/design_setup.tcl \
+  $(PART_CONFIG) constraints/staysail_part.sdc $(KIT)/kit.stamp
+
+# A constraint that names nothing is an error of the flow, not a warning to read past.
+part_log_check = ! grep -E 'STA-(0349|0350|0351|0352|0353|0354|0355)|not found' $(1)
+
+.PHONY: part-synth part-floorplan part-pdn part-global part-place part-views part-clean
+
+# SYNTHESIS
+part-synth: $(PART)/1_synth.v
+$(PART)/1_synth.hash: $(PART_RTL) flow/common/synth.tcl flow/common/abc_delay.script flow/common/settings.tcl \
+  $(PART_CONFIG) $(KIT)/kit.stamp FORCE
+	$(call content_hash,$(PART_TOOLS))
+$(PART)/1_synth.v: $(PART)/1_synth.hash
+	@mkdir -p $(PART)/logs $(PART)/reports
+	env RTL_FILES="$(PART_RTL)" REPORT_DIR=$(PART)/reports NETLIST=$@.tmp $(PART_YOSYS) \
+	  -l $(PART)/logs/1_synth.log -c flow/common/synth.tcl
+	mv $@.tmp $@
+
+# FLOORPLAN
+part-floorplan: $(PART)/2_floorplan.odb
+$(PART)/2_floorplan.hash: $(PART)/1_synth.v flow/staysail_part/floorplan.tcl flow/common/scan_swap.tcl \
+  $(PART_COMMON) FORCE
+	$(call content_hash,$(PART_TOOLS))
+$(PART)/2_floorplan.odb: $(PART)/2_floorplan.hash
+	$(PART_OPENROAD) -log $(PART)/logs/2_floorplan.log flow/staysail_part/floorplan.tcl
+	$(call part_log_check,$(PART)/logs/2_floorplan.log)
+
+# POWER GRID
+part-pdn: $(PART)/3_pdn.odb
+$(PART)/3_pdn.hash: $(PART)/2_floorplan.odb flow/staysail_part/pdn.tcl $(PART_COMMON) FORCE
+	$(call content_hash,$(PART_TOOLS))
+$(PART)/3_pdn.odb: $(PART)/3_pdn.hash
+	$(PART_OPENROAD) -log $(PART)/logs/3_pdn.log flow/staysail_part/pdn.tcl
+	$(call part_log_check,$(PART)/logs/3_pdn.log)
+
+# PLACEMENT
+part-global: $(PART)/4_1_global.odb
+$(PART)/4_1_global.hash: $(PART)/3_pdn.odb flow/staysail_part/place_global.tcl flow/common/scan_stitch.tcl \
+  $(PART_COMMON) FORCE
+	$(call content_hash,$(PART_TOOLS))
+$(PART)/4_1_global.odb: $(PART)/4_1_global.hash
+	$(PART_OPENROAD) -log $(PART)/logs/4_1_global.log flow/staysail_part/place_global.tcl
+	$(call part_log_check,$(PART)/logs/4_1_global.log)
+
+part-place: $(PART)/4_place.odb
+$(PART)/4_place.hash: $(PART)/4_1_global.odb flow/staysail_part/place_repair.tcl $(PART_COMMON) FORCE
+	$(call content_hash,$(PART_TOOLS))
+$(PART)/4_place.odb: $(PART)/4_place.hash
+	$(PART_OPENROAD) -log $(PART)/logs/4_place.log flow/staysail_part/place_repair.tcl
+	$(call part_log_check,$(PART)/logs/4_place.log)
+
+# ABSTRACT FOR THE TOP
+# Each corner's Liberty comes from a session of its own, so no view takes another corner's clock-to-output.
+part-views: $(PART)/views/staysail_part.lef
+$(PART)/views/views.hash: $(PART)/4_place.odb flow/staysail_part/views.tcl $(PART_COMMON) FORCE
+	$(call content_hash,$(PART_TOOLS))
+$(PART)/views/staysail_part.lef: $(PART)/views/views.hash
+	for corner in ss tt ff; do \
+	  env VIEW_CORNER=$$corner $(PART_OPENROAD) -log $(PART)/logs/5_views_$$corner.log flow/staysail_part/views.tcl \
+	  || exit 1; \
+	done
+
+part-clean:
+	rm -rf $(PART)
