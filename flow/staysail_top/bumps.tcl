@@ -1,8 +1,10 @@
 #!/usr/bin/env tclsh
-# usage: tclsh bumps.tcl DIE_WIDTH DIE_HEIGHT OUTPUT
+# usage: tclsh bumps.tcl OUTPUT, with the partition's LEF and the floorplan settings in the environment
 
-lassign $argv die_width die_height output
-source [file join [file dirname [info script]] grid_pattern.tcl]
+set output [lindex $argv 0]
+source flow/common/settings.tcl
+source flow/staysail_top/die.tcl
+source flow/staysail_top/grid_pattern.tcl
 lassign $bump_origin origin_x origin_y
 set half [expr {$bump_pad / 2.0}]
 

@@ -1,8 +1,8 @@
 # UPPER GRID PATTERN
-# Shared by the bump map generator and the grid script, so that every bump
-# lands on straps of its own net. One period is 50 um, the bump pitch of
-# each net. M9 runs vertically in four column groups of 12.5 um (A to D),
-# M8 horizontally. Each group holds four straps.
+# Shared by the bump map generator and the grid script, so that every bump lands on straps of its own
+# net. One period is 50 um, the bump pitch of each net. M9 runs vertically in four column groups of
+# 12.5 um (A to D) with three straps each, M8 horizontally with six straps in 25 um. pdngen drops a
+# strap that stands less than about 2 um from its neighbour, so the straps are 2 um wide on a 4.17 um pitch.
 
 set bump_pitch 50.0
 set bump_pad 16.0
@@ -15,20 +15,20 @@ set bump_lattice {
   VSS  12.5 25.0
 }
 
-# M9 straps by slot, 3.125 um apart, first slot centred 4.6875 um left of group A
-set m9_width 1.6
-set m9_slot 3.125
-set m9_first -4.6875
+# M9 straps by slot, first slot centred one slot left of group A
+set m9_width 2.0
+set m9_slot [expr {12.5 / 3}]
+set m9_first [expr {-12.5 / 3}]
 set m9_nets {
-  VDDS VDD  VDD  VSS
-  VDDS VSS  VSS  VDDS
-  VSS  VDDS VDDS VSS
-  VDDS VSS  VSS  VDDS
+  VDD  VDD  VSS
+  VSS  VDDS VSS
+  VDDS VSS  VDDS
+  VDDS VSS  VDDS
 }
 
-# M8 straps by slot, 3.125 um apart over a 25 um period
-set m8_width 1.6
-set m8_slot 3.125
-set m8_first 1.5625
+# M8 straps by slot over a 25 um period
+set m8_width 2.0
+set m8_slot [expr {25.0 / 6}]
+set m8_first 2.0
 set m8_period 25.0
-set m8_nets {VDDS VSS VDDS VSS VDD VSS VDDS VSS}
+set m8_nets {VDDS VSS VDDS VSS VDD VSS}

@@ -1,0 +1,104 @@
+source flow/staysail_top/open.tcl
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set dbu [$tech getDbUnitsPerMicron]
+
+source flow/staysail_top/die.tcl
+puts "die $die_width x $die_height um, partition $part_width x $part_height um"
+
+# The committed bump map must be the one for this die.
+set channel [open $::env(BUMP_MAP)]
+set header [read $channel 400]
+close $channel
+if {![regexp {for a die of ([0-9.]+) x ([0-9.]+) um} $header -> bump_width bump_height]
+    || abs($bump_width - $die_width) > 0.001 || abs($bump_height - $die_height) > 0.001} {
+  error "$::env(BUMP_MAP) is not for a die of $die_width x $die_height um: run make top-bumps"
+}
+
+# The core stops one row short of the north and south die edges, so the outer rails keep their vias.
+set core_top [expr {$die_height - $row_height}]
+initialize_floorplan -die_area "0 0 $die_width $die_height" -core_area "0 $row_height $die_width $core_top" \
+  -site asap7sc7p5t
+source $::env(FLOW_HOME)/platforms/asap7/openRoad/make_tracks.tcl
+
+# PARTITIONS
+# Rows 0 to 3 run north to south. The left column is R0 and the right column MY, so that every
+# subpartition port faces its own die edge and the inner edges face the spine.
+set left_x [expr {$::env(STRIP_UM)}]
+set right_x [expr {$::env(STRIP_UM) + $part_width + $::env(SPINE_UM)}]
+for {set row 0} {$row < 4} {incr row} {
+  set y [expr {$::env(BAND_UM) + (3 - $row) * ($part_height + $::env(CHANNEL_UM))}]
+  place_macro -macro_name u_part$row -location [list $left_x $y] -orientation R0
+  place_macro -macro_name u_part[expr {$row + 4}] -location [list $right_x $y] -orientation MY
+}
+
+proc partition_box {name} {
+  set box [[[ord::get_db_block] findInst $name] getBBox]
+  return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+lassign [partition_box u_part3] left_x0 band_top left_x1
+lassign [partition_box u_part7] right_x0 - right_x1
+foreach name {u_part0 u_part1 u_part2 u_part3 u_part4 u_part5 u_part6 u_part7} {
+  set inst [$block findInst $name]
+  $inst setPlacementStatus FIRM
+  puts [format "%s %s at %.3f %.3f" $name [$inst getOrient] \
+    [expr {double([lindex [partition_box $name] 0]) / $dbu}] [expr {double([lindex [partition_box $name] 1]) / $dbu}]]
+}
+
+# ROWS
+# Cells go into the strips, the spine and the south band only. Rows above the band are cut at the
+# two partition columns, so the channels between partition rows stay free for routing.
+set halo [expr {round(0.5 * $dbu)}]
+set site_dbu [expr {round($site_width * $dbu)}]
+set die_dbu [expr {round($die_width * $dbu)}]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] <= $band_top} continue
+  set name [$row getName]
+  set site [$row getSite]
+  set orient [$row getOrient]
+  set y [$box yMin]
+  odb::dbRow_destroy $row
+  set segment 0
+  foreach {start end} [list 0 [expr {$left_x0 - $halo}] [expr {$left_x1 + $halo}] [expr {$right_x0 - $halo}] \
+                         [expr {$right_x1 + $halo}] $die_dbu] {
+    set start [expr {(($start + $site_dbu - 1) / $site_dbu) * $site_dbu}]
+    set sites [expr {($end - $start) / $site_dbu}]
+    if {$sites < 1} continue
+    odb::dbRow_create $block ${name}_$segment $site $start $y $orient HORIZONTAL $sites $site_dbu
+    incr segment
+  }
+}
+
+# TAPS
+tapcell -distance $::env(TAP_DISTANCE_UM) -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L
+
+# SUBPARTITION PINS
+# Each sp port sits on the die edge straight in front of its partition pin, on the same track.
+set pin_layer [$tech findLayer $::env(PIN_LAYER)]
+foreach bterm [$block getBTerms] {
+  set port [$bterm getName]
+  if {![regexp {^sp([0-7])_(.*)$} $port -> index rest]} continue
+  set iterm [[$block findInst u_part$index] findITerm sp_$rest]
+  if {$iterm eq "NULL"} {
+    error "$port has no pin sp_$rest on u_part$index"
+  }
+  set box [$iterm getBBox]
+  set y [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]
+  set x [expr {$index < 4 ? 0 : $die_width}]
+  place_pin -pin_name $port -layer $::env(PIN_LAYER) -location [list $x $y] -pin_size {0.240 0.024} \
+    -force_to_die_boundary
+}
+
+# SOUTH PINS
+# The home port, the power controller, clock, resets and scan leave on the south edge.
+set south {}
+foreach bterm [$block getBTerms] {
+  if {![string match sp* [$bterm getName]]} {
+    lappend south [$bterm getName]
+  }
+}
+set_io_pin_constraint -pin_names $south -region bottom:*
+place_pins -hor_layers $::env(PIN_LAYER) -ver_layers M5 -min_distance 0.4
+
+write_db $results/2_floorplan.odb

@@ -1,0 +1,40 @@
+source flow/common/settings.tcl
+source $::env(FLOW_HOME)/platforms/asap7/liberty_suppressions.tcl
+set kit $::env(KIT)
+set results $::env(RESULTS)
+set reports $results/reports
+file mkdir $reports
+set_thread_count $::env(THREADS)
+set ::sdc_mode implement
+array set corner_tag {ss SS tt TT ff FF}
+if {![info exists corners]} { set corners {ss ff} }
+
+# DESIGN AND LAYOUT VIEWS
+# A stage starts from the database of the one before, except synthesis to floorplan.
+if {[info exists ::env(INPUT_DB)]} {
+  read_db $::env(INPUT_DB)
+} else {
+  read_lef [glob $kit/lef/asap7_tech_1x_*.lef]
+  foreach tag $::env(VT_TAGS) {
+    read_lef [glob $kit/lef/asap7sc7p5t_28_${tag}_1x_*.lef]
+  }
+  read_lef $::env(PARTITION_LEF)
+}
+
+# TIMING VIEWS
+# The partition comes from its own Liberty at each corner.
+define_corners {*}$corners
+foreach corner $corners {
+  foreach tag $::env(VT_TAGS) {
+    foreach lib [lsort [glob $kit/lib/asap7sc7p5t_*_${tag}VT_$corner_tag($corner)_nldm_*.lib]] {
+      read_liberty -corner $corner $lib
+    }
+  }
+  read_liberty -corner $corner [string map [list %CORNER% $corner] $::env(PARTITION_LIB)]
+}
+if {![info exists ::env(INPUT_DB)]} {
+  read_verilog $::env(NETLIST)
+  link_design $::env(DESIGN)
+}
+source flow/common/design_setup.tcl
+read_sdc $::env(SDC)

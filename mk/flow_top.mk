@@ -1,0 +1,73 @@
+TOP := $(BUILD)/staysail_top
+TOP_CONFIG := flow/staysail_top/config.mk
+top_setting = $(shell sed -n 's/^$(1) *[:?]*= *//p' $(TOP_CONFIG))
+TOP_RTL ?= $(filter-out rtl/staysail_part% rtl/staysail_lane% rtl/staysail_prefix_adder.sv rtl/staysail_fp32_add% \
+  rtl/staysail_ram_1r1w.sv model/%,$(wildcard $(shell jq -r '.files[]' designs/staysail_top.json)))
+TOP_PARTITION_VIEWS ?= $(BUILD)/staysail_part/views
+TOP_PARTITION_LEF := $(TOP_PARTITION_VIEWS)/staysail_part.lef
+TOP_PARTITION_LIB := $(TOP_PARTITION_VIEWS)/staysail_part_%CORNER%.lib
+TOP_CPUS := 8-11
+TOP_TOOLS := $(shell yosys -V; openroad -version 2>&1 | head -1)
+TOP_ENV = CONFIG=$(TOP_CONFIG) KIT=$(KIT) RESULTS=$(TOP) SDC=constraints/staysail_top.sdc \
+  PARTITION_LEF=$(TOP_PARTITION_LEF) PARTITION_LIB=$(TOP_PARTITION_LIB)
+TOP_YOSYS = env $(TOP_ENV) taskset -c $(TOP_CPUS) yosys -q
+TOP_OPENROAD = env $(TOP_ENV) taskset -c $(TOP_CPUS) openroad -no_init -no_splash -exit -threads $(call top_setting,THREADS)
+TOP_COMMON := flow/common/settings.tcl flow/common/design_setup.tcl flow/common/checks.tcl flow/common/reports.tcl \
+  flow/staysail_top/open.tcl $(TOP_CONFIG) constraints/staysail_top.sdc $(KIT)/kit.stamp $(TOP_PARTITION_LEF)
+
+# A constraint that names nothing is an error of the flow, not a warning to read past.
+top_log_check = ! grep -E 'STA-(0349|0350|0351|0352|0353|0354|0355)|not found' $(1)
+
+.PHONY: top-synth top-floorplan top-pdn top-place top-bumps top-check top-early top-clean
+
+# BUMP MAP
+# Regenerated and committed whenever the partition's size moves the die.
+top-bumps: $(TOP_PARTITION_LEF) flow/staysail_top/bumps.tcl flow/staysail_top/die.tcl flow/staysail_top/grid_pattern.tcl
+	env $(TOP_ENV) tclsh flow/staysail_top/bumps.tcl signoff/staysail_top.bumps.toml
+
+# SYNTHESIS
+top-synth: $(TOP)/1_synth.v
+$(TOP)/1_synth.hash: $(TOP_RTL) flow/staysail_top/synth.tcl flow/common/abc_delay.script flow/common/settings.tcl \
+  $(TOP_CONFIG) $(KIT)/kit.stamp $(subst %CORNER%,ss,$(TOP_PARTITION_LIB)) FORCE
+	$(call content_hash,$(TOP_TOOLS))
+$(TOP)/1_synth.v: $(TOP)/1_synth.hash
+	@mkdir -p $(TOP)/logs $(TOP)/reports
+	env RTL_FILES="$(TOP_RTL)" REPORT_DIR=$(TOP)/reports NETLIST=$@.tmp $(TOP_YOSYS) \
+	  -l $(TOP)/logs/1_synth.log -c flow/staysail_top/synth.tcl
+	mv $@.tmp $@
+
+# FLOORPLAN
+top-floorplan: $(TOP)/2_floorplan.odb
+$(TOP)/2_floorplan.hash: $(TOP)/1_synth.v flow/staysail_top/floorplan.tcl flow/staysail_top/die.tcl \
+  signoff/staysail_top.bumps.toml $(TOP_COMMON) FORCE
+	$(call content_hash,$(TOP_TOOLS))
+$(TOP)/2_floorplan.odb: $(TOP)/2_floorplan.hash
+	env NETLIST=$(TOP)/1_synth.v $(TOP_OPENROAD) -log $(TOP)/logs/2_floorplan.log flow/staysail_top/floorplan.tcl
+	$(call top_log_check,$(TOP)/logs/2_floorplan.log)
+
+# POWER GRID
+top-pdn: $(TOP)/3_pdn.odb
+$(TOP)/3_pdn.hash: $(TOP)/2_floorplan.odb flow/staysail_top/pdn.tcl flow/staysail_top/grid_pattern.tcl \
+  signoff/staysail_top.bumps.toml $(TOP_COMMON) FORCE
+	$(call content_hash,$(TOP_TOOLS))
+$(TOP)/3_pdn.odb: $(TOP)/3_pdn.hash
+	env INPUT_DB=$(TOP)/2_floorplan.odb $(TOP_OPENROAD) -log $(TOP)/logs/3_pdn.log flow/staysail_top/pdn.tcl
+	$(call top_log_check,$(TOP)/logs/3_pdn.log)
+
+# PLACEMENT
+top-place: $(TOP)/4_place.odb
+$(TOP)/4_place.hash: $(TOP)/3_pdn.odb flow/staysail_top/place.tcl $(TOP_COMMON) FORCE
+	$(call content_hash,$(TOP_TOOLS))
+$(TOP)/4_place.odb: $(TOP)/4_place.hash
+	env INPUT_DB=$(TOP)/3_pdn.odb $(TOP_OPENROAD) -log $(TOP)/logs/4_place.log flow/staysail_top/place.tcl
+	$(call top_log_check,$(TOP)/logs/4_place.log)
+
+# FLOORPLAN TARGETS AND EARLY SIGN-OFF
+top-check: $(TOP)/4_place.odb scripts/check_top_floorplan.tcl
+	env $(TOP_ENV) openroad -no_init -no_splash -exit -threads 1 scripts/check_top_floorplan.tcl $(TOP)/4_place.odb
+
+top-early: $(TOP)/4_place.odb
+	signoff run signoff/staysail_top.toml --early $(TOP)/4_place.odb
+
+top-clean:
+	rm -rf $(TOP)/[0-9]* $(TOP)/logs $(TOP)/reports
