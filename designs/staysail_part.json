@@ -8,7 +8,8 @@
   "reset": {"port": "rst_n", "active": "low", "sync": false},
   "bench": {
     "top": "staysail_tb",
-    "files": ["rtl/staysail_top*.sv", "rtl/staysail_clamp_*.sv", "model/staysail_model.sv", "tb/staysail_*.sv"],
+    "files": ["rtl/staysail_top*.sv", "rtl/staysail_clamp_*.sv", "model/staysail_model.sv", "tb/staysail_tb_pkg.sv", "tb/staysail_tb_home.sv",
+              "tb/staysail_tb.sv"],
     "inc": [],
     "instance": "dut.u_part0",
     "seconds": 15,

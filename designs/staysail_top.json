@@ -7,7 +7,8 @@
   "more_resets": [{"port": "vdds_rst_n", "active": "low", "sync": false}],
   "bench": {
     "top": "staysail_tb",
-    "files": ["model/staysail_model.sv", "tb/staysail_*.sv"],
+    "files": ["model/staysail_model.sv", "tb/staysail_tb_pkg.sv", "tb/staysail_tb_home.sv",
+              "tb/staysail_tb.sv"],
     "inc": [],
     "seconds": 15,
     "plusargs": ["+test=workload", "+test=read_hold", "+test=evict_read", "+test=mixed_kind", "+test=resets",

@@ -1,0 +1,1210 @@
+`timescale 1ns/1ps
+// Self-checking top-level testbench of the scatter-add privatization unit.
+module staysail_tb;
+
+  import staysail_pkg::*;
+  import staysail_model_pkg::*;
+  import staysail_tb_pkg::*;
+
+  localparam int HOLD_LIMIT = 20000;
+
+
+  // CLOCK
+  real period_ns;
+  logic clk;
+
+  initial begin
+    period_ns = 1.0;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    clk = 1'b0;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // DESIGN PORTS
+  logic [PARTS-1:0] req_valid;
+  wire [PARTS-1:0] req_ready;
+  logic [LINE_BITS-1:0] req_addr [PARTS];
+  logic [2:0] req_op [PARTS];
+  logic [CHUNK_BITS-1:0] req_chunk [PARTS];
+  logic [DATA_BITS-1:0] req_data [PARTS];
+  logic [LANES-1:0] req_mask [PARTS];
+  wire [PARTS-1:0] dec_accept;
+  wire [PARTS-1:0] dec_wait;
+  wire [PARTS-1:0] release_pulse;
+
+  wire home_wr_valid;
+  wire home_wr_ready;
+  wire [LINE_BITS-1:0] home_wr_addr;
+  wire [CHUNK_BITS-1:0] home_wr_chunk;
+  wire [DATA_BITS-1:0] home_wr_data;
+  wire [LANES-1:0] home_wr_mask;
+  wire home_wr_fp;
+  wire home_ack;
+
+  logic rst_n;
+  logic vdds_rst_n;
+  logic pc_drain_req;
+  wire pc_drain_done;
+  logic pc_iso_en;
+  logic scan_en;
+  logic scan_mode;
+  logic [4*(PARTS+1)-1:0] scan_in;
+  wire [4*(PARTS+1)-1:0] scan_out;
+
+  staysail_top dut (
+    .sp0_req_valid(req_valid[0]),
+    .sp0_req_ready(req_ready[0]),
+    .sp0_req_addr(req_addr[0]),
+    .sp0_req_op(req_op[0]),
+    .sp0_req_chunk(req_chunk[0]),
+    .sp0_req_data(req_data[0]),
+    .sp0_req_mask(req_mask[0]),
+    .sp0_dec_accept(dec_accept[0]),
+    .sp0_dec_wait(dec_wait[0]),
+    .sp0_release(release_pulse[0]),
+    .sp1_req_valid(req_valid[1]),
+    .sp1_req_ready(req_ready[1]),
+    .sp1_req_addr(req_addr[1]),
+    .sp1_req_op(req_op[1]),
+    .sp1_req_chunk(req_chunk[1]),
+    .sp1_req_data(req_data[1]),
+    .sp1_req_mask(req_mask[1]),
+    .sp1_dec_accept(dec_accept[1]),
+    .sp1_dec_wait(dec_wait[1]),
+    .sp1_release(release_pulse[1]),
+    .sp2_req_valid(req_valid[2]),
+    .sp2_req_ready(req_ready[2]),
+    .sp2_req_addr(req_addr[2]),
+    .sp2_req_op(req_op[2]),
+    .sp2_req_chunk(req_chunk[2]),
+    .sp2_req_data(req_data[2]),
+    .sp2_req_mask(req_mask[2]),
+    .sp2_dec_accept(dec_accept[2]),
+    .sp2_dec_wait(dec_wait[2]),
+    .sp2_release(release_pulse[2]),
+    .sp3_req_valid(req_valid[3]),
+    .sp3_req_ready(req_ready[3]),
+    .sp3_req_addr(req_addr[3]),
+    .sp3_req_op(req_op[3]),
+    .sp3_req_chunk(req_chunk[3]),
+    .sp3_req_data(req_data[3]),
+    .sp3_req_mask(req_mask[3]),
+    .sp3_dec_accept(dec_accept[3]),
+    .sp3_dec_wait(dec_wait[3]),
+    .sp3_release(release_pulse[3]),
+    .sp4_req_valid(req_valid[4]),
+    .sp4_req_ready(req_ready[4]),
+    .sp4_req_addr(req_addr[4]),
+    .sp4_req_op(req_op[4]),
+    .sp4_req_chunk(req_chunk[4]),
+    .sp4_req_data(req_data[4]),
+    .sp4_req_mask(req_mask[4]),
+    .sp4_dec_accept(dec_accept[4]),
+    .sp4_dec_wait(dec_wait[4]),
+    .sp4_release(release_pulse[4]),
+    .sp5_req_valid(req_valid[5]),
+    .sp5_req_ready(req_ready[5]),
+    .sp5_req_addr(req_addr[5]),
+    .sp5_req_op(req_op[5]),
+    .sp5_req_chunk(req_chunk[5]),
+    .sp5_req_data(req_data[5]),
+    .sp5_req_mask(req_mask[5]),
+    .sp5_dec_accept(dec_accept[5]),
+    .sp5_dec_wait(dec_wait[5]),
+    .sp5_release(release_pulse[5]),
+    .sp6_req_valid(req_valid[6]),
+    .sp6_req_ready(req_ready[6]),
+    .sp6_req_addr(req_addr[6]),
+    .sp6_req_op(req_op[6]),
+    .sp6_req_chunk(req_chunk[6]),
+    .sp6_req_data(req_data[6]),
+    .sp6_req_mask(req_mask[6]),
+    .sp6_dec_accept(dec_accept[6]),
+    .sp6_dec_wait(dec_wait[6]),
+    .sp6_release(release_pulse[6]),
+    .sp7_req_valid(req_valid[7]),
+    .sp7_req_ready(req_ready[7]),
+    .sp7_req_addr(req_addr[7]),
+    .sp7_req_op(req_op[7]),
+    .sp7_req_chunk(req_chunk[7]),
+    .sp7_req_data(req_data[7]),
+    .sp7_req_mask(req_mask[7]),
+    .sp7_dec_accept(dec_accept[7]),
+    .sp7_dec_wait(dec_wait[7]),
+    .sp7_release(release_pulse[7]),
+    .home_wr_valid(home_wr_valid),
+    .home_wr_ready(home_wr_ready),
+    .home_wr_addr(home_wr_addr),
+    .home_wr_chunk(home_wr_chunk),
+    .home_wr_data(home_wr_data),
+    .home_wr_mask(home_wr_mask),
+    .home_wr_fp(home_wr_fp),
+    .home_ack(home_ack),
+    .clk(clk),
+    .rst_n(rst_n),
+    .vdds_rst_n(vdds_rst_n),
+    .pc_drain_req(pc_drain_req),
+    .pc_drain_done(pc_drain_done),
+    .pc_iso_en(pc_iso_en),
+    .scan_en(scan_en),
+    .scan_mode(scan_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  staysail_tb_home home (
+    .clk(clk),
+    .wr_valid(home_wr_valid),
+    .wr_ready(home_wr_ready),
+    .ack(home_ack)
+  );
+
+  // BENCH STATE
+  staysail_model model;
+  longint cycle;
+  bit checking;
+  string test_name;
+  staysail_stimulus gen;
+
+  typedef struct {
+    bit valid;
+    longint at;
+    request_t request;
+    bit trailing;
+    int rst_count;
+  } flight_t;
+
+  typedef struct {
+    longint at;
+    request_t request;
+    bit accept;
+  } held_t;
+
+  // subpartition drivers
+  bit busy [PARTS];
+  bit taken [PARTS];
+  int idle [PARTS];
+  request_t current [PARTS];
+  longint last_transfer;
+
+  // decisions and holds
+  flight_t flight [PARTS][8];
+  bit hold_open [PARTS];
+  longint hold_since [PARTS];
+  bit trailing_due [PARTS];
+  held_t held [PARTS][$];
+
+  // reset and isolation history, bit 0 the current edge
+  logic [31:0] vdds_history;
+  logic [31:0] rst_history;
+  int vdds_low_count;
+  int rst_low_count;
+  longint vdds_rise;
+  longint last_reset_low;
+  bit iso_sampled;
+  bit clamped;
+  bit drain_req_sampled;
+
+  // power-down and acknowledge bookkeeping
+  bit drain_closed;
+  longint drain_done_at;
+  longint writes_sent;
+  longint writes_before_vdds;
+  longint ack_edges[$];
+
+  // test controls
+  bit expect_ready [PARTS];
+  bit nothing_hot;
+  bit no_install [logic [LINE_BITS-1:0]];
+  longint first_add_since [logic [LINE_BITS-1:0]];
+  longint window_start;
+  longint window_end;
+  longint window_words;
+  longint phase_accepts;
+  longint line_accepts [logic [LINE_BITS-1:0]];
+
+  // statistics
+  longint count_transfers;
+  longint count_accepts;
+  longint count_declines;
+  longint count_holds;
+  longint count_releases;
+  longint count_home_writes;
+  longint count_trailing;
+
+  // ERRORS
+
+  function void fail(string text);
+    model.now = cycle;
+    model.error(text);
+  endfunction
+
+  // RANDOM NUMBERS
+
+
+
+
+
+
+
+  // STIMULUS
+
+
+
+
+
+
+  function automatic bit stimulus_done();
+    for (int i = 0; i < PARTS; i++)
+      if (gen.stimulus[i].size() != 0 || busy[i] || idle[i] != 0 || hold_open[i]) return 0;
+    return cycle > last_transfer + 4;
+  endfunction
+
+  function automatic void drop_stimulus();
+    for (int i = 0; i < PARTS; i++) begin
+      gen.stimulus[i].delete();
+      idle[i] = 0;
+    end
+  endfunction
+
+  // DRIVERS
+
+  always @(negedge clk) begin
+    for (int i = 0; i < PARTS; i++) begin
+      if (busy[i] && taken[i]) busy[i] = 1'b0;
+      taken[i] = 1'b0;
+      if (!busy[i]) begin
+        if (idle[i] > 0) begin
+          idle[i] = idle[i] - 1;
+        end else if (gen.stimulus[i].size() != 0) begin
+          if (gen.stimulus[i][0].gap > 0) begin
+            idle[i] = gen.stimulus[i][0].gap - 1;
+            gen.stimulus[i][0].gap = 0;
+          end else begin
+            current[i] = gen.stimulus[i].pop_front().request;
+            busy[i] = 1'b1;
+          end
+        end
+      end
+      req_valid[i] = busy[i];
+      req_addr[i] = current[i].addr;
+      req_op[i] = current[i].op;
+      req_chunk[i] = current[i].chunk;
+      req_data[i] = current[i].data;
+      req_mask[i] = current[i].mask;
+    end
+  end
+
+  // HOME BANK SIDE
+
+  function automatic void apply_declined(request_t request);
+    model.declined_add(request);
+    home.apply(request.addr, request.chunk, request.mask, request.op == OP_FADD, request.data);
+  endfunction
+
+  function automatic bit is_add(logic [2:0] op);
+    return op == OP_IADD || op == OP_FADD;
+  endfunction
+
+  function automatic bit is_home_op(logic [2:0] op);
+    return op == OP_READ || op == 3'd4 || op == 3'd5 || op == 3'd6;
+  endfunction
+
+  function automatic bit acked_by(longint count, longint at);
+    if (count == 0) return 1;
+    if (ack_edges.size() < count) return 0;
+    return ack_edges[count-1] <= at;
+  endfunction
+
+  // ORDERING AT THE HOME BANK
+
+  // A read or atomic of line L from subpartition part, transferred at edge at, is served now.
+  function automatic void check_read_order(int part, request_t request, longint at, string how);
+    for (int p = 0; p < PARTS; p++) begin
+      if (model.pending(p, request.addr, at, -1)) begin
+        fail($sformatf("sp%0d %s of line %h (transferred at %0d) reaches the home bank before an add accepted by sp%0d is acknowledged",
+                       part, how, request.addr, at, p));
+        model.dump_history(part);
+      end
+    end
+  endfunction
+
+  function automatic void release_item(int part, held_t item, bit judged);
+    if (is_add(item.request.op) && !item.accept) begin
+      if (judged && model.pending(part, item.request.addr, item.at, item.request.op == OP_FADD ? 0 : 1))
+        fail($sformatf("sp%0d held add of kind %0d to line %h is released before its own partial of the other kind is acknowledged",
+                       part, item.request.op == OP_FADD, item.request.addr));
+      apply_declined(item.request);
+    end else if (is_home_op(item.request.op) && !item.accept) begin
+      if (judged) check_read_order(part, item.request, item.at + 1, "held request");
+    end else if (item.request.op == OP_FENCE && item.accept) begin
+      if (judged && model.pending_any_line(part, item.at))
+        fail($sformatf("sp%0d fence transferred at %0d is released before every add accepted ahead of it is acknowledged", part, item.at));
+    end else if (!item.accept) begin
+      // a declined fence or configuration write goes to the home bank with no data
+    end
+  endfunction
+
+  function automatic void close_hold(int part, bit judged);
+    while (held[part].size() != 0) release_item(part, held[part].pop_front(), judged);
+    hold_open[part] = 1'b0;
+    trailing_due[part] = 1'b0;
+  endfunction
+
+  // DECISION LEGALITY
+
+  function automatic void check_decision(int part, flight_t request, bit accept, bit hold, bit strict_reset, bit relaxed_reset);
+    logic [2:0] op;
+    string what;
+    op = request.request.op;
+    what = $sformatf("sp%0d op %0d line %h transferred at %0d%s: accept %0d wait %0d", part, op, request.request.addr, request.at,
+                     request.trailing ? " (trailing)" : "", accept, hold);
+    if (strict_reset) begin
+      if (accept || (hold && !request.trailing)) fail({"decision during rst_n must decline without wait, ", what});
+      return;
+    end
+    if (relaxed_reset && (op == OP_FENCE || op == OP_CONFIG)) return;
+    if (request.trailing && !hold) fail({"a trailing request must get wait, ", what});
+    if (is_add(op)) begin
+      if (accept && hold) fail({"an add gets wait only when declined, ", what});
+    end else if (is_home_op(op)) begin
+      if (accept) fail({"a read or atomic is never accepted, ", what});
+    end else if (op == OP_FENCE) begin
+      if (!accept || !hold) fail({"a fence is accepted with wait, ", what});
+    end else if (op == OP_CONFIG) begin
+      if (accept != (part == 0)) fail({"CONFIG is accepted on subpartition 0 only, ", what});
+      if (!request.trailing && hold) fail({"CONFIG gets no wait, ", what});
+    end else begin
+      if (accept) fail({"an unknown code is never accepted, ", what});
+    end
+    if (relaxed_reset || request.trailing) return;
+    if ((is_add(op) || is_home_op(op)) && (accept || hold)) begin
+      if (nothing_hot) fail({"no line can be hot here, ", what});
+      if (request.at > last_reset_low
+          && !(first_add_since.exists(request.request.addr) && first_add_since[request.request.addr] >= last_reset_low - 8
+               && first_add_since[request.request.addr] < request.at))
+        fail({"no add to this line was sent since the last reset, so it cannot be hot, ", what});
+    end
+    if (is_add(op) && accept) begin
+      if (drain_closed && request.at >= drain_done_at) fail({"accepted after pc_drain_done, while installs are closed, ", what});
+      if (no_install.exists(request.request.addr)) fail({"accepted to a line first sent after enable was cleared, ", what});
+      if (request.at > vdds_rise && !acked_by(writes_before_vdds, request.at))
+        fail({"accepted before every home write from before vdds_rst_n was acknowledged, ", what});
+    end
+  endfunction
+
+  // ONE SUBPARTITION AT ONE EDGE
+
+  function automatic void subpartition_edge(int part);
+    flight_t request;
+    int slot;
+    bit accept;
+    bit hold;
+    bit transfer;
+    bit judged;
+    bit strict_reset;
+    bit relaxed_reset;
+    bit vdds_touched;
+    bit vdds_quiet;
+    bit rst_window;
+    held_t item;
+
+    accept = dec_accept[part];
+    hold = dec_wait[part];
+    transfer = req_valid[part] && req_ready[part];
+    vdds_quiet = vdds_history[1] && vdds_history[2];
+    vdds_touched = |vdds_history[3:0];
+    rst_window = |rst_history[5:0];
+
+    // transfer record
+    slot = int'(cycle % 8);
+    flight[part][slot].valid = transfer;
+    flight[part][slot].at = cycle;
+    flight[part][slot].request = current[part];
+    flight[part][slot].trailing = 1'b0;
+    flight[part][slot].rst_count = rst_low_count;
+    if (transfer) begin
+      taken[part] = 1'b1;
+      last_transfer = cycle;
+      count_transfers++;
+      if (is_add(current[part].op)) begin
+        if (!first_add_since.exists(current[part].addr) || first_add_since[current[part].addr] < last_reset_low - 8)
+          first_add_since[current[part].addr] = cycle;
+      end
+    end
+
+    // outputs that hold in every state
+    if (checking && clamped && !req_ready[part]) fail($sformatf("sp%0d_req_ready is low while clamped", part));
+    if (checking && clamped && (accept || hold)) fail($sformatf("sp%0d decision while clamped", part));
+    if (checking && vdds_quiet && !clamped) begin
+      if (req_ready[part]) fail($sformatf("sp%0d_req_ready is high in vdds_rst_n", part));
+      if (accept || hold) fail($sformatf("sp%0d decision in vdds_rst_n", part));
+    end
+    if (checking && rst_low_count >= 16 && !(|vdds_history[7:0]) && !req_ready[part])
+      fail($sformatf("sp%0d_req_ready is low in rst_n", part));
+    if (checking && expect_ready[part] && !req_ready[part] && !clamped && !hold_open[part])
+      fail($sformatf("sp%0d stalls where the stream must run at full rate", part));
+
+    // decision for the transfer three edges back
+    slot = int'((cycle - 3) % 8);
+    request = flight[part][slot];
+    if (!(request.valid && request.at == cycle - 3)) begin
+      if (checking && (accept || hold)) fail($sformatf("sp%0d decision with no transfer three edges before", part));
+    end else begin
+      judged = checking && !clamped && !vdds_touched;
+      strict_reset = request.rst_count >= 6;
+      relaxed_reset = !strict_reset && (request.rst_count > 0 || rst_window);
+      if (judged) check_decision(part, request, accept, hold, strict_reset, relaxed_reset);
+      model.record(part, request.at, request.request, accept, hold);
+      if (accept) count_accepts++;
+      else count_declines++;
+
+      if (is_add(request.request.op) && accept) begin
+        model.now = cycle;
+        model.accepted_add(part, request.request, request.at);
+        phase_accepts++;
+        line_accepts[request.request.addr] = (line_accepts.exists(request.request.addr) ? line_accepts[request.request.addr] : 0) + 1;
+        if (request.at >= window_start && request.at < window_end) window_words += $countones(request.request.mask);
+      end else if (is_add(request.request.op) && !hold) begin
+        apply_declined(request.request);
+      end else if (is_home_op(request.request.op) && !hold) begin
+        if (judged && !rst_window) check_read_order(part, request.request, request.at, "declined request");
+      end
+
+      if (hold) begin
+        item.at = request.at;
+        item.request = request.request;
+        item.accept = accept;
+        if (!hold_open[part]) begin
+          hold_open[part] = 1'b1;
+          hold_since[part] = cycle;
+          count_holds++;
+          slot = int'((request.at + 1) % 8);
+          if (flight[part][slot].valid && flight[part][slot].at == request.at + 1) begin
+            flight[part][slot].trailing = 1'b1;
+            trailing_due[part] = 1'b1;
+            count_trailing++;
+          end
+          slot = int'((request.at + 2) % 8);
+          if (checking && flight[part][slot].valid && flight[part][slot].at == request.at + 2)
+            fail($sformatf("sp%0d transfer at edge n+2 of a request that opened a hold", part));
+        end else if (request.trailing) begin
+          trailing_due[part] = 1'b0;
+        end else if (checking) begin
+          fail($sformatf("sp%0d wait for a request that transferred while a hold was open", part));
+        end
+        held[part].push_back(item);
+      end else if (request.trailing) begin
+        trailing_due[part] = 1'b0;
+      end
+    end
+
+    // release
+    if (release_pulse[part]) begin
+      if (hold_open[part]) begin
+        if (checking && trailing_due[part] && !clamped && !rst_window)
+          fail($sformatf("sp%0d release before the decision of the trailing request", part));
+        count_releases++;
+        close_hold(part, checking && !rst_window && !vdds_touched);
+      end else if (checking && !clamped && !rst_window && !(|vdds_history[5:0])) begin
+        fail($sformatf("sp%0d release with no hold open", part));
+      end
+    end
+
+    if (hold_open[part] && checking && cycle - hold_since[part] == HOLD_LIMIT)
+      fail($sformatf("sp%0d hold open for %0d cycles", part, HOLD_LIMIT));
+
+    // no transfer while a hold is open
+    if (transfer && hold_open[part] && checking && !clamped)
+      fail($sformatf("sp%0d transfer while a hold is open", part));
+    if (transfer && checking && vdds_quiet && !clamped)
+      fail($sformatf("sp%0d transfer in vdds_rst_n", part));
+  endfunction
+
+  // EVERY EDGE
+
+  always @(posedge clk) begin
+    cycle = cycle + 1;
+    model.now = cycle;
+
+    // resets and isolation
+    vdds_history = {vdds_history[30:0], !vdds_rst_n};
+    rst_history = {rst_history[30:0], !rst_n};
+    vdds_low_count = vdds_rst_n ? 0 : vdds_low_count + 1;
+    rst_low_count = rst_n ? 0 : rst_low_count + 1;
+    if (!vdds_rst_n || !rst_n) last_reset_low = cycle;
+    if (vdds_rst_n && vdds_history[1]) begin
+      vdds_rise = cycle;
+      writes_before_vdds = writes_sent;
+      drain_closed = 1'b0;
+    end
+    clamped = iso_sampled;
+    iso_sampled = pc_iso_en;
+
+    if (checking && $isunknown({req_ready, dec_accept, dec_wait, release_pulse, home_wr_valid, pc_drain_done}))
+      fail("a control output of the top is unknown");
+    if (checking && clamped && $isunknown({home_wr_addr, home_wr_chunk, home_wr_data, home_wr_mask, home_wr_fp, scan_out}))
+      fail("an output of the top is unknown while clamped");
+
+    // home acknowledges, then writes
+    if (home_ack) begin
+      model.home_ack();
+      ack_edges.push_back(cycle);
+    end
+    if (checking && home_wr_valid && rst_history[2] && rst_history[3])
+      fail("home_wr_valid in rst_n");
+    if (home_wr_valid && home_wr_ready) begin
+      if (checking && $isunknown({home_wr_addr, home_wr_chunk, home_wr_data, home_wr_mask, home_wr_fp}))
+        fail("home write with unknown bits");
+      model.home_write(home_wr_addr, home_wr_chunk, home_wr_mask, home_wr_fp, home_wr_data, cycle);
+      home.apply(home_wr_addr, home_wr_chunk, home_wr_mask, home_wr_fp, home_wr_data);
+      home.written(cycle);
+      writes_sent++;
+      count_home_writes++;
+    end
+
+    // power-down handshake
+    if (checking && pc_drain_done) begin
+      if (!drain_req_sampled && !pc_drain_req) fail("pc_drain_done without pc_drain_req");
+      if (model.live_words() != 0) fail($sformatf("pc_drain_done with %0d partial words still in the unit", model.live_words()));
+      if (model.unacked.size() != 0) fail($sformatf("pc_drain_done with %0d home writes unacknowledged", model.unacked.size()));
+      if (!drain_closed) drain_done_at = cycle;
+      drain_closed = 1'b1;
+    end
+    drain_req_sampled = pc_drain_req;
+
+    for (int i = 0; i < PARTS; i++) subpartition_edge(i);
+
+    // partials lost at a reset
+    if (vdds_low_count == 3) begin
+      model.discard();
+      for (int i = 0; i < PARTS; i++) close_hold(i, 1'b0);
+    end
+    if (rst_low_count == 9) model.discard();
+    if (checking && rst_n && rst_history[1]) begin
+      for (int i = 0; i < PARTS; i++)
+        if (hold_open[i]) fail($sformatf("sp%0d hold still open when rst_n ends", i));
+    end
+  end
+
+  // TEST STEPS
+
+  task automatic step(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic settle(int limit);
+    int waited;
+    waited = 0;
+    while (!stimulus_done()) begin
+      @(negedge clk);
+      waited++;
+      if (waited == limit) begin
+        fail($sformatf("traffic did not finish within %0d cycles", limit));
+        for (int i = 0; i < PARTS; i++)
+          if (gen.stimulus[i].size() != 0 || busy[i] || hold_open[i])
+            $display("  sp%0d: %0d queued, offering %0d, hold %0d since %0d", i, gen.stimulus[i].size(), busy[i], hold_open[i], hold_since[i]);
+        finish();
+      end
+    end
+  endtask
+
+  task automatic configure(logic [3:0] index, logic [31:0] value);
+    gen.push_config(0, index, value, 0);
+    settle(4000);
+    step(10);
+  endtask
+
+  task automatic fence_all();
+    for (int i = 0; i < PARTS; i++) gen.push(i, gen.make_request(OP_FENCE, gen.random_line(), 3'd0, '0, 4'd0), 0);
+    settle(40000);
+  endtask
+
+  task automatic wait_acks(int limit);
+    int waited;
+    waited = 0;
+    while (model.unacked.size() != 0 && waited < limit) begin
+      @(negedge clk);
+      waited++;
+    end
+  endtask
+
+  // Warm up lines from every subpartition until a whole round is accepted.
+  task automatic warm_up(logic [LINE_BITS-1:0] lines[$], bit fp_lines[$], int rounds);
+    longint expected;
+    for (int round = 0; round < rounds; round++) begin
+      phase_accepts = 0;
+      expected = 0;
+      for (int i = 0; i < PARTS; i++) begin
+        for (int k = 0; k < lines.size(); k++) begin
+          gen.push_add(i, fp_lines[(k + i) % lines.size()], lines[(k + i) % lines.size()], 1, 0, 0);
+          expected++;
+        end
+      end
+      settle(20000);
+      if (phase_accepts == expected) return;
+    end
+    fail($sformatf("%0d lines were not all installed after %0d rounds", lines.size(), rounds));
+  endtask
+
+  task automatic finish_checks();
+    fence_all();
+    wait_acks(200);
+    step(8);
+    model.check_drained();
+    foreach (model.golden[key]) model.check_word(key, home.memory.exists(key) ? home.memory[key] : 32'd0);
+    foreach (home.memory[key]) if (!model.golden.exists(key)) model.check_word(key, home.memory[key]);
+  endtask
+
+  task automatic finish();
+    $display("test %s: %0d cycles, %0d transfers, %0d accepted, %0d declined, %0d holds (%0d trailing), %0d releases, %0d home writes (%0d of discarded partials), %0d words accepted",
+             test_name, cycle, count_transfers, count_accepts, count_declines, count_holds, count_trailing, count_releases,
+             count_home_writes, model.writes_discarded, model.words_accepted);
+    if (model.errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors", model.errors);
+      $error("staysail_tb: %0d errors", model.errors);
+    end
+    $finish;
+  endtask
+
+  // TRAFFIC PATTERNS
+
+
+
+  // RUNS
+
+  task automatic test_workload();
+    logic [LINE_BITS-1:0] lines[$];
+    bit fp_lines[$];
+    logic [LINE_BITS-1:0] integer_lines[$];
+    logic [LINE_BITS-1:0] float_lines[$];
+    realtime start_ns;
+    home.latency_min = 8;
+    home.latency_max = 24;
+    configure(CFG_ENABLE, 32'd1);
+    configure(CFG_SAMPLE_INTERVAL, 32'd1);
+    configure(CFG_INSTALL_THRESHOLD, 32'd2);
+    for (int k = 0; k < 32; k++) begin
+      lines.push_back(gen.random_line());
+      fp_lines.push_back(k >= 16);
+      if (k < 16) integer_lines.push_back(lines[k]);
+      else float_lines.push_back(lines[k]);
+    end
+    warm_up(lines, fp_lines, 12);
+
+    // full-rate integer window
+    window_start = cycle + 2;
+    window_end = window_start + 2000;
+    window_words = 0;
+    for (int i = 0; i < PARTS; i++)
+      for (int k = 0; k < 2040; k++) gen.push(i, gen.make_request(OP_IADD, integer_lines[gen.pick(16)], 3'(gen.pick(8)), gen.random_data(0, 0), 4'hF), 0);
+    settle(40000);
+    $display("FIGURE word_updates_per_cycle %0.3f", real'(window_words) / real'(window_end - window_start));
+
+    // full-rate FP32 scatter window for power
+    start_ns = $realtime;
+    window_start = cycle + 2;
+    window_end = window_start + 1000;
+    window_words = 0;
+    for (int i = 0; i < PARTS; i++)
+      for (int k = 0; k < 1000; k++) gen.push(i, gen.make_request(OP_FADD, float_lines[gen.pick(16)], 3'(gen.pick(8)), gen.random_data(1, 0), 4'hF), 0);
+    settle(40000);
+    $display("FIGURE fp32_window_start_ns %0.1f", start_ns);
+    $display("FIGURE fp32_window_end_ns %0.1f", $realtime);
+    $display("fp32 window: %0.3f word updates per cycle", real'(window_words) / 1000.0);
+  endtask
+
+  task automatic test_read_hold();
+    logic [LINE_BITS-1:0] lines[$];
+    bit fp_lines[$];
+    configure(CFG_ENABLE, 32'd1);
+    configure(CFG_INSTALL_THRESHOLD, 32'd2);
+    gen.random_lines(lines, fp_lines, 16, 0);
+    warm_up(lines, fp_lines, 12);
+
+    // read hits under full-rate adds
+    for (int i = 0; i < PARTS; i++) begin
+      for (int k = 0; k < 400; k++) begin
+        if (gen.pick(100) < 2) gen.push_op(i, OP_READ, lines[gen.pick(16)], 0);
+        else gen.push_add(i, 0, lines[gen.pick(16)], 1, 0, 0);
+      end
+    end
+    settle(40000);
+
+    // read misses at full rate
+    for (int i = 0; i < PARTS; i++) begin
+      for (int k = 0; k < 300; k++) begin
+        if (k % 2 == 0) gen.push_add(i, 0, lines[gen.pick(16)], 1, 0, 0);
+        else gen.push_op(i, OP_READ, gen.random_line(), 0);
+      end
+      expect_ready[i] = 1'b1;
+    end
+    settle(20000);
+    for (int i = 0; i < PARTS; i++) expect_ready[i] = 1'b0;
+  endtask
+
+  task automatic test_evict_read();
+    logic [LINE_BITS-1:0] lines[$];
+    bit fp_lines[$];
+    logic [LINE_BITS-1:0] line;
+    home.latency_min = 64;
+    home.latency_max = 64;
+    configure(CFG_ENABLE, 32'd1);
+    configure(CFG_INSTALL_THRESHOLD, 32'd1);
+    gen.random_lines(lines, fp_lines, 40, 30);
+    for (int i = 2; i < PARTS; i++) gen.traffic(i, 250, lines, fp_lines, 0, 0, 0, 2, 0);
+    for (int i = 0; i < 2; i++) begin
+      for (int k = 0; k < 12; k++) begin
+        line = lines[gen.pick(40)];
+        gen.push_add(i, fp_lines[k], line, 1, 0, 4 + gen.pick(20));
+        gen.push_op(i, OP_READ, line, gen.pick(2));
+      end
+    end
+    settle(60000);
+  endtask
+
+  task automatic test_mixed_kind();
+    logic [LINE_BITS-1:0] lines[$];
+    bit fp_lines[$];
+    logic [LINE_BITS-1:0] line;
+    logic [CHUNK_BITS-1:0] chunk;
+    logic [DATA_BITS-1:0] data;
+    configure(CFG_ENABLE, 32'd1);
+    configure(CFG_INSTALL_THRESHOLD, 32'd1);
+    for (int k = 0; k < 16; k++) begin
+      lines.push_back(gen.random_line());
+      fp_lines.push_back(k % 2 == 1);
+    end
+    warm_up(lines, fp_lines, 12);
+
+    // integer and FP32 interleaved on lane 0
+    for (int i = 0; i < PARTS; i++) begin
+      for (int k = 0; k < 200; k++) begin
+        line = lines[2 * gen.pick(8) + k % 2];
+        gen.push(i, gen.make_request(k % 2 ? OP_FADD : OP_IADD, line, 3'(gen.pick(8)), gen.random_data(k % 2, gen.pick(8) == 0), 4'b0001), 0);
+      end
+    end
+    settle(20000);
+
+    // kind mismatch on a line with a partial, with a read behind it
+    for (int k = 0; k < 8; k++) begin
+      line = lines[2 * gen.pick(8)];
+      gen.push_add(2, 0, line, 1, 0, 2);
+      gen.push_add(2, 1, line, 1, 0, 0);
+      gen.push_op(2, OP_READ, line, 0);
+      line = lines[2 * gen.pick(8) + 1];
+      gen.push_add(3, 1, line, 1, 0, 2);
+      gen.push_add(3, 0, line, 1, 0, 0);
+      gen.push_add(3, 1, line, 1, 0, 0);
+      line = lines[2 * gen.pick(8) + 1];
+      gen.push_add(6, 0, line, 1, 0, 3);
+      gen.push_add(6, 0, line, 0, 0, 0);
+    end
+    settle(20000);
+
+    // same integer word every cycle, then at distances 1 to 6
+    line = lines[0];
+    chunk = 3'd3;
+    for (int k = 0; k < 200; k++) gen.push(4, gen.make_request(OP_IADD, line, chunk, gen.random_data(0, 0), 4'b0010), 0);
+    for (int distance = 1; distance <= 6; distance++) begin
+      for (int k = 0; k < 60; k++) begin
+        if (k % distance == 0) gen.push(4, gen.make_request(OP_IADD, line, chunk, gen.random_data(0, 0), 4'b0010), 0);
+        else gen.push(4, gen.make_request(OP_IADD, line, 3'(4 + gen.pick(4)), gen.random_data(0, 0), 4'hF), 0);
+      end
+    end
+    for (int i = 0; i < PARTS; i++)
+      if (i != 4) for (int k = 0; k < 300; k++) gen.push(i, gen.make_request(OP_IADD, line, chunk, gen.random_data(0, 0), 4'(gen.next_random())), 0);
+    step(30);
+    expect_ready[4] = 1'b1;
+    settle(20000);
+    expect_ready[4] = 1'b0;
+
+    // same FP32 word back to back, with special values
+    line = lines[1];
+    for (int i = 5; i < 8; i++)
+      for (int k = 0; k < 100; k++) gen.push(i, gen.make_request(OP_FADD, line, 3'd5, gen.random_data(1, gen.pick(5) == 0), 4'b1001), 0);
+    settle(20000);
+  endtask
+
+  task automatic test_resets();
+    logic [LINE_BITS-1:0] lines[$];
+    bit fp_lines[$];
+    configure(CFG_ENABLE, 32'd1);
+    configure(CFG_INSTALL_THRESHOLD, 32'd1);
+    gen.random_lines(lines, fp_lines, 12, 50);
+    warm_up(lines, fp_lines, 12);
+
+    // rst_n alone
+    for (int i = 0; i < PARTS; i++) gen.traffic(i, 700, lines, fp_lines, 8, 0, 5, 0, 0);
+    step(300);
+    rst_n = 1'b0;
+    step(72);
+    rst_n = 1'b1;
+    settle(20000);
+    configure(CFG_ENABLE, 32'd1);
+    configure(CFG_INSTALL_THRESHOLD, 32'd1);
+    warm_up(lines, fp_lines, 12);
+
+    // vdds_rst_n alone, with late acknowledges
+    home.latency_min = 60;
+    home.latency_max = 64;
+    for (int i = 0; i < PARTS; i++) gen.traffic(i, 700, lines, fp_lines, 8, 0, 5, 0, 0);
+    step(300);
+    vdds_rst_n = 1'b0;
+    step(8);
+    vdds_rst_n = 1'b1;
+    settle(20000);
+    home.latency_min = 1;
+    home.latency_max = 64;
+
+    // both together from a random start
+    for (int i = 0; i < PARTS; i++) gen.traffic(i, 700, lines, fp_lines, 8, 0, 5, 1, 0);
+    step(50 + gen.pick(200));
+    rst_n = 1'b0;
+    vdds_rst_n = 1'b0;
+    step(72);
+    rst_n = 1'b1;
+    vdds_rst_n = 1'b1;
+    settle(20000);
+    configure(CFG_ENABLE, 32'd1);
+    configure(CFG_INSTALL_THRESHOLD, 32'd1);
+    for (int i = 0; i < PARTS; i++) gen.traffic(i, 200, lines, fp_lines, 5, 0, 5, 0, 0);
+    settle(20000);
+  endtask
+
+  task automatic test_fence();
+    logic [LINE_BITS-1:0] lines[$];
+    bit fp_lines[$];
+    logic [LINE_BITS-1:0] line;
+    logic [LINE_BITS-1:0] racing[$];
+    bit racing_fp[$];
+    configure(CFG_ENABLE, 32'd1);
+    configure(CFG_INSTALL_THRESHOLD, 32'd1);
+    gen.random_lines(lines, fp_lines, 8, 0);
+    warm_up(lines, fp_lines, 12);
+
+    // fences racing adds and reads on one line
+    racing.push_back(lines[0]);
+    racing_fp.push_back(1'b0);
+    for (int i = 0; i < PARTS; i++) gen.traffic(i, 150, racing, racing_fp, 20, 20, 0, 1, 0);
+    settle(40000);
+
+    // a read, fence, config, add or atomic right behind a held read
+    for (int k = 0; k < 6; k++) begin
+      for (int i = 0; i < 2; i++) begin
+        line = lines[1 + gen.pick(7)];
+        gen.push_op(i, OP_READ, line, 3);
+        case (k)
+          0: gen.push_op(i, OP_READ, lines[1 + gen.pick(7)], 0);
+          1: gen.push(i, gen.make_request(OP_FENCE, gen.random_line(), 3'd0, '0, 4'd0), 0);
+          2: gen.push_config(i, CFG_SAMPLE_INTERVAL, 32'd1, 0);
+          3: gen.push_add(i, 0, lines[1 + gen.pick(7)], 1, 0, 0);
+          4: gen.push_op(i, OP_ATOMIC_FIRST + 3'(gen.pick(3)), line, 0);
+          default: gen.push_add(i, 0, line, 1, 0, 0);
+        endcase
+      end
+      for (int i = 2; i < PARTS; i++) gen.traffic(i, 20, lines, fp_lines, 0, 0, 0, 0, 0);
+      settle(20000);
+    end
+
+    // a fence right behind a fence, and behind a kind mismatch
+    for (int i = 0; i < PARTS; i++) begin
+      gen.push_add(i, 0, lines[i], 1, 0, 2);
+      gen.push(i, gen.make_request(OP_FENCE, gen.random_line(), 3'd0, '0, 4'd0), 0);
+      gen.push(i, gen.make_request(OP_FENCE, gen.random_line(), 3'd0, '0, 4'd0), 0);
+      gen.push_add(i, 1, lines[i], 1, 0, 0);
+    end
+    settle(20000);
+  endtask
+
+  task automatic power_cycle(logic [LINE_BITS-1:0] lines[$], bit fp_lines[$], int lead);
+    int waited;
+    for (int i = 0; i < PARTS; i++) gen.traffic(i, 3000, lines, fp_lines, 4, 1, 5, 0, 0);
+    step(400);
+    pc_drain_req = 1'b1;
+    waited = 0;
+    while (!pc_drain_done && waited < 40000) begin
+      step(1);
+      waited++;
+    end
+    if (!pc_drain_done) fail("pc_drain_done never rose");
+    drop_stimulus();
+    while (!stimulus_done() && waited < 50000) begin
+      step(1);
+      waited++;
+    end
+
+    // a fence on each subpartition, swept across the rise of pc_iso_en
+    for (int i = 0; i < PARTS; i++) gen.push(i, gen.make_request(OP_FENCE, gen.random_line(), 3'd0, '0, 4'd0), i);
+    step(lead);
+    pc_iso_en = 1'b1;
+    step(12);
+    for (int i = 0; i < PARTS; i++) gen.traffic(i, 3000, lines, fp_lines, 4, 1, 5, 0, 0);
+    step(4);
+    vdds_rst_n = 1'b0;
+    step(6);
+    pc_drain_req = 1'b0;
+    step(20);
+    pc_iso_en = 1'b0;
+    step(3);
+    vdds_rst_n = 1'b1;
+    step(1500);
+    drop_stimulus();
+    settle(40000);
+  endtask
+
+  task automatic test_power();
+    logic [LINE_BITS-1:0] lines[$];
+    bit fp_lines[$];
+    configure(CFG_ENABLE, 32'd1);
+    configure(CFG_INSTALL_THRESHOLD, 32'd1);
+    gen.random_lines(lines, fp_lines, 24, 40);
+    power_cycle(lines, fp_lines, 4);
+    power_cycle(lines, fp_lines, 1);
+  endtask
+
+  task automatic test_config_ops();
+    logic [LINE_BITS-1:0] lines[$];
+    bit fp_lines[$];
+    logic [LINE_BITS-1:0] fresh[$];
+    bit fresh_fp[$];
+    gen.random_lines(lines, fp_lines, 8, 25);
+
+    // enable is clear after reset: nothing is hot
+    nothing_hot = 1'b1;
+    for (int i = 0; i < PARTS; i++) gen.traffic(i, 40, lines, fp_lines, 10, 0, 0, 0, 0);
+    settle(20000);
+    for (int index = 4; index < 16; index++) gen.push_config(0, 4'(index), 32'hFFFF_FFFF, 0);
+    for (int i = 1; i < PARTS; i++) begin
+      gen.push_config(i, CFG_ENABLE, 32'd1, 0);
+      gen.push_config(i, CFG_INSTALL_THRESHOLD, 32'd1, 0);
+    end
+    settle(20000);
+    step(10);
+    for (int i = 0; i < PARTS; i++) gen.traffic(i, 60, lines, fp_lines, 10, 0, 0, 0, 0);
+    settle(20000);
+    nothing_hot = 1'b0;
+
+    // enable, then reconfigure in mid-traffic
+    configure(CFG_INSTALL_THRESHOLD, 32'd0);
+    configure(CFG_ENABLE, 32'd1);
+    warm_up(lines, fp_lines, 16);
+    for (int i = 0; i < PARTS; i++) gen.traffic(i, 300, lines, fp_lines, 5, 0, 5, 1, 0);
+    gen.push_config(0, CFG_SAMPLE_INTERVAL, 32'd3, 40);
+    gen.push_config(0, CFG_INSTALL_THRESHOLD, 32'd4, 40);
+    gen.push_config(0, CFG_AGING_PERIOD, 32'd16, 40);
+    gen.push_config(0, CFG_SAMPLE_INTERVAL, 32'd0, 40);
+    gen.push_config(0, CFG_AGING_PERIOD, 32'd0, 40);
+    gen.push_config(0, CFG_ENABLE, 32'd0, 40);
+    settle(40000);
+
+    // enable clear: hot lines stay, new lines are never installed
+    step(10);
+    gen.random_lines(fresh, fresh_fp, 4, 50);
+    foreach (fresh[k]) no_install[fresh[k]] = 1'b1;
+    line_accepts.delete();
+    for (int i = 0; i < PARTS; i++) begin
+      gen.traffic(i, 100, fresh, fresh_fp, 0, 0, 0, 0, 0);
+      gen.traffic(i, 100, lines, fp_lines, 0, 0, 0, 0, 0);
+    end
+    settle(20000);
+    foreach (lines[k])
+      if (!line_accepts.exists(lines[k])) fail($sformatf("line %h stopped being hot after enable was cleared", lines[k]));
+
+    // other atomics and reads on hot lines, and requests behind them
+    for (int i = 0; i < PARTS; i++) begin
+      gen.push_op(i, OP_ATOMIC_FIRST + 3'(i % 3), lines[i], 2);
+      gen.push_config(i, CFG_SAMPLE_INTERVAL, 32'd1, 0);
+      gen.push_op(i, 3'd5, lines[(i + 1) % 8], 2);
+      gen.push_op(i, 3'd6, lines[(i + 2) % 8], 0);
+    end
+    settle(20000);
+  endtask
+
+  task automatic test_backpressure();
+    logic [LINE_BITS-1:0] lines[$];
+    bit fp_lines[$];
+    configure(CFG_ENABLE, 32'd1);
+    configure(CFG_INSTALL_THRESHOLD, 32'd1);
+    gen.random_lines(lines, fp_lines, 40, 40);
+    home.latency_min = 1;
+    home.latency_max = 64;
+    home.ready_mode = 1;
+    home.ready_percent = 30;
+    for (int i = 0; i < PARTS; i++) gen.traffic(i, 400, lines, fp_lines, 4, 2, 5, 1, 0);
+    settle(60000);
+    home.ready_mode = 2;
+    home.burst_on = 20;
+    home.burst_off = 150;
+    for (int i = 0; i < PARTS; i++) gen.traffic(i, 300, lines, fp_lines, 4, 2, 5, 1, 0);
+    settle(60000);
+    home.ready_mode = 3;
+    home.latency_min = 64;
+    for (int i = 0; i < PARTS; i++) gen.traffic(i, 300, lines, fp_lines, 4, 2, 5, 0, 0);
+    settle(60000);
+    home.ready_mode = 1;
+    home.ready_percent = 60;
+    home.latency_min = 1;
+  endtask
+
+  task automatic test_random();
+    logic [LINE_BITS-1:0] lines[$];
+    bit fp_lines[$];
+    int roll;
+    int gap;
+    configure(CFG_ENABLE, 32'd1);
+    configure(CFG_INSTALL_THRESHOLD, 32'(gen.pick(4)));
+    configure(CFG_SAMPLE_INTERVAL, 32'(gen.pick(3)));
+    gen.random_lines(lines, fp_lines, 36 + gen.pick(16), 40);
+    home.latency_min = 1;
+    home.latency_max = 8 + gen.pick(57);
+    home.ready_mode = 1;
+    home.ready_percent = 40 + gen.pick(61);
+    for (int i = 0; i < PARTS; i++) begin
+      for (int k = 0; k < 700; k++) begin
+        roll = gen.pick(100);
+        gap = gen.pick(4) == 0 ? gen.pick(6) : 0;
+        if (roll < 40) gen.push_add(i, 0, lines[gen.pick(lines.size())], gen.pick(3) == 0, 0, gap);
+        else if (roll < 65) gen.push_add(i, 1, lines[gen.pick(lines.size())], gen.pick(3) == 0, gen.pick(10) == 0, gap);
+        else if (roll < 75) gen.push_op(i, OP_READ, lines[gen.pick(lines.size())], gap);
+        else if (roll < 81) gen.push_op(i, OP_ATOMIC_FIRST + 3'(gen.pick(3)), lines[gen.pick(lines.size())], gap);
+        else if (roll < 84) gen.push(i, gen.make_request(OP_FENCE, gen.random_line(), 3'(gen.pick(8)), gen.random_data(0, 0), 4'(gen.next_random())), gap);
+        else if (roll < 86) begin
+          case (gen.pick(6))
+            0: gen.push_config(i, CFG_INSTALL_THRESHOLD, 32'(gen.pick(5)), gap);
+            1: gen.push_config(i, CFG_SAMPLE_INTERVAL, 32'(gen.pick(3)), gap);
+            2: gen.push_config(i, CFG_AGING_PERIOD, gen.pick(2) ? 32'd64 : 32'd0, gap);
+            3: gen.push_config(i, 4'(4 + gen.pick(12)), gen.next_random(), gap);
+            default: gen.push_config(i, CFG_ENABLE, 32'd1, gap);
+          endcase
+        end else gen.push_add(i, gen.pick(2) == 0, gen.random_line(), 0, 0, gap);
+      end
+    end
+    settle(80000);
+  endtask
+
+  task automatic test_murphi();
+    logic [LINE_BITS-1:0] lines[$];
+    bit fp_lines[$];
+    logic [LINE_BITS-1:0] pair[2];
+    int roll;
+    configure(CFG_ENABLE, 32'd1);
+    configure(CFG_INSTALL_THRESHOLD, 32'd1);
+    configure(CFG_AGING_PERIOD, 32'd0);
+    gen.random_lines(lines, fp_lines, 31, 0);
+    warm_up(lines, fp_lines, 12);
+
+    // two subpartitions, two lines and the last slot
+    pair[0] = gen.random_line();
+    pair[1] = gen.random_line();
+    for (int i = 0; i < 2; i++) begin
+      for (int k = 0; k < 90; k++) begin
+        roll = gen.pick(10);
+        if (roll < 4) gen.push_add(i, 0, pair[gen.pick(2)], gen.pick(2) == 0, 0, gen.pick(4));
+        else if (roll < 7) gen.push_op(i, OP_READ, pair[gen.pick(2)], gen.pick(4));
+        else if (roll < 8) gen.push(i, gen.make_request(OP_FENCE, gen.random_line(), 3'd0, '0, 4'd0), gen.pick(4));
+        else if (roll < 9) gen.push_add(i, 1, pair[gen.pick(2)], 1, 0, gen.pick(4));
+        else gen.push_op(i, OP_ATOMIC_FIRST, pair[gen.pick(2)], gen.pick(4));
+      end
+    end
+    for (int i = 2; i < PARTS; i++) gen.traffic(i, 120, lines, fp_lines, 0, 0, 0, 6, 0);
+    settle(60000);
+  endtask
+
+  // MAIN
+
+  initial begin
+    int unsigned seed;
+    model = new();
+    cycle = 0;
+    checking = 1'b0;
+    last_transfer = 0;
+    vdds_history = '0;
+    rst_history = '0;
+    vdds_low_count = 0;
+    rst_low_count = 0;
+    vdds_rise = 0;
+    last_reset_low = 0;
+    iso_sampled = 1'b0;
+    clamped = 1'b0;
+    drain_req_sampled = 1'b0;
+    drain_closed = 1'b0;
+    drain_done_at = 0;
+    writes_sent = 0;
+    writes_before_vdds = 0;
+    nothing_hot = 1'b0;
+    window_start = 0;
+    window_end = 0;
+    window_words = 0;
+    phase_accepts = 0;
+    count_transfers = 0;
+    count_accepts = 0;
+    count_declines = 0;
+    count_holds = 0;
+    count_releases = 0;
+    count_home_writes = 0;
+    count_trailing = 0;
+    for (int i = 0; i < PARTS; i++) begin
+      busy[i] = 1'b0;
+      taken[i] = 1'b0;
+      idle[i] = 0;
+      hold_open[i] = 1'b0;
+      hold_since[i] = 0;
+      trailing_due[i] = 1'b0;
+      expect_ready[i] = 1'b0;
+      current[i] = '0;
+      for (int k = 0; k < 8; k++) flight[i][k].valid = 1'b0;
+    end
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    gen = new(seed);
+    home.seed(seed);
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+
+    // both resets from the start
+    rst_n = 1'b0;
+    vdds_rst_n = 1'b0;
+    pc_drain_req = 1'b0;
+    pc_iso_en = 1'b0;
+    scan_en = 1'b0;
+    scan_mode = 1'b0;
+    scan_in = '0;
+    req_valid = '0;
+    step(6);
+    checking = 1'b1;
+    step(74);
+    rst_n = 1'b1;
+    vdds_rst_n = 1'b1;
+    step(4);
+
+    case (test_name)
+      "workload": test_workload();
+      "read_hold": test_read_hold();
+      "evict_read": test_evict_read();
+      "mixed_kind": test_mixed_kind();
+      "resets": test_resets();
+      "fence": test_fence();
+      "power": test_power();
+      "config_ops": test_config_ops();
+      "backpressure": test_backpressure();
+      "random": test_random();
+      "murphi": test_murphi();
+      default: fail({"unknown test ", test_name});
+    endcase
+    finish_checks();
+    finish();
+  end
+
+  // WATCHDOG
+  initial begin
+    longint limit;
+    limit = 400000;
+    void'($value$plusargs("watchdog=%d", limit));
+    repeat (limit) @(posedge clk);
+    fail($sformatf("watchdog: the run did not end within %0d cycles", limit));
+    finish();
+  end
+
+endmodule
