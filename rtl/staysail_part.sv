@@ -113,7 +113,7 @@ module staysail_part
     if (!reset_n) begin
       p0_valid <= 1'b0;
     end else begin
-      p0_valid <= sp_req_valid && sp_req_ready;
+      p0_valid <= sp_req_valid && ready;
     end
   end
 
@@ -285,16 +285,19 @@ module staysail_part
 
   assign accept_slot = p1_hit_slot & {HOT_LINES{p1_valid && add_accept}};
 
+  logic decision_accept;
+  logic decision_wait;
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      sp_dec_accept <= 1'b0;
-      sp_dec_wait <= 1'b0;
+      decision_accept <= 1'b0;
+      decision_wait <= 1'b0;
       hrq_valid <= 1'b0;
       fnc_req <= 1'b0;
       cfg_valid <= 1'b0;
     end else begin
-      sp_dec_accept <= p1_valid && (add_accept || fence_ok || config_ok);
-      sp_dec_wait <= p1_valid && (table_wait || hold_open);
+      decision_accept <= p1_valid && (add_accept || fence_ok || config_ok);
+      decision_wait <= p1_valid && (table_wait || hold_open);
       hrq_valid <= p1_valid && drain_request;
       fnc_req <= p1_valid && fence_ok && !wait_fence;
       cfg_valid <= p1_valid && config_ok;
@@ -306,6 +309,11 @@ module staysail_part
     cfg_index <= p1_addr[3:0];
     cfg_data <= p1_data[WORD_BITS-1:0];
   end
+
+  // The reset asserts asynchronously, so the stream outputs are gated with it to show neither ready nor a
+  // decision at the first edge of a reset.
+  assign sp_dec_accept = decision_accept && reset_n;
+  assign sp_dec_wait = decision_wait && reset_n;
 
   // HOLD
   // A free or restore of a slot in the decision's own cycle already counts for the hold. A trailing fence
@@ -321,9 +329,11 @@ module staysail_part
   assign release_now = hold_open && !p1_valid && (wait_slot == '0) && !wait_fence;
   assign hold_open_next = (hold_open && !release_now) || (p1_valid && table_wait);
 
+  // A hold is open with no condition at reset, so a request that was held when the reset came is released in
+  // the first cycle after it.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      hold_open <= 1'b0;
+      hold_open <= 1'b1;
       wait_slot <= '0;
       wait_fence <= 1'b0;
       sp_release <= 1'b0;
@@ -406,20 +416,24 @@ module staysail_part
   logic [COUNT_BITS+1:0] credit_need;
   logic                  credit_ok;
 
+  logic ready;
+
   assign credit_need = (COUNT_BITS+2)'(queue_count)
                      + (COUNT_BITS+2)'(p1_valid && p1_add && p1_hit)
                      + (COUNT_BITS+2)'(p0_valid && p0_add)
-                     + (COUNT_BITS+2)'(sp_req_ready)
+                     + (COUNT_BITS+2)'(ready)
                      + (COUNT_BITS+2)'(1);
   assign credit_ok = credit_need <= (COUNT_BITS+2)'(QUEUE_DEPTH);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      sp_req_ready <= 1'b0;
+      ready <= 1'b0;
     end else begin
-      sp_req_ready <= credit_ok && !p0_may_hold && !hold_open_next && !release_now;
+      ready <= credit_ok && !p0_may_hold && !hold_open_next && !release_now;
     end
   end
+
+  assign sp_req_ready = ready && reset_n;
 
   // LANE PIPELINE CONTROL
   // Stages 0 to 4 are P3, P4, P5, P6 and W. The forwarding compare of the issuing word against them is
@@ -556,8 +570,8 @@ module staysail_part
   logic busy_next;
 
   assign busy_next = p0_valid || p1_valid || (queue_count != '0) || (stage_valid != '0) || drain_busy
-                  || hold_open || sp_release || sp_dec_accept || sp_dec_wait || hrq_valid || fnc_req
-                  || smp_valid || cfg_valid || (command != TBL_NONE) || clear || fence_done || !sp_req_ready;
+                  || hold_open || sp_release || decision_accept || decision_wait || hrq_valid || fnc_req
+                  || smp_valid || cfg_valid || (command != TBL_NONE) || clear || fence_done || !ready;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
