@@ -102,6 +102,7 @@ module staysail_part
   end
 
   // P0 INPUT REGISTER
+  logic                  ready;
   logic                  p0_valid;
   logic [LINE_BITS-1:0]  p0_addr;
   logic [2:0]            p0_op;
@@ -415,8 +416,6 @@ module staysail_part
   // this edge, and one more that this ready lets through.
   logic [COUNT_BITS+1:0] credit_need;
   logic                  credit_ok;
-
-  logic ready;
 
   assign credit_need = (COUNT_BITS+2)'(queue_count)
                      + (COUNT_BITS+2)'(p1_valid && p1_add && p1_hit)
