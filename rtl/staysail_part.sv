@@ -566,9 +566,10 @@ module staysail_part
   );
 
   // BUSY
+  // The inputs are included, so the edge after a transfer, a table command or a fence release is not gated.
   logic busy_next;
 
-  assign busy_next = p0_valid || p1_valid || (queue_count != '0) || (stage_valid != '0) || drain_busy
+  assign busy_next = (sp_req_valid && ready) || (tbl_cmd != TBL_NONE) || tbl_clear || fnc_release || p0_valid || p1_valid || (queue_count != '0) || (stage_valid != '0) || drain_busy
                   || hold_open || sp_release || decision_accept || decision_wait || hrq_valid || fnc_req
                   || smp_valid || cfg_valid || (command != TBL_NONE) || clear || fence_done || !ready;
 
