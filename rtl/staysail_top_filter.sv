@@ -22,10 +22,26 @@ module staysail_top_filter
   logic [COUNTERS-1:0][3:0] bank1;
   logic [HASH_BITS-1:0]     index0;
   logic [HASH_BITS-1:0]     index1;
+  logic [15:0]              row0;
+  logic [15:0]              column0;
+  logic [15:0]              row1;
+  logic [15:0]              column1;
+  logic [COUNTERS-1:0]      select0;
+  logic [COUNTERS-1:0]      select1;
+  logic [COUNTERS-1:0]      load0;
+  logic [COUNTERS-1:0]      load1;
+  logic [COUNTERS-1:0]      hold0;
+  logic [COUNTERS-1:0]      hold1;
+  logic [COUNTERS-1:0][3:0] bank0_next;
+  logic [COUNTERS-1:0][3:0] bank1_next;
+  logic [3:0]               count0;
+  logic [3:0]               count1;
   logic [3:0]               next0;
   logic [3:0]               next1;
   logic [3:0]               smaller;
   logic                     update;
+  logic                     halve;
+  logic                     write;
   logic                     reached;
 
   // HASHES
@@ -47,32 +63,59 @@ module staysail_top_filter
   assign index0 = fold_plain(sample_line);
   assign index1 = fold_rotated(sample_line);
 
+  // COUNTER SELECT
+  // Each index is decoded as a 16 x 16 one-hot grid, and the same select lines drive the read
+  // and the write of the counter.
+  assign row0 = 16'd1 << index0[7:4];
+  assign column0 = 16'd1 << index0[3:0];
+  assign row1 = 16'd1 << index1[7:4];
+  assign column1 = 16'd1 << index1[3:0];
+
+  always_comb begin
+    for (int i = 0; i < COUNTERS; i++) begin
+      select0[i] = row0[i / 16] & column0[i % 16];
+      select1[i] = row1[i / 16] & column1[i % 16];
+    end
+  end
+
   // COUNTER READ
-  assign update = sample_valid & enable;
-  assign next0 = (bank0[index0] == 4'hF) ? 4'hF : bank0[index0] + 4'd1;
-  assign next1 = (bank1[index1] == 4'hF) ? 4'hF : bank1[index1] + 4'd1;
+  always_comb begin
+    count0 = '0;
+    count1 = '0;
+    for (int i = 0; i < COUNTERS; i++) begin
+      count0 = count0 | ({4{select0[i]}} & bank0[i]);
+      count1 = count1 | ({4{select1[i]}} & bank1[i]);
+    end
+  end
+
+  assign next0 = (count0 == 4'hF) ? 4'hF : count0 + 4'd1;
+  assign next1 = (count1 == 4'hF) ? 4'hF : count1 + 4'd1;
   assign smaller = (next0 < next1) ? next0 : next1;
   assign reached = (smaller >= install_threshold);
 
   // COUNTER UPDATE
-  // Halving takes the cycle and drops a sample that meets it, which only delays that line.
-  always_ff @(posedge clk) begin
+  // A reset halves every counter each cycle instead of loading zero, which saves a gate per flop.
+  // Every reset lasts far more than the four cycles this takes. Halving takes the cycle and drops
+  // a sample that meets it, which only delays that line. Load, halve and hold are exclusive, so
+  // each counter bit is a single AND-OR of the three.
+  assign halve = age_tick | clear;
+  assign update = sample_valid & enable;
+  assign write = update & ~halve;
+
+  always_comb begin
     for (int i = 0; i < COUNTERS; i++) begin
-      if (clear) begin
-        bank0[i] <= 4'd0;
-        bank1[i] <= 4'd0;
-      end else if (age_tick) begin
-        bank0[i] <= bank0[i] >> 1;
-        bank1[i] <= bank1[i] >> 1;
-      end else begin
-        if (update && index0 == HASH_BITS'(i)) begin
-          bank0[i] <= next0;
-        end
-        if (update && index1 == HASH_BITS'(i)) begin
-          bank1[i] <= next1;
-        end
-      end
+      load0[i] = write & select0[i];
+      load1[i] = write & select1[i];
+      hold0[i] = ~(load0[i] | halve);
+      hold1[i] = ~(load1[i] | halve);
+      bank0_next[i] = ({4{load0[i]}} & next0) | ({4{halve}} & (bank0[i] >> 1)) | ({4{hold0[i]}} & bank0[i]);
+      bank1_next[i] = ({4{load1[i]}} & next1) | ({4{halve}} & (bank1[i] >> 1)) | ({4{hold1[i]}} & bank1[i]);
     end
+  end
+
+  always_ff @(posedge clk) begin
+    bank0 <= bank0_next;
+    bank1 <= bank1_next;
   end
 
   // CANDIDATE REGISTER
