@@ -58,7 +58,7 @@ module staysail_part
   output logic                   part_busy
 );
 
-  localparam int QUEUE_DEPTH = 8;
+  localparam int QUEUE_DEPTH = 6;                  // full rate needs 5, see READY
   localparam int COUNT_BITS = $clog2(QUEUE_DEPTH + 1);
   localparam int ADDR_BITS = SLOT_BITS + 2;
   localparam int WORD_ADDR_BITS = SLOT_BITS + CHUNK_BITS;

@@ -64,10 +64,10 @@ module staysail_part_queue
       entry_valid <= '0;
     end else begin
       if (push) begin
-        tail <= tail + POINTER_BITS'(1);
+        tail <= (tail == POINTER_BITS'(DEPTH - 1)) ? '0 : tail + POINTER_BITS'(1);
       end
       if (pop) begin
-        head <= head + POINTER_BITS'(1);
+        head <= (head == POINTER_BITS'(DEPTH - 1)) ? '0 : head + POINTER_BITS'(1);
       end
       count <= count + COUNT_BITS'(push) - COUNT_BITS'(pop);
       for (int e = 0; e < DEPTH; e++) begin
