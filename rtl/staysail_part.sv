@@ -273,7 +273,9 @@ module staysail_part
   assign slot_other_kind = (p1_hit_slot & partial_held & (p1_fp ? ~partial_fp : partial_fp)) != '0;
   assign slot_waited = (p1_hit_slot & wait_slot) != '0;
 
-  assign add_accept = p1_add && slot_hot && !slot_draining && !slot_other_kind;
+  // The request behind a hold opener is decided with its wait forced high. An add there is declined, so it
+  // reaches the home bank after the held request and never enters the partial ahead of it.
+  assign add_accept = p1_add && slot_hot && !slot_draining && !slot_other_kind && !hold_open;
   assign add_wait = p1_add && slot_hot && slot_other_kind;
   assign read_wait = p1_read && slot_hot;
   assign fence_ok = p1_fence && !clear && !p1_cleared;
