@@ -85,7 +85,8 @@ module staysail_fp32_add
 
   assign big_extended = {1'b0, s1_big, 3'b000};
   assign small_extended = {1'b0, s1_small};
-  assign raw_sum = s1_subtract ? (big_extended - small_extended) : (big_extended + small_extended);
+  // One adder serves both signs: a subtraction adds the complement and a carry in.
+  assign raw_sum = big_extended + (small_extended ^ {28{s1_subtract}}) + {27'd0, s1_subtract};
 
   always_comb begin
     leading_zeros = 5'd0;
