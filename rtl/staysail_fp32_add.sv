@@ -29,6 +29,8 @@ module staysail_fp32_add
   logic [30:0] small_magnitude;
   logic [23:0] big_mantissa;
   logic [23:0] small_mantissa;
+  logic [7:0]  a_minus_b;
+  logic [7:0]  b_minus_a;
   logic [7:0]  exponent_difference;
   logic [4:0]  align_shift;
   logic [50:0] small_wide;
@@ -49,7 +51,10 @@ module staysail_fp32_add
 
   assign big_mantissa = {big_magnitude[30:23] != 8'd0, big_magnitude[22:0]};
   assign small_mantissa = {small_magnitude[30:23] != 8'd0, small_magnitude[22:0]};
-  assign exponent_difference = big_magnitude[30:23] - small_magnitude[30:23];
+  // Both differences are formed beside the magnitude compare, which keeps the subtraction off the swap path.
+  assign a_minus_b = a_magnitude[30:23] - b_magnitude[30:23];
+  assign b_minus_a = b_magnitude[30:23] - a_magnitude[30:23];
+  assign exponent_difference = swap ? b_minus_a : a_minus_b;
 
   // Shifts of 27 and more leave only the sticky bit.
   assign align_shift = (exponent_difference > 8'd27) ? 5'd27 : exponent_difference[4:0];
