@@ -51,6 +51,7 @@ module staysail_fp32_add
 
   assign big_mantissa = {big_magnitude[30:23] != 8'd0, big_magnitude[22:0]};
   assign small_mantissa = {small_magnitude[30:23] != 8'd0, small_magnitude[22:0]};
+
   // Both differences are formed beside the magnitude compare, which keeps the subtraction off the swap path.
   assign a_minus_b = a_magnitude[30:23] - b_magnitude[30:23];
   assign b_minus_a = b_magnitude[30:23] - a_magnitude[30:23];
