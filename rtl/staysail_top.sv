@@ -217,6 +217,8 @@ module staysail_top
   logic [LINE_BITS-1:0]              sample_line;
   logic                              sample_hit;
   logic [SLOT_BITS-1:0]              sample_slot;
+  logic [7:0]                        sample_index0;
+  logic [7:0]                        sample_index1;
   logic                              filter_clk;
   logic                              filter_clock_enable;
   logic                              sample_in_table;
@@ -794,17 +796,19 @@ module staysail_top
   );
 
   staysail_top_sample_merge u_sample_merge (
-    .clk          (sample_clk),
-    .clear        (clear),
-    .smp_valid    (smp_valid),
-    .smp_line     (smp_line),
-    .smp_hit      (smp_hit),
-    .smp_slot     (smp_slot),
-    .sample_valid (sample_valid),
-    .sample_line  (sample_line),
-    .sample_hit   (sample_hit),
-    .sample_slot  (sample_slot),
-    .clock_enable (sample_clock_enable)
+    .clk           (sample_clk),
+    .clear         (clear),
+    .smp_valid     (smp_valid),
+    .smp_line      (smp_line),
+    .smp_hit       (smp_hit),
+    .smp_slot      (smp_slot),
+    .sample_valid  (sample_valid),
+    .sample_line   (sample_line),
+    .sample_hit    (sample_hit),
+    .sample_slot   (sample_slot),
+    .sample_index0 (sample_index0),
+    .sample_index1 (sample_index1),
+    .clock_enable  (sample_clock_enable)
   );
 
   // COUNTING FILTER
@@ -823,6 +827,8 @@ module staysail_top
     .age_tick          (age_tick),
     .sample_valid      (sample_valid),
     .sample_line       (sample_line),
+    .sample_index0     (sample_index0),
+    .sample_index1     (sample_index1),
     .sample_in_table   (sample_in_table),
     .candidate_valid   (candidate_valid),
     .candidate_line    (candidate_line),

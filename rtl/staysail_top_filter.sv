@@ -9,6 +9,8 @@ module staysail_top_filter
   input  logic                 age_tick,
   input  logic                 sample_valid,
   input  logic [LINE_BITS-1:0] sample_line,
+  input  logic [7:0]           sample_index0,
+  input  logic [7:0]           sample_index1,
   input  logic                 sample_in_table,
   output logic                 candidate_valid,
   output logic [LINE_BITS-1:0] candidate_line,
@@ -20,8 +22,6 @@ module staysail_top_filter
 
   logic [COUNTERS-1:0][3:0] bank0;
   logic [COUNTERS-1:0][3:0] bank1;
-  logic [HASH_BITS-1:0]     index0;
-  logic [HASH_BITS-1:0]     index1;
   logic [15:0]              row0;
   logic [15:0]              column0;
   logic [15:0]              row1;
@@ -44,32 +44,14 @@ module staysail_top_filter
   logic                     write;
   logic                     reached;
 
-  // HASHES
-  // Bank 0 folds the line by XOR of its four bytes and the top two bits. Bank 1 rotates byte k
-  // left by 3k bits before the same fold, so two lines that share a bank 0 index seldom share
-  // the bank 1 index.
-  function automatic logic [HASH_BITS-1:0] fold_plain(input logic [LINE_BITS-1:0] line);
-    return line[7:0] ^ line[15:8] ^ line[23:16] ^ line[31:24] ^ {6'd0, line[33:32]};
-  endfunction
-
-  function automatic logic [HASH_BITS-1:0] fold_rotated(input logic [LINE_BITS-1:0] line);
-    return line[7:0]
-         ^ {line[12:8], line[15:13]}
-         ^ {line[17:16], line[23:18]}
-         ^ {line[30:24], line[31]}
-         ^ {2'd0, line[33:32], 4'd0};
-  endfunction
-
-  assign index0 = fold_plain(sample_line);
-  assign index1 = fold_rotated(sample_line);
-
   // COUNTER SELECT
-  // Each index is decoded as a 16 x 16 one-hot grid, and the same select lines drive the read
-  // and the write of the counter.
-  assign row0 = 16'd1 << index0[7:4];
-  assign column0 = 16'd1 << index0[3:0];
-  assign row1 = 16'd1 << index1[7:4];
-  assign column1 = 16'd1 << index1[3:0];
+  // The bank indices are hashes of the line, formed one stage earlier in the sample merge. Each
+  // index is decoded as a 16 x 16 one-hot grid, and the same select lines drive the read and the
+  // write of the counter.
+  assign row0 = 16'd1 << sample_index0[7:4];
+  assign column0 = 16'd1 << sample_index0[3:0];
+  assign row1 = 16'd1 << sample_index1[7:4];
+  assign column1 = 16'd1 << sample_index1[3:0];
 
   always_comb begin
     for (int i = 0; i < COUNTERS; i++) begin

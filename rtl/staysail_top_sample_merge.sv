@@ -1,7 +1,9 @@
 // Round-robin merge of the eight sample streams into one filter update per cycle.
 module staysail_top_sample_merge
   import staysail_pkg::*;
-(
+#(
+  parameter int HASH_BITS = 8
+) (
   input  logic                                 clk,
   input  logic                                 clear,
   input  logic [PARTS-1:0]                     smp_valid,
@@ -12,6 +14,8 @@ module staysail_top_sample_merge
   output logic [LINE_BITS-1:0]                 sample_line,
   output logic                                 sample_hit,
   output logic [SLOT_BITS-1:0]                 sample_slot,
+  output logic [HASH_BITS-1:0]                 sample_index0,
+  output logic [HASH_BITS-1:0]                 sample_index1,
   output logic                                 clock_enable
 );
 
@@ -61,6 +65,22 @@ module staysail_top_sample_merge
     end
   end
 
+  // FILTER HASHES
+  // Bank 0 folds the line by XOR of its four bytes and the top two bits. Bank 1 rotates byte k
+  // left by 3k bits before the same fold, so two lines that share a bank 0 index seldom share
+  // the bank 1 index.
+  function automatic logic [HASH_BITS-1:0] fold_plain(input logic [LINE_BITS-1:0] line);
+    return line[7:0] ^ line[15:8] ^ line[23:16] ^ line[31:24] ^ {6'd0, line[33:32]};
+  endfunction
+
+  function automatic logic [HASH_BITS-1:0] fold_rotated(input logic [LINE_BITS-1:0] line);
+    return line[7:0]
+         ^ {line[12:8], line[15:13]}
+         ^ {line[17:16], line[23:18]}
+         ^ {line[30:24], line[31]}
+         ^ {2'd0, line[33:32], 4'd0};
+  endfunction
+
   // FILTER UPDATE REGISTER
   always_ff @(posedge clk) begin
     if (clear) begin
@@ -79,6 +99,8 @@ module staysail_top_sample_merge
       sample_line <= buffer_line[pick];
       sample_hit <= buffer_hit[pick];
       sample_slot <= buffer_slot[pick];
+      sample_index0 <= fold_plain(buffer_line[pick]);
+      sample_index1 <= fold_rotated(buffer_line[pick]);
     end
   end
 
