@@ -135,6 +135,7 @@ package staysail_model_pkg;
     history_t history[PARTS][$];
     longint now;
     int errors;
+    int kinds[string];
     longint writes_matched;
     longint writes_discarded;
     longint words_accepted;
@@ -147,9 +148,19 @@ package staysail_model_pkg;
       words_accepted = 0;
     endfunction
 
+    // Print the first few errors of each kind, named by the text ahead of its first comma.
     function void error(string text);
+      string kind;
+      kind = text;
+      for (int i = 0; i < text.len(); i++) begin
+        if (text[i] == ",") begin
+          kind = text.substr(0, i - 1);
+          break;
+        end
+      end
       errors++;
-      if (errors <= 20) $display("BENCH ERROR cycle %0d: %s", now, text);
+      kinds[kind] = kinds.exists(kind) ? kinds[kind] + 1 : 1;
+      if (kinds[kind] <= 3 && errors <= 60) $display("BENCH ERROR cycle %0d: %s", now, text);
     endfunction
 
     function word_key_t word_key(logic [LINE_BITS-1:0] line, logic [CHUNK_BITS-1:0] chunk, int lane);

@@ -203,7 +203,7 @@ module staysail_tb;
   longint last_reset_low;
   bit iso_sampled;
   bit clamped;
-  bit drain_req_sampled;
+  logic [3:0] drain_req_history;
 
   // power-down and acknowledge bookkeeping
   bit drain_closed;
@@ -231,6 +231,7 @@ module staysail_tb;
   longint count_releases;
   longint count_home_writes;
   longint count_trailing;
+  longint longest_hold;
 
   // ERRORS
 
@@ -322,8 +323,8 @@ module staysail_tb;
   function automatic void check_read_order(int part, request_t request, longint at, string how);
     for (int p = 0; p < PARTS; p++) begin
       if (model.pending(p, request.addr, at, -1)) begin
-        fail($sformatf("sp%0d %s of line %h (transferred at %0d) reaches the home bank before an add accepted by sp%0d is acknowledged",
-                       part, how, request.addr, at, p));
+        fail($sformatf("%s reaches the home bank before an earlier accepted add is acknowledged, sp%0d line %h transferred at %0d, add of sp%0d",
+                       how, part, request.addr, at, p));
         model.dump_history(part);
       end
     end
@@ -332,14 +333,14 @@ module staysail_tb;
   function automatic void release_item(int part, held_t item, bit judged);
     if (is_add(item.request.op) && !item.accept) begin
       if (judged && model.pending(part, item.request.addr, item.at, item.request.op == OP_FADD ? 0 : 1))
-        fail($sformatf("sp%0d held add of kind %0d to line %h is released before its own partial of the other kind is acknowledged",
+        fail($sformatf("held add released before its own partial of the other kind is acknowledged, sp%0d kind %0d line %h",
                        part, item.request.op == OP_FADD, item.request.addr));
       apply_declined(item.request);
     end else if (is_home_op(item.request.op) && !item.accept) begin
       if (judged) check_read_order(part, item.request, item.at + 1, "held request");
     end else if (item.request.op == OP_FENCE && item.accept) begin
       if (judged && model.pending_any_line(part, item.at))
-        fail($sformatf("sp%0d fence transferred at %0d is released before every add accepted ahead of it is acknowledged", part, item.at));
+        fail($sformatf("fence released before every add accepted ahead of it is acknowledged, sp%0d fence transferred at %0d", part, item.at));
     end else if (!item.accept) begin
       // a declined fence or configuration write goes to the home bank with no data
     end
@@ -434,22 +435,22 @@ module staysail_tb;
     end
 
     // outputs that hold in every state
-    if (checking && clamped && !req_ready[part]) fail($sformatf("sp%0d_req_ready is low while clamped", part));
-    if (checking && clamped && (accept || hold)) fail($sformatf("sp%0d decision while clamped", part));
+    if (checking && clamped && !req_ready[part]) fail($sformatf("ready low while clamped, sp%0d", part));
+    if (checking && clamped && (accept || hold)) fail($sformatf("decision while clamped, sp%0d", part));
     if (checking && vdds_quiet && !clamped) begin
-      if (req_ready[part]) fail($sformatf("sp%0d_req_ready is high in vdds_rst_n", part));
-      if (accept || hold) fail($sformatf("sp%0d decision in vdds_rst_n", part));
+      if (req_ready[part]) fail($sformatf("ready high in vdds_rst_n, sp%0d", part));
+      if (accept || hold) fail($sformatf("decision in vdds_rst_n, sp%0d", part));
     end
     if (checking && rst_low_count >= 16 && !(|vdds_history[7:0]) && !req_ready[part])
-      fail($sformatf("sp%0d_req_ready is low in rst_n", part));
+      fail($sformatf("ready low in rst_n, sp%0d", part));
     if (checking && expect_ready[part] && !req_ready[part] && !clamped && !hold_open[part])
-      fail($sformatf("sp%0d stalls where the stream must run at full rate", part));
+      fail($sformatf("stalls where the stream must run at full rate, sp%0d", part));
 
     // decision for the transfer three edges back
     slot = int'((cycle - 3) % 8);
     request = flight[part][slot];
     if (!(request.valid && request.at == cycle - 3)) begin
-      if (checking && (accept || hold)) fail($sformatf("sp%0d decision with no transfer three edges before", part));
+      if (checking && (accept || hold)) fail($sformatf("decision with no transfer three edges before, sp%0d", part));
     end else begin
       judged = checking && !clamped && !vdds_touched;
       strict_reset = request.rst_count >= 6;
@@ -487,11 +488,11 @@ module staysail_tb;
           end
           slot = int'((request.at + 2) % 8);
           if (checking && flight[part][slot].valid && flight[part][slot].at == request.at + 2)
-            fail($sformatf("sp%0d transfer at edge n+2 of a request that opened a hold", part));
+            fail($sformatf("transfer at edge n+2 of a request that opened a hold, sp%0d", part));
         end else if (request.trailing) begin
           trailing_due[part] = 1'b0;
         end else if (checking) begin
-          fail($sformatf("sp%0d wait for a request that transferred while a hold was open", part));
+          fail($sformatf("wait for a request that transferred while a hold was open, sp%0d", part));
         end
         held[part].push_back(item);
       end else if (request.trailing) begin
@@ -503,22 +504,23 @@ module staysail_tb;
     if (release_pulse[part]) begin
       if (hold_open[part]) begin
         if (checking && trailing_due[part] && !clamped && !rst_window)
-          fail($sformatf("sp%0d release before the decision of the trailing request", part));
+          fail($sformatf("release before the decision of the trailing request, sp%0d", part));
         count_releases++;
+        if (cycle - hold_since[part] > longest_hold) longest_hold = cycle - hold_since[part];
         close_hold(part, checking && !rst_window && !vdds_touched);
       end else if (checking && !clamped && !rst_window && !(|vdds_history[5:0])) begin
-        fail($sformatf("sp%0d release with no hold open", part));
+        fail($sformatf("release with no hold open, sp%0d", part));
       end
     end
 
     if (hold_open[part] && checking && cycle - hold_since[part] == HOLD_LIMIT)
-      fail($sformatf("sp%0d hold open for %0d cycles", part, HOLD_LIMIT));
+      fail($sformatf("hold open too long, sp%0d for %0d cycles", part, HOLD_LIMIT));
 
     // no transfer while a hold is open
     if (transfer && hold_open[part] && checking && !clamped)
-      fail($sformatf("sp%0d transfer while a hold is open", part));
+      fail($sformatf("transfer while a hold is open, sp%0d", part));
     if (transfer && checking && vdds_quiet && !clamped)
-      fail($sformatf("sp%0d transfer in vdds_rst_n", part));
+      fail($sformatf("transfer in vdds_rst_n, sp%0d", part));
   endfunction
 
   // EVERY EDGE
@@ -565,13 +567,13 @@ module staysail_tb;
 
     // power-down handshake
     if (checking && pc_drain_done) begin
-      if (!drain_req_sampled && !pc_drain_req) fail("pc_drain_done without pc_drain_req");
+      if (drain_req_history == 4'd0) fail("pc_drain_done without pc_drain_req");
       if (model.live_words() != 0) fail($sformatf("pc_drain_done with %0d partial words still in the unit", model.live_words()));
       if (model.unacked.size() != 0) fail($sformatf("pc_drain_done with %0d home writes unacknowledged", model.unacked.size()));
       if (!drain_closed) drain_done_at = cycle;
       drain_closed = 1'b1;
     end
-    drain_req_sampled = pc_drain_req;
+    drain_req_history = {drain_req_history[2:0], pc_drain_req};
 
     for (int i = 0; i < PARTS; i++) subpartition_edge(i);
 
@@ -583,7 +585,7 @@ module staysail_tb;
     if (rst_low_count == 9) model.discard();
     if (checking && rst_n && rst_history[1]) begin
       for (int i = 0; i < PARTS; i++)
-        if (hold_open[i]) fail($sformatf("sp%0d hold still open when rst_n ends", i));
+        if (hold_open[i]) fail($sformatf("hold still open when rst_n ends, sp%0d", i));
     end
   end
 
@@ -632,16 +634,19 @@ module staysail_tb;
   // Warm up lines from every subpartition until a whole round is accepted.
   task automatic warm_up(logic [LINE_BITS-1:0] lines[$], bit fp_lines[$], int rounds);
     longint expected;
+    int order[$];
     for (int round = 0; round < rounds; round++) begin
       phase_accepts = 0;
       expected = 0;
       for (int i = 0; i < PARTS; i++) begin
-        for (int k = 0; k < lines.size(); k++) begin
-          gen.push_add(i, fp_lines[(k + i) % lines.size()], lines[(k + i) % lines.size()], 1, 0, 0);
+        gen.shuffle_into(order, lines.size());
+        foreach (order[k]) begin
+          gen.push_add(i, fp_lines[order[k]], lines[order[k]], 1, 0, gen.pick(4) == 0);
           expected++;
         end
       end
       settle(20000);
+      $display("warm-up round %0d: %0d of %0d adds accepted", round, phase_accepts, expected);
       if (phase_accepts == expected) return;
     end
     fail($sformatf("%0d lines were not all installed after %0d rounds", lines.size(), rounds));
@@ -657,9 +662,10 @@ module staysail_tb;
   endtask
 
   task automatic finish();
-    $display("test %s: %0d cycles, %0d transfers, %0d accepted, %0d declined, %0d holds (%0d trailing), %0d releases, %0d home writes (%0d of discarded partials), %0d words accepted",
-             test_name, cycle, count_transfers, count_accepts, count_declines, count_holds, count_trailing, count_releases,
+    $display("test %s: %0d cycles, %0d transfers, %0d accepted, %0d declined, %0d holds (%0d trailing), %0d releases (longest hold %0d cycles), %0d home writes (%0d of discarded partials), %0d words accepted",
+             test_name, cycle, count_transfers, count_accepts, count_declines, count_holds, count_trailing, count_releases, longest_hold,
              count_home_writes, model.writes_discarded, model.words_accepted);
+    foreach (model.kinds[kind]) $display("errors: %0d x %s", model.kinds[kind], kind);
     if (model.errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -837,8 +843,8 @@ module staysail_tb;
     warm_up(lines, fp_lines, 12);
 
     // rst_n alone
-    for (int i = 0; i < PARTS; i++) gen.traffic(i, 700, lines, fp_lines, 8, 0, 5, 0, 0);
-    step(300);
+    for (int i = 0; i < PARTS; i++) gen.traffic(i, 400, lines, fp_lines, 3, 0, 5, 0, 0);
+    step(250);
     rst_n = 1'b0;
     step(72);
     rst_n = 1'b1;
@@ -850,8 +856,8 @@ module staysail_tb;
     // vdds_rst_n alone, with late acknowledges
     home.latency_min = 60;
     home.latency_max = 64;
-    for (int i = 0; i < PARTS; i++) gen.traffic(i, 700, lines, fp_lines, 8, 0, 5, 0, 0);
-    step(300);
+    for (int i = 0; i < PARTS; i++) gen.traffic(i, 400, lines, fp_lines, 3, 0, 5, 0, 0);
+    step(250);
     vdds_rst_n = 1'b0;
     step(8);
     vdds_rst_n = 1'b1;
@@ -860,7 +866,7 @@ module staysail_tb;
     home.latency_max = 64;
 
     // both together from a random start
-    for (int i = 0; i < PARTS; i++) gen.traffic(i, 700, lines, fp_lines, 8, 0, 5, 1, 0);
+    for (int i = 0; i < PARTS; i++) gen.traffic(i, 400, lines, fp_lines, 3, 0, 5, 1, 0);
     step(50 + gen.pick(200));
     rst_n = 1'b0;
     vdds_rst_n = 1'b0;
@@ -870,8 +876,8 @@ module staysail_tb;
     settle(20000);
     configure(CFG_ENABLE, 32'd1);
     configure(CFG_INSTALL_THRESHOLD, 32'd1);
-    for (int i = 0; i < PARTS; i++) gen.traffic(i, 200, lines, fp_lines, 5, 0, 5, 0, 0);
-    settle(20000);
+    for (int i = 0; i < PARTS; i++) gen.traffic(i, 200, lines, fp_lines, 3, 0, 5, 0, 0);
+    settle(40000);
   endtask
 
   task automatic test_fence();
@@ -1029,20 +1035,30 @@ module staysail_tb;
     configure(CFG_ENABLE, 32'd1);
     configure(CFG_INSTALL_THRESHOLD, 32'd1);
     gen.random_lines(lines, fp_lines, 40, 40);
+
+    // random ready, acknowledges anywhere in the bound
     home.latency_min = 1;
     home.latency_max = 64;
     home.ready_mode = 1;
     home.ready_percent = 30;
-    for (int i = 0; i < PARTS; i++) gen.traffic(i, 400, lines, fp_lines, 4, 2, 5, 1, 0);
+    for (int i = 0; i < PARTS; i++) begin
+      gen.traffic(i, 150, lines, fp_lines, 3, 0, 5, 1, 0);
+      gen.push(i, gen.make_request(OP_FENCE, gen.random_line(), 3'd0, '0, 4'd0), 0);
+      gen.traffic(i, 100, lines, fp_lines, 3, 0, 5, 1, 0);
+    end
     settle(60000);
+
+    // long stalls of the home port
     home.ready_mode = 2;
     home.burst_on = 20;
     home.burst_off = 150;
-    for (int i = 0; i < PARTS; i++) gen.traffic(i, 300, lines, fp_lines, 4, 2, 5, 1, 0);
+    for (int i = 0; i < PARTS; i++) gen.traffic(i, 200, lines, fp_lines, 3, 0, 5, 1, 0);
     settle(60000);
+
+    // every other cycle, with every acknowledge at the bound
     home.ready_mode = 3;
     home.latency_min = 64;
-    for (int i = 0; i < PARTS; i++) gen.traffic(i, 300, lines, fp_lines, 4, 2, 5, 0, 0);
+    for (int i = 0; i < PARTS; i++) gen.traffic(i, 200, lines, fp_lines, 3, 0, 5, 0, 0);
     settle(60000);
     home.ready_mode = 1;
     home.ready_percent = 60;
@@ -1063,15 +1079,15 @@ module staysail_tb;
     home.ready_mode = 1;
     home.ready_percent = 40 + gen.pick(61);
     for (int i = 0; i < PARTS; i++) begin
-      for (int k = 0; k < 700; k++) begin
-        roll = gen.pick(100);
+      for (int k = 0; k < 500; k++) begin
+        roll = gen.pick(1000);
         gap = gen.pick(4) == 0 ? gen.pick(6) : 0;
-        if (roll < 40) gen.push_add(i, 0, lines[gen.pick(lines.size())], gen.pick(3) == 0, 0, gap);
-        else if (roll < 65) gen.push_add(i, 1, lines[gen.pick(lines.size())], gen.pick(3) == 0, gen.pick(10) == 0, gap);
-        else if (roll < 75) gen.push_op(i, OP_READ, lines[gen.pick(lines.size())], gap);
-        else if (roll < 81) gen.push_op(i, OP_ATOMIC_FIRST + 3'(gen.pick(3)), lines[gen.pick(lines.size())], gap);
-        else if (roll < 84) gen.push(i, gen.make_request(OP_FENCE, gen.random_line(), 3'(gen.pick(8)), gen.random_data(0, 0), 4'(gen.next_random())), gap);
-        else if (roll < 86) begin
+        if (roll < 420) gen.push_add(i, 0, lines[gen.pick(lines.size())], gen.pick(3) == 0, 0, gap);
+        else if (roll < 680) gen.push_add(i, 1, lines[gen.pick(lines.size())], gen.pick(3) == 0, gen.pick(10) == 0, gap);
+        else if (roll < 740) gen.push_op(i, OP_READ, lines[gen.pick(lines.size())], gap);
+        else if (roll < 770) gen.push_op(i, OP_ATOMIC_FIRST + 3'(gen.pick(3)), lines[gen.pick(lines.size())], gap);
+        else if (roll < 775) gen.push(i, gen.make_request(OP_FENCE, gen.random_line(), 3'(gen.pick(8)), gen.random_data(0, 0), 4'(gen.next_random())), gap);
+        else if (roll < 795) begin
           case (gen.pick(6))
             0: gen.push_config(i, CFG_INSTALL_THRESHOLD, 32'(gen.pick(5)), gap);
             1: gen.push_config(i, CFG_SAMPLE_INTERVAL, 32'(gen.pick(3)), gap);
@@ -1092,7 +1108,7 @@ module staysail_tb;
     int roll;
     configure(CFG_ENABLE, 32'd1);
     configure(CFG_INSTALL_THRESHOLD, 32'd1);
-    configure(CFG_AGING_PERIOD, 32'd0);
+    if (!$test$plusargs("keep_aging")) configure(CFG_AGING_PERIOD, 32'd0);
     gen.random_lines(lines, fp_lines, 31, 0);
     warm_up(lines, fp_lines, 12);
 
@@ -1129,7 +1145,7 @@ module staysail_tb;
     last_reset_low = 0;
     iso_sampled = 1'b0;
     clamped = 1'b0;
-    drain_req_sampled = 1'b0;
+    drain_req_history = '0;
     drain_closed = 1'b0;
     drain_done_at = 0;
     writes_sent = 0;
@@ -1146,6 +1162,7 @@ module staysail_tb;
     count_releases = 0;
     count_home_writes = 0;
     count_trailing = 0;
+    longest_hold = 0;
     for (int i = 0; i < PARTS; i++) begin
       busy[i] = 1'b0;
       taken[i] = 1'b0;

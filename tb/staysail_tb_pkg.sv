@@ -31,6 +31,19 @@ package staysail_tb_pkg;
       return int'(next_random() % count);
     endfunction
 
+    function void shuffle_into(ref int order[$], input int count);
+      int other;
+      int value;
+      order.delete();
+      for (int k = 0; k < count; k++) order.push_back(k);
+      for (int k = count - 1; k > 0; k--) begin
+        other = pick(k + 1);
+        value = order[k];
+        order[k] = order[other];
+        order[other] = value;
+      end
+    endfunction
+
     function logic [LINE_BITS-1:0] random_line();
       return {next_random(), 2'(next_random())};
     endfunction
