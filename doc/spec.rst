@@ -202,6 +202,7 @@ Counting filter
 The filter has two banks of 256 four-bit saturating counters in flops (2,048 flops).
 Bank 0 is indexed by the XOR of the line's four low bytes and its top two bits.
 Bank 1 rotates byte k left by 3k bits before the same fold, so two lines that share a bank 0 index seldom share the bank 1 index.
+Both hashes are formed in the sample merge, a stage ahead of the counters, to keep their XOR levels off the counter update.
 Each index is decoded as a 16 x 16 one-hot grid, and the same select lines drive the counter's read and write.
 
 While ``enable`` is set, each sample increments both of its counters.
