@@ -6,8 +6,9 @@ Each fault below is shown by a concrete failing case, and the plan, now the spec
 A second pass over the revised plan found the cases S1 to S6.
 
 Bench runs are selected with ``+test=`` on the top-level testbench.
-The netlist and layout runs belong to the first full pass of ``make signoff``.
-The layout runs (signoff timing, ir and the scan shift simulation) have not been done yet.
+All of them (``random`` with two seeds) pass in the Verilator build of the bench, ``make bench-local``.
+The netlist and layout runs belong to the first full pass of ``make signoff``, which has not been made yet.
+The four-state reset simulation, the sequencing netlist simulation, signoff timing, ir and size, and the scan shift simulation are therefore not done yet.
 
 .. list-table::
    :header-rows: 1
@@ -21,7 +22,7 @@ The layout runs (signoff timing, ir and the scan shift simulation) have not been
    * - R1
      - A read hits a hot line while the table has free slots. Nothing drains the line, because drains came only from evictions, fences and power-down, so the read is never released and the stream stops. Under same-word adds from every subpartition a drain would also never find the slot idle.
      - serious
-     - A read hit sends its slot to the top as a drain request. The slot is marked draining in every copy, adds to it are declined, and its drain read starts within the queue depth plus the pipeline.
+     - A read hit sends its slot to the top as a drain request. The slot is marked draining in every copy, adds to it are declined, and its drain read starts once no accepted add of the slot is left in the queue or in P3 to W.
      - ``test=read_hold``
    * - R2
      - A slot holding line A is evicted, and A misses at once. A read of A from the subpartition that added to it is declined without ``wait`` and reaches the home bank ahead of A's partials (up to 64 beats for a line, 2,048 at power-down). A new line installed in the slot before the drain adds onto A's partial.
@@ -31,13 +32,13 @@ The layout runs (signoff timing, ir and the scan shift simulation) have not been
    * - R3
      - An FP32 update writes back three cycles after its read, in the same cycle as a later integer update of another line. The 1R1W macro is offered two writes, and one update is lost.
      - serious
-     - Both kinds write back at W. The integer sum rides delay registers, forwarding selects the youngest in-flight write, and an update of a word with an FP32 update in flight stalls.
+     - Both kinds write back at W. The integer sum rides delay registers, forwarding selects the youngest in-flight write, and an FP32 update waits while an FP32 update of its word is in P3 to P5.
      - ``test=mixed_kind``, Murphi pipeline model
    * - R4
      - VDDS comes up while the subpartition is idle. The root gate's enable is low, so no edge reaches the synchronously reset registers during reset. The copy and valid bits come up random and ``part_busy`` is unknown when the clamps open. The top's gates fail the same way under ``rst_n``.
      - serious
      - Each domain's reset is ORed into every gate enable of that domain. The top's per-partition gates take the synchronized ``vdds_rst_n``.
-     - four-state reset simulation, sequencing netlist simulation
+     - four-state reset simulation and sequencing netlist simulation (first full pass, not done yet)
    * - R5
      - ``rst_n`` alone clears the table master while the copies keep their lines and go on accepting. The next install into slot 0 adds onto the old partial, and a held read is never released. ``vdds_rst_n`` alone leaves the master with lines that no copy holds.
      - serious
@@ -62,22 +63,22 @@ The layout runs (signoff timing, ir and the scan shift simulation) have not been
      - Isolation is released before the partition registers have been clocked in reset, so strobes such as partition 0's ``cfg_valid`` are unknown at release and can corrupt the top's registers.
      - serious
      - Power-up holds ``vdds_rst_n`` low for at least 8 cycles, with the gates forced open (R4), before ``pc_iso_en`` is released.
-     - sequencing netlist simulation
+     - sequencing netlist simulation (first full pass, not done yet)
    * - R10
      - ``pc_iso_en`` (500 ps input delay) reaches the ``sp_req_ready`` clamp and port (400 ps output delay) over about 380 um of wire. That leaves 70 ps for a path that needs about 330 ps.
      - serious
      - ``pc_iso_en`` is registered in VDD flops beside the clamps, one per strip row and one per spine row, and the clamps follow it one cycle later.
-     - signoff timing in ``func`` and ``func_iso`` (not run yet)
+     - signoff timing in ``func`` and ``func_iso`` (first full pass, not done yet)
    * - R11
      - The top grid's 1.8% share of the IR drop cannot be met with one source point per bump. The macros alone draw 1.3 W/mm2 over a partition, which gives about 2.2% with point sources.
      - serious
      - Each bump feeds source points over its pad footprint on M9, most M8 and M9 straps over the partitions are VDDS and VSS, and the split is 2.0% top and 0.4% partition.
-     - signoff ir at both levels with the committed bump map (not run yet)
+     - signoff ir at both levels with the committed bump map (first full pass, not done yet)
    * - R12
      - The plan called 50,000 a cell limit, while the size check allows 1.5 times the ``cells`` setting.
      - minor
      - ``cells`` is twice the estimate (50,000 and 32,000), so the check allows 75,000 and 48,000. The sizing parameter aims at 25,000 and 16,000.
-     - signoff size (not run yet)
+     - signoff size (first full pass, not done yet)
    * - S1
      - A read, fence or configuration write that transfers right behind a held read is declined with ``wait`` but loses its own action: no drain request, fence pass or register write. The hold is released by the first read's drain and the trailing request is never served.
      - serious
@@ -86,7 +87,7 @@ The layout runs (signoff timing, ir and the scan shift simulation) have not been
    * - S2
      - An integer update five cycles behind another to the same word reads the macro in the same edge as the older write. The macro is read-before-write, so the update adds onto the old word.
      - serious
-     - A fifth forwarding source, W+1, keeps the last written word and its address for one more cycle (sources P4, P5, P6, W, W+1, youngest first). Stalled FP32 updates and drain reads never read a word in the edge of its write.
+     - A fifth forwarding source, W+1, keeps the last written word for one more cycle (sources P4, P5, P6, W, W+1, youngest first). A stalled FP32 update takes the older sum from W or W+1, and a drain reads its slot one edge after the slot's last write at the earliest, so neither depends on a read in the edge of a write.
      - ``test=mixed_kind``, Murphi pipeline model
    * - S3
      - A fence is accepted just before ``pc_iso_en`` rises. Its release arrives after the clamps are active, the clamp holds ``sp_release`` low, and the subpartition waits for good.
@@ -106,5 +107,5 @@ The layout runs (signoff timing, ir and the scan shift simulation) have not been
    * - S6
      - Scan shifts data into the flops that register ``pc_iso_en``. They clamp the partitions' scan outputs to 0, so no partition chain can be read.
      - serious
-     - Those flops are not scan flops and have no reset, and ``pc_iso_en`` is held low inside the top in ``scan_mode``.
-     - scan shift simulation with all 36 chains carrying different random data (first full pass, not run yet)
+     - Those 16 flops have no reset and are put back to plain flops after the scan swap, and ``pc_iso_en`` is held low inside the top in ``scan_mode``.
+     - scan shift simulation with all 36 chains carrying different random data (first full pass, not done yet)
