@@ -148,7 +148,7 @@ view                   file                                                 stat
 =====================  ===================================================  ====================================
 partition LEF          ``build/staysail_part/views/staysail_part.lef``      written by ``make part-views`` from the placed partition, for the top's floorplan
 partition Liberty      ``build/staysail_part/views/staysail_part_*.lib``    SS, TT and FF, same target
-SDC                    ``constraints/staysail_top.sdc``                     committed; modes ``func``, ``func_iso`` and ``shift`` by ``SIGNOFF_MODE``
+SDC                    ``constraints/staysail_top.sdc``                     committed, with the modes ``func``, ``func_iso`` and ``shift`` chosen by ``SIGNOFF_MODE``
 top GDS                ``build/staysail_top/6_final.gds``                   not built yet
 top LEF and Liberty    none yet                                             not built yet
 top netlist            none yet                                             only the synthesized ``build/staysail_top/1_synth.v`` exists

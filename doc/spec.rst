@@ -21,14 +21,14 @@ Targets
 =====================================  ===============================================================
 item                                   target
 =====================================  ===============================================================
-clock                                  ``clk`` 1.0 GHz at SS, 0.63 V, 100 C; shift at 100 MHz
-uncertainty                            setup 30 ps, hold 8 ps; hold also met at FF
+clock                                  ``clk`` 1.0 GHz at SS, 0.63 V, 100 C, and 100 MHz in shift
+uncertainty                            setup 30 ps and hold 8 ps, with hold also met at FF
 modes (top)                            ``func`` (VDDS on), ``func_iso`` (VDDS off, clamps active), ``shift``
 modes (partition)                      ``func``, ``shift``
 I/O delay                              400 ps on ``sp*``, 550 ps on ``home_*``, 500 ps on ``pc_*``
 decision latency                       three cycles after the transfer, fixed
 throughput                             one request per partition per cycle, 32 word updates per cycle
-same-word integer updates              one per cycle without a stall; same-word FP32 updates may stall
+same-word integer updates              one per cycle without a stall (same-word FP32 updates may stall)
 SLVT share                             at most 32% of instances, at each level and in all
 partition                              rectangular, 53% utilization, routes up to M6
 top                                    channels at most 12 um wide, routes up to M7, M8 and M9 for power
@@ -44,7 +44,7 @@ item                                    name
 ======================================  ============================================================
 levels and sign-off configurations      ``staysail_part``, ``staysail_top``
 clock (port and SDC clock)              ``clk`` at both levels
-resets                                  ``rst_n`` (VDD), ``vdds_rst_n`` (VDDS); the partition's pin is ``rst_n``
+resets                                  ``rst_n`` (VDD) and ``vdds_rst_n`` (VDDS), which drives the partition's ``rst_n`` pin
 supplies                                ``VDD`` (top), ``VDDS`` (partitions), ``VSS`` shared
 sizing parameter                        ``HOT_LINES`` in ``staysail_pkg``, 16 to 32, set to 32
 top port prefixes                       ``sp0_`` to ``sp7_``, ``home_``, ``pc_``, ``scan_``
@@ -86,13 +86,13 @@ Accepted adds then wait in a queue and issue to the four lanes.
 stage    work
 =======  ==============================================================================================
 P0       input register at the subpartition edge
-P1       tag compare (34-bit equality against 32 valid tags), one-hot hit, slot encode, opcode decode; hold guess into the ready register
-P2       decision against the slot state of this cycle; decision, drain request, fence request, configuration and sample registers; an accepted add is written into the queue
-issue    queue head: FP32 stall check, forwarding compare against P3 to W, macro read address; a drain read takes the cycle first
+P1       tag compare (34-bit equality against 32 valid tags), one-hot hit, slot encode and opcode decode, with the hold guess into the ready register
+P2       decision against the slot state of this cycle into the decision, drain request, fence request, configuration and sample registers, with an accepted add written into the queue
+issue    queue head (FP32 stall check, forwarding compare against P3 to W, macro read address), unless a drain read takes the cycle
 P3       macro read, one-hot old-value select, 32-bit integer add
-P4       FP32 add stage 1 (operands registered at the end of P3); integer sum delayed
-P5       FP32 add stage 2; integer sum delayed
-P6       FP32 add stage 3; integer sum delayed
+P4       FP32 add stage 1 (operands registered at the end of P3), integer sum delayed
+P5       FP32 add stage 2, integer sum delayed
+P6       FP32 add stage 3, integer sum delayed
 W        write-data select (FP32 or integer), macro write with the half mask, word valid bits set
 W+1      last written word kept one more cycle for forwarding
 =======  ==============================================================================================
@@ -141,7 +141,7 @@ Queue and ready
 Accepted adds pass through a six-entry queue between P2 and the lanes.
 The queue absorbs FP32 stalls and the macro reads that a drain takes.
 ``sp_req_ready`` is a register that follows the queue credit, so a stall never moves the decision latency.
-An add is counted from the cycle in which ready lets it in: the credit counts the queue, the add in P2, the add in P0, the one that the current ready lets through and the one that the next ready would admit.
+An add is counted from the cycle in which ready lets it in. The credit counts the queue, the add in P2, the add in P0, the one that the current ready lets through and the one that the next ready would admit.
 Full rate with one issue per cycle needs five entries, and the sixth absorbs a one-cycle stall without a bubble.
 
 The ready register also falls for a possible hold.
@@ -242,10 +242,10 @@ Drain engine
 The drain engine drains one line at a time.
 When it is idle it picks the next line in fixed priority:
 
-1. power-down: every valid slot while ``pc_drain_req`` is high, drained as an eviction;
-2. the fence pass: every slot that was valid when the pass started;
-3. drain requests from the partitions (``hrq_*``);
-4. the eviction chosen by the clock sweep.
+1. Power-down (every valid slot while ``pc_drain_req`` is high), drained as evictions.
+2. The fence pass (every slot that was valid when the pass started).
+3. Drain requests from the partitions (``hrq_*``).
+4. The eviction chosen by the clock sweep.
 
 Within a class the lowest slot goes first.
 A drain request for a slot that is already draining or empty is dropped, because the drain under way, or the one that emptied the slot, ends after the decision that sent it.
@@ -298,7 +298,8 @@ A write reaches the registers two edges after partition 0's decision register, w
 Isolation
 ~~~~~~~~~
 
-Every partition output passes a library clamp in the top: ``OR2x2`` (clamp to 1) on ``sp_req_ready`` and ``sp_release``, ``AND2x2`` (clamp to 0) on every other output, including ``part_busy`` and the partition's ``scan_out``.
+Every partition output passes a library clamp in the top.
+``OR2x2`` cells clamp ``sp_req_ready`` and ``sp_release`` to 1, and ``AND2x2`` cells clamp every other output to 0, ``part_busy`` and the partition's ``scan_out`` included.
 ``sp_release`` is clamped to 1, so a fence accepted just before isolation is still released, and a release with no hold open is ignored by the subpartition.
 Inputs to the partitions are not clamped.
 
@@ -318,7 +319,7 @@ All gates are ``ICGx1`` cells behind ``staysail_clock_gate``.
 gate                  count  enable
 ====================  =====  ===================================================================================
 top, per partition    8      its ``sp_req_valid``, table bus activity, its ``fnc_release``, ``drn_valid`` or ``drn_ready``, an interval update, one cycle more after any of these, its ``part_busy``, or the synchronized ``vdds_rst_n`` low
-top, per unit         11     configuration, sample merge, filter, table master, table bus, one per merge stage (4), drain engine, home port; each on its own activity or its reset
+top, per unit         11     configuration, sample merge, filter, table master, table bus, one per merge stage (4), drain engine and home port, each enabled by its own activity or its reset
 partition, per lane   4      a macro read, a masked word of the lane in P3 to W, or reset
 partition, table      1      a table command, the clear, a request in P2, a write-back, a drain capture, or reset
 ====================  =====  ===================================================================================
@@ -350,20 +351,26 @@ The partitions keep running, and ``tbl_clear`` empties their copies and releases
 Minimum lengths
 ~~~~~~~~~~~~~~~
 
-=================  ==============  ==============================================================================
-reset              minimum length  what it must cover
-=================  ==============  ==============================================================================
-``vdds_rst_n``     8 cycles        1 edge that a gate can miss while its enable settles, then the longest clear: 4 edges of filter halving, or 3 edges for ``tbl_clear`` to reach every copy (bus register, partition register, copy); 1 + 4 = 5 edges, with 3 cycles of margin
-``rst_n``          72 cycles       every acknowledge of a write sent before the reset must arrive while the write count is still held clear; 64-cycle bound plus the 8 above
-=================  ==============  ==============================================================================
+=================  ==============  ================  ==========
+reset              minimum length  needed            margin
+=================  ==============  ================  ==========
+``vdds_rst_n``     8 cycles        5 cycles          3 cycles
+``rst_n``          72 cycles       63 cycles         9 cycles
+=================  ==============  ================  ==========
 
 Every register of a domain is reset synchronously and the reset forces the domain's gates open, so one clocked edge clears it.
-The synchronizer adds two clocked edges in reset after the release, which only adds margin.
+The first edge after the assertion can be missed while a gate's enable settles.
+The longest clear is the counting filter, which halves its 4-bit counters at each edge and needs four edges to reach zero.
+The three-register path of ``tbl_clear`` to every copy (bus register, partition register, copy) is shorter.
+So ``vdds_rst_n`` needs 1 + 4 = 5 edges, and 8 cycles leave 3 cycles of margin.
+The synchronizer adds two clocked edges in reset after the release, which only adds to it.
 
-For ``rst_n`` we count edges from the assertion.
+``rst_n`` clears the write count, so every acknowledge of a write sent before the reset must arrive while the count is still held clear.
+We count edges from the assertion.
 The last write before the reset can transfer at edge 1, and its acknowledge comes at edge 65 at the latest.
 After a reset of L cycles the synchronizer releases the home port after edge L+2, and it samples ``home_ack`` from edge L+3.
-Any L of 63 or more keeps that acknowledge inside the reset, and 72 leaves 9 cycles of margin.
+Any L of 63 or more keeps that acknowledge inside the reset.
+We set 72, the 64-cycle bound plus the 8 cycles of the other reset, which leaves 9 cycles of margin.
 ``vdds_rst_n`` needs no such term, because the count survives it.
 
 Power domains and sequencing
@@ -440,7 +447,7 @@ strip (west and east)       6 um    ``sp*`` port buffers and the clamps of ``sp_
 spine                       12 um   table bus, sample merge, drain merge chain, clock root, partition gates, clamps of the inner-edge outputs
 channel between rows        4 um    routing only, no rows
 north margin                4 um
-south band                  32 um   filter, table master, drain engine, home port, configuration; ``home_``, ``pc_``, clock, reset and scan pins
+south band                  32 um   filter, table master, drain engine, home port and configuration, with the ``home_``, ``pc_``, clock, reset and scan pins
 ==========================  ======  ==========================================================================
 
 Rows exist only in the strips, the spine and the band.
@@ -489,7 +496,7 @@ item                         ps      basis
 macro read                   240     218 ps typical view plus the 10% derate
 old-value select             40      AND-OR of eight one-hot terms, select registered at issue
 32-bit adder                 160     hand-written Kogge-Stone adder, 7 levels
-setup                        50      budget; a flop's setup is less
+setup                        50      budget (a flop's setup is less)
 setup uncertainty            30      the specification's
 clock skew                   30      between the macro clock and the P4 register
 total                        550     of 1,000 ps, leaving 450 ps
@@ -564,7 +571,7 @@ Verification
 ------------
 
 The specification and a SystemVerilog reference model come before the RTL.
-Two Murphi models are checked with rumur: one of install, evict, drain, acknowledge, read hold and fence, and one of the partition pipeline with its forwarding and stalls.
+Two Murphi models are checked with rumur, one of install, evict, drain, acknowledge, read hold and fence, and one of the partition pipeline with its forwarding and stalls.
 
 The top-level testbench checks every decision and every word written to its home bank model against the reference model.
 The partitions are tested where they stand, by the top's bench.
