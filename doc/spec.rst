@@ -298,7 +298,7 @@ A write reaches the registers two edges after partition 0's decision register, w
 Isolation
 ~~~~~~~~~
 
-Every partition output passes a library clamp in the top.
+Every partition output that the top uses passes a library clamp in the top (the configuration outputs of partitions 1 to 7 are left open).
 ``OR2x2`` cells clamp ``sp_req_ready`` and ``sp_release`` to 1, and ``AND2x2`` cells clamp every other output to 0, ``part_busy`` and the partition's ``scan_out`` included.
 ``sp_release`` is clamped to 1, so a fence accepted just before isolation is still released, and a release with no hold open is ignored by the subpartition.
 Inputs to the partitions are not clamped.
