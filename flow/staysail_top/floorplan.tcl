@@ -3,6 +3,30 @@ set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set dbu [$tech getDbUnitsPerMicron]
 
+# SCAN FLOPS
+# The isolation flops go back to plain flops after the swap: they stay out of scan, so that a shift never
+# moves a clamp.
+source flow/common/scan_swap.tcl
+set restored 0
+foreach inst [$block getInsts] {
+  if {![regexp {^gen_clamp\\?\[[0-9]+\\?\]\.u_clamp_\w+\.iso\$_DFF_P_$} [$inst getName]]} continue
+  if {![regexp {^SDFHx([123])_ASAP7_75t_(L|SL|R)$} [[$inst getMaster] getName] -> drive vt]} continue
+  set name [$inst getName]
+  set nets {}
+  foreach pin {D CLK QN} {
+    dict set nets $pin [[$inst findITerm $pin] getNet]
+  }
+  odb::dbInst_destroy $inst
+  set flop [odb::dbInst_create $block [[ord::get_db] findMaster DFFHQNx${drive}_ASAP7_75t_$vt] $name]
+  dict for {pin net} $nets {
+    [$flop findITerm $pin] connect $net
+  }
+  incr restored
+}
+if {$restored != 16} {
+  error "expected 16 isolation flops, restored $restored"
+}
+
 source flow/staysail_top/die.tcl
 puts "die $die_width x $die_height um, partition $part_width x $part_height um"
 

@@ -21,8 +21,14 @@ foreach pattern $::env(SYNTH_DONT_USE) {
 }
 
 # ELABORATION
-read_slang --top $top --ignore-assertions {*}$::env(RTL_FILES)
+read_slang --top $top --keep-hierarchy --ignore-assertions {*}$::env(RTL_FILES)
 hierarchy -check -top $top
+
+# ISOLATION FLOPS
+# Every strip and spine clamp group has its own isolation flop, placed beside it. They all sample the same
+# input, so they are split into single bits and kept, or synthesis merges them into one flop for the die.
+simplemap {staysail_top_iso_ctrl*/t:$dff}
+setattr -set keep 1 {staysail_top_iso_ctrl*/t:$_DFF_P_}
 
 # COARSE SYNTHESIS
 synth -top $top -flatten -run :fine

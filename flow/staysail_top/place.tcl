@@ -1,0 +1,47 @@
+source flow/staysail_top/open.tcl
+source flow/common/checks.tcl
+source flow/common/reports.tcl
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# GLOBAL PLACEMENT
+# A first pass without the south pins lets them follow the band's logic, then the placement is redone.
+global_placement -skip_io -density $::env(PLACE_DENSITY)
+set south {}
+foreach port [get_ports *] {
+  if {![string match sp* [get_name $port]]} {
+    lappend south [get_name $port]
+  }
+}
+set_io_pin_constraint -pin_names $south -region bottom:*
+place_pins -hor_layers $::env(PIN_LAYER) -ver_layers M5 -min_distance 0.4
+global_placement -density $::env(PLACE_DENSITY) -timing_driven -routability_driven
+
+# SCAN CHAINS
+source flow/common/scan_stitch.tcl
+
+# PORT BUFFERS AND REPAIR
+# Every port that switches gets its own buffer, which sits in the strip or the band beside its pin.
+estimate_parasitics -placement
+buffer_ports -inputs -outputs
+repair_design
+repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer,vt_swap" -setup_margin 20
+global_connect
+
+# LEGAL PLACEMENT
+detailed_placement
+check_placement -verbose
+optimize_mirroring
+
+# CHECKS
+check_macros
+check_supplies
+check_constraints $reports/4_check_setup.rpt
+
+estimate_parasitics -placement
+report_stage 4_place
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} \
+  > $reports/4_setup.rpt
+report_checks -path_delay min -group_path_count 10 > $reports/4_hold.rpt
+report_tns > $reports/4_tns.rpt
+write_db $results/4_place.odb
