@@ -17,7 +17,7 @@
   },
   "spec": "doc/interface.rst",
   "model": "model/staysail_model.sv",
-  "macros": ["fakeregfile_128x64"],
+  "macros": ["staysail_part", "fakeregfile_128x64"],
   "platform": "asap7",
   "flow": {"config": "flow/staysail_top/config.mk", "sdc": ["constraints/staysail_top.sdc"]},
   "goal": {"figure": "bench_word_updates_per_cycle", "claimed": null},
