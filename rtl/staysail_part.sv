@@ -308,8 +308,16 @@ module staysail_part
   end
 
   always_ff @(posedge clk) begin
-    hrq_slot <= p1_slot;
-    cfg_index <= p1_addr[3:0];
+    if (!reset_n) begin
+      hrq_slot <= '0;
+      cfg_index <= '0;
+    end else begin
+      hrq_slot <= p1_slot;
+      cfg_index <= p1_addr[3:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
     cfg_data <= p1_data[WORD_BITS-1:0];
   end
 
@@ -376,9 +384,17 @@ module staysail_part
   end
 
   always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      smp_hit <= 1'b0;
+      smp_slot <= '0;
+    end else begin
+      smp_hit <= p1_hit;
+      smp_slot <= p1_slot;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     smp_line <= p1_addr;
-    smp_hit <= p1_hit;
-    smp_slot <= p1_slot;
   end
 
   // QUEUE

@@ -152,7 +152,6 @@ module staysail_part_drain
     end
     if (capture) begin
       words <= slot_words;
-      drn_fp <= slot_fp;
       last_chunk <= highest_chunk;
       empty_line <= chunk_has_word == 8'd0;
     end
@@ -176,21 +175,35 @@ module staysail_part_drain
     end
   end
 
+  // The beat fields other than the data are reset, so no control output of the port is unknown after reset.
   always_ff @(posedge clk) begin
-    if (in_flight) begin
+    if (!reset_n) begin
+      drn_chunk <= '0;
+      drn_mask <= '0;
+      drn_fp <= 1'b0;
+      drn_last <= 1'b0;
+    end else if (in_flight) begin
       drn_chunk <= low_present ? low_chunk : high_chunk;
-      drn_data <= low_present ? low_data : high_data;
       drn_mask <= low_present ? low_mask : high_mask;
       drn_last <= low_present ? (low_chunk == last_chunk) : (high_chunk == last_chunk);
+    end else if (drn_valid && drn_ready) begin
+      drn_chunk <= next_chunk;
+      drn_mask <= next_mask;
+      drn_last <= next_last;
+    end else if (capture) begin
+      drn_fp <= slot_fp;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (in_flight) begin
+      drn_data <= low_present ? low_data : high_data;
       next_chunk <= high_chunk;
       next_data <= high_data;
       next_mask <= high_mask;
       next_last <= high_chunk == last_chunk;
     end else if (drn_valid && drn_ready) begin
-      drn_chunk <= next_chunk;
       drn_data <= next_data;
-      drn_mask <= next_mask;
-      drn_last <= next_last;
     end
   end
 
