@@ -1,6 +1,6 @@
 # MODE
-# func and shift are the sign-off modes. The flow times "implement", which is func with the scan pins left free,
-# so that shift paths get hold repair at the functional period.
+# func and shift are the sign-off modes. The flow times "implement", which is func with scan_en left free, so
+# that shift paths get hold repair at the functional period.
 set mode func
 if {[info exists ::env(SIGNOFF_MODE)]} { set mode $::env(SIGNOFF_MODE) }
 if {[info exists ::sdc_mode]} { set mode $::sdc_mode }
@@ -17,6 +17,8 @@ set_clock_uncertainty -hold 8 [get_clocks clk]
 # reset around its synchronizer.
 if {$mode eq "func"} {
   set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports scan_mode]
+} elseif {$mode eq "implement"} {
   set_case_analysis 0 [get_ports scan_mode]
 } elseif {$mode eq "shift"} {
   set_case_analysis 1 [get_ports scan_en]
@@ -85,5 +87,7 @@ set_output_delay {*}$outside -min 0 [get_ports scan_out[*]]
 # RESET
 # rst_n asserts asynchronously and is released through the two-stage synchronizer, so it has no hold check and
 # its delay to the synchronizer and, in shift, to every register, is bounded by one period.
+set_input_delay {*}$outside -max 600 [get_ports rst_n]
+set_input_delay {*}$outside -min 0 [get_ports rst_n]
 set_max_delay -ignore_clock_latency $period -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]

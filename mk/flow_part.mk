@@ -8,7 +8,7 @@ PART_TOOLS := $(shell yosys -V; openroad -version 2>&1 | head -1)
 PART_ENV = CONFIG=$(PART_CONFIG) KIT=$(KIT) RESULTS=$(PART) SDC=constraints/staysail_part.sdc
 PART_YOSYS = env $(PART_ENV) taskset -c $(PART_CPUS) yosys -q
 PART_OPENROAD = env $(PART_ENV) taskset -c $(PART_CPUS) openroad -no_init -no_splash -exit -threads $(PART_THREADS)
-PART_COMMON := flow/common/settings.tcl flow/common/platform.tcl flow/common/open.tcl flow/common/checks.tcl flow/common/design_setup.tcl \
+PART_COMMON := flow/common/settings.tcl flow/common/platform.tcl flow/common/open.tcl flow/common/checks.tcl flow/common/design_setup.tcl flow/common/reports.tcl \
   $(PART_CONFIG) constraints/staysail_part.sdc $(KIT)/kit.stamp
 
 # A constraint that names nothing is an error of the flow, not a warning to read past.

@@ -31,9 +31,16 @@ load_ff = 4
 
 # The spine side gives each level about half of the cycle.
 [[timing.port]]
-name = "*"
+name = ["tbl_*", "fnc_*", "hrq_*", "drn_*", "smp_*", "cfg_*", "part_busy", "rst_n"]
 input_ns = [0.0, 0.600]
 output_ns = [0.0, 0.600]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = ["scan_*", "clk"]
+input_pct = [0, 50]
+output_pct = [0, 50]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4
 

@@ -12,3 +12,8 @@ foreach pattern {HB*xp*_ASAP7*} {
 # Clock nets are estimated on M5, which the tree uses, in place of the platform's 51 ohm/um average.
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 set_wire_rc -clock -layer M5
+
+# BUFFERING
+# A fanout bound makes repair build trees for wide nets such as scan_en and the resets. It is a flow setting and
+# not part of the constraints.
+set_max_fanout $::env(MAX_FANOUT) [current_design]

@@ -58,8 +58,8 @@ foreach name $macros slot $slots {
 }
 
 # KEEP-OUTS AND TAPS
-# Rows stop short of each register file by the keep-out. Beside the pin edge, a strip at half density keeps room
-# for the hold buffers of the register-file inputs.
+# Rows stop short of each register file by the keep-out. Beside the pin edge, a soft blockage keeps global
+# placement out of a strip that is left for the hold buffers of the register-file inputs.
 set keepout $::env(MACRO_KEEPOUT_UM)
 tapcell -distance $::env(TAP_DISTANCE_UM) \
   -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
@@ -76,7 +76,7 @@ foreach name $macros {
     set x2 [expr {[$box xMin] / double($dbu) - $keepout}]
     set x1 [expr {$x2 - $channel}]
   }
-  create_blockage -region [list $x1 $y1 $x2 $y2] -max_density 50
+  create_blockage -region [list $x1 $y1 $x2 $y2] -soft
 }
 
 # PINS
@@ -112,7 +112,7 @@ foreach x [list 0.120 [expr {$die_width - 0.120}]] buses [list $west_buses $east
       -location [list $x [expr {$track_offset + $track * $track_pitch}]]
     incr track -$step
   }
-  puts "floorplan: [llength $names] pins at x $x, every $step tracks"
+  puts [format "floorplan: %d pins at x %.3f, every %d tracks" [llength $names] $x $step]
 }
 
 # SUPPLIES

@@ -1,0 +1,35 @@
+# Plants three faults in the placed partition: a west register file turned to R0, sp_req_valid moved to the east
+# edge, and chain 2 cut at its tenth flop.
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [$inst getOrient] eq "MY"} {
+    $inst setPlacementStatus PLACED
+    $inst setOrient R0
+    break
+  }
+}
+
+set die [$block getDieArea]
+foreach pin [[$block findBTerm sp_req_valid] getBPins] {
+  foreach shape [$pin getBoxes] {
+    set layer [$shape getTechLayer]
+    set y [$shape yMin]
+    set height [$shape dy]
+    set width [$shape dx]
+  }
+  odb::dbBPin_destroy $pin
+}
+set pin [odb::dbBPin_create [$block findBTerm sp_req_valid]]
+odb::dbBox_create $pin $layer [expr {[$die xMax] - $width}] $y [$die xMax] [expr {$y + $height}]
+$pin setPlacementStatus PLACED
+
+set net [[$block findBTerm "scan_in\[2\]"] getNet]
+for {set hop 0} {$hop < 10} {incr hop} {
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SI"} { set flop [$iterm getInst] }
+  }
+  set net [[$flop findITerm QN] getNet]
+}
+foreach iterm [$net getITerms] {
+  if {[[$iterm getMTerm] getName] eq "SI"} { $iterm disconnect }
+}
