@@ -115,8 +115,11 @@ module staysail_part_table
   end
 
   // LOOKUPS
-  assign issue_word_valid = word_valid[issue_slot][issue_chunk];
-  assign drain_words = word_valid[drain_slot];
+  logic [HOT_LINES*8*LANES-1:0] word_valid_bits;
+
+  assign word_valid_bits = word_valid;
+  assign issue_word_valid = word_valid_bits[{issue_slot, issue_chunk}*LANES +: LANES];
+  assign drain_words = word_valid_bits[drain_slot*8*LANES +: 8*LANES];
   assign drain_fp = partial_fp[drain_slot];
 
 endmodule
