@@ -189,8 +189,6 @@ module staysail_top
 
   // PARTITION CLOCKS AND BROADCAST
   logic [PARTS-1:0]                  req_valid;
-  logic [PARTS-1:0]                  part_wake_next;
-  logic [PARTS-1:0]                  part_wake;
   logic [PARTS-1:0]                  part_clock_enable;
   logic [PARTS-1:0]                  part_clk;
   logic [PARTS-1:0]                  drn_ready;
@@ -206,7 +204,6 @@ module staysail_top
   logic                              config_clock_enable;
   logic                              enable;
   logic [7:0]                        sample_interval;
-  logic                              sample_interval_update;
   logic [3:0]                        install_threshold;
   logic                              age_tick;
 
@@ -383,25 +380,16 @@ module staysail_top
   assign sp7_release = release_out[7];
 
   // PARTITION CLOCK GATES
-    assign req_valid = {sp7_req_valid, sp6_req_valid, sp5_req_valid, sp4_req_valid, sp3_req_valid, sp2_req_valid, sp1_req_valid, sp0_req_valid};
+  assign req_valid = {sp7_req_valid, sp6_req_valid, sp5_req_valid, sp4_req_valid,
+                      sp3_req_valid, sp2_req_valid, sp1_req_valid, sp0_req_valid};
 
   assign table_active = (tbl_cmd != TBL_NONE) | tbl_clear;
 
+  // The partition's own busy flag covers the cycle after each of these events, once its input
+  // registers have taken them.
   for (genvar p = 0; p < PARTS; p++) begin : gen_part_gate
-    assign part_wake_next[p] = req_valid[p] | table_active | fnc_release[p] | drn_valid[p] | drn_ready[p]
-                             | sample_interval_update;
-
-    // The partition captures each of these inputs at the edge that ends their cycle, and its own busy
-    // flag only follows from the edge after that, so the gate stays open for one more cycle.
-    always_ff @(posedge part_clk[p]) begin
-      if (vdds_rst) begin
-        part_wake[p] <= 1'b0;
-      end else begin
-        part_wake[p] <= part_wake_next[p];
-      end
-    end
-
-    assign part_clock_enable[p] = part_wake_next[p] | part_wake[p] | busy[p] | vdds_rst;
+    assign part_clock_enable[p] = req_valid[p] | busy[p] | table_active | fnc_release[p] | drn_valid[p] | drn_ready[p]
+                                | vdds_rst;
 
     staysail_clock_gate u_cg_part (
       .clk         (clk),
@@ -781,7 +769,6 @@ module staysail_top
     .cfg_data               (cfg_data),
     .enable                 (enable),
     .sample_interval        (sample_interval),
-    .sample_interval_update (sample_interval_update),
     .install_threshold      (install_threshold),
     .age_tick               (age_tick),
     .clock_enable           (config_clock_enable)

@@ -7,7 +7,6 @@ module staysail_top_config (
   input  logic [15:0] cfg_data,
   output logic        enable,
   output logic [7:0]  sample_interval,
-  output logic        sample_interval_update,
   output logic [3:0]  install_threshold,
   output logic        age_tick,
   output logic        clock_enable
@@ -46,11 +45,9 @@ module staysail_top_config (
     if (rst) begin
       enable <= 1'b0;
       sample_interval <= 8'd1;
-      sample_interval_update <= 1'b0;
       install_threshold <= 4'd8;
       aging_period <= 16'd4096;
     end else begin
-      sample_interval_update <= 1'b0;
       if (write_valid) begin
         case (write_index)
           CFG_ENABLE: begin
@@ -58,7 +55,6 @@ module staysail_top_config (
           end
           CFG_SAMPLE_INTERVAL: begin
             sample_interval <= (write_data[7:0] == 8'd0) ? 8'd1 : write_data[7:0];
-            sample_interval_update <= 1'b1;
           end
           CFG_INSTALL_THRESHOLD: begin
             install_threshold <= (write_data[3:0] == 4'd0) ? 4'd1 : write_data[3:0];
@@ -91,6 +87,6 @@ module staysail_top_config (
   end
 
   // CLOCK ENABLE
-  assign clock_enable = rst | cfg_valid | write_valid | sample_interval_update | aging_on | age_tick;
+  assign clock_enable = rst | cfg_valid | write_valid | aging_on | age_tick;
 
 endmodule
