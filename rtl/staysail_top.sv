@@ -158,7 +158,8 @@ module staysail_top
   logic [PARTS-1:0]                  busy_raw;
   logic [PARTS-1:0][SCAN_CHAINS-1:0] scan_out_raw;
 
-  // Only partition 0 has its configuration port enabled, and only 16 data bits reach a register.
+  // Only partition 0 has its configuration port enabled, only 16 data bits reach a register, and
+  // row 0 of the merge chain has no stage above it.
   /* verilator lint_off UNUSEDSIGNAL */
   logic [PARTS-1:0]                  cfg_valid_raw;
   logic [PARTS-1:0][3:0]             cfg_index_raw;
