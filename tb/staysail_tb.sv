@@ -232,8 +232,17 @@ module staysail_tb;
   longint count_home_writes;
   longint count_trailing;
   longint longest_hold;
+  int seen [string];
 
-  // ERRORS
+  // ERRORS AND SCENARIOS
+
+  function automatic void saw(string scenario);
+    seen[scenario] = seen.exists(scenario) ? seen[scenario] + 1 : 1;
+  endfunction
+
+  function automatic void require(string scenario);
+    if (!seen.exists(scenario)) fail({"the run never reached its scenario, ", scenario});
+  endfunction
 
   function void fail(string text);
     model.now = cycle;
@@ -443,6 +452,8 @@ module staysail_tb;
     end
     if (checking && rst_low_count >= 16 && !(|vdds_history[7:0]) && !req_ready[part])
       fail($sformatf("ready low in rst_n, sp%0d", part));
+    if (checking && !req_ready[part] && req_valid[part] && !clamped && !hold_open[part] && !(|vdds_history[5:0]) && !(|rst_history[5:0]))
+      saw("stall without a hold");
     if (checking && expect_ready[part] && !req_ready[part] && !clamped && !hold_open[part])
       fail($sformatf("stalls where the stream must run at full rate, sp%0d", part));
 
@@ -471,6 +482,13 @@ module staysail_tb;
       end else if (is_home_op(request.request.op) && !hold) begin
         if (judged && !rst_window) check_read_order(part, request.request, request.at, "declined request");
       end
+
+      if (!clamped && !vdds_touched) begin
+        if (request.trailing) saw($sformatf("trailing op %0d", request.request.op));
+        else if (is_home_op(request.request.op)) saw(hold ? "read held" : "read declined");
+        else if (is_add(request.request.op) && hold) saw("add held");
+      end
+      if (clamped) saw("decided while clamped");
 
       if (hold) begin
         item.at = request.at;
@@ -507,6 +525,8 @@ module staysail_tb;
           fail($sformatf("release before the decision of the trailing request, sp%0d", part));
         count_releases++;
         if (cycle - hold_since[part] > longest_hold) longest_hold = cycle - hold_since[part];
+        if (clamped && held[part].size() != 0 && held[part][0].request.op == OP_FENCE && held[part][0].accept)
+          saw("fence released by the clamp");
         close_hold(part, checking && !rst_window && !vdds_touched);
       end else if (checking && !clamped && !rst_window && !(|vdds_history[5:0])) begin
         fail($sformatf("release with no hold open, sp%0d", part));
@@ -538,7 +558,11 @@ module staysail_tb;
     if (vdds_rst_n && vdds_history[1]) begin
       vdds_rise = cycle;
       writes_before_vdds = writes_sent;
+      if (ack_edges.size() < writes_sent) saw("acknowledges outstanding after vdds_rst_n");
       drain_closed = 1'b0;
+    end
+    if ((rst_n && rst_history[1]) || (vdds_rst_n && vdds_history[1])) begin
+      if (req_valid != '0) saw("request offered in the first cycle after a reset");
     end
     clamped = iso_sampled;
     iso_sampled = pc_iso_en;
@@ -578,6 +602,7 @@ module staysail_tb;
     for (int i = 0; i < PARTS; i++) subpartition_edge(i);
 
     // partials lost at a reset
+    if ((vdds_low_count == 3 || rst_low_count == 9) && model.live_words() != 0) saw("partials discarded");
     if (vdds_low_count == 3) begin
       model.discard();
       for (int i = 0; i < PARTS; i++) close_hold(i, 1'b0);
@@ -665,6 +690,8 @@ module staysail_tb;
     $display("test %s: %0d cycles, %0d transfers, %0d accepted, %0d declined, %0d holds (%0d trailing), %0d releases (longest hold %0d cycles), %0d home writes (%0d of discarded partials), %0d words accepted",
              test_name, cycle, count_transfers, count_accepts, count_declines, count_holds, count_trailing, count_releases, longest_hold,
              count_home_writes, model.writes_discarded, model.words_accepted);
+    if (model.writes_discarded != 0) saw("write of a discarded partial");
+    foreach (seen[scenario]) $display("scenario: %0d x %s", seen[scenario], scenario);
     foreach (model.kinds[kind]) $display("errors: %0d x %s", model.kinds[kind], kind);
     if (model.errors == 0) begin
       $display("BENCH PASS");
@@ -749,6 +776,8 @@ module staysail_tb;
     end
     settle(20000);
     for (int i = 0; i < PARTS; i++) expect_ready[i] = 1'b0;
+    require("read held");
+    require("read declined");
   endtask
 
   task automatic test_evict_read();
@@ -769,6 +798,7 @@ module staysail_tb;
       end
     end
     settle(60000);
+    require("read held");
   endtask
 
   task automatic test_mixed_kind();
@@ -832,6 +862,9 @@ module staysail_tb;
     for (int i = 5; i < 8; i++)
       for (int k = 0; k < 100; k++) gen.push(i, gen.make_request(OP_FADD, line, 3'd5, gen.random_data(1, gen.pick(5) == 0), 4'b1001), 0);
     settle(20000);
+    require("add held");
+    require("trailing op 2");
+    require("stall without a hold");
   endtask
 
   task automatic test_resets();
@@ -878,6 +911,9 @@ module staysail_tb;
     configure(CFG_INSTALL_THRESHOLD, 32'd1);
     for (int i = 0; i < PARTS; i++) gen.traffic(i, 200, lines, fp_lines, 3, 0, 5, 0, 0);
     settle(40000);
+    require("partials discarded");
+    require("request offered in the first cycle after a reset");
+    require("acknowledges outstanding after vdds_rst_n");
   endtask
 
   task automatic test_fence();
@@ -923,6 +959,10 @@ module staysail_tb;
       gen.push_add(i, 1, lines[i], 1, 0, 0);
     end
     settle(20000);
+    require("trailing op 0");
+    require("trailing op 2");
+    require("trailing op 3");
+    require("trailing op 7");
   endtask
 
   task automatic power_cycle(logic [LINE_BITS-1:0] lines[$], bit fp_lines[$], int lead);
@@ -969,6 +1009,9 @@ module staysail_tb;
     gen.random_lines(lines, fp_lines, 24, 40);
     power_cycle(lines, fp_lines, 4);
     power_cycle(lines, fp_lines, 1);
+    require("fence released by the clamp");
+    require("decided while clamped");
+    require("request offered in the first cycle after a reset");
   endtask
 
   task automatic test_config_ops();
@@ -1027,6 +1070,8 @@ module staysail_tb;
       gen.push_op(i, 3'd6, lines[(i + 2) % 8], 0);
     end
     settle(20000);
+    require("read held");
+    require("trailing op 7");
   endtask
 
   task automatic test_backpressure();
@@ -1063,6 +1108,7 @@ module staysail_tb;
     home.ready_mode = 1;
     home.ready_percent = 60;
     home.latency_min = 1;
+    require("read held");
   endtask
 
   task automatic test_random();
@@ -1127,6 +1173,8 @@ module staysail_tb;
     end
     for (int i = 2; i < PARTS; i++) gen.traffic(i, 120, lines, fp_lines, 0, 0, 0, 6, 0);
     settle(60000);
+    require("read held");
+    require("add held");
   endtask
 
   // MAIN
