@@ -128,7 +128,8 @@ That trailing request is decided by the table above, and its ``wait`` is then fo
 A trailing read or atomic on a hot line starts its own drain request, and a trailing fence starts its own pass.
 A trailing CONFIG on subpartition 0 is accepted with ``wait`` high and takes effect at once.
 
-``sp_release`` pulses once every drain and fence pass that the hold depends on has completed.
+``sp_release`` pulses once every drain and fence pass that the hold depends on has completed, and not before the trailing request has been decided.
+``sp_req_ready`` rises again at the edge after the one at which ``sp_release`` is sampled, unless the queue is full.
 A drain completes when the home bank has acknowledged every write of that line from all eight partitions.
 A release that comes with no hold open is ignored by the subpartition.
 While the partition is clamped, ``sp_release`` is held high (see below).
@@ -146,8 +147,8 @@ Each names where requests can meet on one word or one resource.
 * A partial never mixes kinds.
   An add of the other kind to a word whose line holds a partial is held until that partial has reached the home bank, so its result is the one that request order gives.
 * A held read (or atomic) sees at the home bank every add that any subpartition made to its line before the drain started, and every add that its own subpartition sent before it.
-* The eight partials of a drained line reach the home bank in the order of the drain merge chain, row 0 first when no row is blocked.
-  The order is otherwise free, and so is the order of a line's chunks.
+* The order in which the eight partials of a drained line reach the home bank is free, and so is the order of a line's chunks.
+  The drain merge chain arbitrates round robin in each row, so the order follows the arrival of the partitions' beats, not their numbers.
 * A fence completes when every add accepted from its subpartition before it has been acknowledged by the home bank.
 * An add that transfers while its line is being installed is either accepted or declined, and both are correct.
   An add never lands in a slot that is draining or free.
