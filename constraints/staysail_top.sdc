@@ -14,9 +14,12 @@ set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # TEST PINS
 # scan_en and scan_mode are static within a mode. Shift holds the clock-gate test enables open, passes the raw
-# resets around their synchronizers and holds isolation off.
+# resets around their synchronizers and holds isolation off. The flow keeps scan_mode low as in func, because
+# the reset bypass would otherwise put scan_mode in front of every synchronous reset at the functional period.
 if {$mode in {func func_iso}} {
   set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports scan_mode]
+} elseif {$mode eq "implement"} {
   set_case_analysis 0 [get_ports scan_mode]
 } elseif {$mode eq "shift"} {
   set_case_analysis 1 [get_ports scan_en]

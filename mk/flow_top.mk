@@ -18,7 +18,7 @@ TOP_COMMON := flow/common/settings.tcl flow/common/design_setup.tcl flow/common/
 # A constraint that names nothing is an error of the flow, not a warning to read past.
 top_log_check = ! grep -E 'STA-(0349|0350|0351|0352|0353|0354|0355)|not found' $(1)
 
-.PHONY: top-synth top-floorplan top-pdn top-place top-bumps top-check top-early top-clean
+.PHONY: top-synth top-floorplan top-pdn top-place top-bumps top-check top-check-bad top-early top-clean
 
 # BUMP MAP
 # Regenerated and committed whenever the partition's size moves the die.
@@ -64,10 +64,17 @@ $(TOP)/4_place.odb: $(TOP)/4_place.hash
 
 # FLOORPLAN TARGETS AND EARLY SIGN-OFF
 top-check: $(TOP)/4_place.odb scripts/check_top_floorplan.tcl
-	env $(TOP_ENV) openroad -no_init -no_splash -exit -threads 1 scripts/check_top_floorplan.tcl $(TOP)/4_place.odb
+	env $(TOP_ENV) PLACED_DB=$(TOP)/4_place.odb openroad -no_init -no_splash -exit -threads 1 scripts/check_top_floorplan.tcl
 
 top-early: $(TOP)/4_place.odb
 	signoff run signoff/staysail_top.toml --early $(TOP)/4_place.odb
 
 top-clean:
 	rm -rf $(TOP)/[0-9]* $(TOP)/logs $(TOP)/reports
+
+# The floorplan check must fail on a placement broken on purpose.
+top-check-bad: $(TOP)/4_place.odb scripts/check_top_floorplan.tcl tests/cases/top_floorplan_bad.tcl
+	env PLACED_DB=$(TOP)/4_place.odb BROKEN_DB=$(TOP)/bad_floorplan.odb \
+	  openroad -no_init -no_splash -exit -threads 1 tests/cases/top_floorplan_bad.tcl
+	! env $(TOP_ENV) PLACED_DB=$(TOP)/bad_floorplan.odb openroad -no_init -no_splash -exit -threads 1 \
+	  scripts/check_top_floorplan.tcl
