@@ -28,7 +28,7 @@ top-bumps: $(TOP_PARTITION_LEF) flow/staysail_top/bumps.tcl flow/staysail_top/di
 # SYNTHESIS
 top-synth: $(TOP)/1_synth.v
 $(TOP)/1_synth.hash: $(TOP_RTL) flow/staysail_top/synth.tcl flow/common/abc_delay.script flow/common/settings.tcl \
-  $(TOP_CONFIG) $(KIT)/kit.stamp $(subst %CORNER%,ss,$(TOP_PARTITION_LIB)) FORCE
+  $(TOP_CONFIG) $(KIT)/kit.stamp $(subst %CORNER%,SS,$(TOP_PARTITION_LIB)) FORCE
 	$(call content_hash,$(TOP_TOOLS))
 $(TOP)/1_synth.v: $(TOP)/1_synth.hash
 	@mkdir -p $(TOP)/logs $(TOP)/reports

@@ -2,6 +2,9 @@ include = ["signoff/staysail_top.limits.toml", "signoff/staysail_top.bumps.toml"
 design = "designs/staysail_top.json"
 patience = 4
 
+[vars]
+part_views = "build/staysail_part/views"
+
 [files]
 synth = "build/staysail_top/1_synth.v"
 odb = "build/staysail_top/6_final.odb"
@@ -10,9 +13,9 @@ gds = "build/staysail_top/6_final.gds"
 # HARDENED PARTITION AND ITS MEMORY
 [[macro]]
 name = "staysail_part"
-lef = "build/staysail_part/views/staysail_part.lef"
-gds = "build/staysail_part/views/staysail_part.gds"
-lib = { slow = "build/staysail_part/views/staysail_part_SS.lib", typical = "build/staysail_part/views/staysail_part_TT.lib", fast = "build/staysail_part/views/staysail_part_FF.lib" }
+lef = "$part_views/staysail_part.lef"
+gds = "build/staysail_part/6_final.gds"
+lib = { slow = "$part_views/staysail_part_SS.lib", typical = "$part_views/staysail_part_TT.lib", fast = "$part_views/staysail_part_FF.lib" }
 
 [[macro]]
 name = "fakeregfile_128x64"
@@ -30,6 +33,13 @@ sdc = ["constraints/staysail_top.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/staysail_top.sdc"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in[0]", "scan_in[1]", "scan_in[2]", "scan_in[3]", "scan_out[0]", "scan_out[1]", "scan_out[2]", "scan_out[3]"]
+stage = "layout"
+reason = "the top's flops are swapped to scan flops after synthesis and its four chains are stitched after global placement"
 
 # RESETS
 [[crossing]]

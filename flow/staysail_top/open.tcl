@@ -30,7 +30,7 @@ foreach corner $corners {
       read_liberty -corner $corner $lib
     }
   }
-  read_liberty -corner $corner [string map [list %CORNER% $corner] $::env(PARTITION_LIB)]
+  read_liberty -corner $corner [string map [list %CORNER% $corner_tag($corner)] $::env(PARTITION_LIB)]
 }
 if {![info exists ::env(INPUT_DB)]} {
   read_verilog $::env(NETLIST)

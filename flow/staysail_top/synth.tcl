@@ -5,7 +5,7 @@ set kit $::env(KIT)
 set vt [lindex $::env(VT_TAGS) 0]
 set synth_libs [lsort [glob $kit/lib/asap7sc7p5t_*_${vt}VT_SS_nldm_*.lib]]
 set dff_lib [glob $kit/lib/asap7sc7p5t_SEQ_${vt}VT_SS_nldm_*.lib]
-set partition_lib [string map {%CORNER% ss} $::env(PARTITION_LIB)]
+set partition_lib [string map {%CORNER% SS} $::env(PARTITION_LIB)]
 set reports $::env(REPORT_DIR)
 file mkdir $reports
 
