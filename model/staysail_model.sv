@@ -337,6 +337,19 @@ package staysail_model_pkg;
       return 0;
     endfunction
 
+    // Whether a word of this request still holds such an add in the partition, not yet written to the home bank.
+    function bit unwritten(int part, request_t request, longint limit, int kind);
+      part_line_t key;
+      int word;
+      key = {3'(part), request.addr};
+      if (!live.exists(key) || !(kind < 0 || live[key].fp == kind)) return 0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        word = 4 * request.chunk + lane;
+        if (request.mask[lane] && live[key].valid[word] && live[key].first_edge[word] < limit) return 1;
+      end
+      return 0;
+    endfunction
+
     function bit pending_any_line(int part, longint limit);
       foreach (live[key]) begin
         if (key[LINE_BITS +: 3] == part) begin

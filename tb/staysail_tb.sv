@@ -233,6 +233,8 @@ module staysail_tb;
   longint count_trailing;
   longint longest_hold;
   int seen [string];
+  bit tracing;
+  logic [LINE_BITS-1:0] trace_line;
 
   // ERRORS AND SCENARIOS
 
@@ -468,6 +470,9 @@ module staysail_tb;
       relaxed_reset = !strict_reset && (request.rst_count > 0 || rst_window);
       if (judged) check_decision(part, request, accept, hold, strict_reset, relaxed_reset);
       model.record(part, request.at, request.request, accept, hold);
+      if (tracing && request.request.addr == trace_line)
+        $display("trace %0d: sp%0d op %0d transferred at %0d%s accept %0d wait %0d", cycle, part, request.request.op, request.at,
+                 request.trailing ? " (trailing)" : "", accept, hold);
       if (accept) count_accepts++;
       else count_declines++;
 
@@ -478,6 +483,9 @@ module staysail_tb;
         line_accepts[request.request.addr] = (line_accepts.exists(request.request.addr) ? line_accepts[request.request.addr] : 0) + 1;
         if (request.at >= window_start && request.at < window_end) window_words += $countones(request.request.mask);
       end else if (is_add(request.request.op) && !hold) begin
+        if (judged && !rst_window && model.unwritten(part, request.request, request.at, request.request.op == OP_FADD ? 0 : 1))
+          fail($sformatf("declined add reaches a word at the home bank ahead of its own partial of the other kind, sp%0d kind %0d line %h transferred at %0d",
+                         part, request.request.op == OP_FADD, request.request.addr, request.at));
         apply_declined(request.request);
       end else if (is_home_op(request.request.op) && !hold) begin
         if (judged && !rst_window) check_read_order(part, request.request, request.at, "declined request");
@@ -519,6 +527,7 @@ module staysail_tb;
     end
 
     // release
+    if (release_pulse[part] && tracing && hold_open[part]) $display("trace %0d: sp%0d release", cycle, part);
     if (release_pulse[part]) begin
       if (hold_open[part]) begin
         if (checking && trailing_due[part] && !clamped && !rst_window)
@@ -579,9 +588,11 @@ module staysail_tb;
     end
     if (checking && home_wr_valid && rst_history[2] && rst_history[3])
       fail("home_wr_valid in rst_n");
-    if (home_wr_valid && home_wr_ready) begin
+    if (checking && home_wr_valid && home_wr_ready) begin
       if (checking && $isunknown({home_wr_addr, home_wr_chunk, home_wr_data, home_wr_mask, home_wr_fp}))
         fail("home write with unknown bits");
+      if (tracing && home_wr_addr == trace_line)
+        $display("trace %0d: home write chunk %0d mask %b fp %0d", cycle, home_wr_chunk, home_wr_mask, home_wr_fp);
       model.home_write(home_wr_addr, home_wr_chunk, home_wr_mask, home_wr_fp, home_wr_data, cycle);
       home.apply(home_wr_addr, home_wr_chunk, home_wr_mask, home_wr_fp, home_wr_data);
       home.written(cycle);
@@ -839,6 +850,15 @@ module staysail_tb;
       gen.push_add(6, 0, line, 0, 0, 0);
     end
     settle(20000);
+
+    // a mismatched add swept across the drain of its own partial, started by another subpartition's read
+    for (int delay = 0; delay < 16; delay++) begin
+      line = lines[2 * gen.pick(8)];
+      gen.push(0, gen.make_request(OP_IADD, line, 3'd2, gen.random_data(0, 0), 4'hF), 0);
+      gen.push(1, gen.make_request(OP_READ, line, 3'd2, '0, 4'hF), 1);
+      gen.push(0, gen.make_request(OP_FADD, line, 3'd2, gen.random_data(1, 0), 4'hF), delay);
+      settle(20000);
+    end
 
     // same integer word every cycle, then at distances 1 to 6
     line = lines[0];
@@ -1227,6 +1247,7 @@ module staysail_tb;
     gen = new(seed);
     home.seed(seed);
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    tracing = $value$plusargs("trace_line=%h", trace_line);
 
     // both resets from the start
     rst_n = 1'b0;
@@ -1239,6 +1260,7 @@ module staysail_tb;
     req_valid = '0;
     step(6);
     checking = 1'b1;
+    home.enabled = 1'b1;
     step(74);
     rst_n = 1'b1;
     vdds_rst_n = 1'b1;

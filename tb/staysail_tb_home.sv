@@ -16,6 +16,7 @@ module staysail_tb_home (
   int unsigned state;
 
   // SETTINGS
+  bit enabled;                    // ready stays low until the bench judges the design
   int latency_min;
   int latency_max;
   int ready_mode;                 // 0 always, 1 random, 2 bursts, 3 alternate
@@ -26,6 +27,7 @@ module staysail_tb_home (
   initial begin
     wr_ready = 1'b0;
     ack = 1'b0;
+    enabled = 1'b0;
     last_due = 0;
     cycle = 0;
     state = 32'h1234_5678;
@@ -85,7 +87,8 @@ module staysail_tb_home (
   // DRIVE FOR THE NEXT EDGE
   always @(negedge clk) begin
     ack = (due.size() != 0) && (due[0] == cycle + 1);
-    case (ready_mode)
+    if (!enabled) wr_ready = 1'b0;
+    else case (ready_mode)
       0: wr_ready = 1'b1;
       1: wr_ready = (next_random() % 100) < ready_percent;
       2: wr_ready = ((cycle % (burst_on + burst_off)) < burst_on);
