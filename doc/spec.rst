@@ -175,6 +175,12 @@ The last beat carries ``drn_last``.
 A slot with no partial sends a single empty beat for chunk 0 with ``drn_last``, so the top can count every partition's end.
 A drain read takes the macro read port ahead of the queue.
 
+One case is still open.
+The held and kind bits are cleared at capture, as the *Staysail-HPU interface* states, so an add of the other kind that arrives after its own partition's capture but before the drain ends is declined without ``wait``.
+It can then reach the home bank ahead of that partition's partial of the same word, which breaks the ordering rule for a kind mismatch.
+The bench finds it in ``mixed_kind`` and ``random`` with seed 2, and it stands as a listed miss.
+Keeping the kind of a captured partial until the ``free`` or ``restore`` of the slot, and declining such an add with ``wait``, would close it.
+
 Sampling and configuration
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -318,7 +324,7 @@ All gates are ``ICGx1`` cells behind ``staysail_clock_gate``.
 ====================  =====  ===================================================================================
 gate                  count  enable
 ====================  =====  ===================================================================================
-top, per partition    8      its ``sp_req_valid``, table bus activity, its ``fnc_release``, ``drn_valid`` or ``drn_ready``, an interval update, one cycle more after any of these, its ``part_busy``, or the synchronized ``vdds_rst_n`` low
+top, per partition    8      its ``sp_req_valid``, its ``part_busy``, a table command or the clear, its ``fnc_release``, its ``drn_valid`` or ``drn_ready``, or the synchronized ``vdds_rst_n`` low
 top, per unit         11     configuration, sample merge, filter, table master, table bus, one per merge stage (4), drain engine and home port, each enabled by its own activity or its reset
 partition, per lane   4      a macro read, a masked word of the lane in P3 to W, or reset
 partition, table      1      a table command, the clear, a request in P2, a write-back, a drain capture, or reset
@@ -327,7 +333,9 @@ partition, table      1      a table command, the clear, a request in P2, a writ
 Each domain's reset is ORed into every gate enable of that domain, so the synchronous resets are clocked even when the block is idle.
 The top's gates take ``scan_en`` OR ``scan_mode`` as the test enable, and the partition's gates take ``scan_en``.
 
-A partition's gate is held open for one cycle after a port or bus event, because the partition registers the event at the edge that ends its cycle and its own ``part_busy`` only follows from the edge after.
+``part_busy`` is a register whose input includes the partition's raw inputs (a transfer, a table command, the clear, a fence release), so it keeps the gate open for the edge after each such event.
+It is also high while anything is in flight, a hold is open or ready is low.
+An idle partition with ready high and nothing in flight is not clocked, and a new ``smp_interval`` is taken at its next clocked edge, before any add can be counted.
 The enable from ``sp_req_valid`` comes 400 ps into the cycle and must reach a gate whose clock arrives ahead of the registers behind it.
 Each per-partition gate is therefore placed at the partition's inner edge, next to the clock root in the spine.
 
