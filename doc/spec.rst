@@ -438,9 +438,13 @@ The subpartition port sits on the west edge, and the table, drain, sample, confi
 
 The four macros stand in two columns of two in the middle third of the core.
 The west column is mirrored (MY), so the pin edges of both columns face the lane logic in the channel between them.
-Rows stop 1 um short of each macro, and a 3 um strip beside each pin edge is held at half density for the hold buffers of the macro inputs.
+Rows stop 1 um short of each macro, and a soft blockage keeps global placement out of a 2 um strip beside each pin edge, which is left for the hold buffers of the macro inputs.
 The macros' 50 ps hold plus 8 ps of uncertainty needs about five buffers per input at FF.
-Signals route up to M6, and the supply pins are on M6.
+Signals route up to M6.
+
+The partition grid has rails on M1 and M2 under every row and straps on M5 (4.32 um pitch, tighter than the platform's, for the small 0.4% share) and M6 (5.4 um pitch).
+The M6 straps are the partition's VDDS and VSS pins.
+The macros bring their supplies on M4, and M5 straps over each macro join them to the M6 straps.
 
 Top
 ~~~
@@ -462,6 +466,8 @@ Rows exist only in the strips, the spine and the band.
 Every channel and strip is within the 12 um limit.
 
 The top routes up to M7.
+Its own grid has rails on M1 and M2 and straps on M5 and M6 where it has rows, and VDD and VSS on M7 across the die.
+Over each partition M7 carries VDDS and VSS instead, joined down to the partition's M6 pins and up to M8.
 M8 and M9 carry VDD, VDDS and VSS from bumps at 50 um pitch for each net.
 One 50 um period holds twelve M9 straps, of which two are VDD, five VSS and five VDDS, and six M8 straps per 25 um.
 Over the partitions most straps are VDDS and VSS, because VDD there carries only the few milliwatts of the strips and spine.
