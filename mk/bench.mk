@@ -1,6 +1,4 @@
 # TESTBENCH
-# make bench runs the bench as sign-off does. make bench-local builds it with Verilator alone, with small
-# behavioural models of the three kit cells that the RTL instantiates, and runs every plusargs entry.
 BENCH := $(BUILD)/bench
 BENCH_RTL = $(wildcard $(shell jq -r '.files[]' designs/staysail_top.json))
 BENCH_TB = $(shell jq -r '.bench.files[]' designs/staysail_top.json)
@@ -13,6 +11,7 @@ bench:
 bench-part:
 	signoff run signoff/staysail_part.toml --only lock,design,bench
 
+# Sign-off brings its own models of the kit cells in the RTL, so local runs use these small behavioural ones.
 $(BENCH)/kit_cells.v:
 	mkdir -p $(BENCH)
 	printf '%s\n' \
@@ -34,9 +33,13 @@ $(BENCH)/obj/staysail_tb: $(BENCH)/kit_cells.v $(BENCH_RTL) $(BENCH_TB) designs/
 	  || { tail -40 $(BENCH)/build.log; exit 1; }
 
 bench-local: $(BENCH)/obj/staysail_tb
-	@failed=0; \
-	jq -r '.bench.plusargs[]' designs/staysail_top.json | while read -r args; do \
+	@jq -r '.bench.plusargs[]' designs/staysail_top.json > $(BENCH)/runs.txt; \
+	failed=0; \
+	while read -r args; do \
 	  name=$$(echo $$args | tr -d '+' | tr ' ' ','); \
 	  $(BENCH)/obj/staysail_tb $$args +period_ns=1.0 > $(BENCH)/$$name.log 2>&1; \
-	  echo "$$name: $$(grep -E '^BENCH (PASS|FAIL)' $(BENCH)/$$name.log | tail -1)"; \
-	done
+	  verdict=$$(grep -v '^- ' $(BENCH)/$$name.log | tail -n 1); \
+	  echo "$$name: $$verdict"; \
+	  [ "$$verdict" = "BENCH PASS" ] || failed=$$((failed + 1)); \
+	done < $(BENCH)/runs.txt; \
+	test $$failed -eq 0
