@@ -34,6 +34,58 @@ sdc = ["constraints/staysail_top.sdc"]
 name = "shift"
 sdc = ["constraints/staysail_top.sdc"]
 
+# PORT BUDGETS OUTSIDE THE SPECIFICATION'S
+# Shift keeps the functional budgets of the streams, the home port and the power controller at its 10 ns period.
+[[timing.port]]
+name = "sp*"
+modes = ["shift"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "home_*"
+modes = ["shift"]
+input_ns = [0.0, 0.550]
+output_ns = [0.0, 0.550]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "pc_*"
+modes = ["shift"]
+input_ns = [0.0, 0.500]
+output_ns = [0.0, 0.500]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4
+
+# The tester gives the scan pins half of the period in every mode.
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "func_iso"]
+input_ns = [0.0, 0.500]
+output_ns = [0.0, 0.500]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4
+
+# The clock and the resets are driven like every other input.
+[[timing.port]]
+name = "clk"
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = "*rst_n"
+driver = "BUFx2_ASAP7_75t_L"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
