@@ -234,6 +234,9 @@ module staysail_tb;
   longint longest_hold;
   int seen [string];
   bit tracing;
+  bit probing;
+  logic [LINE_BITS-1:0] probe_line;
+  bit probe_results[$];
   logic [LINE_BITS-1:0] trace_line;
 
   // ERRORS AND SCENARIOS
@@ -470,6 +473,7 @@ module staysail_tb;
       relaxed_reset = !strict_reset && (request.rst_count > 0 || rst_window);
       if (judged) check_decision(part, request, accept, hold, strict_reset, relaxed_reset);
       model.record(part, request.at, request.request, accept, hold);
+      if (probing && part == 0 && request.request.addr == probe_line && is_add(request.request.op)) probe_results.push_back(accept);
       if (tracing && request.request.addr == trace_line)
         $display("trace %0d: sp%0d op %0d transferred at %0d%s accept %0d wait %0d", cycle, part, request.request.op, request.at,
                  request.trailing ? " (trailing)" : "", accept, hold);
@@ -653,6 +657,11 @@ module staysail_tb;
     step(10);
   endtask
 
+  task automatic push_config_settled(logic [3:0] index);
+    gen.push_config(0, index, 32'hFFFF_FFFF, 0);
+    settle(4000);
+  endtask
+
   task automatic fence_all();
     for (int i = 0; i < PARTS; i++) gen.push(i, gen.make_request(OP_FENCE, gen.random_line(), 3'd0, '0, 4'd0), 0);
     settle(40000);
@@ -687,6 +696,22 @@ module staysail_tb;
     end
     fail($sformatf("%0d lines were not all installed after %0d rounds", lines.size(), rounds));
   endtask
+
+  // Adds from subpartition 0 alone to one line, spaced so that each sample has reached the table.
+  task automatic probe(logic [LINE_BITS-1:0] line, int count, int gap);
+    probe_line = line;
+    probe_results.delete();
+    probing = 1'b1;
+    for (int k = 0; k < count; k++) gen.push(0, gen.make_request(OP_IADD, line, 3'(gen.pick(8)), gen.random_data(0, 0), 4'hF), gap);
+    settle(20000);
+    probing = 1'b0;
+  endtask
+
+  // The first add of the probe that was accepted, counting from 1, or 0.
+  function automatic int first_accept();
+    foreach (probe_results[k]) if (probe_results[k]) return k + 1;
+    return 0;
+  endfunction
 
   task automatic finish_checks();
     fence_all();
@@ -1035,6 +1060,7 @@ module staysail_tb;
   endtask
 
   task automatic test_config_ops();
+    logic [LINE_BITS-1:0] line_probe;
     logic [LINE_BITS-1:0] lines[$];
     bit fp_lines[$];
     logic [LINE_BITS-1:0] fresh[$];
@@ -1092,6 +1118,36 @@ module staysail_tb;
     settle(20000);
     require("read held");
     require("trailing op 7");
+
+    // threshold, interval and aging against one line at a time, from a clean filter after rst_n
+    step(10);
+    rst_n = 1'b0;
+    step(72);
+    rst_n = 1'b1;
+    step(4);
+    configure(CFG_ENABLE, 32'd1);
+    probe(gen.random_line(), 8, 40);
+    if (first_accept() != 0) fail($sformatf("a line was installed before its 8th sample at the reset threshold, add %0d accepted", first_accept()));
+    configure(CFG_AGING_PERIOD, 32'd0);
+    configure(CFG_INSTALL_THRESHOLD, 32'd3);
+    probe(gen.random_line(), 6, 40);
+    if (first_accept() != 4) fail($sformatf("threshold 3 with interval 1 must install on the third add, first accepted add %0d", first_accept()));
+    configure(CFG_AGING_PERIOD, 32'd8);
+    line_probe = gen.random_line();
+    probe(line_probe, 6, 40);
+    if (first_accept() != 0) fail($sformatf("counters halved every 8 cycles cannot reach 3 with adds 40 cycles apart, add %0d accepted", first_accept()));
+    configure(CFG_AGING_PERIOD, 32'd0);
+    probe(line_probe, 6, 40);
+    if (first_accept() == 0 || first_accept() > 4) fail($sformatf("with aging stopped the line must install within three adds, first accepted add %0d", first_accept()));
+    configure(CFG_SAMPLE_INTERVAL, 32'd4);
+    configure(CFG_INSTALL_THRESHOLD, 32'd2);
+    probe(gen.random_line(), 10, 40);
+    if (first_accept() <= 5 || first_accept() > 9) fail($sformatf("interval 4 and threshold 2 must install on the 5th to 8th add, first accepted add %0d", first_accept()));
+    for (int index = 4; index < 16; index++) push_config_settled(4'(index));
+    configure(CFG_SAMPLE_INTERVAL, 32'd0);
+    configure(CFG_INSTALL_THRESHOLD, 32'd0);
+    probe(gen.random_line(), 3, 40);
+    if (first_accept() != 2) fail($sformatf("interval and threshold 0 read as 1, so the second add must be accepted, first accepted add %0d", first_accept()));
   endtask
 
   task automatic test_backpressure();
@@ -1248,6 +1304,7 @@ module staysail_tb;
     home.seed(seed);
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     tracing = $value$plusargs("trace_line=%h", trace_line);
+    probing = 1'b0;
 
     // both resets from the start
     rst_n = 1'b0;
