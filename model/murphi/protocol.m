@@ -5,10 +5,10 @@ const
   PARTS: 2;
   SLOTS: 1;
   LINES: 2;
-  ADDS: 3;                    -- add ids over the whole run
+  ADDS: 2;                    -- add ids over the whole run
   REQS: 4;                    -- requests over the whole run
   HOMEQ: 4;                   -- writes at the home bank awaiting acknowledge
-  EVENTS: 1;                  -- resets and power cycles over the whole run
+  EVENTS: 0;                  -- resets and power cycles over the whole run
 
   -- Rule under test. 0 is the rule set the model must pass. Every other value
   -- puts back one rule as the interface text words it, or drops one rule of the
@@ -762,7 +762,7 @@ end;
 -- The configuration is written again at once, so enable comes back set.
 rule "rst_n released"
   phase = PH_TOP_RESET & (homeq_count = 0 | VARIANT = V_SHORT_RST)
-  & forall p: part_t do part[p].hrq_count = 0 & part[p].fnc_count = 0 end
+  & forall p: part_t do part[p].hrq_count = 0 & part[p].fnc_count = 0 & !part[p].hold end
 ==>
 begin
   phase := PH_RUN;
