@@ -20,6 +20,9 @@ if {$mode eq "func"} {
   set_case_analysis 0 [get_ports scan_mode]
 } elseif {$mode eq "implement"} {
   set_case_analysis 0 [get_ports scan_mode]
+  # scan_en is static in both sign-off modes, so its own setup paths are left out while the flow repairs hold on
+  # the shift paths that it opens.
+  set_false_path -setup -from [get_ports scan_en]
 } elseif {$mode eq "shift"} {
   set_case_analysis 1 [get_ports scan_en]
   set_case_analysis 1 [get_ports scan_mode]

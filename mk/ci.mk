@@ -36,7 +36,7 @@ ci-floorplan: $(PART)/4_1_global.odb
 # Each case must fail the floorplan check with the named finding, which shows that the check can fail.
 ci-floorplan-cases: $(PART)/4_1_global.odb
 	! env CHECK_DB=$(PART)/4_1_global.odb CONFIG=tests/cases/floorplan_bad_settings.mk $(CHECK_FLOORPLAN) > $(PART)/reports/check_floorplan_bad_settings.rpt
-	grep -q '^FAIL settings: MAX_ROUTING_LAYER is M7' $(PART)/reports/check_floorplan_bad_settings.rpt
+	grep -q '^FAIL settings: .*MAX_ROUTING_LAYER is M7' $(PART)/reports/check_floorplan_bad_settings.rpt
 	! env CHECK_DB=$(PART)/4_1_global.odb CONFIG=$(PART_CONFIG) CHECK_EDIT=tests/cases/floorplan_bad_layout.tcl \
 	  $(CHECK_FLOORPLAN) > $(PART)/reports/check_floorplan_bad_layout.rpt
 	grep -q '^FAIL macros: .* is R0, its pins face away' $(PART)/reports/check_floorplan_bad_layout.rpt

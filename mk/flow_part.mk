@@ -8,8 +8,9 @@ PART_TOOLS := $(shell yosys -V; openroad -version 2>&1 | head -1)
 PART_ENV = CONFIG=$(PART_CONFIG) KIT=$(KIT) RESULTS=$(PART) SDC=constraints/staysail_part.sdc
 PART_YOSYS = env $(PART_ENV) taskset -c $(PART_CPUS) yosys -q
 PART_OPENROAD = env $(PART_ENV) taskset -c $(PART_CPUS) openroad -no_init -no_splash -exit -threads $(PART_THREADS)
-PART_COMMON := flow/common/settings.tcl flow/common/platform.tcl flow/common/open.tcl flow/common/checks.tcl flow/common/design_setup.tcl flow/common/reports.tcl \
-  $(PART_CONFIG) constraints/staysail_part.sdc $(KIT)/kit.stamp
+PART_SETUP := flow/common/settings.tcl flow/common/platform.tcl flow/common/open.tcl flow/common/checks.tcl \
+  flow/common/design_setup.tcl flow/common/reports.tcl $(PART_CONFIG) $(KIT)/kit.stamp
+PART_COMMON := $(PART_SETUP) constraints/staysail_part.sdc
 
 # A constraint that names nothing is an error of the flow, not a warning to read past.
 part_log_check = ! grep -E 'STA-(0349|0350|0351|0352|0353|0354|0355)|not found' $(1)
@@ -30,7 +31,7 @@ $(PART)/1_synth.v: $(PART)/1_synth.hash
 # FLOORPLAN
 part-floorplan: $(PART)/2_floorplan.odb
 $(PART)/2_floorplan.hash: $(PART)/1_synth.v flow/staysail_part/floorplan.tcl flow/common/scan_swap.tcl \
-  $(PART_COMMON) FORCE
+  $(PART_SETUP) FORCE
 	$(call content_hash,$(PART_TOOLS))
 $(PART)/2_floorplan.odb: $(PART)/2_floorplan.hash
 	$(PART_OPENROAD) -log $(PART)/logs/2_floorplan.log flow/staysail_part/floorplan.tcl
@@ -38,7 +39,7 @@ $(PART)/2_floorplan.odb: $(PART)/2_floorplan.hash
 
 # POWER GRID
 part-pdn: $(PART)/3_pdn.odb
-$(PART)/3_pdn.hash: $(PART)/2_floorplan.odb flow/staysail_part/pdn.tcl $(PART_COMMON) FORCE
+$(PART)/3_pdn.hash: $(PART)/2_floorplan.odb flow/staysail_part/pdn.tcl $(PART_SETUP) FORCE
 	$(call content_hash,$(PART_TOOLS))
 $(PART)/3_pdn.odb: $(PART)/3_pdn.hash
 	$(PART_OPENROAD) -log $(PART)/logs/3_pdn.log flow/staysail_part/pdn.tcl

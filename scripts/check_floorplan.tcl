@@ -179,6 +179,33 @@ foreach inst [$block getInsts] {
   }
 }
 if {[llength $others]} { lappend faults "[llength $others] flops without scan, such as [lindex $others 0]" }
+# A hop may pass through buffers and inverters that repair added.
+proc scan_hop {net port_out} {
+  set reached {}
+  set leaves 0
+  set frontier [list $net]
+  while {[llength $frontier]} {
+    set net [lindex $frontier 0]
+    set frontier [lrange $frontier 1 end]
+    if {$net eq "NULL"} { continue }
+    foreach bterm [$net getBTerms] {
+      if {$bterm eq $port_out} { set leaves 1 }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} { continue }
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        lappend reached $inst
+      } elseif {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal]} { lappend frontier [$output getNet] }
+        }
+      }
+    }
+  }
+  return [list $leaves $reached]
+}
+
 set lengths {}
 set visited [dict create]
 for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
@@ -188,15 +215,10 @@ for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
   set net [$port_in getNet]
   set length 0
   while {1} {
-    if {$net ne "NULL" && [$port_out getNet] eq $net} { break }
-    set next {}
-    if {$net ne "NULL"} {
-      foreach iterm [$net getITerms] {
-        if {[[$iterm getMTerm] getName] eq "SI"} { lappend next [$iterm getInst] }
-      }
-    }
+    lassign [scan_hop $net $port_out] leaves next
+    if {$leaves && [llength $next] == 0} { break }
     if {[llength $next] != 1} {
-      lappend faults "chain $chain breaks after $length flops ([llength $next] scan inputs on [expr {$net eq "NULL" ? "no net" : [$net getName]}])"
+      lappend faults "chain $chain breaks after $length flops ([llength $next] scan inputs follow)"
       break
     }
     set inst [lindex $next 0]

@@ -4,7 +4,6 @@ source flow/common/checks.tcl
 read_verilog $results/1_synth.v
 link_design $::env(DESIGN)
 source flow/common/design_setup.tcl
-read_sdc $::env(SDC)
 
 # SCAN FLOPS
 source flow/common/scan_swap.tcl

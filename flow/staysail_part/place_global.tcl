@@ -9,7 +9,7 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # GLOBAL PLACEMENT
-global_placement -density $::env(PLACE_DENSITY) -timing_driven -routability_driven
+global_placement -density $::env(PLACE_DENSITY) -timing_driven
 
 # SCAN CHAINS
 source flow/common/scan_stitch.tcl

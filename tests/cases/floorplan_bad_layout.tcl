@@ -14,8 +14,8 @@ foreach pin [[$block findBTerm sp_req_valid] getBPins] {
   foreach shape [$pin getBoxes] {
     set layer [$shape getTechLayer]
     set y [$shape yMin]
-    set height [$shape dy]
-    set width [$shape dx]
+    set height [$shape getDY]
+    set width [$shape getDX]
   }
   odb::dbBPin_destroy $pin
 }
