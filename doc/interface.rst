@@ -100,7 +100,7 @@ An accepted request with ``wait`` high (a fence) is complete at that release.
 A line is *hot* in a partition when its table copy holds the line.
 A hot line is *draining* from the cycle in which the partition sees the drain command until it sees the command that ends the drain.
 A partition holds a partial of a hot line once it has accepted an add to it, and records the kind (integer or FP32) of the first such add.
-The kind is cleared when the partition's partial is read out for a drain.
+The kind is cleared when the drain that reads the partial out has completed (free or restore), so an add of the other kind is held back until the partial has reached the home bank.
 
 ==============  =============================================  ========  ======  ==========================
 request         condition at the decision                      accept    wait    side effect

@@ -53,6 +53,7 @@ module staysail_part_table
   logic [HOT_LINES-1:0] free_slots;
   logic [HOT_LINES-1:0] restore_slots;
   logic [HOT_LINES-1:0] empty_slots;
+  logic [HOT_LINES-1:0] settled_slots;
 
   for (genvar s = 0; s < HOT_LINES; s++) begin : g_decode
     assign command_onehot[s] = command_slot == SLOT_BITS'(s);
@@ -64,8 +65,10 @@ module staysail_part_table
   assign free_slots = command_onehot & {HOT_LINES{command == TBL_FREE}};
   assign restore_slots = command_onehot & {HOT_LINES{command == TBL_RESTORE}};
 
-  // A slot loses its partial state when it is read out for a drain, installed or cleared.
+  // Word valid bits go when the slot is read out for a drain. The held and kind bits stay until the drain
+  // completes, so an add of the other kind is still held back while the partial is on its way home.
   assign empty_slots = {HOT_LINES{clear}} | install_slots | (drain_onehot & {HOT_LINES{drain_capture}});
+  assign settled_slots = {HOT_LINES{clear}} | install_slots | free_slots | restore_slots;
 
   // TABLE COPY
   always_ff @(posedge clk) begin
@@ -92,8 +95,8 @@ module staysail_part_table
       partial_held <= '0;
       partial_fp <= '0;
     end else begin
-      partial_held <= (partial_held | accept_slot) & ~empty_slots;
-      partial_fp <= ((partial_fp & ~accept_slot) | (accept_slot & {HOT_LINES{accept_fp}})) & ~empty_slots;
+      partial_held <= (partial_held | accept_slot) & ~settled_slots;
+      partial_fp <= ((partial_fp & ~accept_slot) | (accept_slot & {HOT_LINES{accept_fp}})) & ~settled_slots;
     end
   end
 
