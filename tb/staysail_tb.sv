@@ -578,7 +578,7 @@ module staysail_tb;
       if (req_valid != '0) saw("request offered in the first cycle after a reset");
     end
     clamped = iso_sampled;
-    iso_sampled = pc_iso_en;
+    iso_sampled = pc_iso_en && !scan_mode;
 
     if (checking && $isunknown({req_ready, dec_accept, dec_wait, release_pulse, home_wr_valid, pc_drain_done}))
       fail("a control output of the top is unknown");
@@ -1054,6 +1054,15 @@ module staysail_tb;
     gen.random_lines(lines, fp_lines, 24, 40);
     power_cycle(lines, fp_lines, 4);
     power_cycle(lines, fp_lines, 1);
+
+    // scan_mode holds the isolation enable low, so an idle unit shows no forced release
+    scan_mode = 1'b1;
+    pc_iso_en = 1'b1;
+    step(8);
+    pc_iso_en = 1'b0;
+    step(2);
+    scan_mode = 1'b0;
+    step(2);
     require("fence released by the clamp");
     require("decided while clamped");
     require("request offered in the first cycle after a reset");
