@@ -80,6 +80,7 @@ set_output_delay {*}$outside -min 0 [get_ports scan_out[*]]
 # RESETS
 # Both resets assert asynchronously and are released through two-stage synchronizers, in the top and inside each
 # partition, so they have no hold check. Their delay to the synchronizers and, in shift, to every register is
-# bounded by one period.
+# bounded by one period from the pin, which the zero input delay only anchors to the clock.
+set_input_delay {*}$outside 0 [get_ports {rst_n vdds_rst_n}]
 set_max_delay -ignore_clock_latency $period -from [get_ports {rst_n vdds_rst_n}]
 set_false_path -hold -from [get_ports {rst_n vdds_rst_n}]

@@ -18,7 +18,7 @@ TOP_COMMON := flow/common/settings.tcl flow/common/design_setup.tcl flow/common/
 # A constraint that names nothing is an error of the flow, not a warning to read past.
 top_log_check = ! grep -E 'STA-(0349|0350|0351|0352|0353|0354|0355)|not found' $(1)
 
-.PHONY: top-synth top-floorplan top-pdn top-place top-bumps top-check top-check-bad top-early top-clean
+.PHONY: top-synth top-floorplan top-pdn top-global top-place top-bumps top-check top-check-bad top-early top-clean
 
 # BUMP MAP
 # Regenerated and committed whenever the partition's size moves the die.
@@ -55,11 +55,19 @@ $(TOP)/3_pdn.odb: $(TOP)/3_pdn.hash
 	$(call top_log_check,$(TOP)/logs/3_pdn.log)
 
 # PLACEMENT
+top-global: $(TOP)/4_1_global.odb
+$(TOP)/4_1_global.hash: $(TOP)/3_pdn.odb flow/staysail_top/place_global.tcl flow/common/scan_stitch.tcl \
+  $(TOP_COMMON) FORCE
+	$(call content_hash,$(TOP_TOOLS))
+$(TOP)/4_1_global.odb: $(TOP)/4_1_global.hash
+	env INPUT_DB=$(TOP)/3_pdn.odb $(TOP_OPENROAD) -log $(TOP)/logs/4_1_global.log flow/staysail_top/place_global.tcl
+	$(call top_log_check,$(TOP)/logs/4_1_global.log)
+
 top-place: $(TOP)/4_place.odb
-$(TOP)/4_place.hash: $(TOP)/3_pdn.odb flow/staysail_top/place.tcl $(TOP_COMMON) FORCE
+$(TOP)/4_place.hash: $(TOP)/4_1_global.odb flow/staysail_top/place_repair.tcl $(TOP_COMMON) FORCE
 	$(call content_hash,$(TOP_TOOLS))
 $(TOP)/4_place.odb: $(TOP)/4_place.hash
-	env INPUT_DB=$(TOP)/3_pdn.odb $(TOP_OPENROAD) -log $(TOP)/logs/4_place.log flow/staysail_top/place.tcl
+	env INPUT_DB=$(TOP)/4_1_global.odb $(TOP_OPENROAD) -log $(TOP)/logs/4_place.log flow/staysail_top/place_repair.tcl
 	$(call top_log_check,$(TOP)/logs/4_place.log)
 
 # FLOORPLAN TARGETS AND EARLY SIGN-OFF

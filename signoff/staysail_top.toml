@@ -84,6 +84,7 @@ driver = "BUFx2_ASAP7_75t_L"
 
 [[timing.port]]
 name = "*rst_n"
+input_ns = [0.0, 0.0]
 driver = "BUFx2_ASAP7_75t_L"
 
 # SCAN

@@ -1,0 +1,31 @@
+source flow/staysail_top/open.tcl
+source flow/common/checks.tcl
+source flow/common/reports.tcl
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# PORT BUFFERS AND REPAIR
+# Every port that switches gets its own buffer, which sits in the strip or the band beside its pin.
+estimate_parasitics -placement
+buffer_ports -inputs -outputs
+repair_design
+repair_timing -setup -setup_margin 20
+global_connect
+
+# LEGAL PLACEMENT
+detailed_placement
+check_placement -verbose
+optimize_mirroring
+
+# CHECKS
+check_macros
+check_supplies
+check_constraints $reports/4_check_setup.rpt
+
+estimate_parasitics -placement
+report_stage 4_place
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} \
+  > $reports/4_setup.rpt
+report_checks -path_delay min -group_path_count 10 > $reports/4_hold.rpt
+report_tns > $reports/4_tns.rpt
+write_db $results/4_place.odb
