@@ -1,5 +1,8 @@
 # CONTINUOUS INTEGRATION
-# Every step runs, and the run fails if any did. The partition is placed through global placement only.
+# Every step runs, and the run fails if any did. The partition is placed and legalized, since the top reads its
+# abstract from that database.
+CI_PART := $(BUILD)/staysail_part
+CI_TOP := $(BUILD)/staysail_top
 CI_STEPS := ci-bench-top ci-bench-part ci-flow ci-early-part ci-early-top ci-floorplan ci-floorplan-cases
 
 .PHONY: ci $(CI_STEPS)
@@ -19,26 +22,26 @@ ci-bench-top:
 ci-bench-part:
 	signoff run signoff/staysail_part.toml --only lock,design,bench
 
-ci-flow: $(PART)/4_1_global.odb
+ci-flow: $(CI_PART)/4_place.odb
 
-ci-early-part: $(PART)/4_1_global.odb
-	signoff run signoff/staysail_part.toml --early $(PART)/4_1_global.odb
+ci-early-part: $(CI_PART)/4_place.odb
+	signoff run signoff/staysail_part.toml --early $(CI_PART)/4_place.odb
 
-ci-early-top: $(TOP)/1_synth.v
-	signoff run signoff/staysail_top.toml --early $(TOP)/1_synth.v
+ci-early-top: $(CI_TOP)/1_synth.v
+	signoff run signoff/staysail_top.toml --early $(CI_TOP)/1_synth.v
 
 CHECK_FLOORPLAN := openroad -no_init -no_splash -exit -threads 1 scripts/check_floorplan.tcl
 
-ci-floorplan: $(PART)/4_1_global.odb
-	env CHECK_DB=$(PART)/4_1_global.odb CONFIG=$(PART_CONFIG) $(CHECK_FLOORPLAN) | tee $(PART)/reports/check_floorplan.rpt
-	grep -q '^floorplan check: 0 failed' $(PART)/reports/check_floorplan.rpt
+ci-floorplan: $(CI_PART)/4_place.odb
+	env CHECK_DB=$(CI_PART)/4_place.odb CONFIG=$(PART_CONFIG) $(CHECK_FLOORPLAN) | tee $(CI_PART)/reports/check_floorplan.rpt
+	grep -q '^floorplan check: 0 failed' $(CI_PART)/reports/check_floorplan.rpt
 
 # Each case must fail the floorplan check with the named finding, which shows that the check can fail.
-ci-floorplan-cases: $(PART)/4_1_global.odb
-	! env CHECK_DB=$(PART)/4_1_global.odb CONFIG=tests/cases/floorplan_bad_settings.mk $(CHECK_FLOORPLAN) > $(PART)/reports/check_floorplan_bad_settings.rpt
-	grep -q '^FAIL settings: .*MAX_ROUTING_LAYER is M7' $(PART)/reports/check_floorplan_bad_settings.rpt
-	! env CHECK_DB=$(PART)/4_1_global.odb CONFIG=$(PART_CONFIG) CHECK_EDIT=tests/cases/floorplan_bad_layout.tcl \
-	  $(CHECK_FLOORPLAN) > $(PART)/reports/check_floorplan_bad_layout.rpt
-	grep -q '^FAIL macros: .* is R0, its pins face away' $(PART)/reports/check_floorplan_bad_layout.rpt
-	grep -q '^FAIL pins: sp_req_valid is on the east edge' $(PART)/reports/check_floorplan_bad_layout.rpt
-	grep -q '^FAIL scan: chain 2 breaks' $(PART)/reports/check_floorplan_bad_layout.rpt
+ci-floorplan-cases: $(CI_PART)/4_place.odb
+	! env CHECK_DB=$(CI_PART)/4_place.odb CONFIG=tests/cases/floorplan_bad_settings.mk $(CHECK_FLOORPLAN) > $(CI_PART)/reports/check_floorplan_bad_settings.rpt
+	grep -q '^FAIL settings: .*MAX_ROUTING_LAYER is M7' $(CI_PART)/reports/check_floorplan_bad_settings.rpt
+	! env CHECK_DB=$(CI_PART)/4_place.odb CONFIG=$(PART_CONFIG) CHECK_EDIT=tests/cases/floorplan_bad_layout.tcl \
+	  $(CHECK_FLOORPLAN) > $(CI_PART)/reports/check_floorplan_bad_layout.rpt
+	grep -q '^FAIL macros: .* is R0, its pins face away' $(CI_PART)/reports/check_floorplan_bad_layout.rpt
+	grep -q '^FAIL pins: sp_req_valid is on the east edge' $(CI_PART)/reports/check_floorplan_bad_layout.rpt
+	grep -q '^FAIL scan: chain 2 breaks' $(CI_PART)/reports/check_floorplan_bad_layout.rpt

@@ -63,10 +63,11 @@ $(PART)/4_place.odb: $(PART)/4_place.hash
 
 # ABSTRACT FOR THE TOP
 # Each corner's Liberty comes from a session of its own, so no view takes another corner's clock-to-output.
-part-views: $(PART)/views/staysail_part.lef
+PART_VIEWS := $(PART)/views/staysail_part.lef $(foreach corner,SS TT FF,$(PART)/views/staysail_part_$(corner).lib)
+part-views: $(PART_VIEWS)
 $(PART)/views/views.hash: $(PART)/4_place.odb flow/staysail_part/views.tcl $(PART_COMMON) FORCE
 	$(call content_hash,$(PART_TOOLS))
-$(PART)/views/staysail_part.lef: $(PART)/views/views.hash
+$(PART_VIEWS) &: $(PART)/views/views.hash
 	for corner in ss tt ff; do \
 	  env VIEW_CORNER=$$corner $(PART_OPENROAD) -log $(PART)/logs/5_views_$$corner.log flow/staysail_part/views.tcl \
 	  || exit 1; \
