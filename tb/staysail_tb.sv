@@ -237,6 +237,8 @@ module staysail_tb;
   bit probing;
   logic [LINE_BITS-1:0] probe_line;
   bit probe_results[$];
+  bit sweeping;
+  bit sweep_results [PARTS][$];
   logic [LINE_BITS-1:0] trace_line;
 
   // ERRORS AND SCENARIOS
@@ -473,6 +475,7 @@ module staysail_tb;
       relaxed_reset = !strict_reset && (request.rst_count > 0 || rst_window);
       if (judged) check_decision(part, request, accept, hold, strict_reset, relaxed_reset);
       model.record(part, request.at, request.request, accept, hold);
+      if (sweeping && is_add(request.request.op)) sweep_results[part].push_back(accept);
       if (probing && part == 0 && request.request.addr == probe_line && is_add(request.request.op)) probe_results.push_back(accept);
       if (tracing && request.request.addr == trace_line)
         $display("trace %0d: sp%0d op %0d transferred at %0d%s accept %0d wait %0d", cycle, part, request.request.op, request.at,
@@ -707,6 +710,23 @@ module staysail_tb;
     probing = 1'b0;
   endtask
 
+  // Each subpartition sends adds to its own fresh lines, 40 cycles apart and 5 cycles after the previous
+  // subpartition, and the decisions are kept in order for each subpartition.
+  task automatic install_sweep(int line_count, int adds);
+    logic [LINE_BITS-1:0] line;
+    for (int i = 0; i < PARTS; i++) sweep_results[i].delete();
+    sweeping = 1'b1;
+    for (int i = 0; i < PARTS; i++) begin
+      for (int k = 0; k < line_count; k++) begin
+        line = gen.random_line();
+        for (int n = 0; n < adds; n++)
+          gen.push(i, gen.make_request(OP_IADD, line, 3'(gen.pick(8)), gen.random_data(0, 0), 4'hF), (k == 0 && n == 0) ? 1 + 5 * i : 40);
+      end
+    end
+    settle(20000);
+    sweeping = 1'b0;
+  endtask
+
   // The first add of the probe that was accepted, counting from 1, or 0.
   function automatic int first_accept();
     foreach (probe_results[k]) if (probe_results[k]) return k + 1;
@@ -902,6 +922,11 @@ module staysail_tb;
     settle(20000);
     expect_ready[4] = 1'b0;
 
+    // FP32 special values on every lane of every partition
+    for (int i = 0; i < PARTS; i++)
+      for (int k = 0; k < 60; k++) gen.push_add(i, 1'b1, lines[2 * gen.pick(8) + 1], 1'b1, gen.pick(2) == 0, 0);
+    settle(20000);
+
     // same FP32 word back to back, with special values
     line = lines[1];
     for (int i = 5; i < 8; i++)
@@ -1026,6 +1051,12 @@ module staysail_tb;
       step(1);
       waited++;
     end
+
+    // the table is empty: every read and add is declined without wait
+    nothing_hot = 1'b1;
+    for (int i = 0; i < PARTS; i++) gen.traffic(i, 40, lines, fp_lines, 30, 0, 0, 0, 0);
+    settle(4000);
+    nothing_hot = 1'b0;
 
     // a fence on each subpartition, swept across the rise of pc_iso_en
     for (int i = 0; i < PARTS; i++) gen.push(i, gen.make_request(OP_FENCE, gen.random_line(), 3'd0, '0, 4'd0), i);
@@ -1157,6 +1188,31 @@ module staysail_tb;
     configure(CFG_INSTALL_THRESHOLD, 32'd0);
     probe(gen.random_line(), 3, 40);
     if (first_accept() != 2) fail($sformatf("interval and threshold 0 read as 1, so the second add must be accepted, first accepted add %0d", first_accept()));
+
+    // every subpartition's sampling, with samples staggered so that they never meet in the merge
+    configure(CFG_SAMPLE_INTERVAL, 32'd2);
+    configure(CFG_INSTALL_THRESHOLD, 32'd2);
+    install_sweep(1, 6);
+    for (int i = 0; i < PARTS; i++) begin
+      for (int k = 0; k < 3; k++)
+        if (sweep_results[i][k]) fail($sformatf("interval 2 and threshold 2 cannot install before the fourth add, sp%0d add %0d accepted", i, k + 1));
+      if (!sweep_results[i][4] || !sweep_results[i][5]) fail($sformatf("interval 2 and threshold 2 must install by the fourth add, sp%0d", i));
+    end
+
+    // every filter counter: 64 fresh lines at threshold 1, 32 at a time from an empty table
+    configure(CFG_SAMPLE_INTERVAL, 32'd1);
+    configure(CFG_INSTALL_THRESHOLD, 32'd1);
+    for (int batch = 0; batch < 2; batch++) begin
+      vdds_rst_n = 1'b0;
+      step(8);
+      vdds_rst_n = 1'b1;
+      wait_acks(200);
+      step(10);
+      install_sweep(4, 2);
+      for (int i = 0; i < PARTS; i++)
+        for (int k = 0; k < 4; k++)
+          if (!sweep_results[i][2 * k + 1]) fail($sformatf("a line at threshold 1 was not installed by its second add, sp%0d line %0d", i, k));
+    end
   endtask
 
   task automatic test_backpressure();
@@ -1314,6 +1370,7 @@ module staysail_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     tracing = $value$plusargs("trace_line=%h", trace_line);
     probing = 1'b0;
+    sweeping = 1'b0;
 
     // both resets from the start
     rst_n = 1'b0;
