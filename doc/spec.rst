@@ -112,7 +112,9 @@ With ``HOT_LINES`` at 16 the same layout fits ``fakeregfile_64x64``.
 A valid bit per slot, chunk and lane (32 x 8 x 4 = 1,024 flops) marks each word that holds a partial.
 A word without it reads as the identity of its kind (0 for integer, -0.0 for FP32), so the first add stores its operand and a drained slot needs no clear of the macro.
 A held bit and a kind bit per slot record whether the partition holds a partial of the line and of which kind.
-Both are cleared when the slot is read out for a drain, installed or cleared.
+The word valid bits are cleared when the slot is read out for a drain.
+The held and kind bits stay until that drain completes (``free`` or ``restore``), so an add of the other kind is still declined with ``wait`` while the partial is on its way to the home bank.
+An install or a clear empties all three.
 
 Forwarding
 ~~~~~~~~~~
@@ -169,17 +171,11 @@ The partition reads the slot once no accepted add of it is left in the queue or 
 That quiet flag is registered, so the drain's macro read comes at least one edge after the slot's last write.
 It takes at most the queue depth plus the pipeline depth.
 
-At capture the partition copies the slot's word valid bits and kind, then clears them with the held bit.
+At capture the partition copies the slot's word valid bits and kind, then clears the word valid bits.
 It reads only the chunk pairs that hold a word, one macro read per pair into an empty two-beat buffer, and sends one beat per chunk with a partial (``drn_mask`` gives the lanes).
 The last beat carries ``drn_last``.
 A slot with no partial sends a single empty beat for chunk 0 with ``drn_last``, so the top can count every partition's end.
 A drain read takes the macro read port ahead of the queue.
-
-One case is still open.
-The held and kind bits are cleared at capture, as the *Staysail-HPU interface* states, so an add of the other kind that arrives after its own partition's capture but before the drain ends is declined without ``wait``.
-It can then reach the home bank ahead of that partition's partial of the same word, which breaks the ordering rule for a kind mismatch.
-The bench finds it in ``mixed_kind`` and ``random`` with seed 2, and it stands as a listed miss.
-Keeping the kind of a captured partial until the ``free`` or ``restore`` of the slot, and declining such an add with ``wait``, would close it.
 
 Sampling and configuration
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -489,15 +485,15 @@ partition cells (plan)          25,000 instances                            3,70
 partition core at 53%           (3,700 + 1,120) / 0.53                      9,100 um2
 partition (plan)                square root of 9,100, plus margins          about 96 x 95 um
 top cells (plan)                16,000 instances                            2,600 um2
-die width                       2 x 6 + 2 x 96 + 12                         216 um
-die height                      4 + 4 x 95 + 3 x 4 + 32                     428 um
+die width (plan)                2 x 6 + 2 x 96 + 12                         216 um
+die height (plan)               4 + 4 x 95 + 3 x 4 + 32                     428 um
 macro power density             4 x 3 mW / 9,100 um2                        1.3 W/mm2
 ==============================  ==========================================  ====================
 
 The floorplan scripts derive the partition from its synthesized area and the die from the partition's abstract, so these figures move with the netlist.
-The first full-size partition synthesis gave 33,115 cells and 5,580 um2 of cells and macros after the scan swap, so a core of 102.7 x 102.6 um and a die of 104.8 x 104.8 um.
-The top die then grows to about 233.7 x 467.1 um, and the bump map is regenerated with it.
-These are larger than the plan and stay inside the size check (75,000 cells).
+The first partition runs (run records *Partition run r1: first synthesis and global placement* and *Partition runs r2 and r3: scan enable in the flow's timing*) gave about 33,900 cells, 35% over the plan and inside the size check, with the table as the largest unit.
+With scan flops, cells and macros take about 5,560 um2, so the core is 102.5 x 102.3 um and the partition 104.7 x 104.5 um.
+The top die follows at 2 x 6 + 2 x 104.6 + 12 = 233.2 um by 4 + 4 x 104.5 + 3 x 4 + 32 = 466.0 um, and the bump map is regenerated for it.
 
 Lane cycle at SS
 ~~~~~~~~~~~~~~~~
