@@ -23,6 +23,7 @@ ports                    input delay      output delay      neighbour
 ``sp*``                  400 ps           400 ps            subpartition front end, adjacent
 ``home_*``               550 ps           550 ps            home bank
 ``pc_*``                 500 ps           500 ps            power controller
+``scan_*``               half the period  half the period   tester, 5 ns in shift
 =======================  ===============  ================  ========================================
 
 Resets
