@@ -245,6 +245,18 @@ begin
   return p3.value;
 end;
 
+-- The word as it stands after every older update of it has written, taken
+-- from the lanes and the macro as they are now.
+function settled_base(): value_t;
+begin
+  if lane_has(p4, K_INT, p3.word) then return p4.value; end;
+  if lane_has(p5, K_INT, p3.word) then return p5.value; end;
+  if lane_has(p6, K_INT, p3.word) then return p6.value; end;
+  if w.valid & w.word = p3.word then return w.value; end;
+  if word_valid[p3.word] then return macro[p3.word]; end;
+  return 0;
+end;
+
 startstate
 begin
   clear_request(p0);
@@ -376,6 +388,7 @@ ruleset op: op_t; line: line_t; word: word_t; command: command_t; install_line: 
     -- lanes
     clear_lane(next_p4);
     if p3.valid then
+      assert operand_base() = settled_base() "forwarding picks a stale value";
       next_p4 := p3;
       if p3.kind = K_INT then
         next_p4.value := plus_one(operand_base());
