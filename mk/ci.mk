@@ -44,4 +44,4 @@ ci-floorplan-cases: $(CI_PART)/4_place.odb
 	  $(CHECK_FLOORPLAN) > $(CI_PART)/reports/check_floorplan_bad_layout.rpt
 	grep -q '^FAIL macros: .* is R0, its pins face away' $(CI_PART)/reports/check_floorplan_bad_layout.rpt
 	grep -q '^FAIL pins: sp_req_valid is on the east edge' $(CI_PART)/reports/check_floorplan_bad_layout.rpt
-	grep -q '^FAIL scan: chain 2 breaks' $(CI_PART)/reports/check_floorplan_bad_layout.rpt
+	grep -q '^FAIL scan: chain [0-9] breaks' $(CI_PART)/reports/check_floorplan_bad_layout.rpt

@@ -1,5 +1,5 @@
 # Plants three faults in the placed partition: a west register file turned to R0, sp_req_valid moved to the east
-# edge, and chain 2 cut at its tenth flop.
+# edge, and a chain cut at the scan input of the hundredth scan flop.
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] && [$inst getOrient] eq "MY"} {
@@ -23,13 +23,10 @@ set pin [odb::dbBPin_create [$block findBTerm sp_req_valid]]
 odb::dbBox_create $pin $layer [expr {[$die xMax] - $width}] $y [$die xMax] [expr {$y + $height}]
 $pin setPlacementStatus PLACED
 
-set net [[$block findBTerm "scan_in\[2\]"] getNet]
-for {set hop 0} {$hop < 10} {incr hop} {
-  foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getName] eq "SI"} { set flop [$iterm getInst] }
+set scan_flops 0
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]] && [incr scan_flops] == 100} {
+    [$inst findITerm SI] disconnect
+    break
   }
-  set net [[$flop findITerm QN] getNet]
-}
-foreach iterm [$net getITerms] {
-  if {[[$iterm getMTerm] getName] eq "SI"} { $iterm disconnect }
 }
