@@ -4,7 +4,7 @@
 const
   WORDS: 2;                   -- macro words of the slot on this lane
   LINES: 1;
-  QDEPTH: 4;                  -- queue behind P2
+  QDEPTH: 6;                  -- queue entries, the add written at the decision included
   HEAD_WAIT: 3;               -- edges the queue head may stall
   VALUES: 2;                  -- word values are counts of adds modulo this
 
@@ -15,7 +15,7 @@ const
   V_FP_STALL_SHORT: 2;        -- FP32 stall looks at P3 and P4 only
   V_DRAIN_SAME_EDGE: 3;       -- drain read while the last update is in W
   V_DRAIN_IGNORES_P2: 4;      -- drain read while an accepted update is in P2
-  V_CREDIT_QUEUE_ONLY: 5;     -- ready counts the queue but not P0 to P2
+  V_CREDIT_QUEUE_ONLY: 5;     -- ready counts the queue but not the adds ahead of it
   V_RELEASE_LATER_ONLY: 6;    -- a drain that ends at the decision edge releases nothing
 
 type
@@ -36,6 +36,7 @@ type
     op: op_t;
     line: line_t;
     word: word_t;
+    hit: boolean;                        -- tag compare of the cycle before the decision
   end;
 
   update_t: record
@@ -68,6 +69,7 @@ type
 
 var
   -- pipeline registers
+  ready_reg: boolean;
   p0: request_t;
   p1: request_t;
   p2: update_t;
@@ -108,6 +110,7 @@ begin
   undefine r.op;
   undefine r.line;
   undefine r.word;
+  undefine r.hit;
 end;
 
 procedure clear_update(var u: update_t);
@@ -163,8 +166,9 @@ end;
 
 -- DECISION AT P2
 
--- The tag compare in P1 sees the copy as it stands in that cycle. A command
--- at the same edge as the decision is not seen by it.
+-- The decision takes the hit of the tag compare one cycle earlier and checks
+-- it again against the slot state of its own cycle. A command at the same
+-- edge as the decision is not seen by it.
 function decide(r: request_t; trailing: boolean): decision_t;
 var d: decision_t;
 var hit: boolean;
@@ -175,7 +179,7 @@ begin
   d.wait := trailing;
   d.wait_slot := false;
   d.drain_request := false;
-  hit := copy_state != C_FREE & copy_line = r.line;
+  hit := r.hit & copy_state != C_FREE;
   draining := copy_state = C_DRAIN | copy_state = C_READOUT;
   if !hit then
     return d;
@@ -199,32 +203,44 @@ begin
   return d;
 end;
 
+-- Every add that can still reach the queue is counted: the queue, the add
+-- being decided, the one in P0, the one the current ready admits and the one
+-- the next ready would admit.
 function credit(): boolean;
-var pending: 0..QDEPTH + 4;
+var pending: 0..QDEPTH + 5;
 begin
   if VARIANT = V_CREDIT_QUEUE_ONLY then
-    return queue_count < QDEPTH;
+    return queue_count + 1 < QDEPTH;
   end;
   pending := queue_count + 1;
   if p2.valid then pending := pending + 1; end;
   if p1.valid & is_add(p1.op) then pending := pending + 1; end;
   if p0.valid & is_add(p0.op) then pending := pending + 1; end;
+  if ready_reg then pending := pending + 1; end;
   return pending <= QDEPTH;
 end;
 
-function ready(): boolean;
-var d: decision_t;
+-- Hold guess from the tag compare of the request in P0. The kind includes
+-- the add that is decided at this edge.
+function hold_guess(accept_kind: kind_t): boolean;
+var hit: boolean;
+var k: kind_t;
 begin
-  if hold | !credit() then
+  if !p0.valid then
     return false;
   end;
-  if p1.valid then
-    d := decide(p1, false);
-    if d.wait then
-      return false;
-    end;
+  hit := copy_state != C_FREE & copy_line = p0.line;
+  if !hit then
+    return false;
   end;
-  return true;
+  if p0.op = OP_READ then
+    return true;
+  end;
+  k := copy_kind;
+  if accept_kind != K_NONE then
+    k := accept_kind;
+  end;
+  return k != K_NONE & k != kind_of(p0.op);
 end;
 
 -- FORWARDING AT P3
@@ -259,6 +275,7 @@ end;
 
 startstate
 begin
+  ready_reg := false;
   clear_request(p0);
   clear_request(p1);
   clear_update(p2);
@@ -294,7 +311,7 @@ end;
 
 ruleset op: op_t; line: line_t; word: word_t; command: command_t; install_line: line_t do
   rule "edge"
-    (op = OP_NONE | ready())
+    (op = OP_NONE | ready_reg)
     & ((op != OP_NONE & op != OP_READ) | word = 0)
     & (op != OP_NONE | line = 0)
     & (command = CMD_INSTALL | install_line = 0)
@@ -314,7 +331,15 @@ ruleset op: op_t; line: line_t; word: word_t; command: command_t; install_line: 
   var x: word_t;
   var k: kind_t;
   var ended: boolean;
+  var hold_before: boolean;
+  var credit_before: boolean;
+  var guess: boolean;
+  var hit_now: boolean;
   begin
+    hold_before := hold;
+    credit_before := credit();
+    hit_now := p0.valid & copy_state != C_FREE & copy_line = p0.line;
+
     -- decision of the request in P1
     d.accept := false;
     d.wait := false;
@@ -380,7 +405,6 @@ ruleset op: op_t; line: line_t; word: word_t; command: command_t; install_line: 
       head_wait := head_wait + 1;
     end;
     if p2.valid & !(next_p3.valid & !from_queue) then
-      assert queue_count < QDEPTH "queue overflow";
       queue[queue_count] := p2;
       queue_count := queue_count + 1;
     end;
@@ -492,20 +516,33 @@ ruleset op: op_t; line: line_t; word: word_t; command: command_t; install_line: 
       hold_trailing := 0;
     end;
 
-    -- requests move on
+    -- ready register, back one cycle after a release
+    if d.accept then
+      guess := hold_guess(kind_of(p1.op));
+    else
+      guess := hold_guess(K_NONE);
+    end;
+    ready_reg := credit_before & !guess & !hold_before & !hold;
+
+    -- requests move on, P0 through the tag compare
     p1 := p0;
+    if p0.valid then
+      p1.hit := hit_now;
+    end;
     if op = OP_NONE then
       clear_request(p0);
     else
       p0.valid := true;
       p0.op := op;
       p0.line := line;
+      undefine p0.hit;
       if op = OP_READ then
         undefine p0.word;
       else
         p0.word := word;
       end;
     end;
+    assert queue_count + (p2.valid ? 1 : 0) <= QDEPTH "queue overflow";
   end;
 end;
 
