@@ -710,6 +710,17 @@ module staysail_tb;
     probing = 1'b0;
   endtask
 
+  // A burst of back-to-back adds, then one more after the install has had time.
+  task automatic probe_burst(logic [LINE_BITS-1:0] line, int count);
+    probe_line = line;
+    probe_results.delete();
+    probing = 1'b1;
+    for (int k = 0; k <= count; k++)
+      gen.push(0, gen.make_request(OP_IADD, line, 3'(gen.pick(8)), gen.random_data(0, 0), 4'hF), k == count ? 40 : 0);
+    settle(20000);
+    probing = 1'b0;
+  endtask
+
   // Each subpartition sends adds to its own fresh lines, 40 cycles apart and 5 cycles after the previous
   // subpartition, and the decisions are kept in order for each subpartition.
   task automatic install_sweep(int line_count, int adds);
@@ -1179,6 +1190,16 @@ module staysail_tb;
     configure(CFG_AGING_PERIOD, 32'd0);
     probe(line_probe, 6, 40);
     if (first_accept() == 0 || first_accept() > 4) fail($sformatf("with aging stopped the line must install within three adds, first accepted add %0d", first_accept()));
+    configure(CFG_AGING_PERIOD, 32'd64);
+    configure(CFG_INSTALL_THRESHOLD, 32'd2);
+    probe_burst(gen.random_line(), 5);
+    if (!probe_results[5]) fail("five back-to-back samples with one halving in 64 cycles must reach threshold 2");
+    configure(CFG_INSTALL_THRESHOLD, 32'd3);
+    configure(CFG_AGING_PERIOD, 32'd200);
+    probe(gen.random_line(), 8, 40);
+    if (first_accept() < 4 || first_accept() > 6)
+      fail($sformatf("with one halving in 200 cycles a line at threshold 3 installs on the third to fifth add, first accepted add %0d", first_accept()));
+    configure(CFG_AGING_PERIOD, 32'd0);
     configure(CFG_SAMPLE_INTERVAL, 32'd4);
     configure(CFG_INSTALL_THRESHOLD, 32'd2);
     probe(gen.random_line(), 10, 40);
