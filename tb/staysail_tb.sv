@@ -357,8 +357,6 @@ module staysail_tb;
     end else if (item.request.op == OP_FENCE && item.accept) begin
       if (judged && model.pending_any_line(part, item.at))
         fail($sformatf("fence released before every add accepted ahead of it is acknowledged, sp%0d fence transferred at %0d", part, item.at));
-    end else if (!item.accept) begin
-      // a declined fence or configuration write goes to the home bank with no data
     end
   endfunction
 
