@@ -124,7 +124,8 @@ Holds and release
 A decision with ``wait`` high opens a hold.
 ``sp_req_ready`` is low at edge n+2 and stays low until the release.
 One request can transfer at edge n+1, behind the request that opened the hold.
-That trailing request is decided by the table above, and its ``wait`` is then forced high so that it reaches the home bank after the first one.
+That trailing request always gets ``wait`` high, so that it reaches the home bank after the first one.
+A trailing add is declined, and its other effects follow the table above.
 A trailing read or atomic on a hot line starts its own drain request, and a trailing fence starts its own pass.
 A trailing CONFIG on subpartition 0 is accepted with ``wait`` high and takes effect at once.
 
@@ -180,6 +181,7 @@ index  register              bits    reset    meaning
 =====  ====================  ======  =======  ==================================================
 
 Other indices are ignored.
+Samples are statistics: the top merges one per cycle from the eight partitions and drops a sample that finds its partition's buffer still full, so a line can take longer to install than its counts alone suggest.
 Clearing ``enable`` stops installs but keeps the lines that are already hot.
 
 Drains
@@ -206,6 +208,7 @@ While the clamps are active, ``sp_req_ready`` and ``sp_release`` are forced high
 Power-down order: raise ``pc_drain_req``, wait for ``pc_drain_done``, raise ``pc_iso_en``, switch VDDS off.
 ``pc_drain_req`` makes the top evict every line and keeps installs closed until the next release of ``vdds_rst_n``.
 ``pc_drain_done`` is high while ``pc_drain_req`` is high, the table is empty and every home write has been acknowledged.
+It follows ``pc_drain_req`` with a delay of at most three cycles.
 
 Power-up order: switch VDDS on with ``vdds_rst_n`` low, hold it low for at least 8 cycles, release ``pc_iso_en``, then release ``vdds_rst_n``.
 While VDDS is off, no top output is unknown and no subpartition request is accepted.
@@ -223,7 +226,9 @@ reset           minimum length  effect
 ``vdds_rst_n``  8 cycles        Clears every partition: table copy, valid and kind bits, queue, pipelines and holds. The top empties its table master, filter and drain engine with it, but keeps its count of unacknowledged home writes and installs nothing until that count is zero. Partials are discarded.
 ==============  ==============  ==========================================================================
 
-During ``rst_n`` alone the partitions keep running with empty tables, so every request is declined without wait and ``sp_req_ready`` stays high.
+During ``rst_n`` alone the partitions keep running with empty tables, so every request, fences and configuration included, is declined without wait and ``sp_req_ready`` stays high.
+The clear reaches the partitions within four cycles of the first edge at which ``rst_n`` is low.
+A hold that is open when a reset asserts is ended by one ``sp_release``: the clear releases it during ``rst_n``, and after ``vdds_rst_n`` the partition pulses ``sp_release`` once as it leaves reset.
 During ``vdds_rst_n`` alone every ``sp_req_ready`` is low and no decision is made.
 In the first cycle after either reset ends, a request can transfer and is decided by the rules above.
 
