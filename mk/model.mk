@@ -7,7 +7,7 @@ MODEL_SRC := model/murphi
 MODEL_OUT := $(BUILD)/model
 MODEL_TIME := 300
 MODEL_THREADS := 2
-RUMUR_FLAGS := --deadlock-detection off --threads $(MODEL_THREADS) --output-format human-readable --colour off
+RUMUR_FLAGS = --deadlock-detection off --threads $(MODEL_THREADS) --output-format human-readable --colour off
 MODEL_CFLAGS := -std=gnu11 -O2 -mcx16
 
 PROTOCOL_RESETS := s/^  REQS: 4; /  REQS: 3; /; s/^  ADDS: 2; /  ADDS: 3; /; s/^  EVENTS: 0; /  EVENTS: 1; /
@@ -40,6 +40,10 @@ endef
 
 .PHONY: model model-protocol model-protocol-resets model-pipeline model-variants
 
+# One thread keeps the breadth-first order, so each variant gives the same
+# shortest trace on every run.
+model-variants: MODEL_THREADS = 1
+
 model: model-protocol model-protocol-resets model-pipeline model-variants
 
 model-protocol:
@@ -55,7 +59,7 @@ model-variants:
 	$(call model_run,protocol_v1,protocol,,1,read sees a later add of its own subpartition)
 	$(call model_run,protocol_v2,protocol,,2,adds of two kinds from one subpartition applied out of request order)
 	$(call model_run,protocol_v3,protocol,,3,fence completed before an earlier accepted add was acknowledged)
-	$(call model_run,protocol_v4,protocol,$(PROTOCOL_RESETS),4,"every held request is released" violated)
+	$(call model_run,protocol_v4,protocol,$(PROTOCOL_RESETS),4,"every held request is released and the drain engine goes idle" violated)
 	$(call model_run,protocol_v5,protocol,$(PROTOCOL_RESETS),5,line installed before the last acknowledge of its drain)
 	$(call model_run,protocol_v6,protocol,$(PROTOCOL_RESETS),6,line installed before the last acknowledge of its drain)
 	$(call model_run,pipeline_v1,pipeline,,1,forwarding picks a stale value)

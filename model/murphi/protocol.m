@@ -494,7 +494,7 @@ ruleset p: part_t; l: line_t; op: op_t do
     & (phase = PH_RUN | phase = PH_TOP_RESET | phase = PH_POWER_DRAIN | phase = PH_ISOLATED | phase = PH_OFF)
     & (!part[p].hold | part[p].trail | phase = PH_ISOLATED | phase = PH_OFF)
     & (part[p].hold | (part[p].hrq_count = 0 & part[p].fnc_count = 0))
-    & sub[p].count < 2
+    & (sub[p].count = 0 | part[p].trail)
     & ((op != OP_IADD & op != OP_FADD) | add_used < ADDS)
   ==>
   begin
@@ -504,7 +504,7 @@ end;
 
 ruleset p: part_t; l: line_t do
   rule "config write disables installs"
-    requests < REQS & phase = PH_RUN & (!part[p].hold | part[p].trail) & sub[p].count < 2
+    requests < REQS & phase = PH_RUN & (!part[p].hold | part[p].trail) & (sub[p].count = 0 | part[p].trail)
     & (part[p].hold | (part[p].hrq_count = 0 & part[p].fnc_count = 0))
   ==>
   begin
@@ -883,10 +883,9 @@ invariant "every accepted add is home or discarded once isolated"
   phase != PH_ISOLATED
   | forall a: add_t do a >= add_used | !accepted[a] | home[add_line[a]][a] | lost[a] end;
 
-liveness "every held request is released"
-  forall p: part_t do sub[p].count = 0 end;
-
-liveness "the drain engine and fence passes go idle"
-  !drain_active & !pass_active & homeq_count = 0
+-- One property keeps the liveness proof to one constraint per state.
+liveness "every held request is released and the drain engine goes idle"
+  (forall p: part_t do sub[p].count = 0 end)
+  & !drain_active & !pass_active & homeq_count = 0
   & (forall p: part_t do part[p].hrq_count = 0 & part[p].fnc_count = 0 & !fence_pending[p] end)
   & (forall s: slot_t do !drain_want[s] end);
