@@ -15,7 +15,7 @@ PART_COMMON := $(PART_SETUP) constraints/staysail_part.sdc
 # A constraint that names nothing is an error of the flow, not a warning to read past.
 part_log_check = ! grep -E 'STA-(0349|0350|0351|0352|0353|0354|0355)|not found' $(1)
 
-.PHONY: part-synth part-floorplan part-pdn part-global part-place part-views part-clean
+.PHONY: part-synth part-floorplan part-pdn part-global part-place part-cts part-route part-views part-clean
 
 # SYNTHESIS
 part-synth: $(PART)/1_synth.v
@@ -60,6 +60,22 @@ $(PART)/4_place.hash: $(PART)/4_1_global.odb flow/staysail_part/place_repair.tcl
 $(PART)/4_place.odb: $(PART)/4_place.hash
 	$(PART_OPENROAD) -log $(PART)/logs/4_place.log flow/staysail_part/place_repair.tcl
 	$(call part_log_check,$(PART)/logs/4_place.log)
+
+# CLOCK TREE
+part-cts: $(PART)/5_cts.odb
+$(PART)/5_cts.hash: $(PART)/4_place.odb flow/staysail_part/cts.tcl $(PART_COMMON) FORCE
+	$(call content_hash,$(PART_TOOLS))
+$(PART)/5_cts.odb: $(PART)/5_cts.hash
+	$(PART_OPENROAD) -log $(PART)/logs/5_cts.log flow/staysail_part/cts.tcl
+	$(call part_log_check,$(PART)/logs/5_cts.log)
+
+# ROUTING
+part-route: $(PART)/6_final.odb
+$(PART)/6_final.hash: $(PART)/5_cts.odb flow/staysail_part/route.tcl $(PART_COMMON) FORCE
+	$(call content_hash,$(PART_TOOLS))
+$(PART)/6_final.odb: $(PART)/6_final.hash
+	$(PART_OPENROAD) -log $(PART)/logs/6_route.log flow/staysail_part/route.tcl
+	$(call part_log_check,$(PART)/logs/6_route.log)
 
 # ABSTRACT FOR THE TOP
 # Each corner's Liberty comes from a session of its own, so no view takes another corner's clock-to-output.
