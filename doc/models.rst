@@ -114,24 +114,26 @@ Figures from ``make model`` on this machine, two threads for the design and one 
      - result
    * - ``protocol``
      - 2 partitions, 1 slot, 2 lines, 4 requests, 2 adds
-     - PROTOCOL_STATES
-     - PROTOCOL_RULES
-     - PROTOCOL_TIME
+     - 4,512,990
+     - 17,881,765
+     - 135 s
      - no error
    * - ``protocol_resets``
      - 3 requests, 3 adds, one reset or power cycle
-     - RESETS_STATES
-     - RESETS_RULES
-     - RESETS_TIME
+     - 1,194,193
+     - 4,674,053
+     - 33 s
      - no error
    * - ``pipeline``
      - 1 lane, 1 slot, 2 words, 6-entry queue
-     - PIPELINE_STATES
-     - PIPELINE_RULES
-     - PIPELINE_TIME
+     - 4,573,620
+     - 24,242,732
+     - 111 s
      - no error
 
-Each variant stops within a few seconds, ``protocol_v3`` and ``protocol_v4`` within a minute.
+The protocol's time is mostly rumur's liveness proof, which is why the two liveness goals are one property.
+Each variant stops within a few seconds, except ``protocol_v3`` (46 s), ``protocol_v4`` (55 s) and ``pipeline_v5`` (45 s), which search 1.3 to 2.0 million states first.
+With the compiles of the fifteen verifiers the whole target takes about ten minutes.
 
 Counterexamples
 ---------------
@@ -171,7 +173,7 @@ Protocol, variant 5: install before the last acknowledge after ``vdds_rst_n``
    Bench: ``resets`` and ``murphi``, eviction under slow home, ``vdds_rst_n`` during the acknowledge wait, then adds to A and a READ A, checking the read against the reference.
 
 Protocol, variant 6: ``rst_n`` shorter than the acknowledge bound
-   Sequence: subpartition 1 sends IADD A and subpartition 0 IADD B (both declined). A is installed, subpartition 1 sends IADD A (accepted), A is evicted and partition 1's write goes to the home port (slow home). ``rst_n`` is asserted and released before the acknowledge, which then arrives at a top whose count was cleared, and A is installed again.
+   Sequence: A hot. Subpartition 0 sends IADD A (accepted). A is evicted and partition 0's write goes to the home port (slow home). ``rst_n`` is asserted and released before the acknowledge, which then arrives at a top whose count was cleared, and A is installed again.
    Rule: ``rst_n`` lasts at least 72 cycles, longer than the 64-cycle acknowledge bound.
    Bench: ``resets`` and ``murphi``, ``rst_n`` at exactly 72 cycles with a write acknowledged in cycle 64.
 
@@ -192,7 +194,7 @@ Pipeline, variant 4: read-out while an accepted add waits in P2
    Bench: ``evict_read`` and ``murphi``, an eviction of A landing in each of the three cycles around the decision of an add to A.
 
 Pipeline, variant 5: credit that counts only the queue
-   Sequence: A hot as an FP32 line. FADD A word 0 on every edge from edge 15 to edge 23. Same-word FP32 adds issue one every four edges, and the adds already in P0 to P2 overflow the queue.
+   Sequence: A hot. FADD A word 0 on every edge from edge 2 to edge 10. Same-word FP32 adds issue one every four edges, and the adds already in P0 to P2 overflow the queue.
    Bench: ``workload`` and ``murphi``, full-rate same-word FP32 adds on one lane, checking that ready falls before the queue is full.
 
 Pipeline, variant 6: no release at the decision edge
