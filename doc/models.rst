@@ -39,7 +39,7 @@ The checks are:
 * Adds of two kinds from one subpartition to one line, and two FP32 partials of one subpartition, reach the home bank in request order.
 * Neither a line nor a slot is installed while a write of its drain is unacknowledged, or over a partial.
 * Once the clamps are on, every accepted add is at the home bank or was discarded by a reset.
-* From every state, a state is reachable in which no request is held, and one in which the drain engine and the fence passes are idle with nothing queued (rumur liveness).
+* From every state, a state is reachable in which no request is held and the drain engine and the fence passes are idle with nothing queued (rumur liveness).
 
 What we had to decide:
 
@@ -199,4 +199,4 @@ Pipeline, variant 5: credit that counts only the queue
 
 Pipeline, variant 6: no release at the decision edge
    Sequence: FADD A at edges 2 and 3 (both declined), A installed at edge 3 and evicted at edge 4. READ A at edge 5 is decided at edge 7 on a draining slot, so it sends no drain request, and the drain ends at that same edge. If that end does not release the new hold, the read waits on a free slot that no drain will end.
-   Bench: ``read_hold`` and ``murphi``, a READ A whose decision lands in the cycle of A's ``restore`` and in the cycles either side.
+   Bench: ``read_hold`` and ``murphi``, a READ A whose decision lands in the cycle of A's ``free`` or ``restore`` and in the cycles either side.
