@@ -126,7 +126,7 @@ A decision with ``wait`` high opens a hold.
 One request can transfer at edge n+1, behind the request that opened the hold.
 That trailing request always gets ``wait`` high, so that it reaches the home bank after the first one.
 A trailing add is declined, and its other effects follow the table above.
-A trailing read or atomic on a hot line starts its own drain request, and a trailing fence starts its own pass.
+A trailing read or atomic on a hot line starts its own drain request, and a trailing fence starts its own pass unless the first request was a fence too, in which case both complete with the first fence's pass.
 A trailing CONFIG on subpartition 0 is accepted with ``wait`` high and takes effect at once.
 
 ``sp_release`` pulses once every drain and fence pass that the hold depends on has completed, and not before the trailing request has been decided.
@@ -153,6 +153,7 @@ Each names where requests can meet on one word or one resource.
 * A fence completes when every add accepted from its subpartition before it has been acknowledged by the home bank.
 * An add that transfers while its line is being installed is either accepted or declined, and both are correct.
   An add never lands in a slot that is draining or free.
+  An add decided in the cycle in which the drain command reaches its partition is accepted and is carried by that drain, because the read-out waits for it.
 * After an eviction, neither the slot nor the line is installed again until the last acknowledge of the drain.
 
 Arithmetic
