@@ -2,3 +2,4 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells
 part-r1,c5ef839,staysail_part,4_1_global,-972.8,-2238015.0,-9.6,,,4718.2,34268
 part-r2,c5ef839,staysail_part,4_place,-70.1,-36101.0,-4.2,,,4547.3,33912
 part-r3,d06c5f5,staysail_part,4_place,9.2,0.0,-0.03,,,4550.9,33952
+part-r4,73cfea2,staysail_part,5_cts,20.2,0.0,10.0,,,4712.8,35074
