@@ -2,7 +2,9 @@
 # The partitions are black boxes from their Liberty.
 DESIGN = staysail_top
 CLOCK_PERIOD_PS = 1000
-KEEP_MODULES = staysail_top_*
+# ABC maps for 700 ps, which leaves the wires of the band about 300 ps of the period.
+ABC_TARGET_PS = 700
+KEEP_MODULES = staysail_top_filter*
 SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* SDF* ICG* DHL* DLL*
 ABC_DRIVER = BUFx2_ASAP7_75t_L
 ABC_LOAD_FF = 4
@@ -15,14 +17,17 @@ VT_TAGS = L SL
 PARTITION = staysail_part
 
 # FLOORPLAN
-# Die width 2 x 6 + 2 x 96 + 12 = 216 um with a partition of about 96 x 95 um.
-# Die height 4 + 4 x 95 + 3 x 4 + 32 = 428 um. The band takes the top's units at about 40% density.
+# Die width 2 x 6 + 2 x 104.6 + 12 = 233.2 um with the partition's 104.6 x 104.5 um abstract.
+# Die height 4 + 4 x 104.5 + 3 x 4 + 40 = 474 um. The band takes the filter, table master, drain engine and home
+# port, about 3,300 um2 of cells, at about 35% density, so that none of them spills into the spine.
 STRIP_UM = 6
 SPINE_UM = 12
 CHANNEL_UM = 4
 NORTH_UM = 4
-BAND_UM = 32
+BAND_UM = 40
 PIN_LAYER = M4
+# About 1,750 um2 of filter cells with scan at 60% across the band's 40 um.
+FILTER_FENCE_UM = 76
 TAP_DISTANCE_UM = 25
 
 # POWER GRID
@@ -34,7 +39,7 @@ BUMP_MAP = signoff/staysail_top.bumps.toml
 # PLACEMENT AND ROUTING
 MIN_ROUTING_LAYER = M2
 MAX_ROUTING_LAYER = M7
-PLACE_DENSITY = 0.65
+PLACE_DENSITY = 0.75
 MAX_FANOUT = 24
 SCAN_CHAINS = 4
 

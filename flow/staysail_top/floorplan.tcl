@@ -97,6 +97,30 @@ foreach row [$block getRows] {
 # TAPS
 tapcell -distance $::env(TAP_DISTANCE_UM) -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L
 
+# FILTER FENCE
+# The counting filter reads, increments and writes one of 512 counters in a cycle, so its 2,048 flops and their
+# select and write trees must stay together. An exclusive region in the middle of the band holds them, below
+# the spine where the samples arrive.
+set filter [odb::dbRegion_create $block filter]
+set fence_x0 [expr {round(($die_width - $::env(FILTER_FENCE_UM)) / 2 / $site_width) * $site_width}]
+set fence_x1 [expr {$fence_x0 + $::env(FILTER_FENCE_UM)}]
+set fence_y1 [expr {double($band_top) / $dbu - 1.0}]
+odb::dbBox_create $filter [expr {round($fence_x0 * $dbu)}] [expr {round($row_height * $dbu)}] \
+  [expr {round($fence_x1 * $dbu)}] [expr {round($fence_y1 * $dbu)}]
+$filter setRegionType EXCLUSIVE
+set filter_group [odb::dbGroup_create $filter filter]
+set members 0
+foreach inst [$block getInsts] {
+  if {[string match u_filter/* [$inst getName]]} {
+    $filter_group addInst $inst
+    incr members
+  }
+}
+if {$members < 2048} {
+  error "the filter fence found only $members cells"
+}
+puts [format "filter fence %.3f to %.3f um, %d cells" $fence_x0 $fence_x1 $members]
+
 # SUBPARTITION PINS
 # Each sp port sits on the die edge straight in front of its partition pin, on the same track.
 set pin_layer [$tech findLayer $::env(PIN_LAYER)]

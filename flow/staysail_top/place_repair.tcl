@@ -7,9 +7,9 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 # PORT BUFFERS AND REPAIR
 # Every port that switches gets its own buffer, which sits in the strip or the band beside its pin.
 estimate_parasitics -placement
-buffer_ports -inputs -outputs
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
 repair_design
-repair_timing -setup -setup_margin 20
+repair_timing -setup -setup_margin 20 -repair_tns 100
 global_connect
 
 # LEGAL PLACEMENT

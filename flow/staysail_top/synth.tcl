@@ -31,6 +31,10 @@ simplemap {staysail_top_iso_ctrl*/t:$dff}
 setattr -set keep 1 {staysail_top_iso_ctrl*/t:$_DFF_P_}
 
 # COARSE SYNTHESIS
+# The named units keep their hierarchy, so that placement can find their cells by name.
+foreach pattern $::env(KEEP_MODULES) {
+  setattr -mod -set keep_hierarchy 1 $pattern
+}
 synth -top $top -flatten -run :fine
 synth -top $top -run fine:check -noabc -extra-map +/choices/kogge-stone.v
 opt -purge
@@ -56,7 +60,7 @@ close $channel
 set channel [open flow/common/abc_delay.script]
 set script +[string map {" " ,} [join [split [string trim [read $channel]] \n] {;}]]
 close $channel
-abc -script $script {*}$abc_libs {*}$dont_use -constr $constraints -D $::env(CLOCK_PERIOD_PS)
+abc -script $script {*}$abc_libs {*}$dont_use -constr $constraints -D $::env(ABC_TARGET_PS)
 splitnets
 opt_clean -purge
 hilomap -hicell {*}$::env(TIEHI_CELL) -locell {*}$::env(TIELO_CELL)
