@@ -2,7 +2,7 @@
   "top": "staysail_part",
   "files": ["rtl/staysail_pkg.sv", "rtl/staysail_part.sv", "rtl/staysail_part_*.sv", "rtl/staysail_lane.sv",
             "rtl/staysail_prefix_adder.sv", "rtl/staysail_fp32_add.sv", "rtl/staysail_ram_1r1w.sv",
-            "rtl/staysail_clock_gate.sv", "rtl/staysail_reset_sync.sv", "model/fakeregfile_128x64.v"],
+            "rtl/staysail_clock_gate.sv", "rtl/staysail_reset_sync.sv", "model/fakeregfile_64x64.v"],
   "inc": [],
   "clocks": [{"port": "clk", "period_ns": 1.0, "target_ns": 1.0}],
   "reset": {"port": "rst_n", "active": "low", "sync": false},
@@ -19,7 +19,7 @@
   },
   "spec": "doc/interface.rst",
   "model": "model/staysail_model.sv",
-  "macros": ["fakeregfile_128x64"],
+  "macros": ["fakeregfile_64x64"],
   "platform": "asap7",
   "flow": {"config": "flow/staysail_part/config.mk", "sdc": ["constraints/staysail_part.sdc"]},
   "goal": {"figure": "bench_word_updates_per_cycle", "claimed": null},

@@ -1,6 +1,6 @@
 {
   "top": "staysail_top",
-  "files": ["rtl/staysail_pkg.sv", "rtl/staysail_[!p]*.sv", "rtl/staysail_p[!k]*.sv", "model/fakeregfile_128x64.v"],
+  "files": ["rtl/staysail_pkg.sv", "rtl/staysail_[!p]*.sv", "rtl/staysail_p[!k]*.sv", "model/fakeregfile_64x64.v"],
   "inc": [],
   "clocks": [{"port": "clk", "period_ns": 1.0, "target_ns": 1.0}],
   "reset": {"port": "rst_n", "active": "low", "sync": false},
@@ -17,7 +17,7 @@
   },
   "spec": "doc/interface.rst",
   "model": "model/staysail_model.sv",
-  "macros": ["staysail_part", "fakeregfile_128x64"],
+  "macros": ["staysail_part", "fakeregfile_64x64"],
   "platform": "asap7",
   "flow": {"config": "flow/staysail_top/config.mk", "sdc": ["constraints/staysail_top.sdc"]},
   "goal": {"figure": "bench_word_updates_per_cycle", "claimed": null},

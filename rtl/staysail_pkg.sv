@@ -2,7 +2,7 @@
 package staysail_pkg;
 
   // SIZING
-  localparam int HOT_LINES = 32;                    // 16 to 32
+  localparam int HOT_LINES = 16;                    // 16 to 32
   localparam int SLOT_BITS = $clog2(HOT_LINES);
   localparam int PARTS = 8;
   localparam int LANES = 4;

@@ -8,8 +8,8 @@ gds = "build/staysail_part/6_final.gds"
 
 # REGISTER FILE
 [[macro]]
-name = "fakeregfile_128x64"
-model = "model/fakeregfile_128x64.v"
+name = "fakeregfile_64x64"
+model = "model/fakeregfile_64x64.v"
 
 # MODES
 [[mode]]
@@ -67,4 +67,4 @@ reason = "scan_mode bypasses the reset synchronizer in test"
 # POWER
 [power]
 mode = "func"
-macro_mw.fakeregfile_128x64 = 3.0
+macro_mw.fakeregfile_64x64 = 3.0

@@ -18,8 +18,8 @@ gds = "build/staysail_part/6_final.gds"
 lib = { slow = "$part_views/staysail_part_SS.lib", typical = "$part_views/staysail_part_TT.lib", fast = "$part_views/staysail_part_FF.lib" }
 
 [[macro]]
-name = "fakeregfile_128x64"
-model = "model/fakeregfile_128x64.v"
+name = "fakeregfile_64x64"
+model = "model/fakeregfile_64x64.v"
 
 # MODES
 [[mode]]
@@ -110,4 +110,4 @@ reason = "scan_mode bypasses the reset synchronizers in test"
 # POWER
 [power]
 mode = "func"
-macro_mw.fakeregfile_128x64 = 3.0
+macro_mw.fakeregfile_64x64 = 3.0

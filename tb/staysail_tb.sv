@@ -784,10 +784,10 @@ module staysail_tb;
     configure(CFG_ENABLE, 32'd1);
     configure(CFG_SAMPLE_INTERVAL, 32'd1);
     configure(CFG_INSTALL_THRESHOLD, 32'd2);
-    for (int k = 0; k < 32; k++) begin
+    for (int k = 0; k < HOT_LINES; k++) begin
       lines.push_back(gen.random_line());
-      fp_lines.push_back(k >= 16);
-      if (k < 16) integer_lines.push_back(lines[k]);
+      fp_lines.push_back(k >= HOT_LINES / 2);
+      if (k < HOT_LINES / 2) integer_lines.push_back(lines[k]);
       else float_lines.push_back(lines[k]);
     end
     warm_up(lines, fp_lines, 12);
@@ -797,7 +797,7 @@ module staysail_tb;
     window_end = window_start + 2000;
     window_words = 0;
     for (int i = 0; i < PARTS; i++)
-      for (int k = 0; k < 2040; k++) gen.push(i, gen.make_request(OP_IADD, integer_lines[gen.pick(16)], 3'(gen.pick(8)), gen.random_data(0, 0), 4'hF), 0);
+      for (int k = 0; k < 2040; k++) gen.push(i, gen.make_request(OP_IADD, integer_lines[gen.pick(HOT_LINES / 2)], 3'(gen.pick(8)), gen.random_data(0, 0), 4'hF), 0);
     settle(40000);
     $display("FIGURE word_updates_per_cycle %0.3f", real'(window_words) / real'(window_end - window_start));
 
@@ -807,7 +807,7 @@ module staysail_tb;
     window_end = window_start + 1000;
     window_words = 0;
     for (int i = 0; i < PARTS; i++)
-      for (int k = 0; k < 1000; k++) gen.push(i, gen.make_request(OP_FADD, float_lines[gen.pick(16)], 3'(gen.pick(8)), gen.random_data(1, 0), 4'hF), 0);
+      for (int k = 0; k < 1000; k++) gen.push(i, gen.make_request(OP_FADD, float_lines[gen.pick(HOT_LINES / 2)], 3'(gen.pick(8)), gen.random_data(1, 0), 4'hF), 0);
     settle(40000);
     $display("FIGURE fp32_window_start_ns %0.1f", start_ns);
     $display("FIGURE fp32_window_end_ns %0.1f", $realtime);
@@ -1218,18 +1218,18 @@ module staysail_tb;
       if (!sweep_results[i][4] || !sweep_results[i][5]) fail($sformatf("interval 2 and threshold 2 must install by the fourth add, sp%0d", i));
     end
 
-    // every filter counter: 64 fresh lines at threshold 1, 32 at a time from an empty table
+    // every filter counter: 64 fresh lines at threshold 1, a full table at a time from an empty one
     configure(CFG_SAMPLE_INTERVAL, 32'd1);
     configure(CFG_INSTALL_THRESHOLD, 32'd1);
-    for (int batch = 0; batch < 2; batch++) begin
+    for (int batch = 0; batch < 64 / HOT_LINES; batch++) begin
       vdds_rst_n = 1'b0;
       step(8);
       vdds_rst_n = 1'b1;
       wait_acks(200);
       step(10);
-      install_sweep(4, 2);
+      install_sweep(HOT_LINES / PARTS, 2);
       for (int i = 0; i < PARTS; i++)
-        for (int k = 0; k < 4; k++)
+        for (int k = 0; k < HOT_LINES / PARTS; k++)
           if (!sweep_results[i][2 * k + 1]) fail($sformatf("a line at threshold 1 was not installed by its second add, sp%0d line %0d", i, k));
     end
   endtask
@@ -1315,7 +1315,7 @@ module staysail_tb;
     configure(CFG_ENABLE, 32'd1);
     configure(CFG_INSTALL_THRESHOLD, 32'd1);
     if (!$test$plusargs("keep_aging")) configure(CFG_AGING_PERIOD, 32'd0);
-    gen.random_lines(lines, fp_lines, 31, 0);
+    gen.random_lines(lines, fp_lines, HOT_LINES - 1, 0);
     warm_up(lines, fp_lines, 12);
 
     // two subpartitions, two lines and the last slot
