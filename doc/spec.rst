@@ -46,7 +46,7 @@ levels and sign-off configurations      ``staysail_part``, ``staysail_top``
 clock (port and SDC clock)              ``clk`` at both levels
 resets                                  ``rst_n`` (VDD) and ``vdds_rst_n`` (VDDS), which drives the partition's ``rst_n`` pin
 supplies                                ``VDD`` (top), ``VDDS`` (partitions), ``VSS`` shared
-sizing parameter                        ``HOT_LINES`` in ``staysail_pkg``, 16 to 32, set to 32
+sizing parameter                        ``HOT_LINES`` in ``staysail_pkg``, 16 to 32, set to 16
 top port prefixes                       ``sp0_`` to ``sp7_``, ``home_``, ``pc_``, ``scan_``
 wrappers                                ``staysail_ram_1r1w``, ``staysail_clock_gate``, ``staysail_reset_sync``, ``staysail_clamp_low``, ``staysail_clamp_high``
 ======================================  ============================================================
@@ -86,7 +86,7 @@ Accepted adds then wait in a queue and issue to the four lanes.
 stage    work
 =======  ==============================================================================================
 P0       input register at the subpartition edge
-P1       tag compare (34-bit equality against 32 valid tags), one-hot hit, slot encode and opcode decode, with the hold guess into the ready register
+P1       tag compare (34-bit equality against 16 valid tags), one-hot hit, slot encode and opcode decode, with the hold guess into the ready register
 P2       decision against the slot state of this cycle into the decision, drain request, fence request, configuration and sample registers, with an accepted add written into the queue
 issue    queue head (FP32 stall check, forwarding compare against P3 to W, macro read address), unless a drain read takes the cycle
 P3       macro read, one-hot old-value select, 32-bit integer add
@@ -106,10 +106,10 @@ Lanes and macro words
 
 There are four lanes, one per 32-bit word of a chunk, and lane k owns macro k.
 A 64-bit macro word holds lane k's words of two chunks of one line, at address ``{slot, chunk[2:1]}``, and ``chunk[0]`` selects the half through the bit write mask.
-With 32 slots this fills the 128 words of ``fakeregfile_128x64`` exactly (32 slots x 4 chunk pairs).
-With ``HOT_LINES`` at 16 the same layout fits ``fakeregfile_64x64``.
+With 16 slots this fills the 64 words of ``fakeregfile_64x64`` exactly (16 slots x 4 chunk pairs).
+With ``HOT_LINES`` at 32 the same layout fills ``fakeregfile_128x64``.
 
-A valid bit per slot, chunk and lane (32 x 8 x 4 = 1,024 flops) marks each word that holds a partial.
+A valid bit per slot, chunk and lane (16 x 8 x 4 = 512 flops) marks each word that holds a partial.
 A word without it reads as the identity of its kind (0 for integer, -0.0 for FP32), so the first add stores its operand and a drained slot needs no clear of the macro.
 A held bit and a kind bit per slot record whether the partition holds a partial of the line and of which kind.
 The word valid bits are cleared when the slot is read out for a drain.
@@ -168,6 +168,8 @@ Drain read-out
 The table copy is written only by the top, through the table bus.
 A ``drain`` command marks the slot draining at once, so adds to it are declined from then on.
 The partition reads the slot once no accepted add of it is left in the queue or in P3 to W.
+The decision does not see a command that arrives at its own edge, so an add decided in the cycle in which the drain command reaches the partition is still accepted.
+It enters the queue at the edge at which the drain starts, and the read-out waits for it, so that drain carries it.
 That quiet flag is registered, so the drain's macro read comes at least one edge after the slot's last write.
 It takes at most the queue depth plus the pipeline depth.
 
@@ -216,7 +218,7 @@ A sample that meets a halving is dropped, which only delays its line.
 Table master
 ~~~~~~~~~~~~
 
-The table master holds 32 tags with a valid, a recent-use and a draining bit each.
+The table master holds 16 tags with a valid, a recent-use and a draining bit each.
 A candidate takes the lowest free slot, and its recent-use bit is set.
 Drain engine commands take the bus first, and a candidate that meets one is dropped.
 An install blocks the next cycle's candidate, because the free-slot choice and the candidate's lookup are one cycle old.
@@ -414,7 +416,8 @@ Shift runs ``clk`` at 10 ns.
 Memories
 --------
 
-Each partition has four ``fakeregfile_128x64`` macros (1R1W, 128 words of 64 bits, 8.36 x 33.6 um, pins on the west edge on M4, M1 to M4 obstructed) behind ``staysail_ram_1r1w``.
+Each partition has four ``fakeregfile_64x64`` macros (1R1W, 64 words of 64 bits, 8.36 x 28.0 um, pins on the west edge on M4, M1 to M4 obstructed) behind ``staysail_ram_1r1w``.
+With ``HOT_LINES`` at 32 the wrapper takes ``fakeregfile_128x64`` (8.36 x 33.6 um) instead, with the same timing.
 ``rclk`` and ``wclk`` both take the lane's gated ``clk``.
 
 The Verilog model shipped with the kit does not match its own Liberty and LEF pins, so we use our own model, with read-before-write on the same address.
@@ -455,10 +458,12 @@ strip (west and east)       6 um    ``sp*`` port buffers and the clamps of ``sp_
 spine                       12 um   table bus, sample merge, drain merge chain, clock root, partition gates, clamps of the inner-edge outputs
 channel between rows        4 um    routing only, no rows
 north margin                4 um
-south band                  32 um   filter, table master, drain engine, home port and configuration, with the ``home_``, ``pc_``, clock, reset and scan pins
+south band                  40 um   filter, table master, drain engine, home port and configuration, with the ``home_``, ``pc_``, clock, reset and scan pins
 ==========================  ======  ==========================================================================
 
 Rows exist only in the strips, the spine and the band.
+The counting filter reads, increments and writes one of 512 counters in a cycle, so its 2,048 flops and their select and write trees are kept together in a 76 um exclusive region in the middle of the band, below the spine where the samples arrive.
+The band is sized for about 3,300 um2 of cells at about 35% density, so no band unit spills into the spine.
 Every channel and strip is within the 12 um limit.
 
 The top routes up to M7.
@@ -479,21 +484,24 @@ Areas
 ==============================  ==========================================  ====================
 item                            arithmetic                                  result
 ==============================  ==========================================  ====================
-macro                           8.36 x 33.6 um                              281 um2
-macros per partition            4 x 281                                     1,120 um2
-partition cells (plan)          25,000 instances                            3,700 um2
-partition core at 53%           (3,700 + 1,120) / 0.53                      9,100 um2
-partition (plan)                square root of 9,100, plus margins          about 96 x 95 um
-top cells (plan)                16,000 instances                            2,600 um2
-die width (plan)                2 x 6 + 2 x 96 + 12                         216 um
-die height (plan)               4 + 4 x 95 + 3 x 4 + 32                     428 um
-macro power density             4 x 3 mW / 9,100 um2                        1.3 W/mm2
+macro (``fakeregfile_64x64``)   8.36 x 28.0 um                              234 um2
+macros per partition            4 x 234                                     936 um2
+partition cells (estimate)      25,000 instances                            3,700 um2
+partition core at 53%           (3,700 + 936) / 0.53                        8,750 um2
+partition                       square root of 8,750, plus 2 x 1.08 um      about 96 x 96 um
+top cells (estimate)            16,000 instances                            2,600 um2
+die width                       2 x 6 + 2 x 96 + 12                         216 um
+die height                      4 + 4 x 96 + 3 x 4 + 40                     440 um
+macro power density             4 x 3 mW / 8,750 um2                        1.4 W/mm2
 ==============================  ==========================================  ====================
 
-The floorplan scripts derive the partition from its synthesized area and the die from the partition's abstract, so these figures move with the netlist.
-The first partition runs (run records *Partition run r1: first synthesis and global placement* and *Partition runs r2 and r3: scan enable in the flow's timing*) gave about 33,900 cells, 35% over the plan and inside the size check, with the table as the largest unit.
-With scan flops, cells and macros take about 5,560 um2, so the core is 102.5 x 102.3 um and the partition 104.7 x 104.5 um.
-The top die follows at 2 x 6 + 2 x 104.6 + 12 = 233.2 um by 4 + 4 x 104.5 + 3 x 4 + 32 = 466.0 um, and the bump map is regenerated for it.
+The number of hot lines moves the size most.
+At 32 hot lines, on four ``fakeregfile_128x64``, the first partition runs gave up to 33,825 cells, of which the table copy took about 14,000, and the placed partition came to 104.7 x 104.5 um (run records *Partition run r1: first synthesis and global placement* to *Partition run r4: clock tree and post-tree repair*).
+That is 35% over the estimate (33,825 / 25,000 = 1.35) and inside the size check.
+At 16 hot lines the synthesis gave 25,329 cells, the nearest to the estimate, so ``HOT_LINES`` is 16.
+
+The floorplan scripts derive the partition from its synthesized area and the die from the partition's abstract, so the figures above move with the netlist.
+The layouts have not been rebuilt at 16 hot lines yet, and the bump map committed now is still for the 32-line die of 233.4 x 474.1 um.
 
 Lane cycle at SS
 ~~~~~~~~~~~~~~~~
@@ -521,8 +529,9 @@ Tag compare
 ~~~~~~~~~~~
 
 P1 decides a hit and the hold guess within one cycle.
-We count 10 logic levels: 3 to fan each of the 34 address bits out to 32 comparators (fan-out 4 per level, 4^3 = 64 >= 32), 1 XNOR, 3 to reduce 34 bits and the valid bit to one (4-input gates, 35 to 9 to 3 to 1), and 3 for the one-hot slot encode and the hit.
-At about 30 ps a level at SS with wire, plus the launching flop, this is about 350 ps of the 1,000 ps cycle.
+With 16 entries we count 8 logic levels: 2 to fan each of the 34 address bits out to 16 comparators (fan-out 4 per level, 4^2 = 16), 1 XNOR, 3 to reduce 34 bits and the valid bit to one (4-input gates, 35 to 9 to 3 to 1), and 2 for the one-hot slot encode and the hit (8 bits, 8 to 2 to 1).
+At about 30 ps a level at SS with wire, plus about 50 ps for the launching flop, this is about 290 ps of the 1,000 ps cycle.
+The plan's 32 entries take 10 levels and about 350 ps, so the compare is no risk at either size.
 The hold guess adds the kind-bit select and two gates before the ready register.
 
 Partition boundary budgets
@@ -554,12 +563,12 @@ A partition cell sees the drop of the top grid from bump to partition pin plus t
 =====================  ======  ========  ===========================================================
 level                  share   mV        reason
 =====================  ======  ========  ===========================================================
-top grid               2.0%    14.0      the bump-to-pin path carries the macros' 1.3 W/mm2 over each partition on M8 and M9
+top grid               2.0%    14.0      the bump-to-pin path carries the macros' 1.4 W/mm2 over each partition on M8 and M9
 partition grid         0.4%    2.8       short M6 path from the pins to the cells
 total                  2.4%    16.8      3.0% at 1.25 times the power
 =====================  ======  ========  ===========================================================
 
-The top's share first stood at 1.8%, which one point source per bump could not meet, since the macro current alone gave about 2.2%.
+The top's share first stood at 1.8%, which one point source per bump could not meet, since the macro current alone (1.3 W/mm2 at 32 hot lines) gave about 2.2%.
 Feeding each bump over its pad footprint and giving most straps over the partitions to VDDS and VSS brought it within 2.0%.
 Each macro is counted at 3 mW.
 
@@ -581,10 +590,23 @@ Verification
 ------------
 
 The specification and a SystemVerilog reference model come before the RTL.
-Two Murphi models are checked with rumur, one of install, evict, drain, acknowledge, read hold and fence, and one of the partition pipeline with its forwarding and stalls.
+Two Murphi models, checked with rumur by ``make model``, cover the protocol between the table master, drain engine, partitions and home bank, and one partition lane cycle by cycle.
+Their sizes, what they leave out and their counterexamples are given in *Protocol and pipeline models*.
+The rules that the models made us decide are part of this specification:
+
+* A trailing add is declined with ``wait``, whatever the decision table gives.
+* A partial's kind stays until its drain ends with ``free`` or ``restore``.
+* A trailing fence behind a fence wait sends no fence request, so each ``fnc_release`` matches one request.
+* A partition leaving ``vdds_rst_n`` pulses ``sp_release`` once, which releases every request held at the reset.
+* The top drops a drain request for a slot that is draining or free.
+* A drain completes when every partition's last beat is in and every write of the drain is acknowledged.
+* ``rst_n`` lasts 72 cycles, and after either reset nothing is installed until every earlier home write is acknowledged.
+* The read-out starts one edge after no accepted add of its slot is in the queue, P2 or P3 to W.
+* A ``free`` or ``restore`` in the cycle of a decision releases the hold that the decision opens.
+* The ready credit counts the queue, the add being decided, the add in P0 and the adds that the current and the next ready admit.
 
 The top-level testbench checks every decision and every word written to its home bank model against the reference model.
-The partitions are tested where they stand, by the top's bench.
+The partitions are tested where they stand, by the top's bench, and each model counterexample is a directed sequence of its ``murphi`` run.
 Its runs are selected with ``+test=``:
 
 ==================  ===========================================================================
