@@ -328,6 +328,9 @@ partition, per lane   4      a macro read, a masked word of the lane in P3 to W,
 partition, table      1      a table command, the clear, a request in P2, a write-back, a drain capture, or reset
 ====================  =====  ===================================================================================
 
+In the partition the tree builder balances the table gate, the four lane gates (each driving its lane's flops and macro) and the ungated registers.
+At 32 hot lines the insertion delay reached about 340 ps at the farthest queue flops (run record *Partition run r4: clock tree and post-tree repair*).
+
 Each domain's reset is ORed into every gate enable of that domain, so the synchronous resets are clocked even when the block is idle.
 The top's gates take ``scan_en`` OR ``scan_mode`` as the test enable, and the partition's gates take ``scan_en``.
 
