@@ -504,7 +504,9 @@ That is 35% over the estimate (33,825 / 25,000 = 1.35) and inside the size check
 At 16 hot lines the synthesis gave 25,329 cells, the nearest to the estimate, so ``HOT_LINES`` is 16.
 
 The floorplan scripts derive the partition from its synthesized area and the die from the partition's abstract, so the figures above move with the netlist.
-The layouts have not been rebuilt at 16 hot lines yet, and the bump map committed now is still for the 32-line die of 233.4 x 474.1 um.
+The first floorplan at 16 hot lines has 4,384 um2 of cells (scan flops included) and macros, so a core of 90.9 x 91.0 um and a partition of 93.1 x 93.2 um, a little under the estimate.
+The die then follows at 2 x 6 + 2 x 93.1 + 12 = 210.2 um by 4 + 4 x 93.2 + 3 x 4 + 40 = 428.6 um.
+The top has not been rebuilt at that size yet, and the bump map committed now is still for the 32-line die of 233.4 x 474.1 um.
 
 Lane cycle at SS
 ~~~~~~~~~~~~~~~~
