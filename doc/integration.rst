@@ -42,7 +42,7 @@ Partials held in the block at either reset are discarded, so a reset in mid-kern
 After either reset ends, a request can transfer in the first cycle and is decided normally.
 
 ``rst_n`` must stay low for 72 cycles, because the block forgets its count of home writes in flight and every acknowledge of a write sent before the reset must arrive while it is low.
-While ``rst_n`` alone is low the partitions keep running and decline every request without ``wait``.
+While ``rst_n`` alone is low the partitions keep running and decline every request without ``wait``, fences and configuration included, and every hold open at the reset is released.
 While ``vdds_rst_n`` is low every ``sp_req_ready`` is low.
 After ``vdds_rst_n`` the block may delay its first install by up to the 64-cycle acknowledge bound, while it waits for acknowledges of writes sent before the reset.
 
@@ -92,7 +92,7 @@ Each subpartition's front end must follow these rules:
 * Take the decision at the third edge after each transfer, on ``sp_dec_accept`` and ``sp_dec_wait``.
 * Send every declined request (``accept`` low) to the home bank.
 * With ``wait`` high, hold the request, or for an accepted fence its completion, until the next ``sp_release`` of that subpartition.
-* Expect at most one more transfer after the one that opened a hold, since ``sp_req_ready`` falls two edges after it. That request is decided normally but always with ``wait`` high.
+* Expect at most one more transfer after the one that opened a hold, since ``sp_req_ready`` falls two edges after it. That request always gets ``wait`` high, and an add there is declined.
 * Ignore an ``sp_release`` when no hold is open. While the block is clamped ``sp_release`` is held high, and each partition pulses it once in the first cycle after ``vdds_rst_n``.
 
 After a release, ``sp_req_ready`` rises one cycle after the ``sp_release`` pulse.
