@@ -367,7 +367,7 @@ reset              minimum length  needed            margin
 ``rst_n``          72 cycles       63 cycles         9 cycles
 =================  ==============  ================  ==========
 
-Every register of a domain is reset synchronously and the reset forces the domain's gates open, so one clocked edge clears it.
+Every control register of a domain is reset synchronously and the reset forces the domain's gates open, so one clocked edge clears it.
 The first edge after the assertion can be missed while a gate's enable settles.
 The longest clear is the counting filter, which halves its 4-bit counters at each edge and needs four edges to reach zero.
 The three-register path of ``tbl_clear`` to every copy (bus register, partition register, copy) is shorter.
