@@ -62,8 +62,8 @@ port                    dir    width  meaning
 ``pc_drain_req``        in     1      level: drain every line and close installs
 ``pc_drain_done``       out    1      table empty and every home write acknowledged
 ``pc_iso_en``           in     1      level: clamp every partition output
-``scan_en``             in     1      shift enable
-``scan_mode``           in     1      test mode: reset synchronizers bypassed, gates held open
+``scan_en``             in     1      shift enable, opens every clock gate
+``scan_mode``           in     1      test mode: reset synchronizers and isolation bypassed
 ``scan_in``             in     36     chain inputs, 0 to 3 the top, 4+4p to 7+4p partition p
 ``scan_out``            out    36     chain outputs, same numbering
 ======================  =====  =====  ==========================================================
@@ -182,7 +182,7 @@ index  register              bits    reset    meaning
 =====  ====================  ======  =======  ==================================================
 
 Other indices are ignored.
-Samples are statistics: the top merges one per cycle from the eight partitions and drops a sample that finds its partition's buffer still full, so a line can take longer to install than its counts alone suggest.
+Samples are statistics: the top merges one per cycle from the eight partitions and a new sample replaces one still waiting in its partition's buffer, so a line can take longer to install than its counts alone suggest.
 Clearing ``enable`` stops installs but keeps the lines that are already hot.
 
 Drains
@@ -238,6 +238,7 @@ Partition boundary
 
 These are the ports of ``staysail_part``.
 Every input except ``clk``, ``rst_n``, the straps and scan is registered at the partition's edge, and every output comes from a register.
+``sp_req_ready``, ``sp_dec_accept`` and ``sp_dec_wait`` are also gated by the partition's synchronized reset, so they are low from the first edge of a reset.
 
 =====================  =====  =====  ================================================================
 port                   dir    width  meaning
