@@ -5,7 +5,7 @@ KIT := $(BUILD)/kit
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
-.PHONY: all FORCE
+.PHONY: all signoff FORCE
 all: signoff
 
 # A stage redoes itself only when the content of its inputs changes. Its .hash file holds the digest of every

@@ -15,7 +15,7 @@ PART_COMMON := $(PART_SETUP) constraints/staysail_part.sdc
 # A constraint that names nothing is an error of the flow, not a warning to read past.
 part_log_check = ! grep -E 'STA-(0349|0350|0351|0352|0353|0354|0355)|not found' $(1)
 
-.PHONY: part-synth part-floorplan part-pdn part-global part-place part-cts part-route part-views part-clean
+.PHONY: part-synth part-floorplan part-pdn part-global part-place part-cts part-route part-gds part-views part-signoff part-clean
 
 # SYNTHESIS
 part-synth: $(PART)/1_synth.v
@@ -77,6 +77,17 @@ $(PART)/6_final.odb: $(PART)/6_final.hash
 	$(PART_OPENROAD) -log $(PART)/logs/6_route.log flow/staysail_part/route.tcl
 	$(call part_log_check,$(PART)/logs/6_route.log)
 
+# LAYOUT STREAM
+# Register files ship no layout in the kit, so their cells stay empty in the stream.
+part-gds: $(PART)/6_final.gds
+$(PART)/6_final.gds: $(PART)/6_final.odb flow/common/gds.py
+	klayout -zz -r flow/common/gds.py -rd tech=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	  -rd lefs="$$(echo $(KIT)/lef/asap7_tech_*.lef $(KIT)/lef/asap7sc7p5t_28_*.lef \
+	  $(foreach name,$(call part_setting,MACRO_NAMES),$(KIT)/lef/$(name).lef))" \
+	  -rd layouts="$$(echo $(KIT)/gds/*.gds)" -rd top=staysail_part -rd in_def=$(PART)/6_final.def \
+	  -rd out=$@.tmp -rd allow_empty='fakeregfile_.*' > $(PART)/logs/6_gds.log
+	mv $@.tmp $@
+
 # ABSTRACT FOR THE TOP
 # Each corner's Liberty comes from a session of its own, so no view takes another corner's clock-to-output.
 PART_VIEWS := $(PART)/views/staysail_part.lef $(foreach corner,SS TT FF,$(PART)/views/staysail_part_$(corner).lib)
@@ -88,6 +99,12 @@ $(PART_VIEWS) &: $(PART)/views/views.hash
 	  env VIEW_CORNER=$$corner $(PART_OPENROAD) -log $(PART)/logs/5_views_$$corner.log flow/staysail_part/views.tcl \
 	  || exit 1; \
 	done
+
+# SIGN-OFF
+# The whole run at this level, from the routed database and its stream.
+signoff: part-signoff
+part-signoff: $(PART)/6_final.gds $(PART)/1_synth.v
+	signoff run signoff/staysail_part.toml
 
 part-clean:
 	rm -rf $(PART)

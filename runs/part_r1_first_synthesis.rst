@@ -1,6 +1,8 @@
 Partition run r1: first synthesis and global placement
 =======================================================
 
+This run was made with 32 hot lines on four ``fakeregfile_128x64`` (8.36 x 33.6 um).
+
 The first partition RTL synthesized with the lanes, FP32 adders, queue, table and drain kept as hierarchy, ABC
 mapping for delay at 1,000 ps and LVT cells only.
 The flops were then swapped to SDFH scan flops, the core was sized for 53% and the design was placed globally.

@@ -1,6 +1,8 @@
 Partition runs r2 and r3: scan enable in the flow's timing
 ==========================================================
 
+These runs were made with 32 hot lines on four ``fakeregfile_128x64`` (8.36 x 33.6 um).
+
 Both runs placed the partition through repair and legalization with a fanout bound of 24.
 Timing is at SS with ideal clocks, 30 ps of setup uncertainty and 5% derates, in the flow's ``implement`` mode,
 which is ``func`` with ``scan_en`` left free so that shift paths get hold repair.

@@ -1,6 +1,8 @@
 Partition run r4: clock tree and post-tree repair
 =================================================
 
+This run was made with 32 hot lines on four ``fakeregfile_128x64`` (8.36 x 33.6 um).
+
 The placed partition of r3 (same flow, later RTL) got its clock tree, the constraints were read again with
 ``clock_tree_built`` set so that port budgets count from the tree's mean arrival, and setup and hold were
 repaired with propagated clocks at SS and FF.
