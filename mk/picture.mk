@@ -1,0 +1,19 @@
+# LAYOUT PICTURES
+# The committed pictures in doc/ are made by these targets from the placed databases.
+PICTURE_LEFS = $(KIT)/lef/asap7_tech_1x_201209.lef $(wildcard $(KIT)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
+  $(KIT)/lef/fakeregfile_64x64.lef
+
+.PHONY: pictures
+pictures: doc/layout_part.png doc/layout_top.png
+
+$(BUILD)/pictures/%.def: $(BUILD)/%/4_place.odb
+	@mkdir -p $(@D)
+	echo 'read_db $<; write_def $@' > $(@D)/$*.tcl
+	openroad -no_init -no_splash -exit $(@D)/$*.tcl > $(@D)/$*.log
+
+doc/layout_part.png: $(BUILD)/pictures/staysail_part.def scripts/layout_picture.py
+	klayout -zz -r scripts/layout_picture.py -rd design=$< -rd lefs="$(PICTURE_LEFS)" -rd png=$@ -rd width=480
+
+doc/layout_top.png: $(BUILD)/pictures/staysail_top.def scripts/layout_picture.py
+	klayout -zz -r scripts/layout_picture.py -rd design=$< \
+	  -rd lefs="$(PICTURE_LEFS) $(BUILD)/staysail_part/views/staysail_part.lef" -rd png=$@ -rd width=360

@@ -1,0 +1,46 @@
+# Renders a placed or routed DEF with its LEFs to a small PNG for the README.
+# klayout -zz -r scripts/layout_picture.py -rd design=DEF -rd lefs="A.lef B.lef" -rd png=OUT.png [-rd width=640]
+import os
+import pya
+
+lefs = [os.path.abspath(name) for name in lefs.split()]
+width = int(globals().get("width", "640"))
+
+options = pya.LoadLayoutOptions()
+config = options.lefdef_config
+config.lef_files = lefs
+config.read_lef_with_def = False
+config.produce_cell_outlines = True
+config.macro_resolution_mode = 1
+config.cell_outline_layer = "OUTLINE"
+config.produce_placement_blockages = False
+options.lefdef_config = config
+
+view = pya.LayoutView()
+view.load_layout(design, options, True)
+view.max_hier()
+view.set_config("background-color", "#ffffff")
+view.set_config("grid-visible", "false")
+view.set_config("text-visible", "false")
+view.zoom_fit()
+
+# OUTLINES, MACRO BLOCKAGES AND THE UPPER METALS ONLY
+layout = view.active_cellview().layout()
+colors = {"OUTLINE": 0x9aa5b1, "M4.OBS": 0x4c566a, "M5": 0xd08770, "M6": 0x5e81ac, "M7": 0xa3be8c,
+          "M8": 0xb48ead, "M9": 0xebcb8b}
+view.clear_layers()
+for index in layout.layer_indexes():
+    info = layout.get_info(index)
+    if info.name not in colors:
+        continue
+    node = pya.LayerPropertiesNode()
+    node.source = f"{info.layer}/{info.datatype}@1"
+    node.fill_color = colors[info.name]
+    node.frame_color = colors[info.name]
+    node.dither_pattern = 1 if info.name in ("OUTLINE", "M4.OBS") else 2
+    view.insert_layer(view.end_layers(), node)
+
+box = view.box()
+height = int(width * box.height() / box.width())
+view.save_image(png, width, height)
+print(f"wrote {png} ({width} x {height})")
