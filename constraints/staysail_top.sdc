@@ -33,6 +33,12 @@ if {$mode eq "func_iso"} {
   set_case_analysis 0 [get_pins -of_objects [get_cells {gen_clamp*.u_clamp_*.iso$_DFF_P_}] -filter "direction == output"]
 }
 
+# No sign-off mode times setup from scan_en at the functional period: func holds it at 0 and shift at 1. The
+# flow's mode drops that setup check only, so repair leaves the scan enable tree alone and shift keeps its hold.
+if {$mode eq "implement"} {
+  set_false_path -setup -from [get_ports scan_en]
+}
+
 # VARIATION
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
@@ -71,10 +77,13 @@ set_output_delay {*}$outside -max 500 [get_ports pc_drain_done]
 set_output_delay {*}$outside -min 0 [get_ports pc_drain_done]
 
 # SCAN
+# The tester gives the scan pins half of the shift period. At the functional period they carry no data, and a
+# 200 ps budget outside leaves the crossing from the south edge to the northern partitions its 800 ps.
+if {$mode eq "shift"} { set scan_budget [expr {$period / 2}] } else { set scan_budget 200 }
 set scan_inputs [get_ports {scan_in[*] scan_en scan_mode}]
-set_input_delay {*}$outside -max [expr {$period / 2}] $scan_inputs
+set_input_delay {*}$outside -max $scan_budget $scan_inputs
 set_input_delay {*}$outside -min 0 $scan_inputs
-set_output_delay {*}$outside -max [expr {$period / 2}] [get_ports scan_out[*]]
+set_output_delay {*}$outside -max $scan_budget [get_ports scan_out[*]]
 set_output_delay {*}$outside -min 0 [get_ports scan_out[*]]
 
 # RESETS

@@ -60,12 +60,12 @@ output_ns = [0.0, 0.500]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4
 
-# The tester gives the scan pins half of the period in every mode.
+# The tester gives the scan pins half of the shift period, and 200 ps at the functional one.
 [[timing.port]]
 name = "scan_*"
 modes = ["func", "func_iso"]
-input_ns = [0.0, 0.500]
-output_ns = [0.0, 0.500]
+input_ns = [0.0, 0.200]
+output_ns = [0.0, 0.200]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4
 

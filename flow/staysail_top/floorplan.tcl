@@ -100,12 +100,12 @@ tapcell -distance $::env(TAP_DISTANCE_UM) -tapcell_master TAPCELL_ASAP7_75t_L -e
 # FILTER FENCE
 # The counting filter reads, increments and writes one of 512 counters in a cycle, so its 2,048 flops and their
 # select and write trees must stay together. An exclusive region in the middle of the band holds them, below
-# the spine where the samples arrive.
+# the spine where the samples arrive. Its lowest 3.24 um of rows stay outside, for the buffers of the south pins.
 set filter [odb::dbRegion_create $block filter]
 set fence_x0 [expr {round(($die_width - $::env(FILTER_FENCE_UM)) / 2 / $site_width) * $site_width}]
 set fence_x1 [expr {$fence_x0 + $::env(FILTER_FENCE_UM)}]
-set fence_y1 [expr {double($band_top) / $dbu - 1.0}]
-odb::dbBox_create $filter [expr {round($fence_x0 * $dbu)}] [expr {round($row_height * $dbu)}] \
+set fence_y1 [expr {floor((double($band_top) / $dbu - 1.0) / $row_height) * $row_height}]
+odb::dbBox_create $filter [expr {round($fence_x0 * $dbu)}] [expr {round(13 * $row_height * $dbu)}] \
   [expr {round($fence_x1 * $dbu)}] [expr {round($fence_y1 * $dbu)}]
 $filter setRegionType EXCLUSIVE
 set filter_group [odb::dbGroup_create $filter filter]

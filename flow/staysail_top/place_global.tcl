@@ -15,7 +15,7 @@ foreach port [get_ports *] {
 }
 set_io_pin_constraint -pin_names $south -region bottom:*
 place_pins -hor_layers $::env(PIN_LAYER) -ver_layers M5 -min_distance 0.4
-global_placement -density $::env(PLACE_DENSITY)
+global_placement -density $::env(PLACE_DENSITY) -timing_driven
 
 # SCAN CHAINS
 source flow/common/scan_stitch.tcl
