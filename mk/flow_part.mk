@@ -85,8 +85,8 @@ $(PART)/6_final.gds: $(PART)/6_final.odb flow/common/gds.py
 	  -rd lefs="$$(echo $(KIT)/lef/asap7_tech_*.lef $(KIT)/lef/asap7sc7p5t_28_*.lef \
 	  $(foreach name,$(call part_setting,MACRO_NAMES),$(KIT)/lef/$(name).lef))" \
 	  -rd layouts="$$(echo $(KIT)/gds/*.gds)" -rd top=staysail_part -rd in_def=$(PART)/6_final.def \
-	  -rd out=$@.tmp -rd allow_empty='fakeregfile_.*' > $(PART)/logs/6_gds.log
-	mv $@.tmp $@
+	  -rd out=$(PART)/6_final.tmp.gds -rd allow_empty='fakeregfile_.*' > $(PART)/logs/6_gds.log
+	mv $(PART)/6_final.tmp.gds $@
 
 # ABSTRACT FOR THE TOP
 # Each corner's Liberty comes from a session of its own, so no view takes another corner's clock-to-output.

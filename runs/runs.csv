@@ -3,3 +3,4 @@ part-r1,c5ef839,staysail_part,4_1_global,-972.8,-2238015.0,-9.6,,,4718.2,34268
 part-r2,c5ef839,staysail_part,4_place,-70.1,-36101.0,-4.2,,,4547.3,33912
 part-r3,d06c5f5,staysail_part,4_place,9.2,0.0,-0.03,,,4550.9,33952
 part-r4,73cfea2,staysail_part,5_cts,20.2,0.0,10.0,,,4712.8,35074
+part-r5,96b1155,staysail_part,6_1_global_route,10.1,0.0,4.7,,,3695.3,27604

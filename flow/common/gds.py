@@ -2,6 +2,7 @@
 #        -rd in_def=DEF -rd out=GDS -rd allow_empty=REGEX
 # Streams a routed DEF and fills each cell with its layout from the kit's GDS. Only cells that match allow_empty
 # (register files that ship no layout) may stay empty.
+import os
 import re
 import sys
 
@@ -10,7 +11,8 @@ import pya
 technology = pya.Technology()
 technology.load(tech)
 options = technology.load_layout_options
-options.lefdef_config.lef_files = lefs.split()
+# LEF paths would count from the DEF's folder, so they are made absolute.
+options.lefdef_config.lef_files = [os.path.abspath(path) for path in lefs.split()]
 options.lefdef_config.read_lef_with_def = False
 
 layout = pya.Layout()
