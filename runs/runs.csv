@@ -4,3 +4,9 @@ part-r2,c5ef839,staysail_part,4_place,-70.1,-36101.0,-4.2,,,4547.3,33912
 part-r3,d06c5f5,staysail_part,4_place,9.2,0.0,-0.03,,,4550.9,33952
 part-r4,73cfea2,staysail_part,5_cts,20.2,0.0,10.0,,,4712.8,35074
 part-r5,96b1155,staysail_part,6_1_global_route,10.1,0.0,4.7,,,3695.3,27604
+top-r1,2ec119d,staysail_top,4_1_global,-1550.4,-2075494.2,9.2,,,4711.1,35306
+top-r2,f0cb447,staysail_top,4_1_global,-1635.3,-3332819.0,5.1,,,4733.4,35364
+top-r3,f0cb447,staysail_top,4_1_global,-3108.1,-9379847.1,4.0,,,4685.0,34564
+top-r4,f0cb447,staysail_top,4_1_global,-2293.2,-7499409.1,15.2,,,4685.0,34564
+top-r7,4888ed9,staysail_top,4_1_global,-175.8,-12604.6,12.7,,,4141.9,30578
+top-r7,4888ed9,staysail_top,4_place,16.4,0.0,11.4,,,4266.5,32238
