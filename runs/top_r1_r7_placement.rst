@@ -69,5 +69,11 @@ placement, constrained, exceptions and sdc passed in every mode.
 ``scripts/check_top_floorplan.tcl`` passed on the placed top and failed, as it must, with 29 faults on the copy that
 ``tests/cases/top_floorplan_bad.tcl`` breaks.
 
+r8 repeated the repair on r7's global placement with ``scan_mode`` buffered at its pin: ``buffer_ports`` had skipped
+it, because the flow's mode holds it by case analysis.
+It placed at +19.7 ps setup (SS) and +7.3 ps hold (FF, ideal) with 32,713 cells, 4,308 um2 and 3.0% SLVT.
+``func`` reads +19.7 ps and +10.1 ps, ``shift`` +4,386 ps and +17.5 ps; the early run and the floorplan check
+passed again. Only ``clk`` is left without a port buffer, for the clock tree to drive.
+
 Not run yet: the clock tree, routing, extraction, and sign-off timing, IR and power on them; the 16-line partition's
 views.

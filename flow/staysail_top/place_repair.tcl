@@ -6,8 +6,11 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 
 # PORT BUFFERS AND REPAIR
 # Every port that switches gets its own buffer, which sits in the strip or the band beside its pin.
+# buffer_ports skips an input under case analysis, so scan_mode is freed for it and held again afterwards.
 estimate_parasitics -placement
+unset_case_analysis [get_ports scan_mode]
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
+set_case_analysis 0 [get_ports scan_mode]
 repair_design
 repair_timing -setup -setup_margin 20 -repair_tns 100
 global_connect
