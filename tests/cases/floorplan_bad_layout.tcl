@@ -1,10 +1,14 @@
-# Plants three faults in the placed partition: a west register file turned to R0, sp_req_valid moved to the east
+# Plants three faults in the placed partition: a west register file turned to R0 on its own footprint, sp_req_valid moved to the east
 # edge, and a chain cut at the scan input of the hundredth scan flop.
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] && [$inst getOrient] eq "MY"} {
+    set x_min [[$inst getBBox] xMin]
+    set y_min [[$inst getBBox] yMin]
     $inst setPlacementStatus PLACED
     $inst setOrient R0
+    lassign [$inst getLocation] x y
+    $inst setLocation [expr {$x + $x_min - [[$inst getBBox] xMin]}] [expr {$y + $y_min - [[$inst getBBox] yMin]}]
     break
   }
 }
