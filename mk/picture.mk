@@ -1,14 +1,16 @@
 # LAYOUT PICTURES
-# The committed pictures in doc/ are made by these targets from the placed databases.
+# The committed pictures in doc/ are made by these targets from the placed databases as they stand. They never
+# start a flow stage, so make the level's placement first.
 PICTURE_LEFS = $(KIT)/lef/asap7_tech_1x_201209.lef $(wildcard $(KIT)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
   $(KIT)/lef/fakeregfile_64x64.lef
 
 .PHONY: pictures
 pictures: doc/layout_part.png doc/layout_top.png
 
-$(BUILD)/pictures/%.def: $(BUILD)/%/4_place.odb
+$(BUILD)/pictures/%.def: FORCE
 	@mkdir -p $(@D)
-	echo 'read_db $<; write_def $@' > $(@D)/$*.tcl
+	test -e $(BUILD)/$*/4_place.odb
+	echo 'read_db $(BUILD)/$*/4_place.odb; write_def $@' > $(@D)/$*.tcl
 	openroad -no_init -no_splash -exit $(@D)/$*.tcl > $(@D)/$*.log
 
 doc/layout_part.png: $(BUILD)/pictures/staysail_part.def scripts/layout_picture.py
@@ -16,4 +18,5 @@ doc/layout_part.png: $(BUILD)/pictures/staysail_part.def scripts/layout_picture.
 
 doc/layout_top.png: $(BUILD)/pictures/staysail_top.def scripts/layout_picture.py
 	klayout -zz -r scripts/layout_picture.py -rd design=$< \
-	  -rd lefs="$(PICTURE_LEFS) $(BUILD)/staysail_part/views/staysail_part.lef" -rd png=$@ -rd width=360
+	  -rd lefs="$(PICTURE_LEFS) $(BUILD)/staysail_part/views/staysail_part.lef" -rd png=$@ -rd width=240 \
+	  -rd layers="OUTLINE M5.OBS M4.OBS"

@@ -1,5 +1,6 @@
 # Renders a placed or routed DEF with its LEFs to a small PNG for the README.
 # klayout -zz -r scripts/layout_picture.py -rd design=DEF -rd lefs="A.lef B.lef" -rd png=OUT.png [-rd width=640]
+#   [-rd layers="OUTLINE M6"]
 import os
 import pya
 
@@ -26,21 +27,22 @@ view.zoom_fit()
 
 # OUTLINES, MACRO BLOCKAGES AND THE UPPER METALS ONLY
 layout = view.active_cellview().layout()
-colors = {"OUTLINE": 0x9aa5b1, "M4.OBS": 0x4c566a, "M5": 0xd08770, "M6": 0x5e81ac, "M7": 0xa3be8c,
-          "M8": 0xb48ead, "M9": 0xebcb8b}
+colors = {"OUTLINE": 0x9aa5b1, "M4.OBS": 0x4c566a, "M6.OBS": 0xd8dee9, "M5.OBS": 0x81a1c1, "M5": 0xd08770, "M6": 0x5e81ac,
+          "M7": 0xa3be8c, "M8": 0xb48ead, "M9": 0xebcb8b}
+shown = globals().get("layers", " ".join(colors)).split()
 view.clear_layers()
 for index in layout.layer_indexes():
     info = layout.get_info(index)
-    if info.name not in colors:
+    if info.name not in shown:
         continue
     node = pya.LayerPropertiesNode()
     node.source = f"{info.layer}/{info.datatype}@1"
     node.fill_color = colors[info.name]
     node.frame_color = colors[info.name]
-    node.dither_pattern = 1 if info.name in ("OUTLINE", "M4.OBS") else 2
+    node.dither_pattern = 1 if info.name.endswith("OBS") or info.name == "OUTLINE" else 2
     view.insert_layer(view.end_layers(), node)
 
-box = view.box()
+box = layout.top_cell().bbox()
 height = int(width * box.height() / box.width())
 view.save_image(png, width, height)
 print(f"wrote {png} ({width} x {height})")
