@@ -7,8 +7,9 @@ A second pass over the revised plan found the cases S1 to S6.
 
 Bench runs are selected with ``+test=`` on the top-level testbench.
 All of them (``random`` with two seeds) pass in the Verilator build of the bench, ``make bench-local``.
-The netlist and layout runs belong to the first full pass of ``make signoff``, which has not been made yet.
-The four-state reset simulation, the sequencing netlist simulation, signoff timing, ir and size, and the scan shift simulation are therefore not done yet.
+The netlist and layout runs belong to the first full pass of ``make signoff``.
+So far only the partition has a whole sign-off run (run part-r6 in ``runs/``).
+The top's sign-off run, the four-state reset simulation, the sequencing netlist simulation and the scan shift simulation are not done yet.
 
 .. list-table::
    :header-rows: 1
@@ -73,12 +74,12 @@ The four-state reset simulation, the sequencing netlist simulation, signoff timi
      - The top grid's 1.8% share of the IR drop cannot be met with one source point per bump. The macros alone draw 1.3 W/mm2 over a partition, which gives about 2.2% with point sources.
      - serious
      - Each bump feeds source points over its pad footprint on M9, most M8 and M9 straps over the partitions are VDDS and VSS, and the split is 2.0% top and 0.4% partition.
-     - signoff ir at both levels with the committed bump map (first full pass, not done yet)
+     - signoff ir at both levels with the committed bump map. The partition's share is still missed: 0.57% in part-r6, 0.46% on VDDS after the denser grid of part-r7. The top's run is not done yet.
    * - R12
      - The plan called 50,000 a cell limit, while the size check allows 1.5 times the ``cells`` setting.
      - minor
      - ``cells`` is twice the estimate (50,000 and 32,000), so the check allows 75,000 and 48,000. The sizing parameter aims at 25,000 and 16,000.
-     - signoff size (first full pass, not done yet)
+     - signoff size: passed for the partition in part-r6 (25,329 synthesized cells against 75,000). The top's run is not done yet.
    * - S1
      - A read, fence or configuration write that transfers right behind a held read is declined with ``wait`` but loses its own action: no drain request, fence pass or register write. The hold is released by the first read's drain and the trailing request is never served.
      - serious
@@ -109,3 +110,8 @@ The four-state reset simulation, the sequencing netlist simulation, signoff timi
      - serious
      - Those 16 flops have no reset and are put back to plain flops after the scan swap, and ``pc_iso_en`` is held low inside the top in ``scan_mode``.
      - scan shift simulation with all 36 chains carrying different random data (first full pass, not done yet)
+   * - B1
+     - Found by the bench (``test=mixed_kind``, ``test=random`` seed 2) and by the protocol model. A partition reads its partial of a draining line out, which cleared the slot's kind. An add of the other kind from the same subpartition was then declined without ``wait`` and reached the home bank ahead of that partial.
+     - serious
+     - The held and kind bits of a slot stay until its drain completes (free or restore), so the add is declined with ``wait`` and released after the last acknowledge.
+     - ``test=mixed_kind``, ``test=random``, protocol model variant v2
