@@ -325,15 +325,16 @@ package staysail_model_pkg;
 
     // Whether an add that a partition accepted to a line limit an cycle is not yet acknowledged.
     // kind: -1 either, 0 integer, 1 FP32.
-    function bit pending(int part, logic [LINE_BITS-1:0] line, longint limit, int kind);
+    function bit pending(int part, logic [LINE_BITS-1:0] line, longint limit, int kind, longint since = 0);
       part_line_t key;
       key = {3'(part), line};
       if (live.exists(key) && (kind < 0 || live[key].fp == kind)) begin
         foreach (live[key].valid[word])
-          if (live[key].valid[word] && live[key].first_edge[word] < limit) return 1;
+          if (live[key].valid[word] && live[key].first_edge[word] < limit && live[key].first_edge[word] >= since) return 1;
       end
       foreach (unacked[i])
-        if (unacked[i].part == part && unacked[i].line == line && unacked[i].first_edge < limit && (kind < 0 || unacked[i].fp == kind)) return 1;
+        if (unacked[i].part == part && unacked[i].line == line && unacked[i].first_edge < limit && unacked[i].first_edge >= since
+            && (kind < 0 || unacked[i].fp == kind)) return 1;
       return 0;
     endfunction
 

@@ -239,6 +239,8 @@ module staysail_tb;
   bit probe_results[$];
   bit sweeping;
   bit sweep_results [PARTS][$];
+  logic [LINE_BITS-1:0] sweep_lines [PARTS][$];
+  logic [LINE_BITS-1:0] planned_lines [$];       // lines for the next install sweep, in order of use
   logic [LINE_BITS-1:0] trace_line;
 
   // ERRORS AND SCENARIOS
@@ -335,10 +337,11 @@ module staysail_tb;
 
   // ORDERING AT THE HOME BANK
 
-  // A read or atomic of line L from subpartition part, transferred at edge at, is served now.
+  // A read or atomic of line L from subpartition part, transferred at edge at, is served now. A reset empties
+  // the table without a drain, so the writes of partials from before it may still be on their way.
   function automatic void check_read_order(int part, request_t request, longint at, string how);
     for (int p = 0; p < PARTS; p++) begin
-      if (model.pending(p, request.addr, at, -1)) begin
+      if (model.pending(p, request.addr, at, -1, last_reset_low)) begin
         fail($sformatf("%s reaches the home bank before an earlier accepted add is acknowledged, sp%0d line %h transferred at %0d, add of sp%0d",
                        how, part, request.addr, at, p));
         model.dump_history(part);
@@ -376,6 +379,13 @@ module staysail_tb;
                      request.trailing ? " (trailing)" : "", accept, hold);
     if (strict_reset) begin
       if (accept || (hold && !request.trailing)) fail({"decision during rst_n must decline without wait, ", what});
+      return;
+    end
+    // The clear is registered in the top and again in the partition, so a fence or CONFIG that transfers at the
+    // first edge of rst_n is already decided against it.
+    if (request.rst_count > 0 && (op == OP_FENCE || op == OP_CONFIG)) begin
+      if (accept || (hold && !request.trailing)) fail({"a fence or CONFIG during rst_n must be declined without wait, ", what});
+      if (request.rst_count == 1) saw($sformatf("op %0d at the first edge of rst_n", op));
       return;
     end
     if (relaxed_reset && (op == OP_FENCE || op == OP_CONFIG)) return;
@@ -533,6 +543,7 @@ module staysail_tb;
 
     // release
     if (release_pulse[part] && tracing && hold_open[part]) $display("trace %0d: sp%0d release", cycle, part);
+    if (tracing && part == 0 && (vdds_history[1:0] == 2'b01 || rst_history[1:0] == 2'b01)) $display("trace %0d: reset falls", cycle);
     if (release_pulse[part]) begin
       if (hold_open[part]) begin
         if (checking && trailing_due[part] && !clamped && !rst_window)
@@ -723,11 +734,15 @@ module staysail_tb;
   // subpartition, and the decisions are kept in order for each subpartition.
   task automatic install_sweep(int line_count, int adds);
     logic [LINE_BITS-1:0] line;
-    for (int i = 0; i < PARTS; i++) sweep_results[i].delete();
+    for (int i = 0; i < PARTS; i++) begin
+      sweep_results[i].delete();
+      sweep_lines[i].delete();
+    end
     sweeping = 1'b1;
     for (int i = 0; i < PARTS; i++) begin
       for (int k = 0; k < line_count; k++) begin
-        line = gen.random_line();
+        line = planned_lines.size() != 0 ? planned_lines.pop_front() : gen.random_line();
+        sweep_lines[i].push_back(line);
         for (int n = 0; n < adds; n++)
           gen.push(i, gen.make_request(OP_IADD, line, 3'(gen.pick(8)), gen.random_data(0, 0), 4'hF), (k == 0 && n == 0) ? 1 + 5 * i : 40);
       end
@@ -740,6 +755,38 @@ module staysail_tb;
   function automatic int first_accept();
     foreach (probe_results[k]) if (probe_results[k]) return k + 1;
     return 0;
+  endfunction
+
+  // FILTER INDICES
+  // Bank 0 folds the four low bytes and the top two bits (byte 4) by XOR, and bank 1 rotates byte k left by
+  // 3k bits before the same fold. Bits 7:4 of an index select the row of the counter grid, bits 3:0 its column.
+  function automatic logic [7:0] filter_index(logic [LINE_BITS-1:0] line, bit bank);
+    logic [7:0] fold;
+    logic [7:0] value;
+    int amount;
+    fold = '0;
+    for (int k = 0; k < 5; k++) begin
+      value = k < 4 ? line[8*k +: 8] : {6'd0, line[33:32]};
+      amount = bank ? (3 * k) % 8 : 0;
+      fold = fold ^ ((value << amount) | (value >> (8 - amount)));
+    end
+    return fold;
+  endfunction
+
+  // A fresh line whose two filter indices are the ones given, found by trying the two low bytes.
+  function automatic logic [LINE_BITS-1:0] line_at(logic [7:0] index0, logic [7:0] index1);
+    logic [LINE_BITS-1:0] line;
+    for (int attempt = 0; attempt < 64; attempt++) begin
+      line = gen.random_line();
+      for (int high = 0; high < 256; high++) begin
+        line[15:0] = '0;
+        line[15:8] = 8'(high);
+        line[7:0] = index0 ^ filter_index(line, 1'b0);
+        if (filter_index(line, 1'b1) == index1) return line;
+      end
+    end
+    fail($sformatf("no line found for filter indices %h and %h", index0, index1));
+    return line;
   endfunction
 
   task automatic finish_checks();
@@ -961,6 +1008,23 @@ module staysail_tb;
     step(72);
     rst_n = 1'b1;
     settle(20000);
+
+    // fences and CONFIG at full rate across the fall of rst_n and through it
+    for (int pulse = 0; pulse < 2; pulse++) begin
+      for (int i = 1; i < PARTS; i++) begin
+        for (int k = 0; k < 40; k++)
+          gen.push(i, gen.make_request(OP_FENCE, gen.random_line(), 3'd0, '0, 4'd0), k == 0 ? 8 + i + 2 * pulse : 0);
+      end
+      for (int k = 0; k < 90; k++) gen.push_config(0, 4'(4 + gen.pick(12)), gen.next_random(), k == 0 ? 2 : 0);
+      step(14);
+      rst_n = 1'b0;
+      step(72);
+      rst_n = 1'b1;
+      settle(20000);
+    end
+    require("op 3 at the first edge of rst_n");
+    require("op 7 at the first edge of rst_n");
+
     configure(CFG_ENABLE, 32'd1);
     configure(CFG_INSTALL_THRESHOLD, 32'd1);
     warm_up(lines, fp_lines, 12);
@@ -1232,6 +1296,63 @@ module staysail_tb;
         for (int k = 0; k < HOT_LINES / PARTS; k++)
           if (!sweep_results[i][2 * k + 1]) fail($sformatf("a line at threshold 1 was not installed by its second add, sp%0d line %0d", i, k));
     end
+
+    // every row and column of both banks at threshold 2, with line k on row and column k of bank 0 and on
+    // row 15 - k and column k XOR 5 of bank 1 (the two indices of a line always have the same parity)
+    configure(CFG_INSTALL_THRESHOLD, 32'd2);
+    vdds_rst_n = 1'b0;
+    step(8);
+    vdds_rst_n = 1'b1;
+    wait_acks(200);
+    step(10);
+    for (int k = 0; k < HOT_LINES; k++) planned_lines.push_back(line_at({4'(k), 4'(k)}, {4'(15 - k), 4'(k) ^ 4'd5}));
+    install_sweep(HOT_LINES / PARTS, 3);
+    for (int i = 0; i < PARTS; i++) begin
+      for (int k = 0; k < HOT_LINES / PARTS; k++) begin
+        if (sweep_results[i][3 * k] || sweep_results[i][3 * k + 1])
+          fail($sformatf("a line at threshold 2 was installed before its second sample, sp%0d line %h", i, sweep_lines[i][k]));
+        if (!sweep_results[i][3 * k + 2])
+          fail($sformatf("a line at threshold 2 was not installed by its third add, sp%0d line %h (indices %h and %h)",
+                         i, sweep_lines[i][k], filter_index(sweep_lines[i][k], 1'b0), filter_index(sweep_lines[i][k], 1'b1)));
+      end
+    end
+
+    // recent use: with the table full, sp2 and sp3 each keep hitting one line while fresh lines from the others
+    // start sweeps, and every add to the two hammered lines must still be accepted
+    configure(CFG_INSTALL_THRESHOLD, 32'd1);
+    recent_use(sweep_lines[2][0], sweep_lines[3][0]);
+  endtask
+
+  // The sweep clears set recent-use bits and evicts the first slot found clear, and a hit sample sets the bit
+  // again long before the hand can come round, so a line hit at full rate is never evicted.
+  task automatic recent_use(logic [LINE_BITS-1:0] line2, logic [LINE_BITS-1:0] line3);
+    logic [LINE_BITS-1:0] fresh[$];
+    int installed;
+    for (int k = 0; k < 72; k++) fresh.push_back(gen.random_line());
+    line_accepts.delete();
+    for (int i = 0; i < PARTS; i++) sweep_results[i].delete();
+    sweeping = 1'b1;
+    for (int k = 0; k < 2500; k++) begin
+      gen.push(2, gen.make_request(OP_IADD, line2, 3'(gen.pick(8)), gen.random_data(0, 0), 4'hF), 0);
+      gen.push(3, gen.make_request(OP_IADD, line3, 3'(gen.pick(8)), gen.random_data(0, 0), 4'hF), 0);
+    end
+    foreach (fresh[j])
+      for (int n = 0; n < 6; n++)
+        gen.push(j / 12 < 2 ? j / 12 : j / 12 + 2, gen.make_request(OP_IADD, fresh[j], 3'(gen.pick(8)), gen.random_data(0, 0), 4'hF), 12 + gen.pick(12));
+    settle(20000);
+    sweeping = 1'b0;
+    foreach (sweep_results[2][k]) if (!sweep_results[2][k]) begin
+      fail($sformatf("line %h hit at full rate by sp2 was declined at its add %0d", line2, k + 1));
+      break;
+    end
+    foreach (sweep_results[3][k]) if (!sweep_results[3][k]) begin
+      fail($sformatf("line %h hit at full rate by sp3 was declined at its add %0d", line3, k + 1));
+      break;
+    end
+    installed = 0;
+    foreach (fresh[j]) if (line_accepts.exists(fresh[j])) installed++;
+    $display("recent use: %0d of %0d fresh lines installed while two lines were hit at full rate", installed, fresh.size());
+    if (installed < 24) fail($sformatf("only %0d fresh lines were installed, too few evictions to test the sweep", installed));
   endtask
 
   task automatic test_backpressure();
