@@ -1297,23 +1297,25 @@ module staysail_tb;
           if (!sweep_results[i][2 * k + 1]) fail($sformatf("a line at threshold 1 was not installed by its second add, sp%0d line %0d", i, k));
     end
 
-    // every row and column of both banks at threshold 2, with line k on row and column k of bank 0 and on
-    // row 15 - k and column k XOR 5 of bank 1 (the two indices of a line always have the same parity)
+    // every counter of both banks at threshold 2, a full table at a time: line j on counter j of bank 0 and on
+    // counter j XOR A5 of bank 1 (the two indices of a line always have the same parity)
     configure(CFG_INSTALL_THRESHOLD, 32'd2);
-    vdds_rst_n = 1'b0;
-    step(8);
-    vdds_rst_n = 1'b1;
-    wait_acks(200);
-    step(10);
-    for (int k = 0; k < HOT_LINES; k++) planned_lines.push_back(line_at({4'(k), 4'(k)}, {4'(15 - k), 4'(k) ^ 4'd5}));
-    install_sweep(HOT_LINES / PARTS, 3);
-    for (int i = 0; i < PARTS; i++) begin
-      for (int k = 0; k < HOT_LINES / PARTS; k++) begin
-        if (sweep_results[i][3 * k] || sweep_results[i][3 * k + 1])
-          fail($sformatf("a line at threshold 2 was installed before its second sample, sp%0d line %h", i, sweep_lines[i][k]));
-        if (!sweep_results[i][3 * k + 2])
-          fail($sformatf("a line at threshold 2 was not installed by its third add, sp%0d line %h (indices %h and %h)",
-                         i, sweep_lines[i][k], filter_index(sweep_lines[i][k], 1'b0), filter_index(sweep_lines[i][k], 1'b1)));
+    for (int batch = 0; batch < 256 / HOT_LINES; batch++) begin
+      vdds_rst_n = 1'b0;
+      step(8);
+      vdds_rst_n = 1'b1;
+      wait_acks(200);
+      step(10);
+      for (int k = 0; k < HOT_LINES; k++) planned_lines.push_back(line_at(8'(HOT_LINES * batch + k), 8'(HOT_LINES * batch + k) ^ 8'hA5));
+      install_sweep(HOT_LINES / PARTS, 3);
+      for (int i = 0; i < PARTS; i++) begin
+        for (int k = 0; k < HOT_LINES / PARTS; k++) begin
+          if (sweep_results[i][3 * k] || sweep_results[i][3 * k + 1])
+            fail($sformatf("a line at threshold 2 was installed before its second sample, sp%0d line %h", i, sweep_lines[i][k]));
+          if (!sweep_results[i][3 * k + 2])
+            fail($sformatf("a line at threshold 2 was not installed by its third add, sp%0d line %h (indices %h and %h)",
+                           i, sweep_lines[i][k], filter_index(sweep_lines[i][k], 1'b0), filter_index(sweep_lines[i][k], 1'b1)));
+        end
       end
     end
 
