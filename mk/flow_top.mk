@@ -18,7 +18,7 @@ TOP_COMMON := flow/common/settings.tcl flow/common/design_setup.tcl flow/common/
 # A constraint that names nothing is an error of the flow, not a warning to read past.
 top_log_check = ! grep -E 'STA-(0349|0350|0351|0352|0353|0354|0355)|not found' $(1)
 
-.PHONY: top-synth top-floorplan top-pdn top-global top-place top-bumps top-check top-check-bad top-early top-clean
+.PHONY: top-synth top-floorplan top-pdn top-global top-place top-cts top-bumps top-check top-check-bad top-early top-clean
 
 # BUMP MAP
 # Regenerated and committed whenever the partition's size moves the die.
@@ -69,6 +69,14 @@ $(TOP)/4_place.hash: $(TOP)/4_1_global.odb flow/staysail_top/place_repair.tcl $(
 $(TOP)/4_place.odb: $(TOP)/4_place.hash
 	env INPUT_DB=$(TOP)/4_1_global.odb $(TOP_OPENROAD) -log $(TOP)/logs/4_place.log flow/staysail_top/place_repair.tcl
 	$(call top_log_check,$(TOP)/logs/4_place.log)
+
+# CLOCK TREE
+top-cts: $(TOP)/5_cts.odb
+$(TOP)/5_cts.hash: $(TOP)/4_place.odb flow/staysail_top/cts.tcl $(TOP_COMMON) FORCE
+	$(call content_hash,$(TOP_TOOLS))
+$(TOP)/5_cts.odb: $(TOP)/5_cts.hash
+	env INPUT_DB=$(TOP)/4_place.odb $(TOP_OPENROAD) -log $(TOP)/logs/5_cts.log flow/staysail_top/cts.tcl
+	$(call top_log_check,$(TOP)/logs/5_cts.log)
 
 # FLOORPLAN TARGETS AND EARLY SIGN-OFF
 top-check: $(TOP)/4_place.odb scripts/check_top_floorplan.tcl

@@ -1,0 +1,66 @@
+source flow/staysail_top/open.tcl
+source flow/common/checks.tcl
+source flow/common/reports.tcl
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+estimate_parasitics -placement
+
+# Clock and repair buffers inside the filter fence join its group before each legalization.
+proc join_filter_fence {} {
+  set block [ord::get_db_block]
+  set group [$block findGroup filter]
+  set joined 0
+  foreach box [[$block findRegion filter] getBoundaries] {
+    foreach inst [$block getInsts] {
+      if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} continue
+      lassign [$inst getLocation] x y
+      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+        $group addInst $inst
+        incr joined
+      }
+    }
+  }
+  puts "filter fence: $joined cells joined"
+}
+
+# CLOCK TREE
+# One tree from the clk pin at the south edge through the partition and unit clock gates, which sit near the
+# root, to the top's flops and the eight partition clock pins.
+clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
+  -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter 40 \
+  -dont_use_dummy_load
+set_propagated_clock [all_clocks]
+repair_clock_nets
+join_filter_fence
+write_db $results/5_1_tree.odb
+detailed_placement
+
+# Port budgets now count from the tree's mean arrival at the registers, so the constraints are read again.
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_stage 5_before_repair
+
+# TIMING REPAIR
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
+global_connect
+
+join_filter_fence
+detailed_placement
+check_placement -verbose
+
+# CHECKS
+check_macros
+check_supplies
+check_constraints $reports/5_cts_check_setup.rpt
+
+estimate_parasitics -placement
+report_stage 5_cts
+report_clock_skew > $reports/5_cts_skew.rpt
+report_clock_latency > $reports/5_cts_latency.rpt
+report_checks -path_delay max -scenes ss -group_path_count 20 -format end > $reports/5_cts_setup.rpt
+report_checks -path_delay max -scenes ss -fields {fanout cap slew} -digits 1 >> $reports/5_cts_setup.rpt
+report_checks -path_delay min -scenes ff -group_path_count 20 -format end > $reports/5_cts_hold.rpt
+write_db $results/5_cts.odb
