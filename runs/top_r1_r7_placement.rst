@@ -75,5 +75,14 @@ It placed at +19.7 ps setup (SS) and +7.3 ps hold (FF, ideal) with 32,713 cells,
 ``func`` reads +19.7 ps and +10.1 ps, ``shift`` +4,386 ps and +17.5 ps; the early run and the floorplan check
 passed again. Only ``clk`` is left without a port buffer, for the clock tree to drive.
 
-Not run yet: the clock tree, routing, extraction, and sign-off timing, IR and power on them; the 16-line partition's
-views.
+r9 is the same flow on the 16-line partition's placed views (93.1 x 93.15 um), which moved the die to
+210.2 x 428.8 um and the bump map with it (36 VDD, 36 VDDS and 32 VSS bumps).
+Its strips are 6.0 and 6.03 um, the spine 12.0 um, the channels 4.0 um and the north strip 4.1 um.
+It placed at +12.3 ps setup (SS) and +14.3 ps hold (FF, ideal) with 32,777 cells, 4,330 um2 and 2.9% SLVT;
+``func`` reads +12.3 ps and +14.4 ps, ``shift`` +4,428 ps and +16.4 ps.
+Its worst path runs from the sample merge's round-robin pointer ``u_sample_merge.last_pick[0]`` through the pick of
+one of eight sample buffers, the line select and the hash XORs into ``sample_index1[4]`` (28 cells, 934 ps of
+946 ps), ahead of the filter's update paths.
+The early run and the floorplan check passed on it.
+
+Not run yet: the clock tree, routing, extraction, and sign-off timing, IR and power on them; routing and sign-off on the 16-line partition's views.
