@@ -7,7 +7,7 @@ The design has 16 hot lines per partition (`HOT_LINES`, on `fakeregfile_64x64`),
 
 <img src="doc/layout_top.png" height="300" alt="placed top"> <img src="doc/layout_part.png" height="300" alt="placed partition">
 
-The placed top (left: eight partitions in two columns, the spine between them, the south band below) and the placed partition (right: the four register files in the middle third). Pictures from runs top-r8 and part-r5, made by `make pictures`.
+The placed top (left: eight partitions in two columns, the spine between them, the south band below) and the placed partition (right: the four register files in the middle third). Pictures from the placed databases of runs top-r8 and part-r5, made by `make pictures`.
 
 ## Targets and results
 
@@ -18,20 +18,21 @@ Register-file figures rest on a typical-only view with a 10% derate and are esti
 |---|---|---|---|
 | clock at SS, partition | 1.0 GHz, setup slack >= 0 | +22.5 ps, routed, sign-off `slack` passes at SS, TT, FF in `func` and `shift` | part-r6, c31c42d |
 | hold at FF, partition | >= 0 with 8 ps uncertainty | +3.3 ps (sign-off) | part-r6, c31c42d |
-| clock at SS, top | 1.0 GHz | +19.7 ps after placement, ideal clocks (flow figure, not sign-off) | top-r8, 43fd44f |
-| hold at FF, top | >= 0 | +7.3 ps after placement (flow figure) | top-r8, 43fd44f |
+| clock at SS, top | 1.0 GHz | +12.3 ps after placement, ideal clocks (flow figure, not sign-off) | top-r9, 5a63e73 |
+| hold at FF, top | >= 0 | +14.3 ps after placement (flow figure) | top-r9, 5a63e73 |
 | throughput | 32 word updates per cycle | 32.000 (`bench_word_updates_per_cycle`, run `test=workload`) | CI bench, c31c42d |
 | decision latency | at most 3 cycles | exactly 3, asserted on every decision in all 12 bench runs | CI bench, c31c42d |
 | same-word integer updates | one per cycle | no stall, asserted in `test=mixed_kind` | CI bench, c31c42d |
 | SLVT share | at most 32% | partition 1.7%, top 3.0% | part-r6, top-r8 |
+| mutants | 26 of 30 and 14 of 20 | top 29 of 30 and 15 of 20, partition 29 of 30 and 19 of 20 | signoff `--only mutants`, 0b67134 |
 | partition utilization | 53% | floorplan at 53%, 56.7% with taps and repair buffers after routing | part-r6, c31c42d |
-| channels and spine | at most 12 um | held by `scripts/check_top_floorplan.tcl` on the placed top | top-r8, 43fd44f |
-| static IR drop, partition share | 0.4% of 0.7 V | 0.57% on VDDS, 0.57% on VSS (**open**) | part-r6, c31c42d |
+| channels and spine | at most 12 um | held by `scripts/check_top_floorplan.tcl` on the placed top | top-r9, 5a63e73 |
+| static IR drop, partition share | 0.4% of 0.7 V | 0.46% on VDDS (**open**), VSS within the share | part-r7, 83f4f6d |
 | static IR drop, top share | 2.0% | not run yet | |
 | idle power | at most 15% of full load | not measured yet | |
 | sequencing simulation | no unknown top output, no accept while VDDS is off | not built yet (the RTL bench checks the clamps in `test=power`) | |
 | size, partition | 25,000 instances planned | 27,604 cells after routing (25,329 at synthesis) | part-r6, c31c42d |
-| size, top | 16,000 instances planned | 32,713 cells after placement (**twice the estimate**, see below) | top-r8, 43fd44f |
+| size, top | 16,000 instances planned | 32,777 cells after placement (**twice the estimate**, see below) | top-r9, 5a63e73 |
 
 ## What is closed and what is open
 
@@ -45,7 +46,7 @@ Closed:
 
 Open:
 
-- Partition static drop: 0.57% against its 0.4% share. The register-file pins sit 5.4 um from the nearest M6 strap; the next run halves the strap pitches.
+- Partition static drop: 0.57% against its 0.4% share in part-r6. Halving the M6 and register-file M5 strap pitches (part-r7) met it on VSS and left 0.46% on VDDS, at a leaf clock buffer.
 - Top: clock tree, routing, GDS and its sign-off run; the UPF; the scan shift simulation through all 36 chains; the four-state reset and sequencing netlist simulations; flat timing; idle power; the IR maps.
 - The top is twice its planned size. Most of it is the counting filter (two banks of 256 four-bit counters, about 2,100 flops and their update logic), the table master and the merge chain. The size check still passes (the `cells` setting of 32,000 allows 48,000).
 - RTL freeze has not been declared, and coverage is not yet in CI.
