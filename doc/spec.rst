@@ -624,10 +624,18 @@ run                 covers
 ``resets``          each reset alone and both together, in mid-traffic, at the minimum length
 ``fence``           fences racing adds and reads, and every kind of request behind a held read
 ``power``           power-down under traffic, fences across the rise of ``pc_iso_en``, power-up
-``config_ops``      configuration writes and their effect, other atomics on hot lines
+``config_ops``      configuration writes and their effect, other atomics on hot lines, every counter of both filter banks, recent use under clock sweeps
 ``backpressure``    home port back-pressure and slow acknowledges
 ``random``          random mixed traffic
 ``murphi``          the Murphi counterexamples as directed tests
 ==================  ===========================================================================
+
+Sign-off's mutant draw at both levels passes its bars (top 29 of 30 and 15 of 20, partition 29 of 30 and 19 of 20, at the bench of commit 0b67134).
+The survivors that are left change no port behaviour that the top can show:
+
+* Clock-gate and busy enables stuck at 1 (a lane gate, a merge-stage gate, two terms of ``busy_next``) and the register-file read enable stuck at 1 while idle. They only cost power.
+* ``drn_valid`` stuck at 1 in the drain buffer's pop condition. The changed branch writes 0 into registers that are already 0, so the mutant is equivalent.
+* ``in_flight`` inverted in the drain's next-mask logic. It differs only if a beat pops in its first cycle, and the merge stage's registered grant is always low then.
+* Bit 7 of the constant 1 in the partition's ``sample_interval`` zero test. The top stores 1 when 0 is written, so the partition never sees 0.
 
 The project's own scripts cover scan shift through every chain, a four-state reset simulation, the VDDS-off sequencing simulation, flat timing across the hierarchy, the SLVT share, utilization and channel widths, clock skew and insertion delay, idle power and the IR maps.
