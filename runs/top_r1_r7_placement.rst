@@ -85,4 +85,4 @@ one of eight sample buffers, the line select and the hash XORs into ``sample_ind
 946 ps), ahead of the filter's update paths.
 The early run and the floorplan check passed on it.
 
-Not run yet: the clock tree, routing, extraction, and sign-off timing, IR and power on them; routing and sign-off on the 16-line partition's views.
+Not run yet: routing, extraction, and sign-off timing, IR and power, on the 16-line partition's views.

@@ -25,15 +25,19 @@ proc join_filter_fence {} {
 
 # CLOCK TREE
 # One tree from the clk pin at the south edge through the partition and unit clock gates, which sit near the
-# root, to the top's flops and the eight partition clock pins.
-clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
+# root, to the top's flops and the eight partition clock pins. The partition pins count as sinks without their
+# Liberty insertion delay, which a view written before the partition's own tree gives as 2.6 ns.
+clock_tree_synthesis -no_insertion_delay -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
   -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter 40 \
   -dont_use_dummy_load
 set_propagated_clock [all_clocks]
 repair_clock_nets
 join_filter_fence
 write_db $results/5_1_tree.odb
-detailed_placement
+
+# The spine's foot is full once the tree is in, and the filter fence under it is closed to other cells, so
+# legalization may search past the fence to either side.
+detailed_placement -max_displacement {2000 200}
 
 # Port budgets now count from the tree's mean arrival at the registers, so the constraints are read again.
 set ::clock_tree_built 1
@@ -48,7 +52,7 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
 global_connect
 
 join_filter_fence
-detailed_placement
+detailed_placement -max_displacement {2000 200}
 check_placement -verbose
 
 # CHECKS
