@@ -243,6 +243,28 @@ module staysail_tb;
   logic [LINE_BITS-1:0] planned_lines [$];       // lines for the next install sweep, in order of use
   logic [LINE_BITS-1:0] trace_line;
 
+  // decisions, releases and home writes of one directed sequence
+  typedef struct {
+    longint at;
+    longint decided;
+    request_t request;
+    bit accept;
+    bit hold;
+    bit trailing;
+  } decision_t;
+
+  typedef struct {
+    longint at;
+    logic [LINE_BITS-1:0] line;
+    longint number;
+  } write_t;
+
+  bit logging;
+  decision_t decisions [PARTS][$];
+  longint releases [PARTS][$];
+  write_t home_writes [$];
+  int stalls [PARTS];
+
   // ERRORS AND SCENARIOS
 
   function automatic void saw(string scenario);
@@ -483,6 +505,7 @@ module staysail_tb;
       relaxed_reset = !strict_reset && (request.rst_count > 0 || rst_window);
       if (judged) check_decision(part, request, accept, hold, strict_reset, relaxed_reset);
       model.record(part, request.at, request.request, accept, hold);
+      if (logging) decisions[part].push_back('{request.at, cycle, request.request, accept, hold, request.trailing});
       if (sweeping && is_add(request.request.op)) sweep_results[part].push_back(accept);
       if (probing && part == 0 && request.request.addr == probe_line && is_add(request.request.op)) probe_results.push_back(accept);
       if (tracing && request.request.addr == trace_line)
@@ -542,6 +565,8 @@ module staysail_tb;
     end
 
     // release
+    if (logging && release_pulse[part] && !clamped) releases[part].push_back(cycle);
+    if (logging && req_valid[part] && !req_ready[part] && !hold_open[part]) stalls[part]++;
     if (release_pulse[part] && tracing && hold_open[part]) $display("trace %0d: sp%0d release", cycle, part);
     if (tracing && part == 0 && (vdds_history[1:0] == 2'b01 || rst_history[1:0] == 2'b01)) $display("trace %0d: reset falls", cycle);
     if (release_pulse[part]) begin
@@ -612,6 +637,7 @@ module staysail_tb;
       model.home_write(home_wr_addr, home_wr_chunk, home_wr_mask, home_wr_fp, home_wr_data, cycle);
       home.apply(home_wr_addr, home_wr_chunk, home_wr_mask, home_wr_fp, home_wr_data);
       home.written(cycle);
+      if (logging) home_writes.push_back('{cycle, home_wr_addr, writes_sent});
       writes_sent++;
       count_home_writes++;
     end
@@ -1430,34 +1456,549 @@ module staysail_tb;
     settle(80000);
   endtask
 
-  task automatic test_murphi();
-    logic [LINE_BITS-1:0] lines[$];
-    bit fp_lines[$];
-    logic [LINE_BITS-1:0] pair[2];
-    int roll;
-    configure(CFG_ENABLE, 32'd1);
-    configure(CFG_INSTALL_THRESHOLD, 32'd1);
-    if (!$test$plusargs("keep_aging")) configure(CFG_AGING_PERIOD, 32'd0);
-    gen.random_lines(lines, fp_lines, HOT_LINES - 1, 0);
-    warm_up(lines, fp_lines, 12);
+  // COUNTEREXAMPLE SEQUENCES
 
-    // two subpartitions, two lines and the last slot
-    pair[0] = gen.random_line();
-    pair[1] = gen.random_line();
-    for (int i = 0; i < 2; i++) begin
-      for (int k = 0; k < 90; k++) begin
-        roll = gen.pick(10);
-        if (roll < 4) gen.push_add(i, 0, pair[gen.pick(2)], gen.pick(2) == 0, 0, gen.pick(4));
-        else if (roll < 7) gen.push_op(i, OP_READ, pair[gen.pick(2)], gen.pick(4));
-        else if (roll < 8) gen.push(i, gen.make_request(OP_FENCE, gen.random_line(), 3'd0, '0, 4'd0), gen.pick(4));
-        else if (roll < 9) gen.push_add(i, 1, pair[gen.pick(2)], 1, 0, gen.pick(4));
-        else gen.push_op(i, OP_ATOMIC_FIRST, pair[gen.pick(2)], gen.pick(4));
+  function automatic request_t word_request(logic [2:0] op, logic [LINE_BITS-1:0] line, logic [LANES-1:0] mask);
+    return gen.make_request(op, line, 3'd0, gen.random_data(op == OP_FADD, 0), mask);
+  endfunction
+
+  // The nth decision of this code on this subpartition since the sequence began (fences and CONFIG on any line).
+  function automatic int decision_of(int part, logic [2:0] op, logic [LINE_BITS-1:0] line, int nth);
+    foreach (decisions[part][k]) begin
+      if (decisions[part][k].request.op == op && (op == OP_FENCE || op == OP_CONFIG || decisions[part][k].request.addr == line)) begin
+        if (nth == 0) return k;
+        nth--;
       end
     end
-    for (int i = 2; i < PARTS; i++) gen.traffic(i, 120, lines, fp_lines, 0, 0, 0, 6, 0);
-    settle(60000);
+    fail($sformatf("the sequence never reached its scenario, decision %0d of op %0d on sp%0d line %h is missing", nth, op, part, line));
+    return -1;
+  endfunction
+
+  function automatic longint write_of(logic [LINE_BITS-1:0] line, int nth);
+    foreach (home_writes[k]) begin
+      if (home_writes[k].line == line) begin
+        if (nth == 0) return home_writes[k].at;
+        nth--;
+      end
+    end
+    return -1;
+  endfunction
+
+  // Edge of the acknowledge of the nth home write to the line, or -1 while it is outstanding.
+  function automatic longint ack_of(logic [LINE_BITS-1:0] line, int nth);
+    foreach (home_writes[k]) begin
+      if (home_writes[k].line == line) begin
+        if (nth == 0) return ack_edges.size() > home_writes[k].number ? ack_edges[home_writes[k].number] : -1;
+        nth--;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic longint release_after(int part, longint at);
+    foreach (releases[part][k]) if (releases[part][k] >= at) return releases[part][k];
+    return -1;
+  endfunction
+
+  function automatic logic [31:0] home_word(logic [LINE_BITS-1:0] line, int lane);
+    word_key_t key;
+    key = model.word_key(line, 3'd0, lane);
+    return home.memory.exists(key) ? home.memory[key] : 32'd0;
+  endfunction
+
+  function automatic void check_word_now(string what, logic [LINE_BITS-1:0] line, int lane);
+    word_key_t key;
+    key = model.word_key(line, 3'd0, lane);
+    if (model.fp_touched.exists(key)) begin
+      if (home_word(line, lane) !== model.golden[key])
+        fail($sformatf("%s: word 0 of line %h is %h at the home bank, FP32 request order gives %h", what, line, home_word(line, lane), model.golden[key]));
+    end else if (home_word(line, lane) !== model.integer_sum[key]) begin
+      fail($sformatf("%s: word 0 of line %h is %h at the home bank, its operands sum to %h", what, line, home_word(line, lane), model.integer_sum[key]));
+    end
+  endfunction
+
+  task automatic begin_sequence(string name);
+    $display("sequence %s at cycle %0d", name, cycle);
+    for (int i = 0; i < PARTS; i++) begin
+      decisions[i].delete();
+      releases[i].delete();
+      stalls[i] = 0;
+    end
+    home_writes.delete();
+    logging = 1'b1;
+  endtask
+
+  // One declined add samples the line, and threshold and interval 1 install it.
+  task automatic make_hot(int part, logic [LINE_BITS-1:0] line);
+    gen.push(part, gen.make_request(OP_IADD, line, 3'd7, gen.random_data(0, 0), 4'b1000), 0);
+    settle(4000);
+    step(30);
+  endtask
+
+  task automatic wait_write(logic [LINE_BITS-1:0] line, int limit);
+    int waited;
+    waited = 0;
+    while (write_of(line, 0) < 0 && waited < limit) begin
+      step(1);
+      waited++;
+    end
+    if (write_of(line, 0) < 0) fail($sformatf("the sequence never reached its scenario, no home write of line %h within %0d cycles", line, limit));
+  endtask
+
+  task automatic wait_drain_done(int limit);
+    int waited;
+    waited = 0;
+    while (!pc_drain_done && waited < limit) begin
+      step(1);
+      waited++;
+    end
+    if (!pc_drain_done) fail("pc_drain_done never rose");
+  endtask
+
+  task automatic pulse_vdds();
+    vdds_rst_n = 1'b0;
+    step(8);
+    vdds_rst_n = 1'b1;
+    step(4);
+  endtask
+
+  // Evict every line and reopen installs, so that each sequence starts from an empty table.
+  task automatic empty_table();
+    settle(4000);
+    pc_drain_req = 1'b1;
+    wait_drain_done(4000);
+    pc_drain_req = 1'b0;
+    step(4);
+    pulse_vdds();
+    wait_acks(200);
+    step(10);
+    home.latency_min = 1;
+    home.latency_max = 8;
+    logging = 1'b0;
+  endtask
+
+  // Protocol 1: READ A then IADD A one edge behind it, A hot with no partial.
+  task automatic murphi_trailing_add();
+    logic [LINE_BITS-1:0] line;
+    int read;
+    int add;
+    line = gen.random_line();
+    make_hot(0, line);
+    begin_sequence("protocol 1");
+    gen.push(0, gen.make_request(OP_READ, line, 3'd0, '0, 4'hF), 0);
+    gen.push(0, word_request(OP_IADD, line, 4'hF), 0);
+    settle(4000);
+    read = decision_of(0, OP_READ, line, 0);
+    add = decision_of(0, OP_IADD, line, 0);
+    if (read < 0 || add < 0) return;
+    if (!decisions[0][read].accept && decisions[0][read].hold) saw("protocol 1 read held");
+    if (decisions[0][add].at == decisions[0][read].at + 1 && decisions[0][add].trailing) saw("protocol 1 add one edge behind the read");
+    if (decisions[0][add].accept || !decisions[0][add].hold)
+      fail($sformatf("protocol 1: the trailing add behind a held read must be declined with wait, accept %0d wait %0d",
+                     decisions[0][add].accept, decisions[0][add].hold));
+    if (release_after(0, decisions[0][add].decided) < 0) fail("protocol 1: no release after the trailing add was decided");
+    empty_table();
+  endtask
+
+  // Protocol 2: IADD A, eviction, and FADD A from the same subpartition after the read-out, slow home.
+  task automatic murphi_kind_kept();
+    logic [LINE_BITS-1:0] line;
+    int add;
+    int other;
+    longint written;
+    longint acknowledged;
+    line = gen.random_line();
+    home.latency_min = 40;
+    home.latency_max = 40;
+    make_hot(0, line);
+    begin_sequence("protocol 2");
+    gen.push(0, word_request(OP_IADD, line, 4'hF), 0);
+    settle(4000);
+    add = decision_of(0, OP_IADD, line, 0);
+    if (add < 0) return;
+    if (decisions[0][add].accept) saw("protocol 2 integer add accepted");
+    pc_drain_req = 1'b1;
+    wait_write(line, 400);
+    gen.push(0, word_request(OP_FADD, line, 4'hF), 0);
+    settle(4000);
+    other = decision_of(0, OP_FADD, line, 0);
+    if (other < 0) return;
+    written = write_of(line, 0);
+    acknowledged = ack_of(line, 0);
+    if (decisions[0][other].at > written && decisions[0][other].decided < acknowledged) saw("protocol 2 FADD decided between the read-out and its acknowledge");
+    if (decisions[0][other].accept || !decisions[0][other].hold)
+      fail($sformatf("protocol 2: an FADD after the read-out of an integer partial must be declined with wait, accept %0d wait %0d",
+                     decisions[0][other].accept, decisions[0][other].hold));
+    if (release_after(0, decisions[0][other].decided) <= acknowledged)
+      fail("protocol 2: the FADD was released before the integer partial was acknowledged");
+    wait_drain_done(4000);
+    check_word_now("protocol 2", line, 0);
+    empty_table();
+  endtask
+
+  // Protocol 3: two back-to-back fences on an empty table, then an add to a hot line and a fence.
+  task automatic murphi_fence_pair();
+    logic [LINE_BITS-1:0] line;
+    int first;
+    int second;
+    int add;
+    int last;
+    longint released;
+    line = gen.random_line();
+    begin_sequence("protocol 3");
+    gen.push(1, gen.make_request(OP_FENCE, gen.random_line(), 3'd0, '0, 4'd0), 0);
+    gen.push(1, gen.make_request(OP_FENCE, gen.random_line(), 3'd0, '0, 4'd0), 0);
+    gen.push(2, gen.make_request(OP_IADD, line, 3'd7, gen.random_data(0, 0), 4'b1000), 0);
+    settle(4000);
+    first = decision_of(1, OP_FENCE, line, 0);
+    second = decision_of(1, OP_FENCE, line, 1);
+    if (first < 0 || second < 0) return;
+    if (decisions[1][second].at == decisions[1][first].at + 1 && decisions[1][second].trailing) saw("protocol 3 fence one edge behind a fence");
+    if (!decisions[1][first].accept || !decisions[1][first].hold || !decisions[1][second].accept || !decisions[1][second].hold)
+      fail("protocol 3: both fences must be accepted with wait");
+    if (releases[1].size() != 1) fail($sformatf("protocol 3: two back-to-back fences must complete with one release, saw %0d", releases[1].size()));
+    home.latency_min = 40;
+    home.latency_max = 40;
+    gen.push(1, word_request(OP_IADD, line, 4'hF), 0);
+    gen.push(1, gen.make_request(OP_FENCE, gen.random_line(), 3'd0, '0, 4'd0), 0);
+    settle(4000);
+    add = decision_of(1, OP_IADD, line, 0);
+    last = decision_of(1, OP_FENCE, line, 2);
+    if (add < 0 || last < 0) return;
+    if (decisions[1][add].accept) saw("protocol 3 add accepted ahead of the last fence");
+    released = release_after(1, decisions[1][last].decided);
+    if (decisions[1][add].accept && (ack_of(line, 0) < 0 || released <= ack_of(line, 0)))
+      fail($sformatf("protocol 3: the last fence was released at %0d, not after the acknowledge of the add's write (%0d)", released, ack_of(line, 0)));
+    empty_table();
+  endtask
+
+  // Protocol 4: FADD A twice and a held READ A, vdds_rst_n once the read's drain write is acknowledged.
+  task automatic murphi_vdds_hold();
+    logic [LINE_BITS-1:0] line;
+    int waited;
+    longint rise;
+    line = gen.random_line();
+    home.latency_min = 40;
+    home.latency_max = 40;
+    make_hot(0, line);
+    begin_sequence("protocol 4");
+    gen.push(0, word_request(OP_FADD, line, 4'hF), 0);
+    gen.push(0, word_request(OP_FADD, line, 4'hF), 0);
+    gen.push(0, gen.make_request(OP_READ, line, 3'd0, '0, 4'hF), 0);
+    waited = 0;
+    while (ack_of(line, 0) < 0 && waited < 400) begin
+      step(1);
+      waited++;
+    end
+    if (hold_open[0] && ack_of(line, 0) >= 0) saw("protocol 4 read held at vdds_rst_n after the acknowledge");
+    vdds_rst_n = 1'b0;
+    step(8);
+    vdds_rst_n = 1'b1;
+    rise = cycle;
+    step(16);
+    if (release_after(0, rise) < 0) fail("protocol 4: the read held at vdds_rst_n was not released as the partition left reset");
+    settle(4000);
+    empty_table();
+  endtask
+
+  // Protocol 5: eviction under slow home and vdds_rst_n in the acknowledge wait, then adds and a READ to A.
+  task automatic murphi_vdds_install();
+    logic [LINE_BITS-1:0] line;
+    int add;
+    longint rise;
+    longint acknowledged;
+    line = gen.random_line();
+    home.latency_min = 40;
+    home.latency_max = 40;
+    make_hot(0, line);
+    begin_sequence("protocol 5");
+    gen.push(0, word_request(OP_IADD, line, 4'hF), 0);
+    settle(4000);
+    add = decision_of(0, OP_IADD, line, 0);
+    if (add < 0) return;
+    if (decisions[0][add].accept) saw("protocol 5 add accepted");
+    pc_drain_req = 1'b1;
+    wait_write(line, 400);
+    step(2);
+    vdds_rst_n = 1'b0;
+    pc_drain_req = 1'b0;
+    step(8);
+    vdds_rst_n = 1'b1;
+    rise = cycle;
+    if (ack_of(line, 0) < 0) saw("protocol 5 write outstanding at the release of vdds_rst_n");
+    home.latency_min = 1;
+    home.latency_max = 8;
+    for (int k = 0; k < 24; k++) gen.push(0, word_request(OP_IADD, line, 4'hF), 2);
+    gen.push(0, gen.make_request(OP_READ, line, 3'd0, '0, 4'hF), 0);
+    settle(4000);
+    acknowledged = ack_of(line, 0);
+    foreach (decisions[0][k]) begin
+      if (decisions[0][k].request.op == OP_IADD && decisions[0][k].at > rise) begin
+        if (decisions[0][k].at < acknowledged) saw("protocol 5 add decided while the write was outstanding");
+        if (decisions[0][k].accept && decisions[0][k].at < acknowledged)
+          fail($sformatf("protocol 5: an add to the line transferred at %0d was accepted before the write from before vdds_rst_n was acknowledged at %0d",
+                         decisions[0][k].at, acknowledged));
+        if (decisions[0][k].accept && decisions[0][k].at >= acknowledged) saw("protocol 5 line installed again after the acknowledge");
+      end
+    end
+    add = decision_of(0, OP_READ, line, 0);
+    if (add >= 0 && decisions[0][add].hold) saw("protocol 5 read held");
+    empty_table();
+  endtask
+
+  // Protocol 6: eviction, rst_n for exactly 72 cycles from the edge after the write, acknowledge in its cycle 64.
+  task automatic murphi_rst_length();
+    logic [LINE_BITS-1:0] line;
+    int add;
+    longint written;
+    line = gen.random_line();
+    make_hot(0, line);
+    begin_sequence("protocol 6");
+    gen.push(0, word_request(OP_IADD, line, 4'hF), 0);
+    settle(4000);
+    add = decision_of(0, OP_IADD, line, 0);
+    if (add < 0) return;
+    if (decisions[0][add].accept) saw("protocol 6 add accepted");
+    home.latency_min = 64;
+    home.latency_max = 64;
+    pc_drain_req = 1'b1;
+    wait_write(line, 400);
+    written = write_of(line, 0);
+    rst_n = 1'b0;
+    pc_drain_req = 1'b0;
+    step(72);
+    rst_n = 1'b1;
+    if (ack_of(line, 0) == written + 64 && cycle == written + 72) saw("protocol 6 write acknowledged in cycle 64 of a 72-cycle rst_n");
+    home.latency_min = 1;
+    home.latency_max = 8;
+    step(4);
+    configure(CFG_ENABLE, 32'd1);
+    configure(CFG_INSTALL_THRESHOLD, 32'd1);
+    configure(CFG_AGING_PERIOD, 32'd0);
+    make_hot(0, line);
+    for (int k = 0; k < 4; k++) gen.push(0, word_request(OP_IADD, line, 4'hF), 0);
+    gen.push(0, gen.make_request(OP_READ, line, 3'd0, '0, 4'hF), 0);
+    settle(4000);
+    add = decision_of(0, OP_IADD, line, 2);
+    if (add >= 0 && decisions[0][add].accept) saw("protocol 6 line installed again after rst_n");
+    empty_table();
+  endtask
+
+  // Pipeline 1: same-word integer adds five edges apart, then at distances 1 to 6.
+  task automatic murphi_distance_five();
+    logic [LINE_BITS-1:0] line;
+    int first;
+    int second;
+    line = gen.random_line();
+    make_hot(0, line);
+    begin_sequence("pipeline 1");
+    gen.push(0, word_request(OP_IADD, line, 4'b0001), 0);
+    gen.push(0, word_request(OP_IADD, line, 4'b0001), 4);
+    settle(4000);
+    first = decision_of(0, OP_IADD, line, 0);
+    second = decision_of(0, OP_IADD, line, 1);
+    if (first < 0 || second < 0) return;
+    if (decisions[0][first].accept && decisions[0][second].accept && decisions[0][second].at == decisions[0][first].at + 5)
+      saw("pipeline 1 same-word adds accepted five edges apart");
+    gen.push(0, gen.make_request(OP_READ, line, 3'd0, '0, 4'hF), 0);
+    settle(4000);
+    check_word_now("pipeline 1 at distance 5", line, 0);
+    for (int distance = 1; distance <= 6; distance++) begin
+      gen.push(0, word_request(OP_IADD, line, 4'b0001), 0);
+      gen.push(0, word_request(OP_IADD, line, 4'b0001), distance - 1);
+    end
+    gen.push(0, gen.make_request(OP_READ, line, 3'd0, '0, 4'hF), 8);
+    settle(4000);
+    check_word_now("pipeline 1 at distances 1 to 6", line, 0);
+    empty_table();
+  endtask
+
+  // Pipeline 2: same-word FP32 adds three edges apart, then at distances 1 to 5.
+  task automatic murphi_fp32_stall();
+    logic [LINE_BITS-1:0] line;
+    int first;
+    int second;
+    line = gen.random_line();
+    make_hot(0, line);
+    begin_sequence("pipeline 2");
+    gen.push(0, word_request(OP_FADD, line, 4'b0001), 0);
+    gen.push(0, word_request(OP_FADD, line, 4'b0001), 2);
+    settle(4000);
+    first = decision_of(0, OP_FADD, line, 0);
+    second = decision_of(0, OP_FADD, line, 1);
+    if (first < 0 || second < 0) return;
+    if (decisions[0][first].accept && decisions[0][second].accept && decisions[0][second].at == decisions[0][first].at + 3)
+      saw("pipeline 2 same-word FP32 adds accepted three edges apart");
+    gen.push(0, gen.make_request(OP_READ, line, 3'd0, '0, 4'hF), 0);
+    settle(4000);
+    check_word_now("pipeline 2 at distance 3", line, 0);
+    for (int distance = 1; distance <= 5; distance++) begin
+      gen.push(0, word_request(OP_FADD, line, 4'b0001), 0);
+      gen.push(0, word_request(OP_FADD, line, 4'b0001), distance - 1);
+    end
+    gen.push(0, gen.make_request(OP_READ, line, 3'd0, '0, 4'hF), 8);
+    settle(4000);
+    check_word_now("pipeline 2 at distances 1 to 5", line, 0);
+    empty_table();
+  endtask
+
+  // Pipeline 3: a READ from sp1 swept from 3 edges before to 9 edges after an IADD from sp0, so that the drain
+  // command meets the add in every stage from its decision to W+1.
+  task automatic murphi_readout_edge();
+    logic [LINE_BITS-1:0] line;
+    int add;
+    int read;
+    line = gen.random_line();
+    make_hot(0, line);
+    for (int offset = -3; offset <= 9; offset++) begin
+      begin_sequence($sformatf("pipeline 3, read %0d edges after the add", offset));
+      gen.push(0, word_request(OP_IADD, line, 4'b0001), offset < 0 ? 1 - offset : 1);
+      gen.push(1, gen.make_request(OP_READ, line, 3'd0, '0, 4'hF), offset < 0 ? 1 : 1 + offset);
+      settle(4000);
+      add = decision_of(0, OP_IADD, line, 0);
+      read = decision_of(1, OP_READ, line, 0);
+      if (add < 0 || read < 0) return;
+      if (decisions[1][read].at - decisions[0][add].at != offset)
+        fail($sformatf("pipeline 3: the read transferred %0d edges after the add, not %0d", decisions[1][read].at - decisions[0][add].at, offset));
+      if (offset >= 0 && !decisions[0][add].accept) fail("pipeline 3: the add ahead of the read must be accepted");
+      if (offset > 0 && decisions[0][add].accept && decisions[1][read].hold) saw("pipeline 3 read drains a line with an add in flight");
+      wait_acks(200);
+      check_word_now($sformatf("pipeline 3, read %0d edges after the add", offset), line, 0);
+    end
+    empty_table();
+  endtask
+
+  // Pipeline 4: pc_drain_req swept across the decision of an add, so that the eviction lands before, at and after it.
+  task automatic murphi_evict_decision();
+    logic [LINE_BITS-1:0] line;
+    int add;
+    for (int lead = -6; lead <= 6; lead++) begin
+      line = gen.random_line();
+      make_hot(0, line);
+      begin_sequence($sformatf("pipeline 4, pc_drain_req %0d cycles after the add", lead));
+      if (lead < 0) begin
+        pc_drain_req = 1'b1;
+        step(-lead);
+        gen.push(0, word_request(OP_IADD, line, 4'b0001), 0);
+      end else begin
+        gen.push(0, word_request(OP_IADD, line, 4'b0001), 0);
+        step(1 + lead);
+        pc_drain_req = 1'b1;
+      end
+      wait_drain_done(4000);
+      add = decision_of(0, OP_IADD, line, 0);
+      if (add < 0) return;
+      saw(decisions[0][add].accept ? "pipeline 4 add accepted against an eviction" : "pipeline 4 add declined by an eviction");
+      check_word_now($sformatf("pipeline 4, pc_drain_req %0d cycles after the add", lead), line, 0);
+      pc_drain_req = 1'b0;
+      empty_table();
+    end
+  endtask
+
+  // Pipeline 5: same-word FP32 adds on one lane at full rate.
+  task automatic murphi_credit();
+    logic [LINE_BITS-1:0] line;
+    int accepted;
+    line = gen.random_line();
+    make_hot(0, line);
+    begin_sequence("pipeline 5");
+    for (int k = 0; k < 40; k++) gen.push(0, word_request(OP_FADD, line, 4'b0001), 0);
+    settle(4000);
+    accepted = 0;
+    foreach (decisions[0][k]) if (decisions[0][k].request.op == OP_FADD && decisions[0][k].accept) accepted++;
+    if (accepted != 40) fail($sformatf("pipeline 5: %0d of 40 same-word FP32 adds to a hot line were accepted", accepted));
+    if (stalls[0] == 0) fail("pipeline 5: ready never fell under full-rate same-word FP32 adds, so the queue must overflow");
+    else saw("pipeline 5 ready fell under same-word FP32 adds");
+    gen.push(0, gen.make_request(OP_READ, line, 3'd0, '0, 4'hF), 0);
+    settle(4000);
+    check_word_now("pipeline 5", line, 0);
+    empty_table();
+  endtask
+
+  // Pipeline 6: a READ from sp0 decided across the restore that ends the drain of sp1's held read.
+  task automatic murphi_release_edge();
+    logic [LINE_BITS-1:0] line;
+    int read;
+    longint restored;
+    int earlier;
+    int later;
+    line = gen.random_line();
+    make_hot(1, line);
+    earlier = 0;
+    later = 0;
+    for (int lead = 30; lead <= 46; lead++) begin
+      begin_sequence($sformatf("pipeline 6, read %0d cycles after the drain write", lead));
+      home.latency_min = 40;
+      home.latency_max = 40;
+      gen.push(1, word_request(OP_IADD, line, 4'b0001), 0);
+      gen.push(1, gen.make_request(OP_READ, line, 3'd0, '0, 4'hF), 0);
+      wait_write(line, 400);
+      gen.push(0, gen.make_request(OP_READ, line, 3'd0, '0, 4'hF), lead);
+      settle(1000);
+      read = decision_of(0, OP_READ, line, 0);
+      if (read < 0) return;
+      restored = release_after(1, write_of(line, 0));
+      if (!decisions[0][read].hold) fail("pipeline 6: a READ of a hot line must be held");
+      if (decisions[0][read].decided < restored) earlier++;
+      else if (decisions[0][read].decided == restored) saw("pipeline 6 read decided at the release of the drain");
+      else later++;
+      if (release_after(0, decisions[0][read].decided) < 0) fail("pipeline 6: the read decided around the end of the drain was never released");
+      home.latency_min = 1;
+      home.latency_max = 8;
+      wait_acks(200);
+    end
+    if (earlier != 0) saw("pipeline 6 read decided before the release of the drain");
+    if (later != 0) saw("pipeline 6 read decided after the release of the drain");
+    empty_table();
+  endtask
+
+  task automatic test_murphi();
+    configure(CFG_ENABLE, 32'd1);
+    configure(CFG_SAMPLE_INTERVAL, 32'd1);
+    configure(CFG_INSTALL_THRESHOLD, 32'd1);
+    configure(CFG_AGING_PERIOD, 32'd0);
+    empty_table();
+    murphi_trailing_add();
+    murphi_kind_kept();
+    murphi_fence_pair();
+    murphi_vdds_hold();
+    murphi_vdds_install();
+    murphi_rst_length();
+    murphi_distance_five();
+    murphi_fp32_stall();
+    murphi_readout_edge();
+    murphi_evict_decision();
+    murphi_credit();
+    murphi_release_edge();
+    logging = 1'b0;
+    require("protocol 1 read held");
+    require("protocol 1 add one edge behind the read");
+    require("protocol 2 integer add accepted");
+    require("protocol 2 FADD decided between the read-out and its acknowledge");
+    require("protocol 3 fence one edge behind a fence");
+    require("protocol 3 add accepted ahead of the last fence");
+    require("protocol 4 read held at vdds_rst_n after the acknowledge");
+    require("protocol 5 add accepted");
+    require("protocol 5 write outstanding at the release of vdds_rst_n");
+    require("protocol 5 add decided while the write was outstanding");
+    require("protocol 5 line installed again after the acknowledge");
+    require("protocol 5 read held");
+    require("protocol 6 add accepted");
+    require("protocol 6 write acknowledged in cycle 64 of a 72-cycle rst_n");
+    require("protocol 6 line installed again after rst_n");
+    require("pipeline 1 same-word adds accepted five edges apart");
+    require("pipeline 2 same-word FP32 adds accepted three edges apart");
+    require("pipeline 3 read drains a line with an add in flight");
+    require("pipeline 4 add accepted against an eviction");
+    require("pipeline 4 add declined by an eviction");
+    require("pipeline 5 ready fell under same-word FP32 adds");
+    require("pipeline 6 read decided before the release of the drain");
+    require("pipeline 6 read decided at the release of the drain");
+    require("pipeline 6 read decided after the release of the drain");
     require("read held");
     require("add held");
+    require("trailing op 0");
+    require("trailing op 3");
   endtask
 
   // MAIN
@@ -1513,6 +2054,7 @@ module staysail_tb;
     tracing = $value$plusargs("trace_line=%h", trace_line);
     probing = 1'b0;
     sweeping = 1'b0;
+    logging = 1'b0;
 
     // both resets from the start
     rst_n = 1'b0;
