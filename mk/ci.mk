@@ -20,12 +20,23 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
+# signoff's mutant runner can start a bench script while another of its own threads still holds it open for
+# writing, and then stops with 'Text file busy'. Only that failure repeats the run, once; any other stands.
+ci_bench = signoff run $(1) --only lock,design,bench,mutants > $(CI_RESULTS)/$(2).log 2>&1; status=$$?; \
+  cat $(CI_RESULTS)/$(2).log; \
+  if test $$status -ne 0 && grep -q 'Text file busy' $(CI_RESULTS)/$(2).log; then \
+    echo "repeating $(2): the tool could not start a bench run"; \
+    signoff run $(1) --only lock,design,bench,mutants; \
+  else test $$status -eq 0; fi
+
 ci-bench-top:
-	signoff run signoff/staysail_top.toml --only lock,design,bench,mutants
+	@mkdir -p $(CI_RESULTS)
+	$(call ci_bench,signoff/staysail_top.toml,$@)
 	touch $(CI_RESULTS)/$@.passed
 
 ci-bench-part:
-	signoff run signoff/staysail_part.toml --only lock,design,bench,mutants
+	@mkdir -p $(CI_RESULTS)
+	$(call ci_bench,signoff/staysail_part.toml,$@)
 	touch $(CI_RESULTS)/$@.passed
 
 ci-flow: $(CI_PART)/4_place.odb
