@@ -25,9 +25,9 @@ proc join_filter_fence {} {
 
 # CLOCK TREE
 # One tree from the clk pin at the south edge through the partition and unit clock gates, which sit near the
-# root, to the top's flops and the eight partition clock pins. The partition pins count as sinks without their
-# Liberty insertion delay, which a view written before the partition's own tree gives as 2.6 ns.
-clock_tree_synthesis -no_insertion_delay -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
+# root, to the top's flops and the eight partition clock pins. The tree balances each partition pin by the
+# insertion delay of its view, so the views must come from the partition's clock-tree database.
+clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
   -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter 40 \
   -dont_use_dummy_load
 set_propagated_clock [all_clocks]
