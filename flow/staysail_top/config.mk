@@ -17,9 +17,10 @@ VT_TAGS = L SL
 PARTITION = staysail_part
 
 # FLOORPLAN
-# The die follows the partition's abstract. At 93.1 x 93.15 um its width is 2 x 6 + 2 x 93.1 + 12 = 210.2 um and
-# its height 4 + 4 x 93.15 + 3 x 4 + 40 = 428.6 um, 428.8 on the row grid. The band takes the filter, table master, drain engine and home
-# port, about 3,300 um2 of cells, at about 35% density, so that none of them spills into the spine.
+# The die follows the partition's abstract. At 93.1 x 93.15 um its width is 2 x 6 + 2 x 93.1 + 12 = 210.2 um
+# and its height 4 + 4 x 93.15 + 3 x 4 + 40 = 428.6 um, 428.8 on the row grid. The band takes the filter, table
+# master, drain engine and home port, about 3,300 um2 of cells, at about 40% density, so that none of them spills
+# into the spine.
 STRIP_UM = 6
 SPINE_UM = 12
 CHANNEL_UM = 4
