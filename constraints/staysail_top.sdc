@@ -1,6 +1,6 @@
 # MODE
-# func, func_iso and shift are the sign-off modes. The flow times "implement", which is func with the scan pins
-# left free, so that shift paths get hold repair at the functional period.
+# func, func_iso and shift are the sign-off modes. The flow times "implement", which is func with scan_en left
+# free, so that shift paths get hold repair at the functional period.
 set mode func
 if {[info exists ::env(SIGNOFF_MODE)]} { set mode $::env(SIGNOFF_MODE) }
 if {[info exists ::sdc_mode]} { set mode $::sdc_mode }
