@@ -1464,10 +1464,12 @@ module staysail_tb;
 
   // The nth decision of this code on this subpartition since the sequence began (fences and CONFIG on any line).
   function automatic int decision_of(int part, logic [2:0] op, logic [LINE_BITS-1:0] line, int nth);
+    int count;
+    count = 0;
     foreach (decisions[part][k]) begin
       if (decisions[part][k].request.op == op && (op == OP_FENCE || op == OP_CONFIG || decisions[part][k].request.addr == line)) begin
-        if (nth == 0) return k;
-        nth--;
+        if (count == nth) return k;
+        count++;
       end
     end
     fail($sformatf("the sequence never reached its scenario, decision %0d of op %0d on sp%0d line %h is missing", nth, op, part, line));
