@@ -16,8 +16,8 @@ Register-file figures rest on a typical-only view with a 10% derate and are esti
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| clock at SS, partition | 1.0 GHz, setup slack >= 0 | +22.5 ps, routed, sign-off `slack` passes at SS, TT, FF in `func` and `shift` | part-r6, c31c42d |
-| hold at FF, partition | >= 0 with 8 ps uncertainty | +3.3 ps (sign-off) | part-r6, c31c42d |
+| clock at SS, partition | 1.0 GHz, setup slack >= 0 | +20.7 ps, routed, sign-off `slack` passes at SS, TT, FF in `func` and `shift` | part-r8, 1b5d6d1 |
+| hold at FF, partition | >= 0 with 8 ps uncertainty | +2.2 ps (sign-off) | part-r8, 1b5d6d1 |
 | clock at SS, top | 1.0 GHz | +12.3 ps after placement, ideal clocks (flow figure, not sign-off) | top-r9, 5a63e73 |
 | hold at FF, top | >= 0 | +14.3 ps after placement (flow figure) | top-r9, 5a63e73 |
 | throughput | 32 word updates per cycle | 32.000 (`bench_word_updates_per_cycle`, run `test=workload`) | CI bench, c31c42d |
@@ -27,11 +27,11 @@ Register-file figures rest on a typical-only view with a 10% derate and are esti
 | mutants | 26 of 30 and 14 of 20 | top 29 of 30 and 15 of 20, partition 29 of 30 and 19 of 20 | signoff `--only mutants`, 0b67134 |
 | partition utilization | 53% | floorplan at 53%, 56.7% with taps and repair buffers after routing | part-r6, c31c42d |
 | channels and spine | at most 12 um | held by `scripts/check_top_floorplan.tcl` on the placed top | top-r9, 5a63e73 |
-| static IR drop, partition share | 0.4% of 0.7 V | 0.46% on VDDS (**open**), VSS within the share | part-r7, 83f4f6d |
+| static IR drop, partition share | 0.4% of 0.7 V | 0.285% on VDDS, VSS within the share (sign-off `ir`) | part-r8, 1b5d6d1 |
 | static IR drop, top share | 2.0% | not run yet | |
 | idle power | at most 15% of full load | not measured yet | |
 | sequencing simulation | no unknown top output, no accept while VDDS is off | not built yet (the RTL bench checks the clamps in `test=power`) | |
-| size, partition | 25,000 instances planned | 27,604 cells after routing (25,329 at synthesis) | part-r6, c31c42d |
+| size, partition | 25,000 instances planned | 27,634 cells after routing (25,329 at synthesis) | part-r8, 1b5d6d1 |
 | size, top | 16,000 instances planned | 32,777 cells after placement (**twice the estimate**, see below) | top-r9, 5a63e73 |
 
 ## What is closed and what is open
@@ -41,12 +41,12 @@ Closed:
 - Specification (`doc/spec.rst`), interface (`doc/interface.rst`), design review (`doc/design_review.rst`), integration notes (`doc/integration.rst`), model notes (`doc/models.rst`).
 - Murphi models of the protocol and of the partition pipeline, with twelve variants that each show one rule to be needed (`make model`, outside CI).
 - Full RTL of both levels, the reference model and the self-checking bench (12 runs, all passing), mutants above the bars at both levels.
-- Partition flow to GDS: routed with zero router and DRC markers; its whole sign-off run passes every check but static drop and the run record.
+- Partition flow to GDS: routed with zero router and DRC markers. Its whole sign-off run (part-r8, recorded in `runs/signoff.csv`) passed every layout, timing, equivalence and deck check, static drop included.
 - Top flow through placement at 1.0 GHz.
 
 Open:
 
-- Partition static drop: 0.57% against its 0.4% share in part-r6. Halving the M6 and register-file M5 strap pitches (part-r7) met it on VSS and left 0.46% on VDDS, at a leaf clock buffer.
+- Partition sign-off verdict: the part-r8 run failed only on the bench's `test=murphi`, which was being rewritten in the working tree during that run (coverage and mutants fell with it). The committed bench passes all twelve runs, but the whole run has not been repeated on it, so the partition is not signed off yet.
 - Top: clock tree, routing, GDS and its sign-off run; the UPF; the scan shift simulation through all 36 chains; the four-state reset and sequencing netlist simulations; flat timing; idle power; the IR maps.
 - The top is twice its planned size. Most of it is the counting filter (two banks of 256 four-bit counters, about 2,100 flops and their update logic), the table master and the merge chain. The size check still passes (the `cells` setting of 32,000 allows 48,000).
 - RTL freeze has not been declared, and coverage is not yet in CI.
@@ -66,4 +66,6 @@ Tools the project needs: Yosys with `read_slang`, OpenROAD and OpenSTA, Verilato
 | `make pictures` | the layout pictures above, from the placed databases |
 
 `.ci/run` installs what it needs and runs `make ci`.
+One tool fault is worked around in CI: `signoff`'s mutant runner once stopped with 'Text file busy' when it started a bench script that another of its threads still held open. CI repeats a bench-and-mutants step once for that message alone.
+Items that are not met yet stand in `signoff/pending`.
 The main sizes and margins are derived in `doc/spec.rst`, and each run that decided something has a record in `runs/`.
