@@ -8,7 +8,7 @@ A second pass over the revised plan found the cases S1 to S6.
 Bench runs are selected with ``+test=`` on the top-level testbench.
 All of them (``random`` with two seeds) pass in the Verilator build of the bench, ``make bench-local``.
 The netlist and layout runs belong to the first full pass of ``make signoff``.
-So far only the partition has a whole sign-off run (run part-r6 in ``runs/``).
+So far only the partition has whole sign-off runs (part-r6 to part-r8 in ``runs/``).
 The top's sign-off run, the four-state reset simulation, the sequencing netlist simulation and the scan shift simulation are not done yet.
 
 .. list-table::
@@ -74,7 +74,7 @@ The top's sign-off run, the four-state reset simulation, the sequencing netlist 
      - The top grid's 1.8% share of the IR drop cannot be met with one source point per bump. The macros alone draw 1.3 W/mm2 over a partition, which gives about 2.2% with point sources.
      - serious
      - Each bump feeds source points over its pad footprint on M9, most M8 and M9 straps over the partitions are VDDS and VSS, and the split is 2.0% top and 0.4% partition.
-     - signoff ir at both levels with the committed bump map. The partition's share is still missed: 0.57% in part-r6, 0.46% on VDDS after the denser grid of part-r7. The top's run is not done yet.
+     - signoff ir at both levels with the committed bump map. The partition meets its 0.4% share in part-r8 (0.285% on VDDS) after two grid changes from 0.57% in part-r6. The top's run is not done yet.
    * - R12
      - The plan called 50,000 a cell limit, while the size check allows 1.5 times the ``cells`` setting.
      - minor
