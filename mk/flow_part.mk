@@ -90,14 +90,16 @@ $(PART)/6_final.gds: $(PART)/6_final.odb flow/common/gds.py
 
 # ABSTRACT FOR THE TOP
 # Each corner's Liberty comes from a session of its own, so no view takes another corner's clock-to-output.
+# PART_VIEW_SOURCE=6_final writes the views from the routed partition.
+PART_VIEW_SOURCE ?= 4_place
 PART_VIEWS := $(PART)/views/staysail_part.lef $(foreach corner,SS TT FF,$(PART)/views/staysail_part_$(corner).lib)
 part-views: $(PART_VIEWS)
-$(PART)/views/views.hash: $(PART)/4_place.odb flow/staysail_part/views.tcl $(PART_COMMON) FORCE
-	$(call content_hash,$(PART_TOOLS))
+$(PART)/views/views.hash: $(PART)/$(PART_VIEW_SOURCE).odb flow/staysail_part/views.tcl $(PART_COMMON) FORCE
+	$(call content_hash,$(PART_TOOLS) $(PART_VIEW_SOURCE))
 $(PART_VIEWS) &: $(PART)/views/views.hash
 	for corner in ss tt ff; do \
-	  env VIEW_CORNER=$$corner $(PART_OPENROAD) -log $(PART)/logs/5_views_$$corner.log flow/staysail_part/views.tcl \
-	  || exit 1; \
+	  env VIEW_CORNER=$$corner VIEW_SOURCE=$(PART_VIEW_SOURCE) $(PART_OPENROAD) -log $(PART)/logs/5_views_$$corner.log \
+	  flow/staysail_part/views.tcl || exit 1; \
 	done
 
 # SIGN-OFF
