@@ -31,3 +31,13 @@ The worst setup path starts at ``drn_ready`` (600 ps input budget) and ends at `
 ready input drives seven cells and two fanout buffers (16 and 19 loads) in ``u_drain`` before the 128 data
 flops, 283 ps from the port, for +20.7 ps. It is the one input that is not registered at the partition's edge.
 All figures rest on the typical-only register-file view and are estimates.
+
+Repeat on the committed bench
+-----------------------------
+
+Once the bench's ``test=murphi`` run was committed, the whole run was repeated on the same layout and RTL, with
+``--record`` writing the same figures::
+
+    SIGNOFF PASS staysail_part: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+The project's own scripts that are still missing stand in ``signoff/pending`` and were not run here.
