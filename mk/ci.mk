@@ -4,7 +4,8 @@
 CI_PART := $(BUILD)/staysail_part
 CI_TOP := $(BUILD)/staysail_top
 CI_RESULTS := $(BUILD)/ci
-CI_STEPS := ci-bench-top ci-bench-part ci-flow ci-early-part ci-early-top ci-floorplan ci-floorplan-cases
+CI_STEPS := ci-bench-top ci-bench-part ci-flow ci-early-part ci-early-top ci-floorplan ci-floorplan-cases \
+  ci-constraint-case
 CHECK_FLOORPLAN := openroad -no_init -no_splash -exit -threads 1 scripts/check_floorplan.tcl
 
 .PHONY: ci $(CI_STEPS)
@@ -67,4 +68,11 @@ ci-floorplan-cases: $(CI_PART)/4_place.odb
 	grep -q '^FAIL pins: sp_req_valid is on the east edge' $(CI_RESULTS)/check_floorplan_bad_layout.rpt
 	grep -q '^FAIL scan: chain [0-9] breaks' $(CI_RESULTS)/check_floorplan_bad_layout.rpt
 	grep -h '^FAIL' $(CI_RESULTS)/check_floorplan_bad_*.rpt | cut -c1-160
+	touch $(CI_RESULTS)/$@.passed
+
+# A constraint that matches nothing must stop a stage: the stages' log check has to reject this session's log.
+ci-constraint-case: $(CI_PART)/4_place.odb
+	-$(PART_OPENROAD) -log $(CI_RESULTS)/sdc_unmatched.log tests/cases/sdc_unmatched.tcl > /dev/null
+	! ( $(call part_log_check,$(CI_RESULTS)/sdc_unmatched.log) )
+	grep "not found" $(CI_RESULTS)/sdc_unmatched.log
 	touch $(CI_RESULTS)/$@.passed

@@ -13,7 +13,7 @@ PART_SETUP := flow/common/settings.tcl flow/common/platform.tcl flow/common/open
 PART_COMMON := $(PART_SETUP) constraints/staysail_part.sdc
 
 # A constraint that names nothing is an error of the flow, not a warning to read past.
-part_log_check = ! grep -E 'STA-(0349|0350|0351|0352|0353|0354|0355)|not found' $(1)
+part_log_check = ! grep -E 'not found|no valid objects' $(1)
 
 .PHONY: part-synth part-floorplan part-pdn part-global part-place part-cts part-route part-gds part-views part-signoff part-clean
 
