@@ -11,7 +11,7 @@ The placed top (left: eight partitions in two columns, the spine between them, t
 
 ## Targets and results
 
-The design is **not signed off**. Figures name the run in `runs/runs.csv` and its commit.
+The design is **not signed off**: the partition has SIGNOFF PASS from `signoff` (run part-r8, repeated on the committed bench at commit 12c7a8b), while the top has no routed database yet and the project's own scripts in `signoff/pending` are not written. Figures name the run in `runs/runs.csv` and its commit.
 Register-file figures rest on a typical-only view with a 10% derate and are estimates.
 
 | target | specification | measured | run, commit |
@@ -41,12 +41,11 @@ Closed:
 - Specification (`doc/spec.rst`), interface (`doc/interface.rst`), design review (`doc/design_review.rst`), integration notes (`doc/integration.rst`), model notes (`doc/models.rst`).
 - Murphi models of the protocol and of the partition pipeline, with twelve variants that each show one rule to be needed (`make model`, outside CI).
 - Full RTL of both levels, the reference model and the self-checking bench (12 runs, all passing), mutants above the bars at both levels.
-- Partition flow to GDS: routed with zero router and DRC markers. Its whole sign-off run (part-r8, recorded in `runs/signoff.csv`) passed every layout, timing, equivalence and deck check, static drop included.
+- Partition flow to GDS: routed with zero router and DRC markers. Its whole sign-off run (part-r8, recorded in `runs/signoff.csv`) gives SIGNOFF PASS: 27 checks passed, static drop, coverage, mutants and gate simulation included.
 - Top flow through placement at 1.0 GHz.
 
 Open:
 
-- Partition sign-off verdict: the part-r8 run failed only on the bench's `test=murphi`, which was being rewritten in the working tree during that run (coverage and mutants fell with it). The committed bench passes all twelve runs, but the whole run has not been repeated on it, so the partition is not signed off yet.
 - Top: clock tree, routing, GDS and its sign-off run; the UPF; the scan shift simulation through all 36 chains; the four-state reset and sequencing netlist simulations; flat timing; idle power; the IR maps.
 - The top is twice its planned size. Most of it is the counting filter (two banks of 256 four-bit counters, about 2,100 flops and their update logic), the table master and the merge chain. The size check still passes (the `cells` setting of 32,000 allows 48,000).
 - RTL freeze has not been declared, and coverage is not yet in CI.
