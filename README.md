@@ -11,7 +11,7 @@ The placed top (left: eight partitions in two columns, the spine between them, t
 
 ## Targets and results
 
-The design is **not signed off**: the partition has SIGNOFF PASS from `signoff` (run part-r8, repeated on the committed bench at commit 12c7a8b), while the top has no routed database yet and the project's own scripts in `signoff/pending` are not written. Figures name the run in `runs/runs.csv` and its commit.
+The design is **not signed off**: the partition has SIGNOFF PASS from `signoff` (run part-r8 at commit 1b5d6d1, repeated once the bench's `test=murphi` run was committed), while the top has no routed database yet and the project's own scripts in `signoff/pending` are not written. Figures name the run in `runs/runs.csv` and its commit.
 Register-file figures rest on a typical-only view with a 10% derate and are estimates.
 
 | target | specification | measured | run, commit |
