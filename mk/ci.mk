@@ -67,6 +67,7 @@ ci-floorplan-cases: $(CI_PART)/4_place.odb
 	grep -q '^FAIL macros: .* is R0, its pins face away' $(CI_RESULTS)/check_floorplan_bad_layout.rpt
 	grep -q '^FAIL pins: sp_req_valid is on the east edge' $(CI_RESULTS)/check_floorplan_bad_layout.rpt
 	grep -q '^FAIL scan: chain [0-9] breaks' $(CI_RESULTS)/check_floorplan_bad_layout.rpt
+	grep -q '^FAIL layers: VDDS has a wire on M7' $(CI_RESULTS)/check_floorplan_bad_layout.rpt
 	grep -h '^FAIL' $(CI_RESULTS)/check_floorplan_bad_*.rpt | cut -c1-160
 	touch $(CI_RESULTS)/$@.passed
 

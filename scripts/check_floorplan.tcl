@@ -145,7 +145,7 @@ foreach supply [list $::env(POWER_NET) $::env(GROUND_NET)] {
 verdict pins $faults "$signal_pins signal pins"
 
 # ROUTING LAYERS
-# No wire, via or pin of any net above M6.
+# No supply or signal wire above M6, once there are wires.
 set top_level [[[ord::get_db_tech] findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
 set faults {}
 foreach net [$block getNets] {
@@ -158,6 +158,19 @@ foreach net [$block getNets] {
         set layer [$shape getTechLayer]
       }
       if {[$layer getRoutingLevel] > $top_level} { lappend faults "[$net getName] has a wire on [$layer getName]" }
+    }
+  }
+}
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} { continue }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+    set layer [$decoder getLayer]
+    if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} {
+      lappend faults "[$net getName] is routed on [$layer getName]"
+      break
     }
   }
 }

@@ -34,3 +34,7 @@ foreach inst [$block getInsts] {
     break
   }
 }
+
+set supply [$block findNet VDDS]
+set strap [odb::dbSWire_create $supply ROUTED]
+odb::dbSBox_create $strap [[ord::get_db_tech] findLayer M7] 2000 2000 2400 40000 STRIPE
