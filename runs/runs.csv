@@ -16,3 +16,4 @@ part-r7,83f4f6d,staysail_part,6_final,13.9,0.0,4.7,0,0,3701.1,27660
 top-r9,5a63e73,staysail_top,4_place,12.3,0.0,14.3,,,4329.6,32777
 part-r8,1b5d6d1,staysail_part,6_final,20.7,0.0,2.2,0,0,3698.6,27634
 top-r10,8736f4b,staysail_top,5_cts_before_repair,-7252.6,-8681569.9,-2185.8,,,4829.0,34978
+top-r11,e3653b5,staysail_top,5_cts_before_repair,-284.6,-114156.7,-62.9,,,4409.6,33180
