@@ -1,5 +1,5 @@
-Top run r10: clock tree on the partition's placed views
-=======================================================
+Top runs r10 and r11: clock tree on the partition's placed and routed views
+==========================================================================
 
 r10 built the top's clock tree on r9's placement (``flow/staysail_top/cts.tcl``), with the 16-line partition's views
 as ``build/staysail_part/views`` held them: written by the partition's ``views.tcl`` from its ``4_place.odb``,
