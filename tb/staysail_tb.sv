@@ -1786,61 +1786,33 @@ module staysail_tb;
     empty_table();
   endtask
 
-  // Pipeline 1: same-word integer adds five edges apart, then at distances 1 to 6.
-  task automatic murphi_distance_five();
+  // Pipelines 1 and 2: two same-word adds a fixed number of edges apart, then pairs at every distance up to a
+  // bound, each group checked at the home bank after a read drain.
+  task automatic murphi_same_word(string name, logic [2:0] op, int spacing, int max_distance, string accepted);
     logic [LINE_BITS-1:0] line;
     int first;
     int second;
     line = gen.random_line();
     make_hot(0, line);
-    begin_sequence("pipeline 1");
-    gen.push(0, word_request(OP_IADD, line, 4'b0001), 0);
-    gen.push(0, word_request(OP_IADD, line, 4'b0001), 4);
+    begin_sequence(name);
+    gen.push(0, word_request(op, line, 4'b0001), 0);
+    gen.push(0, word_request(op, line, 4'b0001), spacing - 1);
     settle(4000);
-    first = decision_of(0, OP_IADD, line, 0);
-    second = decision_of(0, OP_IADD, line, 1);
+    first = decision_of(0, op, line, 0);
+    second = decision_of(0, op, line, 1);
     if (first < 0 || second < 0) return;
-    if (decisions[0][first].accept && decisions[0][second].accept && decisions[0][second].at == decisions[0][first].at + 5)
-      saw("pipeline 1 same-word adds accepted five edges apart");
+    if (decisions[0][first].accept && decisions[0][second].accept && decisions[0][second].at == decisions[0][first].at + spacing)
+      saw($sformatf("%s %s", name, accepted));
     gen.push(0, gen.make_request(OP_READ, line, 3'd0, '0, 4'hF), 0);
     settle(4000);
-    check_word_now("pipeline 1 at distance 5", line, 0);
-    for (int distance = 1; distance <= 6; distance++) begin
-      gen.push(0, word_request(OP_IADD, line, 4'b0001), 0);
-      gen.push(0, word_request(OP_IADD, line, 4'b0001), distance - 1);
+    check_word_now($sformatf("%s at distance %0d", name, spacing), line, 0);
+    for (int distance = 1; distance <= max_distance; distance++) begin
+      gen.push(0, word_request(op, line, 4'b0001), 0);
+      gen.push(0, word_request(op, line, 4'b0001), distance - 1);
     end
     gen.push(0, gen.make_request(OP_READ, line, 3'd0, '0, 4'hF), 8);
     settle(4000);
-    check_word_now("pipeline 1 at distances 1 to 6", line, 0);
-    empty_table();
-  endtask
-
-  // Pipeline 2: same-word FP32 adds three edges apart, then at distances 1 to 5.
-  task automatic murphi_fp32_stall();
-    logic [LINE_BITS-1:0] line;
-    int first;
-    int second;
-    line = gen.random_line();
-    make_hot(0, line);
-    begin_sequence("pipeline 2");
-    gen.push(0, word_request(OP_FADD, line, 4'b0001), 0);
-    gen.push(0, word_request(OP_FADD, line, 4'b0001), 2);
-    settle(4000);
-    first = decision_of(0, OP_FADD, line, 0);
-    second = decision_of(0, OP_FADD, line, 1);
-    if (first < 0 || second < 0) return;
-    if (decisions[0][first].accept && decisions[0][second].accept && decisions[0][second].at == decisions[0][first].at + 3)
-      saw("pipeline 2 same-word FP32 adds accepted three edges apart");
-    gen.push(0, gen.make_request(OP_READ, line, 3'd0, '0, 4'hF), 0);
-    settle(4000);
-    check_word_now("pipeline 2 at distance 3", line, 0);
-    for (int distance = 1; distance <= 5; distance++) begin
-      gen.push(0, word_request(OP_FADD, line, 4'b0001), 0);
-      gen.push(0, word_request(OP_FADD, line, 4'b0001), distance - 1);
-    end
-    gen.push(0, gen.make_request(OP_READ, line, 3'd0, '0, 4'hF), 8);
-    settle(4000);
-    check_word_now("pipeline 2 at distances 1 to 5", line, 0);
+    check_word_now($sformatf("%s at distances 1 to %0d", name, max_distance), line, 0);
     empty_table();
   endtask
 
@@ -1966,8 +1938,8 @@ module staysail_tb;
     murphi_vdds_hold();
     murphi_vdds_install();
     murphi_rst_length();
-    murphi_distance_five();
-    murphi_fp32_stall();
+    murphi_same_word("pipeline 1", OP_IADD, 5, 6, "same-word adds accepted five edges apart");
+    murphi_same_word("pipeline 2", OP_FADD, 3, 5, "same-word FP32 adds accepted three edges apart");
     murphi_readout_edge();
     murphi_evict_decision();
     murphi_credit();
