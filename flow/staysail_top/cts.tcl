@@ -5,24 +5,6 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 estimate_parasitics -placement
 
-# Clock and repair buffers inside the filter fence join its group before each legalization.
-proc join_filter_fence {} {
-  set block [ord::get_db_block]
-  set group [$block findGroup filter]
-  set joined 0
-  foreach box [[$block findRegion filter] getBoundaries] {
-    foreach inst [$block getInsts] {
-      if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} continue
-      lassign [$inst getLocation] x y
-      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
-        $group addInst $inst
-        incr joined
-      }
-    }
-  }
-  puts "filter fence: $joined cells joined"
-}
-
 # CLOCK TREE
 # One tree from the clk pin at the south edge through the partition and unit clock gates, which sit near the
 # root, to the top's flops and the eight partition clock pins. The tree balances each partition pin by the

@@ -38,3 +38,22 @@ if {![info exists ::env(INPUT_DB)]} {
 }
 source flow/common/design_setup.tcl
 read_sdc $::env(SDC)
+
+# Buffers that repair or the clock tree put inside the filter fence join its group before each legalization, or
+# legalization would have to push them out of the band's middle.
+proc join_filter_fence {} {
+  set block [ord::get_db_block]
+  set group [$block findGroup filter]
+  set joined 0
+  foreach box [[$block findRegion filter] getBoundaries] {
+    foreach inst [$block getInsts] {
+      if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} continue
+      lassign [$inst getLocation] x y
+      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+        $group addInst $inst
+        incr joined
+      }
+    }
+  }
+  puts "filter fence: $joined cells joined"
+}

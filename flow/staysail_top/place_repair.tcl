@@ -16,23 +16,7 @@ repair_timing -setup -setup_margin 20 -repair_tns 100
 global_connect
 
 # LEGAL PLACEMENT
-# Buffers that repair puts inside the filter fence join its group, or legalization would have to push them out
-# of the band's middle.
-set block [ord::get_db_block]
-set filter [$block findRegion filter]
-set filter_group [$block findGroup filter]
-set joined 0
-foreach box [$filter getBoundaries] {
-  foreach inst [$block getInsts] {
-    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} continue
-    lassign [$inst getLocation] x y
-    if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
-      $filter_group addInst $inst
-      incr joined
-    }
-  }
-}
-puts "filter fence: $joined repair cells joined"
+join_filter_fence
 write_db $results/4_2_repaired.odb
 detailed_placement
 check_placement -verbose
