@@ -41,13 +41,14 @@ port                    dir    width  meaning
 ``home_wr_ready``       in     1      home bank takes the write
 ``home_wr_addr``        out    34     line address
 ``home_wr_chunk``       out    3      chunk of the line
-``home_wr_data``        out    128    four 32-bit partial sums
+``home_wr_data``        out    128    four 32-bit partial sums, zero in lanes outside the mask
 ``home_wr_mask``        out    4      lanes to add; other lanes are left alone
 ``home_wr_fp``          out    1      1: FP32 add, 0: 32-bit wrapping integer add
 ``home_ack``            in     1      one pulse per write, in the order of the writes
 ======================  =====  =====  ==========================================================
 
 The home bank acknowledges every write within 64 cycles of its transfer.
+After ``rst_n`` every home write output is 0 until the first write, and the port holds its last write while ``home_wr_valid`` is low.
 A write is acknowledged once the home bank has applied it, so a read that the bank serves after the acknowledge sees it.
 
 Power controller, resets, clock and test
@@ -65,7 +66,7 @@ port                    dir    width  meaning
 ``scan_en``             in     1      shift enable, opens every clock gate
 ``scan_mode``           in     1      test mode: reset synchronizers and isolation bypassed
 ``scan_in``             in     36     chain inputs, 0 to 3 the top, 4+4p to 7+4p partition p
-``scan_out``            out    36     chain outputs, same numbering
+``scan_out``            out    36     chain outputs, same numbering; 0 to 3 are 0 unless ``scan_mode``
 ======================  =====  =====  ==========================================================
 
 Requests

@@ -281,6 +281,7 @@ Home port and acknowledge count
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The home port drives ``home_wr_*`` straight from a register, with a second register behind it, because the 550 ps budget leaves 450 ps for the path.
+The port zeroes the data lanes outside the write mask as a write enters, and ``rst_n`` clears the register, so no home output is unknown while VDDS is off.
 A write counts as outstanding from the cycle it enters the port, so writes still waiting for ``home_wr_ready`` are covered.
 ``home_ack`` is registered once and decrements the count.
 
@@ -419,6 +420,7 @@ Scan
 Each level has four scan chains, 36 in all, and no chain crosses a domain.
 ``scan_in`` and ``scan_out`` bits 0 to 3 are the top's chains, and bits 4+4p to 7+4p are partition p's.
 The chains are stitched in layout.
+Each of the top's chains leaves through an AND with ``scan_mode``, so ``scan_out`` bits 0 to 3 are 0 in functional mode.
 ``scan_mode`` bypasses the reset synchronizers, holds the top's gates open and holds isolation off inside the top.
 Shift runs ``clk`` at 10 ns.
 

@@ -26,6 +26,7 @@ module staysail_top_home_port
   localparam int WRITE_BITS = LINE_BITS + CHUNK_BITS + DATA_BITS + LANES + 1;
   localparam int COUNT_BITS = 7;
 
+  logic [DATA_BITS-1:0]  push_lanes;
   logic [WRITE_BITS-1:0] push_write;
   logic [WRITE_BITS-1:0] skid_write;
   logic                  skid_valid;
@@ -34,7 +35,16 @@ module staysail_top_home_port
   logic                  ack_seen;
   logic [COUNT_BITS-1:0] outstanding;
 
-  assign push_write = {push_addr, push_chunk, push_data, push_mask, push_fp};
+  // LANE MASK
+  // Lanes outside the mask leave as zeros. Their register-file words may never have been written, and with
+  // VDDS off the port would otherwise hold unknown bits.
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      push_lanes[lane*WORD_BITS +: WORD_BITS] = push_mask[lane] ? push_data[lane*WORD_BITS +: WORD_BITS] : '0;
+    end
+  end
+
+  assign push_write = {push_addr, push_chunk, push_lanes, push_mask, push_fp};
   assign pop = home_wr_valid & home_wr_ready;
 
   // OUTPUT REGISTERS
@@ -60,7 +70,9 @@ module staysail_top_home_port
   end
 
   always_ff @(posedge clk) begin
-    if ((pop || !home_wr_valid) && (skid_valid || push)) begin
+    if (rst) begin
+      {home_wr_addr, home_wr_chunk, home_wr_data, home_wr_mask, home_wr_fp} <= '0;
+    end else if ((pop || !home_wr_valid) && (skid_valid || push)) begin
       {home_wr_addr, home_wr_chunk, home_wr_data, home_wr_mask, home_wr_fp} <= skid_valid ? skid_write : push_write;
     end
     if (push && home_wr_valid && (pop == skid_valid)) begin

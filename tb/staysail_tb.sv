@@ -204,6 +204,7 @@ module staysail_tb;
   longint last_reset_low;
   bit iso_sampled;
   bit clamped;
+  bit home_unwritten;                     // no home write since rst_n
   logic [3:0] drain_req_history;
 
   // power-down and acknowledge bookkeeping
@@ -630,9 +631,17 @@ module staysail_tb;
     end
     if (checking && home_wr_valid && rst_history[2] && rst_history[3])
       fail("home_wr_valid in rst_n");
+    if (!rst_n) home_unwritten = 1'b1;
+    else if (home_wr_valid) home_unwritten = 1'b0;
+    if (checking && home_unwritten && rst_history[2:0] == 3'b000
+        && {home_wr_addr, home_wr_chunk, home_wr_data, home_wr_mask, home_wr_fp} != '0)
+      fail("home write fields not cleared by rst_n");
     if (checking && home_wr_valid && home_wr_ready) begin
       if (checking && $isunknown({home_wr_addr, home_wr_chunk, home_wr_data, home_wr_mask, home_wr_fp}))
         fail("home write with unknown bits");
+      for (int lane = 0; lane < LANES; lane++)
+        if (!home_wr_mask[lane] && home_wr_data[lane*WORD_BITS +: WORD_BITS] != '0)
+          fail($sformatf("home write lane %0d outside the mask is not zero", lane));
       if (tracing && home_wr_addr == trace_line)
         $display("trace %0d: home write chunk %0d mask %b fp %0d", cycle, home_wr_chunk, home_wr_mask, home_wr_fp);
       model.home_write(home_wr_addr, home_wr_chunk, home_wr_mask, home_wr_fp, home_wr_data, cycle);

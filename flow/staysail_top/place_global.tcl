@@ -1,6 +1,7 @@
 source flow/staysail_top/open.tcl
 source flow/common/checks.tcl
 source flow/common/reports.tcl
+source flow/staysail_top/clamps.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
@@ -32,7 +33,7 @@ proc clamp_site_free {occupied y x0 x1} {
 set row_dbu [expr {round(0.27 * $dbu)}]
 set clamps 0
 foreach inst [$block getInsts] {
-  if {![regexp {(^|\.)u_clamp_[a-z_]+\.gen_bit} [$inst getName]]} continue
+  if {![is_clamp $inst]} continue
   set net [[$inst findITerm A] getNet]
   set pin ""
   foreach iterm [$net getITerms] {
@@ -97,6 +98,24 @@ global_placement -density $::env(PLACE_DENSITY) -timing_driven
 
 # SCAN CHAINS
 source flow/common/scan_stitch.tcl
+
+# Each top chain leaves through an AND with scan_mode, so that its last flop, which no reset clears, does not
+# show at scan_out in functional mode.
+set gate_master [[ord::get_db] findMaster $::env(SCAN_OUT_GATE)]
+set mode_net [[$block findBTerm scan_mode] getNet]
+for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  set chain_end [$port getNet]
+  set gate [odb::dbInst_create $block $gate_master scan_out_gate_$chain]
+  set gated [odb::dbNet_create $block scan_out_gated_$chain]
+  $port connect $gated
+  [$gate findITerm A] connect $chain_end
+  [$gate findITerm B] connect $mode_net
+  [$gate findITerm Y] connect $gated
+  set box [$port getBBox]
+  $gate setLocation [$box xMin] [expr {[$box yMax] + $dbu}]
+  $gate setPlacementStatus PLACED
+}
 global_connect
 
 # CHECKS
