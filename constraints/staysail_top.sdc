@@ -89,8 +89,13 @@ set_output_delay {*}$outside -min 0 [get_ports scan_out[*]]
 # RESETS
 # Both resets assert asynchronously and are released through two-stage synchronizers, in the top and inside each
 # partition, so they have no hold check. Their delay to the synchronizers and, in shift, to every register is
-# bounded by one period from the pin. The zero input delay counts from the clock pin, not from the mean arrival,
-# because a reference pin would move the launch some 700 ps into that period.
-set_input_delay -clock clk 0 [get_ports {rst_n vdds_rst_n}]
-set_max_delay -ignore_clock_latency $period -from [get_ports {rst_n vdds_rst_n}]
+# bounded by one period from the pin. The zero input delay counts from the mean clock arrival like every other
+# port's, so the bound adds that arrival back, the slow corner's in a session with two.
+set_input_delay {*}$outside 0 [get_ports {rst_n vdds_rst_n}]
+if {[info exists ::corners] && [llength $::corners] > 1} {
+  set reset_arrival [mean_clock_arrival clk [lindex $::corners 0]]
+} else {
+  set reset_arrival [mean_clock_arrival clk]
+}
+set_max_delay -ignore_clock_latency [expr {$period + $reset_arrival}] -from [get_ports {rst_n vdds_rst_n}]
 set_false_path -hold -from [get_ports {rst_n vdds_rst_n}]

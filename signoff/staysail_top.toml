@@ -77,7 +77,7 @@ output_ns = [0.0, 5.0]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4
 
-# The clock and the resets are driven like every other input. The asynchronous resets count from the clock pin.
+# The clock and the resets are driven like every other input.
 [[timing.port]]
 name = "clk"
 driver = "BUFx2_ASAP7_75t_L"
@@ -86,7 +86,6 @@ driver = "BUFx2_ASAP7_75t_L"
 name = "*rst_n"
 input_ns = [0.0, 0.0]
 driver = "BUFx2_ASAP7_75t_L"
-against = "pin"
 
 # SCAN
 [[inserted]]
