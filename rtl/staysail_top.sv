@@ -299,8 +299,9 @@ module staysail_top
 
   // CLAMPS
   for (genvar p = 0; p < PARTS; p++) begin : gen_clamp
-    logic [SPINE_BITS-1:0] spine_raw;
-    logic [SPINE_BITS-1:0] spine_out;
+    logic [SPINE_BITS-1:0]  spine_raw;
+    logic [SPINE_BITS-1:0]  spine_out;
+    logic [SCAN_CHAINS-1:0] chain_out;
 
     staysail_clamp_high #(
       .WIDTH (2)
@@ -334,7 +335,10 @@ module staysail_top
     assign {hrq_valid[p], hrq_slot[p], fnc_req[p],
             drn_valid[p], drn_beat[p],
             smp_valid[p], smp_line[p], smp_hit[p], smp_slot[p],
-            busy[p], scan_out[SCAN_CHAINS*(p+1) +: SCAN_CHAINS]} = spine_out;
+            busy[p], chain_out} = spine_out;
+
+    // The chains end on flops without reset, so scan_out shows them only in scan mode.
+    assign scan_out[SCAN_CHAINS*(p+1) +: SCAN_CHAINS] = chain_out & {SCAN_CHAINS{scan_mode}};
   end
 
   staysail_clamp_low #(

@@ -623,6 +623,8 @@ module staysail_tb;
       fail("a control output of the top is unknown");
     if (checking && clamped && $isunknown({home_wr_addr, home_wr_chunk, home_wr_data, home_wr_mask, home_wr_fp, scan_out}))
       fail("an output of the top is unknown while clamped");
+    if (checking && !scan_mode && scan_out !== '0)
+      fail("scan_out is not 0 outside scan mode");
 
     // home acknowledges, then writes
     if (home_ack) begin

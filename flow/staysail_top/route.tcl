@@ -8,11 +8,13 @@ set_propagated_clock [all_clocks]
 
 # GLOBAL ROUTE
 # The partitions keep M1 to M6 to themselves, so the top's wires over them run on M7 and around them in the
-# strips, the spine and the channels.
+# strips, the spine and the channels. The tree was built for M5 wires. On M2 and M3, with about twice
+# the resistance, its long root nets took up to 250 ps more (top-r19), so clock nets start at M4. The
+# router's resistance-aware assignment puts the other long nets on the upper layers as well.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-  -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  -clock M4-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
-global_route -congestion_report_file $reports/6_congestion.rpt -verbose
+global_route -congestion_report_file $reports/6_congestion.rpt -verbose -resistance_aware
 estimate_parasitics -global_routing
 report_stage 6_1_before_repair
 
