@@ -66,7 +66,7 @@ port                    dir    width  meaning
 ``scan_en``             in     1      shift enable, opens every clock gate
 ``scan_mode``           in     1      test mode: reset synchronizers and isolation bypassed
 ``scan_in``             in     36     chain inputs, 0 to 3 the top, 4+4p to 7+4p partition p
-``scan_out``            out    36     chain outputs, same numbering; 0 to 3 are 0 unless ``scan_mode``
+``scan_out``            out    36     chain outputs, same numbering, 0 unless ``scan_mode``
 ======================  =====  =====  ==========================================================
 
 Requests

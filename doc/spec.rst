@@ -420,7 +420,7 @@ Scan
 Each level has four scan chains, 36 in all, and no chain crosses a domain.
 ``scan_in`` and ``scan_out`` bits 0 to 3 are the top's chains, and bits 4+4p to 7+4p are partition p's.
 The chains are stitched in layout.
-Each of the top's chains leaves through an AND with ``scan_mode``, so ``scan_out`` bits 0 to 3 are 0 in functional mode.
+The chains end on flops without reset, so every ``scan_out`` bit leaves the top through an AND with ``scan_mode`` and is 0 in functional mode.
 ``scan_mode`` bypasses the reset synchronizers, holds the top's gates open and holds isolation off inside the top.
 Shift runs ``clk`` at 10 ns.
 
