@@ -26,3 +26,9 @@ top-r15,4631021,staysail_top,4_place,-5.3,-21.7,6.8,,,4321.9,32575
 top-r16,191fe57,staysail_top,5_cts_setup_repair,-81.8,-80777.7,-112.1,,,,
 top-r19,d515db1,staysail_top,5_cts,-62.0,-63011.0,-13.2,,,4547.1,34453
 part-r9,9eb9433,staysail_part,6_final,20.7,0.0,2.2,0,0,3698.6,27634
+top-r19,efb406c,staysail_top,6_1_before_repair,-583.7,-1170885.0,-274.4,0,,4547.1,34453
+top-r20,efb406c,staysail_top,4_place,7.2,0.0,11.3,,,4371.2,33514
+top-r20,efb406c,staysail_top,5_before_repair,-255.8,-95200.8,-57.2,,,4458.6,34041
+top-r21,b017d12,staysail_top,4_place,6.7,0.0,10.1,,,4368.6,33367
+top-r21,b017d12,staysail_top,5_before_repair,-252.1,-62639.6,-53.2,,,4460.7,33966
+top-r21,b017d12,staysail_top,5_cts,-68.2,-55143.0,9.7,,,4594.4,35264
