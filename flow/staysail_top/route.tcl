@@ -14,7 +14,15 @@ set_propagated_clock [all_clocks]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock M4-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
-global_route -congestion_report_file $reports/6_congestion.rpt -verbose -resistance_aware
+
+# The spine's vertical layers are its bottleneck: 561 nets cross its middle on about 770 tracks. M5 and M7,
+# which no cell pin reaches, are not held back, and M3 by half as much. What overflow is left after 30 rounds
+# goes on to the detailed router (top-r21 stopped at 281 gcell edges after 100 rounds).
+set_global_routing_layer_adjustment M3 [expr {$::env(ROUTING_ADJUSTMENT) / 2}]
+set_global_routing_layer_adjustment M5 0.0
+set_global_routing_layer_adjustment M7 0.0
+global_route -congestion_report_file $reports/6_congestion.rpt -verbose -resistance_aware \
+  -congestion_iterations 30 -allow_congestion
 estimate_parasitics -global_routing
 report_stage 6_1_before_repair
 
@@ -33,7 +41,7 @@ set_thread_count $::env(THREADS)
 global_connect
 join_filter_fence
 legalize_with_clamps
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
 report_stage 6_1_global_route
 write_db $results/6_1_global_route.odb
