@@ -37,6 +37,7 @@ reset              minimum length  notes
 =================  ==============  =============================================================
 
 Both are asserted low, may assert at any time and are released through two-stage synchronizers inside the block.
+Inside the block each reset reaches its synchronizers within one clock period of the pin, so a release needs no alignment with ``clk``.
 They can be asserted alone or together.
 Partials held in the block at either reset are discarded, so a reset in mid-kernel loses the atomics that the block had accepted.
 After either reset ends, a request can transfer in the first cycle and is decided normally.

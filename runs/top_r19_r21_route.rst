@@ -73,3 +73,27 @@ tree, after repair              -68.2 ps    +9.7 ps     35,264
 
 Hold repair after the tree stalled again at the drain request's scan input (-8.98 ps from 840 passes on) and
 went on until its buffer cap, although the pin's setup slack is about 790 ps. The cause was not found.
+
+Route of top-r21
+----------------
+
+The first route of top-r21 (commit b017d12, every layer held back by 10%) stopped with ``GRT-0116`` after 100
+rounds, 281 gcell edges over, nearly all on the spine's M3, M5 and M7. A probe of five rounds gave 746. The
+route stage now holds back M3 by 5% and M5 and M7 not at all, since no cell pin lies on them, and lets what
+overflow is left after 30 rounds go on to the detailed router. At commit e3c4ed1 the global route then ended
+with no overflow after ten rounds::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M3              962062        226457           23.54%             0 /  0 /  0
+    M5              757903        117732           15.53%             0 /  0 /  0
+    M7              503060         74929           14.89%             0 /  0 /  0
+
+==================================  ==========  ============  ==========  ========
+top-r21, global route (e3c4ed1)     setup, SS   TNS           hold, FF    cells
+==================================  ==========  ============  ==========  ========
+before repair                       -86.7 ps    -6,599.9 ps   +0.8 ps     35,264
+after repair                        -31.5 ps    -93.7 ps      +5.8 ps     35,270
+==================================  ==========  ============  ==========  ========
+
+Detailed routing left 24,770 violations after its first pass, 2,533 after four and 1,136 after ten, at about
+five minutes a pass on eight threads. The largest share lies on M3 (shorts, spacing and end-of-line rules).

@@ -4,11 +4,12 @@ patience = 4
 
 [vars]
 part_views = "build/staysail_part/views"
+top_results = "build/staysail_top"
 
 [files]
-synth = "build/staysail_top/1_synth.v"
-odb = "build/staysail_top/6_final.odb"
-gds = "build/staysail_top/6_final.gds"
+synth = "$top_results/1_synth.v"
+odb = "$top_results/6_final.odb"
+gds = "$top_results/6_final.gds"
 
 # HARDENED PARTITION AND ITS MEMORY
 [[macro]]

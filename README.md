@@ -11,29 +11,29 @@ The placed top (left: eight partitions in two columns, the spine between them, t
 
 ## Targets and results
 
-The design is **not signed off**. The partition has SIGNOFF PASS from `signoff` (run part-r9, recorded at commit 9eb9433). The top has a balanced clock tree with bounded repair after it (top-r19). Its first global route needed all 50 of the router's extra iterations against overflow and had not ended when this state was recorded, so its routing, GDS, sign-off run and the project's own checks on the routed top are open (`signoff/pending`). Figures name the run in `runs/runs.csv` and its commit.
+The design is **not signed off**. The partition has SIGNOFF PASS from `signoff` (run part-r9, recorded at commit 9eb9433). The top has its tree, repair and a global route with no overflow (top-r21, commit e3c4ed1). Its detailed route was still running when this state was recorded, so the top's GDS, its whole sign-off run in `func`, `func_iso` and `shift`, and the project's own checks on the routed top are open (`signoff/pending`). Figures name the run in `runs/runs.csv` and its commit.
 Register-file figures rest on a typical-only view with a 10% derate and are estimates.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | clock at SS, partition | 1.0 GHz, setup slack >= 0 | +20.7 ps, routed, sign-off `slack` passes at SS, TT, FF in `func` and `shift` | part-r9, 9eb9433 |
 | hold at FF, partition | >= 0 with 8 ps uncertainty | +2.2 ps (sign-off) | part-r9, 9eb9433 |
-| clock at SS, top | 1.0 GHz | -62.0 ps after the tree and bounded repair (flow figure, placement parasitics); -226.5 ps before repair | top-r19, d515db1 |
-| hold at FF, top | >= 0 | -13.2 ps after bounded hold repair (flow figure); -73.0 ps before | top-r19, d515db1 |
-| throughput | 32 word updates per cycle | 32.000 (`bench_word_updates_per_cycle`, run `test=workload`) | part-r9 bench, 9eb9433 |
-| decision latency | at most 3 cycles | exactly 3, asserted on every decision in all 12 bench runs | CI bench, dd8402f |
-| same-word integer updates | one per cycle | no stall, asserted in `test=mixed_kind` | CI bench, dd8402f |
-| coverage | 90% of lines and branches | top 700 of 701 lines and 302 of 303 branches, partition all (sign-off `coverage`, in CI) | CI, 191fe57 |
-| mutants | 26 of 30 and 14 of 20 | top 29 of 30 and 15 of 20, partition 29 of 30 and 19 of 20 | CI, 191fe57 |
-| SLVT share | at most 32% of cells | partition 1.80%, placed top 2.91%, all copies together 1.94% (`make own-slvt`) | part-r9, top-r12; own check at 61e05b7 |
+| clock at SS, top | 1.0 GHz | -31.5 ps (TNS -93.7 ps) after repair on global-route parasitics (flow figure); -68.2 ps after the tree | top-r21, e3c4ed1 |
+| hold at FF, top | >= 0 | +5.8 ps after repair on global-route parasitics (flow figure) | top-r21, e3c4ed1 |
+| throughput | 32 word updates per cycle | 32.000 (`bench_word_updates_per_cycle`, run `test=workload`) | CI bench, e3c4ed1 |
+| decision latency | at most 3 cycles | exactly 3, asserted on every decision in all 12 bench runs | CI bench, e3c4ed1 |
+| same-word integer updates | one per cycle | no stall, asserted in `test=mixed_kind` | CI bench, e3c4ed1 |
+| coverage | 90% of lines and branches | top 708 of 709 lines and 307 of 308 branches, partition all (sign-off `coverage`, in CI) | CI, e3c4ed1 |
+| mutants | 26 of 30 and 14 of 20 | top 29 of 30 and 15 of 20, partition 29 of 30 and 19 of 20 | CI, e3c4ed1 |
+| SLVT share | at most 32% of cells | partition 1.80%, top 5.3% after repair at global route (flow figure) | part-r9; top-r21, e3c4ed1 |
 | partition utilization | 53% | 52.99% at floorplan, 56.71% after routing (`make own-utilization`) | part-r9, 61e05b7 |
 | channels and spine | at most 12 um | spine 12.00 um, channels 4.00 um, strips 6.00 um on the placed top (`make own-utilization`) | top-r12; own check at 61e05b7 |
 | static IR drop, partition share | 0.4% of 0.7 V | 0.279% on VDDS (worst node of sign-off's `ir` output), map in `doc/ir_part_VDDS.png` | part-r8 and part-r9, 9eb9433 |
 | static IR drop, top share | 2.0% | not run yet (needs the top's sign-off run) | |
-| idle power | at most 15% of full load | 0.48% (0.657 mW of 136.6 mW standard-cell power) on the placed top's netlist, without the top's clock tree | own check on top-r13 placement, bea8f7d |
-| sequencing simulation | no unknown top output, no accept while VDDS is off | **fails**: no accept and no unknown control output, but data lanes outside the write mask and the top's `scan_out` are unknown | own check on top-r13 placement, 9dc6f4e |
+| idle power | at most 15% of full load | 0.48% (0.657 mW of 136.6 mW standard-cell power) on an earlier placed top's netlist, without the top's clock tree | own check on top-r13 placement, bea8f7d |
+| sequencing simulation | no unknown top output, no accept while VDDS is off | passes: no accept and no unknown output while VDDS is off, no unknown output at all after the first reset, 1,004 of 1,004 home writes replayed against the model | own check on top-r21 placement, b017d12 |
 | size, partition | 25,000 instances planned | 27,634 cells after routing (25,319 at synthesis) | part-r9, 9eb9433 |
-| size, top | 16,000 instances planned | 34,453 cells after the tree and repair (**twice the estimate**, see below) | top-r19, d515db1 |
+| size, top | 16,000 instances planned | 35,270 cells after repair at global route (**twice the estimate**, see below) | top-r21, e3c4ed1 |
 
 ## What is closed and what is open
 
@@ -42,18 +42,17 @@ Closed:
 - Specification (`doc/spec.rst`), interface (`doc/interface.rst`), design review (`doc/design_review.rst`), integration notes (`doc/integration.rst`, with the power intent and the hand-off views), model notes (`doc/models.rst`).
 - Murphi models of the protocol and of the partition pipeline, with twelve variants that each show one rule to be needed (`make model`, outside CI).
 - Full RTL of both levels, the reference model and the self-checking bench (12 runs, all passing), coverage and mutants above their bars at both levels, judged in CI.
+- RTL freeze, at commit b017d12. The last changes zero the home write lanes outside the mask, clear the home port on `rst_n` and gate every `scan_out` bit with `scan_mode`. With them the sequencing simulation passes on the placed top's netlist (top-r21).
 - Partition flow to GDS, with SIGNOFF PASS on its whole run (part-r9, 27 checks) and its hand-off views (`make handoff-part`).
-- UPF for both domains (`upf/`), with the clamps named as the cells that the RTL places.
+- UPF for both domains (`upf/`), with the clamps named as the cells that the RTL places. `make own-upf` passes on top-r20's placed database.
 - The project's own checks, each with a case that shows that it can fail, run by `make signoff`: flat timing across both levels, scan shift through all 36 chains, four-state reset, VDDS-off sequencing, idle power, SLVT share, utilization and channel widths, IR maps and the UPF check. Their run records are in `runs/own_*.rst`.
-- Top clock tree: root sinks balanced to within 40 ps of each other (top-r15), the drain request taken ahead of its gate, clamps fixed beside their partition pins.
+- Top clock tree and global route: root sinks balanced, clamps fixed beside their partition pins, clock nets routed from M4 with resistance-aware layer assignment, and a global route with no overflow (`runs/top_r19_r21_route.rst`).
 
 Open:
 
-- Top: setup and hold closure after the tree, routing (global route overflows at the first try, top-r19), GDS and the sign-off run in `func`, `func_iso` and `shift`. The clock's mean arrival is about 760 ps at SS, so the 5% derates cost port paths and gate enables about 75 ps (`runs/top_r12_r19_clock_tree.rst`).
-- The own checks have run on the placed top only. On the routed top they wait for its sign-off outputs.
-- `make own-sequencing` fails: data lanes outside the home write mask, the home write address before the first write, and the top's `scan_out` (its chains end on data flops without reset) are unknown in functional mode. Clearing them needs an RTL change, so RTL freeze is not declared.
-- `make own-upf` fails on the placed databases of top-r13 and earlier (partition outputs buffered ahead of their clamps). Top-r15 fixes the clamps in place; the check has not run on it yet.
-- The reset budget in `constraints/staysail_top.sdc` counts the reset ports from the mean clock arrival, which leaves the partitions' reset path about 290 ps short in flat timing.
+- Top: detailed routing, GDS and the sign-off run in `func`, `func_iso` and `shift`. The detailed route of top-r21 had 1,136 violations left after ten passes when this state was recorded. Setup at SS is about 30 ps short after repair on global-route parasitics.
+- The own checks on the routed top wait for its sign-off outputs. On top-r21's placed netlist, scan shift, four-state reset and sequencing pass. Flat timing on top-r21's repaired tree (placement parasitics, development inputs) reads -86.3 ps at SS inside the top and +70.7 ps across the boundary, so the partitions' reset path no longer fails it.
+- The spine is the top's routing bottleneck: it holds about half of the top's cells, and 561 nets cross its middle on about 770 vertical tracks.
 - The top is twice its planned size. Most of it is the counting filter (two banks of 256 four-bit counters, about 2,100 flops and their update logic), the table master and the merge chain. The size check still passes (the `cells` setting of 32,000 allows 48,000).
 
 ## Building
