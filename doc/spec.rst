@@ -639,10 +639,10 @@ run                 covers
 ``idle``            2,000 cycles with VDDS on and no request: ready stays high and nothing is decided or written
 ==================  ===========================================================================
 
-Sign-off's coverage check reaches 700 of 701 lines and 302 of 303 branches of the top's RTL, and every line and branch of the partition's.
+Sign-off's coverage check reaches 708 of 709 lines and 307 of 308 branches of the top's RTL, and every line and branch of the partition's.
 The one miss is the empty default arm of the table master's command case, which no input reaches because the drain engine sends only ``drain``, ``free`` and ``restore``.
-Sign-off's mutant draw at both levels passes its bars (top 29 of 30 and 15 of 20, partition 29 of 30 and 19 of 20, at the bench of commit 20d423f).
-The survivors that are left change no port behaviour that the top can show:
+Sign-off's mutant draw at both levels passes its bars (top 29 of 30 and 15 of 20, partition 29 of 30 and 19 of 20, at commits 20d423f and e3c4ed1).
+The survivors of both draws change no port behaviour that the top can show:
 
 * Clock-gate and busy enables stuck at 1 (a lane gate, a merge-stage gate, two terms of ``busy_next``) and the register-file read enable stuck at 1 while idle. They only cost power.
 * ``drn_valid`` stuck at 1 in the drain buffer's pop condition. The changed branch writes 0 into registers that are already 0, so the mutant is equivalent.
