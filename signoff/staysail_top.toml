@@ -97,6 +97,13 @@ reason = "the top's flops are swapped to scan flops after synthesis and its four
 
 # RESETS
 [[crossing]]
+scheme = "other"
+from = ["vdds_rst_n"]
+to = ["u_part*"]
+modes = ["func", "func_iso"]
+reason = "each partition releases its rst_n through a two-stage synchronizer of its own, which the partition's sign-off checks"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n", "vdds_rst_n"]
 modes = ["func", "func_iso"]
