@@ -603,6 +603,7 @@ Verification
 ------------
 
 The specification and a SystemVerilog reference model come before the RTL.
+The RTL was frozen at commit b017d12, and later changes are made as ECOs on the frozen design.
 Two Murphi models, checked with rumur by ``make model``, cover the protocol between the table master, drain engine, partitions and home bank, and one partition lane cycle by cycle.
 Their sizes, what they leave out and their counterexamples are given in *Protocol and pipeline models*.
 The rules that the models made us decide are part of this specification:

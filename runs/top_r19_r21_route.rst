@@ -95,5 +95,36 @@ before repair                       -86.7 ps    -6,599.9 ps   +0.8 ps     35,264
 after repair                        -31.5 ps    -93.7 ps      +5.8 ps     35,270
 ==================================  ==========  ============  ==========  ========
 
-Detailed routing left 24,770 violations after its first pass, 2,533 after four and 1,136 after ten, at about
-five minutes a pass on eight threads. The largest share lies on M3 (shorts, spacing and end-of-line rules).
+Detailed routing left 24,770 violations after its first pass, 2,533 after four, 1,136 after ten and 251 after
+fifteen, at five to nine minutes a pass on eight threads. Of the last 251, 142 lie on M3 (shorts, spacing and
+end-of-line rules). The route had not converged when this record was written, so there is no routed database,
+GDS or sign-off run of the top yet. A second route bounded to four passes, for a development sign-off run, was
+started beside it from the same global route and stopped, because on the seven remaining cores its first pass
+alone took over twenty minutes.
+
+Checks on the netlist after repair at global route
+--------------------------------------------------
+
+Detailed routing changes no cell but fill, so the netlist of ``6_1_global_route.odb`` stands for the final one
+in the checks that need no parasitics. ``signoff`` ran its logic checks on it (``--only
+lock,size,equiv,rtl,structure,crossings`` with ``-D top_results`` naming a folder that holds that database
+and the synthesized netlist). Crossings first failed::
+
+    fail reset/rst_n: vdds_rst_n reaches u_part0.rst_n, which is no flip-flop, ... and 5 more
+
+Each partition releases ``rst_n`` through a two-stage synchronizer of its own, which the partition's sign-off
+checks, so the top's configuration now lists ``vdds_rst_n`` into the partitions as scheme ``other`` with that
+reason. Then size, structure, equiv, rtl and crossings pass (30,763 cells at synthesis).
+
+=======================  ==========================================================================
+own check                result on top-r21's netlist after repair at global route
+=======================  ==========================================================================
+sequencing               passes: 0 unknown outputs, 0 accepts with VDDS off, 1,004 home writes replayed
+scan shift               passes: 36 chains, 47,126 bits at each of two seeds
+four-state reset         passes: 34 top outputs known from cycle 73, 80 partition outputs from cycle 10
+UPF                      passes: 1,565 clamps traced, 16 isolation flops, 0 failed
+=======================  ==========================================================================
+
+Flat timing ran on top-r21's repaired tree with placement parasitics (development inputs, SS sessions only):
+-86.3 ps inside the top and +70.7 ps across the boundary, where the earlier development run had read -289.8 ps on the
+partitions' reset path. The TT and FF sessions were stopped to free the cores for the route.

@@ -5,13 +5,13 @@ Eight partitions (`staysail_part`, `u_part0` to `u_part7`) on the switched rail 
 The top (`staysail_top`, on VDD) samples the traffic into a counting filter, installs and evicts hot lines in all eight copies, drains the partials to the home bank as masked reduce-add writes, and clamps the partitions' outputs while VDDS is off.
 The design has 16 hot lines per partition (`HOT_LINES`, on `fakeregfile_64x64`), 32 register files in all.
 
-<img src="doc/layout_top.png" height="300" alt="placed top"> <img src="doc/layout_part.png" height="300" alt="routed partition">
+<img src="doc/layout_top.png" height="300" alt="top after repair on its global route"> <img src="doc/layout_part.png" height="300" alt="routed partition">
 
-The placed top (left: eight partitions in two columns, the spine between them, the south band below; run top-r8) and the routed partition (right: the four register files in the middle third, M5 and M6 shown; run part-r9). Pictures made by `make pictures`.
+The top after repair on its global route (left: eight partitions in two columns, the spine between them, the south band below; run top-r21) and the routed partition (right: the four register files in the middle third, M5 and M6 shown; run part-r9). Pictures made by `make pictures` (the top's with `PICTURE_STAGE=6_1_global_route`).
 
 ## Targets and results
 
-The design is **not signed off**. The partition has SIGNOFF PASS from `signoff` (run part-r9, recorded at commit 9eb9433). The top has its tree, repair and a global route with no overflow (top-r21, commit e3c4ed1). Its detailed route was still running when this state was recorded, so the top's GDS, its whole sign-off run in `func`, `func_iso` and `shift`, and the project's own checks on the routed top are open (`signoff/pending`). Figures name the run in `runs/runs.csv` and its commit.
+The design is **not signed off**. The partition has SIGNOFF PASS from `signoff` (run part-r9, recorded at commit 9eb9433). The top has its tree, repair and a global route with no overflow (top-r21, commit e3c4ed1). Its detailed route had not converged when this state was recorded (251 violations after 15 passes), so the top's GDS, its whole sign-off run in `func`, `func_iso` and `shift`, and the own checks that need its parasitics are open (`signoff/pending`). On the top's netlist after repair at global route, which detailed routing leaves unchanged but for fill, `signoff`'s logic checks (size, structure, equiv, rtl, crossings) pass, and so do the own sequencing, scan shift, four-state reset and UPF checks. Figures name the run in `runs/runs.csv` and its commit.
 Register-file figures rest on a typical-only view with a 10% derate and are estimates.
 
 | target | specification | measured | run, commit |
@@ -31,7 +31,7 @@ Register-file figures rest on a typical-only view with a 10% derate and are esti
 | static IR drop, partition share | 0.4% of 0.7 V | 0.279% on VDDS (worst node of sign-off's `ir` output), map in `doc/ir_part_VDDS.png` | part-r8 and part-r9, 9eb9433 |
 | static IR drop, top share | 2.0% | not run yet (needs the top's sign-off run) | |
 | idle power | at most 15% of full load | 0.48% (0.657 mW of 136.6 mW standard-cell power) on an earlier placed top's netlist, without the top's clock tree | own check on top-r13 placement, bea8f7d |
-| sequencing simulation | no unknown top output, no accept while VDDS is off | passes: no accept and no unknown output while VDDS is off, no unknown output at all after the first reset, 1,004 of 1,004 home writes replayed against the model | own check on top-r21 placement, b017d12 |
+| sequencing simulation | no unknown top output, no accept while VDDS is off | passes: no accept and no unknown output while VDDS is off, no unknown output at all after the first reset, 1,004 of 1,004 home writes replayed against the model | own check on top-r21's netlist after repair at global route, e3c4ed1 |
 | size, partition | 25,000 instances planned | 27,634 cells after routing (25,319 at synthesis) | part-r9, 9eb9433 |
 | size, top | 16,000 instances planned | 35,270 cells after repair at global route (**twice the estimate**, see below) | top-r21, e3c4ed1 |
 
@@ -42,16 +42,16 @@ Closed:
 - Specification (`doc/spec.rst`), interface (`doc/interface.rst`), design review (`doc/design_review.rst`), integration notes (`doc/integration.rst`, with the power intent and the hand-off views), model notes (`doc/models.rst`).
 - Murphi models of the protocol and of the partition pipeline, with twelve variants that each show one rule to be needed (`make model`, outside CI).
 - Full RTL of both levels, the reference model and the self-checking bench (12 runs, all passing), coverage and mutants above their bars at both levels, judged in CI.
-- RTL freeze, at commit b017d12. The last changes zero the home write lanes outside the mask, clear the home port on `rst_n` and gate every `scan_out` bit with `scan_mode`. With them the sequencing simulation passes on the placed top's netlist (top-r21).
+- RTL freeze, at commit b017d12. The last changes zero the home write lanes outside the mask, clear the home port on `rst_n` and gate every `scan_out` bit with `scan_mode`. With them the sequencing simulation passes, and `signoff`'s logic checks pass on the top's netlist (top-r21). Later changes go in as ECOs.
 - Partition flow to GDS, with SIGNOFF PASS on its whole run (part-r9, 27 checks) and its hand-off views (`make handoff-part`).
-- UPF for both domains (`upf/`), with the clamps named as the cells that the RTL places. `make own-upf` passes on top-r20's placed database.
+- UPF for both domains (`upf/`), with the clamps named as the cells that the RTL places. `make own-upf` passes on top-r21's database after repair at global route.
 - The project's own checks, each with a case that shows that it can fail, run by `make signoff`: flat timing across both levels, scan shift through all 36 chains, four-state reset, VDDS-off sequencing, idle power, SLVT share, utilization and channel widths, IR maps and the UPF check. Their run records are in `runs/own_*.rst`.
 - Top clock tree and global route: root sinks balanced, clamps fixed beside their partition pins, clock nets routed from M4 with resistance-aware layer assignment, and a global route with no overflow (`runs/top_r19_r21_route.rst`).
 
 Open:
 
-- Top: detailed routing, GDS and the sign-off run in `func`, `func_iso` and `shift`. The detailed route of top-r21 had 1,136 violations left after ten passes when this state was recorded. Setup at SS is about 30 ps short after repair on global-route parasitics.
-- The own checks on the routed top wait for its sign-off outputs. On top-r21's placed netlist, scan shift, four-state reset and sequencing pass. Flat timing on top-r21's repaired tree (placement parasitics, development inputs) reads -86.3 ps at SS inside the top and +70.7 ps across the boundary, so the partitions' reset path no longer fails it.
+- Top: detailed routing, GDS and the sign-off run in `func`, `func_iso` and `shift`. The detailed route of top-r21 went from 24,770 violations after its first pass to 251 after fifteen (142 of them on M3), and was still running when this state was recorded. Setup at SS is about 30 ps short after repair on global-route parasitics.
+- The own checks that need the routed top's parasitics (flat timing, idle power, IR maps) wait for its sign-off outputs. Flat timing on top-r21's repaired tree (placement parasitics, development inputs) reads -86.3 ps at SS inside the top and +70.7 ps across the boundary, so the partitions' reset path no longer fails it.
 - The spine is the top's routing bottleneck: it holds about half of the top's cells, and 561 nets cross its middle on about 770 vertical tracks.
 - The top is twice its planned size. Most of it is the counting filter (two banks of 256 four-bit counters, about 2,100 flops and their update logic), the table master and the merge chain. The size check still passes (the `cells` setting of 32,000 allows 48,000).
 
