@@ -99,25 +99,6 @@ $(TOP)/6_final.gds: $(TOP)/6_final.odb $(PART)/6_final.gds flow/common/gds.py
 	  -rd out=$(TOP)/6_final.tmp.gds -rd allow_empty='fakeregfile_.*' > $(TOP)/logs/6_gds.log
 	mv $(TOP)/6_final.tmp.gds $@
 
-# PARTIAL ROUTE
-# A development database with a bounded number of detailed-route passes from the full route's global route,
-# streamed beside it, for a first sign-off run (signoff run ... -D top_results=$(TOP_PARTIAL)).
-TOP_PARTIAL ?= $(BUILD)/staysail_top_partial
-DETAIL_ITERATIONS ?= 4
-.PHONY: top-route-partial
-top-route-partial:
-	@test -f $(TOP)/6_1_global_route.odb || { echo "no global route in $(TOP)"; exit 1; }
-	mkdir -p $(TOP_PARTIAL)/logs
-	cp $(TOP)/1_synth.v $(TOP_PARTIAL)/
-	env $(TOP_ENV) RESULTS=$(TOP_PARTIAL) INPUT_DB=$(TOP)/6_1_global_route.odb DETAIL_ITERATIONS=$(DETAIL_ITERATIONS) \
-	  taskset -c $(TOP_CPUS) openroad -no_init -no_splash -exit -threads $(call top_setting,THREADS) \
-	  -log $(TOP_PARTIAL)/logs/6_route.log flow/staysail_top/route_partial.tcl
-	klayout -zz -r flow/common/gds.py -rd tech=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
-	  -rd lefs="$$(echo $(KIT)/lef/asap7_tech_*.lef $(KIT)/lef/asap7sc7p5t_28_*.lef $(TOP_PARTITION_LEF))" \
-	  -rd layouts="$$(echo $(KIT)/gds/*.gds) $(PART)/6_final.gds" -rd top=staysail_top -rd in_def=$(TOP_PARTIAL)/6_final.def \
-	  -rd out=$(TOP_PARTIAL)/6_final.tmp.gds -rd allow_empty='fakeregfile_.*' > $(TOP_PARTIAL)/logs/6_gds.log
-	mv $(TOP_PARTIAL)/6_final.tmp.gds $(TOP_PARTIAL)/6_final.gds
-
 # SIGN-OFF
 # The whole run at this level reads the partition's views and needs the partition's own run to have passed.
 top-signoff: $(TOP)/6_final.gds $(TOP)/1_synth.v

@@ -55,6 +55,15 @@ own-scan-shift: $(NETSIM_SCAN)/cells_two_state.v
 	  && echo "own-scan-shift: PASS ($(TOP_NETLIST), $(PART_NETLIST))" \
 	  || { echo "own-scan-shift: FAIL ($(TOP_NETLIST), $(PART_NETLIST))"; exit 1; }
 
+# The trace must refuse the netlist case_NAME_top.v: (1) case_NAME
+define scan_trace_refuses
+	rm -rf $(NETSIM_SCAN)/$(1)
+	mkdir -p $(NETSIM_SCAN)/$(1)
+	! taskset -c $(NETSIM_SCAN_CORES) tclsh scripts/netsim/scan_chains.tcl $(NETSIM_SCAN)/$(1)_top.v \
+	  $(PART_NETLIST) $(NETSIM_SCAN)/$(1)/scan_chains.rpt $(NETSIM_SCAN)/$(1)/scan_chains.svh \
+	  > $(NETSIM_SCAN)/$(1)/trace.log 2>&1
+endef
+
 # A skipped flop must stop the trace, naming its chain, and so must a scan_out gate that no longer takes
 # scan_mode. A flop whose scan enable is tied low keeps the chain's structure, so the shift itself must catch it,
 # naming the chain.
@@ -62,20 +71,12 @@ own-scan-shift-case: $(NETSIM_SCAN)/cells_two_state.v
 	@mkdir -p $(NETSIM_SCAN)
 	@test -f $(TOP_NETLIST) || { echo "FAIL scan shift case: no top netlist $(TOP_NETLIST)"; exit 1; }
 	tclsh tests/cases/scan_skip_flop.tcl $(TOP_NETLIST) $(NETSIM_SCAN)/case_skip_top.v
-	rm -rf $(NETSIM_SCAN)/case_skip
-	mkdir -p $(NETSIM_SCAN)/case_skip
-	! taskset -c $(NETSIM_SCAN_CORES) tclsh scripts/netsim/scan_chains.tcl $(NETSIM_SCAN)/case_skip_top.v \
-	  $(PART_NETLIST) $(NETSIM_SCAN)/case_skip/scan_chains.rpt $(NETSIM_SCAN)/case_skip/scan_chains.svh \
-	  > $(NETSIM_SCAN)/case_skip/trace.log 2>&1
+	$(call scan_trace_refuses,case_skip)
 	grep -h '^FAIL' $(NETSIM_SCAN)/case_skip/scan_chains.rpt
 	grep -q '^FAIL chain [0-3]: scan flop .* but is not on it' $(NETSIM_SCAN)/case_skip/scan_chains.rpt
 	grep -q '^FAIL lengths add up to' $(NETSIM_SCAN)/case_skip/scan_chains.rpt
 	tclsh tests/cases/scan_gate_open.tcl $(TOP_NETLIST) $(NETSIM_SCAN)/case_gate_top.v
-	rm -rf $(NETSIM_SCAN)/case_gate
-	mkdir -p $(NETSIM_SCAN)/case_gate
-	! taskset -c $(NETSIM_SCAN_CORES) tclsh scripts/netsim/scan_chains.tcl $(NETSIM_SCAN)/case_gate_top.v \
-	  $(PART_NETLIST) $(NETSIM_SCAN)/case_gate/scan_chains.rpt $(NETSIM_SCAN)/case_gate/scan_chains.svh \
-	  > $(NETSIM_SCAN)/case_gate/trace.log 2>&1
+	$(call scan_trace_refuses,case_gate)
 	grep -q '^FAIL chain 0: passes through AND2' $(NETSIM_SCAN)/case_gate/scan_chains.rpt
 	tclsh tests/cases/scan_enable_low.tcl $(TOP_NETLIST) $(NETSIM_SCAN)/case_enable_top.v
 	$(call scan_shift,$(NETSIM_SCAN)/case_enable,$(NETSIM_SCAN)/case_enable_top.v)

@@ -99,8 +99,8 @@ Detailed routing left 24,770 violations after its first pass, 2,533 after four, 
 fifteen, at five to nine minutes a pass on eight threads. Of the last 251, 142 lie on M3 (shorts, spacing and
 end-of-line rules). The route had not converged when this record was written, so there is no routed database,
 GDS or sign-off run of the top yet. A second route bounded to four passes, for a development sign-off run, was
-started beside it from the same global route and stopped, because on the seven remaining cores its first pass
-alone took over twenty minutes.
+started beside it from the same global route (commit 304779e) and stopped, because on the seven remaining cores
+its first pass alone took over twenty minutes. Its make target was removed again.
 
 Checks on the netlist after repair at global route
 --------------------------------------------------

@@ -69,6 +69,16 @@ proc read_netlist {path} {
 }
 
 
+# The module that instantiates the partition: the top of a netlist read by read_netlist.
+proc partition_parent {modules path} {
+  dict for {name body} $modules {
+    dict for {instance entry} [dict get $body instances] {
+      if {[lindex $entry 0] eq "staysail_part"} { return $name }
+    }
+  }
+  error "$path instantiates no staysail_part"
+}
+
 # DRIVERS
 # A cell pin is an output when it is named as one in the kit (Y, QN, GCLK, H, L) or declared one in a module
 # of the netlists. Both procs read the global dict modules, which holds every module of the netlists read.

@@ -5,13 +5,7 @@ if {$target eq ""} { error "usage: scan_gate_open.tcl TOP_NETLIST TARGET" }
 source [file join [file dirname [info script]] .. .. scripts netsim cells_netlist.tcl]
 
 set modules [read_netlist $source]
-set top ""
-dict for {name body} $modules {
-  dict for {instance entry} [dict get $body instances] {
-    if {[lindex $entry 0] eq "staysail_part"} { set top $name }
-  }
-}
-if {$top eq ""} { error "$source instantiates no staysail_part" }
+set top [partition_parent $modules $source]
 set drivers [net_drivers $top]
 set instances [dict get $modules $top instances]
 
