@@ -123,6 +123,7 @@ sequencing               passes: 0 unknown outputs, 0 accepts with VDDS off, 1,0
 scan shift               passes: 36 chains, 47,126 bits at each of two seeds
 four-state reset         passes: 34 top outputs known from cycle 73, 80 partition outputs from cycle 10
 UPF                      passes: 1,565 clamps traced, 16 isolation flops, 0 failed
+idle power               passes: 1.518 mW idle against 134.8 mW at full load (1.13%), no top parasitics
 =======================  ==========================================================================
 
 Flat timing ran on top-r21's repaired tree with placement parasitics (development inputs, SS sessions only):

@@ -30,7 +30,7 @@ Register-file figures rest on a typical-only view with a 10% derate and are esti
 | channels and spine | at most 12 um | spine 12.00 um, channels 4.00 um, strips 6.00 um on the placed top (`make own-utilization`) | top-r12; own check at 61e05b7 |
 | static IR drop, partition share | 0.4% of 0.7 V | 0.279% on VDDS (worst node of sign-off's `ir` output), map in `doc/ir_part_VDDS.png` | part-r8 and part-r9, 9eb9433 |
 | static IR drop, top share | 2.0% | not run yet (needs the top's sign-off run) | |
-| idle power | at most 15% of full load | 0.48% (0.657 mW of 136.6 mW standard-cell power) on an earlier placed top's netlist, without the top's clock tree | own check on top-r13 placement, bea8f7d |
+| idle power | at most 15% of full load | 1.13% (1.518 mW of 134.8 mW standard-cell power) on top-r21's netlist after repair at global route, with its clock tree but no top parasitics | own check, 3a9c693 |
 | sequencing simulation | no unknown top output, no accept while VDDS is off | passes: no accept and no unknown output while VDDS is off, no unknown output at all after the first reset, 1,004 of 1,004 home writes replayed against the model | own check on top-r21's netlist after repair at global route, e3c4ed1 |
 | size, partition | 25,000 instances planned | 27,634 cells after routing (25,319 at synthesis) | part-r9, 9eb9433 |
 | size, top | 16,000 instances planned | 35,270 cells after repair at global route (**twice the estimate**, see below) | top-r21, e3c4ed1 |
