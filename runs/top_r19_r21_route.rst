@@ -106,7 +106,10 @@ Checks on the netlist after repair at global route
 --------------------------------------------------
 
 Detailed routing changes no cell but fill, so the netlist of ``6_1_global_route.odb`` stands for the final one
-in the checks that need no parasitics. ``signoff`` ran its logic checks on it (``--only
+in the checks that need no parasitics. The own checks read it through the targets for a placed top, for
+example ``make netsim-top-placed TOP_PLACED_DB=build/staysail_top/6_1_global_route.odb`` and then
+``make own-sequencing TOP_NETLIST=build/netsim_seq/top_placed.v``, and ``make own-upf`` reads the database
+itself. ``signoff`` ran its logic checks on it (``--only
 lock,size,equiv,rtl,structure,crossings`` with ``-D top_results`` naming a folder that holds that database
 and the synthesized netlist). Crossings first failed::
 

@@ -74,4 +74,5 @@ Tools the project needs: Yosys with `read_slang`, OpenROAD and OpenSTA, Verilato
 `.ci/run` installs what it needs and runs `make ci`.
 One tool fault is worked around in CI: `signoff`'s mutant runner once stopped with 'Text file busy' when it started a bench script that another of its threads still held open. CI repeats a bench-and-mutants step once for that message alone.
 Items that are not met yet stand in `signoff/pending`.
+`signoff run signoff/staysail_top.toml -D top_results=DIR` signs off the top's database, stream and synthesized netlist from another folder than `build/staysail_top`.
 The main sizes and margins are derived in `doc/spec.rst`, and each run that decided something has a record in `runs/`.
