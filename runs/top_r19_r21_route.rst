@@ -117,7 +117,8 @@ and the synthesized netlist). Crossings first failed::
 
 Each partition releases ``rst_n`` through a two-stage synchronizer of its own, which the partition's sign-off
 checks, so the top's configuration now lists ``vdds_rst_n`` into the partitions as scheme ``other`` with that
-reason. Then size, structure, equiv, rtl and crossings pass (30,763 cells at synthesis).
+reason. Then size, structure, equiv, rtl and crossings pass (30,763 cells at synthesis). On the same database
+the placement, grid and macro checks pass as well (cell area 4,595.3 um2 in a die of 90,135 um2).
 
 =======================  ==========================================================================
 own check                result on top-r21's netlist after repair at global route

@@ -11,7 +11,7 @@ The top after repair on its global route (left: eight partitions in two columns,
 
 ## Targets and results
 
-The design is **not signed off**. The partition has SIGNOFF PASS from `signoff` (run part-r9, recorded at commit 9eb9433). The top has its tree, repair and a global route with no overflow (top-r21, commit e3c4ed1). Its detailed route had not converged when this state was recorded (251 violations after 15 passes), so the top's GDS, its whole sign-off run in `func`, `func_iso` and `shift`, and the own checks that need its parasitics are open (`signoff/pending`). On the top's netlist after repair at global route, which detailed routing leaves unchanged but for fill, `signoff`'s logic checks (size, structure, equiv, rtl, crossings) pass, and so do the own sequencing, scan shift, four-state reset and UPF checks. Figures name the run in `runs/runs.csv` and its commit.
+The design is **not signed off**. The partition has SIGNOFF PASS from `signoff` (run part-r9, recorded at commit 9eb9433). The top has its tree, repair and a global route with no overflow (top-r21, commit e3c4ed1). Its detailed route had not converged when this state was recorded (251 violations after 15 passes), so the top's GDS, its whole sign-off run in `func`, `func_iso` and `shift`, and the own checks that need its parasitics are open (`signoff/pending`). On the top's netlist after repair at global route, which detailed routing leaves unchanged but for fill, `signoff`'s logic checks (size, structure, equiv, rtl, crossings) and its placement, grid and macro checks pass, and so do the own sequencing, scan shift, four-state reset, idle power and UPF checks. Figures name the run in `runs/runs.csv` and its commit.
 Register-file figures rest on a typical-only view with a 10% derate and are estimates.
 
 | target | specification | measured | run, commit |
