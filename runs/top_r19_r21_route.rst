@@ -130,6 +130,15 @@ UPF                      passes: 1,565 clamps traced, 16 isolation flops, 0 fail
 idle power               passes: 1.518 mW idle against 134.8 mW at full load (1.13%), no top parasitics
 =======================  ==========================================================================
 
-Flat timing ran on top-r21's repaired tree with placement parasitics (development inputs, SS sessions only):
--86.3 ps inside the top and +70.7 ps across the boundary, where the earlier development run had read -289.8 ps on the
-partitions' reset path. The TT and FF sessions were stopped to free the cores for the route.
+Flat timing ran on top-r21's repaired tree with placement parasitics and the partition of part-r9
+(development inputs, ``make own-flat-timing-placed``). Only setup at SS fails, inside the top. Across the
+boundary it reads +70.7 ps, where the earlier development run had read -289.8 ps on the partitions' reset path.
+
+==========  ==========  ===========  ==========  ===========
+corner      setup       setup,       hold        hold,
+                        boundary                 boundary
+==========  ==========  ===========  ==========  ===========
+SS, func    -86.3 ps    +70.7 ps
+TT, func    +25.5 ps    +212.2 ps    +8.4 ps     +8.4 ps
+FF, func                             +3.0 ps     +3.2 ps
+==========  ==========  ===========  ==========  ===========

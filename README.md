@@ -51,7 +51,7 @@ Closed:
 Open:
 
 - Top: detailed routing, GDS and the sign-off run in `func`, `func_iso` and `shift`. The detailed route of top-r21 went from 24,770 violations after its first pass to 251 after fifteen (142 of them on M3), and was still running when this state was recorded. Setup at SS is about 30 ps short after repair on global-route parasitics.
-- The own checks that need the routed top's parasitics (flat timing, idle power, IR maps) wait for its sign-off outputs. Flat timing on top-r21's repaired tree (placement parasitics, development inputs) reads -86.3 ps at SS inside the top and +70.7 ps across the boundary, so the partitions' reset path no longer fails it.
+- The own checks that need the routed top's parasitics (flat timing, idle power, IR maps) wait for its sign-off outputs. Flat timing on top-r21's repaired tree (placement parasitics, development inputs) fails only on setup at SS (-86.3 ps inside the top, +70.7 ps across the boundary, so the partitions' reset path no longer fails it); at TT it reads +25.5 ps setup and +8.4 ps hold, at FF +3.0 ps hold (+3.2 ps across the boundary).
 - The spine is the top's routing bottleneck: it holds about half of the top's cells, and 561 nets cross its middle on about 770 vertical tracks.
 - The top is twice its planned size. Most of it is the counting filter (two banks of 256 four-bit counters, about 2,100 flops and their update logic), the table master and the merge chain. The size check still passes (the `cells` setting of 32,000 allows 48,000).
 
