@@ -95,9 +95,10 @@ before repair                       -86.7 ps    -6,599.9 ps   +0.8 ps     35,264
 after repair                        -31.5 ps    -93.7 ps      +5.8 ps     35,270
 ==================================  ==========  ============  ==========  ========
 
-Detailed routing left 24,770 violations after its first pass, 2,533 after four, 1,136 after ten and 251 after
-fifteen, at five to nine minutes a pass on eight threads. Of the last 251, 142 lie on M3 (shorts, spacing and
-end-of-line rules). The route had not converged when this record was written, so there is no routed database,
+Detailed routing left 24,770 violations after its first pass, 2,533 after four, 1,136 after ten, 251 after
+fifteen and 236 after seventeen, at five to twenty minutes a pass on eight threads. Of the 251, 142 lay on M3
+(shorts, spacing and end-of-line rules). The eighteenth pass, a new rip-up, raised the count to 1,630, and the
+next left 589. The route had not converged when this record was written, so there is no routed database,
 GDS or sign-off run of the top yet. A second route bounded to four passes, for a development sign-off run, was
 started beside it from the same global route (commit 304779e) and stopped, because on the seven remaining cores
 its first pass alone took over twenty minutes. Its make target was removed again.

@@ -11,7 +11,7 @@ The top after repair on its global route (left: eight partitions in two columns,
 
 ## Targets and results
 
-The design is **not signed off**. The partition has SIGNOFF PASS from `signoff` (run part-r9, recorded at commit 9eb9433). The top has its tree, repair and a global route with no overflow (top-r21, commit e3c4ed1). Its detailed route had not converged when this state was recorded (251 violations after 15 passes), so the top's GDS, its whole sign-off run in `func`, `func_iso` and `shift`, and the own checks that need its parasitics are open (`signoff/pending`). On the top's netlist after repair at global route, which detailed routing leaves unchanged but for fill, `signoff`'s logic checks (size, structure, equiv, rtl, crossings) and its placement, grid and macro checks pass, and so do the own sequencing, scan shift, four-state reset, idle power and UPF checks. Figures name the run in `runs/runs.csv` and its commit.
+The design is **not signed off**. The partition has SIGNOFF PASS from `signoff` (run part-r9, recorded at commit 9eb9433). The top has its tree, repair and a global route with no overflow (top-r21, commit e3c4ed1). Its detailed route had not converged when this state was recorded (236 violations after 17 passes, 589 after a rip-up pass and one more), so the top's GDS, its whole sign-off run in `func`, `func_iso` and `shift`, and the own checks that need its parasitics are open (`signoff/pending`). On the top's netlist after repair at global route, which detailed routing leaves unchanged but for fill, `signoff`'s logic checks (size, structure, equiv, rtl, crossings) and its placement, grid and macro checks pass, and so do the own sequencing, scan shift, four-state reset, idle power and UPF checks. Figures name the run in `runs/runs.csv` and its commit.
 Register-file figures rest on a typical-only view with a 10% derate and are estimates.
 
 | target | specification | measured | run, commit |
@@ -50,7 +50,7 @@ Closed:
 
 Open:
 
-- Top: detailed routing, GDS and the sign-off run in `func`, `func_iso` and `shift`. The detailed route of top-r21 went from 24,770 violations after its first pass to 251 after fifteen (142 of them on M3), and was still running when this state was recorded. Setup at SS is about 30 ps short after repair on global-route parasitics.
+- Top: detailed routing, GDS and the sign-off run in `func`, `func_iso` and `shift`. The detailed route of top-r21 went from 24,770 violations after its first pass to 236 after seventeen (most of them on M3), back to 1,630 in the rip-up pass that followed and 589 after the next, and was still running when this state was recorded. Setup at SS is about 30 ps short after repair on global-route parasitics.
 - The own checks that need the routed top's parasitics (flat timing, idle power, IR maps) wait for its sign-off outputs. Flat timing on top-r21's repaired tree (placement parasitics, development inputs) fails only on setup at SS (-86.3 ps inside the top, +70.7 ps across the boundary, so the partitions' reset path no longer fails it); at TT it reads +25.5 ps setup and +8.4 ps hold, at FF +3.0 ps hold (+3.2 ps across the boundary).
 - The spine is the top's routing bottleneck: it holds about half of the top's cells, and 561 nets cross its middle on about 770 vertical tracks.
 - The top is twice its planned size. Most of it is the counting filter (two banks of 256 four-bit counters, about 2,100 flops and their update logic), the table master and the merge chain. The size check still passes (the `cells` setting of 32,000 allows 48,000).
