@@ -124,6 +124,20 @@ proc instance_pin {module instance pin} {
   return [lindex $nets 0]
 }
 
+# Back from NET of MODULE through buffers: {instance NAME} for the first other cell that drives it, or
+# {net NAME} where no cell does (a port). DRIVERS is what net_drivers gives for MODULE.
+proc through_buffers {module drivers net} {
+  global modules
+  while {[dict exists $drivers $net]} {
+    set instance [lindex [dict get $drivers $net] 0]
+    if {![regexp {^(BUF|HB)} [lindex [dict get $modules $module instances $instance] 0]]} {
+      return [list instance $instance]
+    }
+    set net [instance_pin $module $instance A]
+  }
+  return [list net $net]
+}
+
 # The net on bit BIT of a bus pin, whose nets the reader keeps with the MSB first.
 proc instance_bit {module instance pin bit} {
   global modules

@@ -50,18 +50,16 @@ dict for {instance entry} [dict get $modules $top_module instances] {
 }
 set part_instances [lsort -dictionary $part_instances]
 
-# The top input port that drives a net through buffers, or nothing.
-proc buffered_port {module net} {
+# The data pin of an AND2 whose other input comes from the scan_mode port through buffers, or nothing.
+proc scan_gate_data_pin {module instance} {
   global modules driver_map
-  while 1 {
-    if {[dict exists $modules $module ports $net]} {
-      return [expr {[lindex [dict get $modules $module ports $net] 0] eq "input" ? $net : ""}]
-    }
-    if {![dict exists $driver_map($module) $net]} { return "" }
-    lassign [dict get $driver_map($module) $net] instance pin
-    if {![regexp {^(BUF|HB)} [lindex [dict get $modules $module instances $instance] 0]]} { return "" }
-    set net [instance_pin $module $instance A]
+  if {![dict exists $modules $module ports scan_mode]
+      || [lindex [dict get $modules $module ports scan_mode] 0] ne "input"} { return "" }
+  foreach {pin other} {A B B A} {
+    set source [through_buffers $module $driver_map($module) [instance_pin $module $instance $pin]]
+    if {$source eq {net scan_mode}} { return $other }
   }
+  return ""
 }
 
 for {set chain 0} {$chain < $chains} {incr chain} {
@@ -106,11 +104,9 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     } elseif {[string match AND2* $cell] && [string match *u_clamp_* $instance]} {
       set net [instance_pin $module $instance A]
     } elseif {[string match AND2* $cell] && $module eq $top_module
-              && "scan_mode" in [list [buffered_port $module [instance_pin $module $instance A]] \
-                                      [buffered_port $module [instance_pin $module $instance B]]]} {
+              && [set data_pin [scan_gate_data_pin $module $instance]] ne ""} {
       # The gate that shows the chain at scan_out only in scan mode
-      set other [expr {[buffered_port $module [instance_pin $module $instance A]] eq "scan_mode" ? "B" : "A"}]
-      set net [instance_pin $module $instance $other]
+      set net [instance_pin $module $instance $data_pin]
     } elseif {$cell eq $part_module && [regexp {^scan_out\[(\d+)\]$} $pin -> bit]} {
       set module $part_module
       set path $instance

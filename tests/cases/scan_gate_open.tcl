@@ -10,20 +10,13 @@ set drivers [net_drivers $top]
 set instances [dict get $modules $top instances]
 
 # Back from the port through buffers to the gate, then find the pin that scan_mode reaches through buffers.
-proc through_buffers {net} {
-  global drivers instances top
-  while {[dict exists $drivers $net]} {
-    set instance [lindex [dict get $drivers $net] 0]
-    if {![regexp {^(BUF|HB)} [lindex [dict get $instances $instance] 0]]} { return $instance }
-    set net [instance_pin $top $instance A]
-  }
-  return $net
+lassign [through_buffers $top $drivers "scan_out\[0\]"] kind gate
+if {$kind ne "instance" || ![string match AND2* [lindex [dict get $instances $gate] 0]]} {
+  error "scan_out\[0\] is not driven by an AND2 gate"
 }
-set gate [through_buffers "scan_out\[0\]"]
-if {![string match AND2* [lindex [dict get $instances $gate] 0]]} { error "scan_out\[0\] is not driven by an AND2 gate" }
 foreach pin {A B} {
   set net [instance_pin $top $gate $pin]
-  if {[through_buffers $net] eq "scan_mode"} {
+  if {[through_buffers $top $drivers $net] eq {net scan_mode}} {
     write_text $target [reconnect_pin [read_text $source] $gate $pin $net 1'b1]
     puts "scan case: pin $pin of $gate tied high (was $net)"
     exit 0
