@@ -82,11 +82,19 @@ $(TOP)/5_cts.odb: $(TOP)/5_cts.hash
 	$(call top_log_check,$(TOP)/logs/5_cts_repair.log)
 
 # ROUTING
+# Global route with its repair, then detailed route and fill, each from the database of the one before.
 top-route: $(TOP)/6_final.odb
-$(TOP)/6_final.hash: $(TOP)/5_cts.odb flow/staysail_top/route.tcl flow/staysail_top/clamps.tcl $(TOP_COMMON) FORCE
+$(TOP)/6_1_global_route.hash: $(TOP)/5_cts.odb flow/staysail_top/route_global.tcl flow/staysail_top/clamps.tcl \
+  $(TOP_COMMON) FORCE
+	$(call content_hash,$(TOP_TOOLS))
+$(TOP)/6_1_global_route.odb: $(TOP)/6_1_global_route.hash
+	env INPUT_DB=$(TOP)/5_cts.odb $(TOP_OPENROAD) -log $(TOP)/logs/6_1_global_route.log flow/staysail_top/route_global.tcl
+	$(call top_log_check,$(TOP)/logs/6_1_global_route.log)
+
+$(TOP)/6_final.hash: $(TOP)/6_1_global_route.odb flow/staysail_top/route_detail.tcl $(TOP_COMMON) FORCE
 	$(call content_hash,$(TOP_TOOLS))
 $(TOP)/6_final.odb: $(TOP)/6_final.hash
-	env INPUT_DB=$(TOP)/5_cts.odb $(TOP_OPENROAD) -log $(TOP)/logs/6_route.log flow/staysail_top/route.tcl
+	env INPUT_DB=$(TOP)/6_1_global_route.odb $(TOP_OPENROAD) -log $(TOP)/logs/6_route.log flow/staysail_top/route_detail.tcl
 	$(call top_log_check,$(TOP)/logs/6_route.log)
 
 # LAYOUT STREAM

@@ -45,26 +45,3 @@ global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
 report_stage 6_1_global_route
 write_db $results/6_1_global_route.odb
-
-# DETAILED ROUTE
-detailed_route -output_drc $reports/6_route_drc.rpt -verbose 1
-write_db $results/6_2_detail_route.odb
-check_antennas -report_file $reports/6_antenna.rpt
-
-# FILL
-# Each Vt flavour in use needs fill of its own implant.
-set fill_cells {}
-foreach tag $::env(VT_TAGS) {
-  foreach cell $::env(FILL_CELLS) {
-    lappend fill_cells [regsub {_L$} $cell _$tag]
-  }
-}
-filler_placement $fill_cells
-global_connect
-check_supplies
-
-check_placement -verbose
-check_macros
-report_stage 6_final
-write_db $results/6_final.odb
-write_def $results/6_final.def

@@ -1,0 +1,37 @@
+source flow/staysail_top/open.tcl
+source flow/common/checks.tcl
+source flow/common/reports.tcl
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+
+# DETAILED ROUTE
+# From the global-route database, whose guides end at MAX_ROUTING_LAYER. On top-r21 the router went from
+# 24,770 violations to 236 in its first 17 passes (most on M3 in the spine, five to ten minutes a pass on
+# eight threads), and the rip-up pass that followed raised them to 1,630. It therefore stops after
+# that many passes; what is left stays in the database and in the report, and the sign-off run
+# counts it.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock M4-$::env(MAX_ROUTING_LAYER)
+set detailed_route_passes 17
+detailed_route -output_drc $reports/6_route_drc.rpt -verbose 1 -droute_end_iter $detailed_route_passes
+write_db $results/6_2_detail_route.odb
+check_antennas -report_file $reports/6_antenna.rpt
+
+# FILL
+# Each Vt flavour in use needs fill of its own implant.
+set fill_cells {}
+foreach tag $::env(VT_TAGS) {
+  foreach cell $::env(FILL_CELLS) {
+    lappend fill_cells [regsub {_L$} $cell _$tag]
+  }
+}
+filler_placement $fill_cells
+global_connect
+check_supplies
+
+check_placement -verbose
+check_macros
+report_stage 6_final
+write_db $results/6_final.odb
+write_def $results/6_final.def
