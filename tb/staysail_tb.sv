@@ -1320,6 +1320,23 @@ module staysail_tb;
       if (!sweep_results[i][4] || !sweep_results[i][5]) fail($sformatf("interval 2 and threshold 2 must install by the fourth add, sp%0d", i));
     end
 
+    // interval 128, the top bit of the register, with the sample counters cleared by vdds_rst_n
+    vdds_rst_n = 1'b0;
+    step(8);
+    vdds_rst_n = 1'b1;
+    wait_acks(200);
+    step(10);
+    configure(CFG_SAMPLE_INTERVAL, 32'd128);
+    configure(CFG_INSTALL_THRESHOLD, 32'd1);
+    install_sweep(1, 130);
+    for (int i = 0; i < PARTS; i++) begin
+      int early;
+      early = 0;
+      for (int k = 127; k >= 0; k--) if (sweep_results[i][k]) early = k + 1;
+      if (early != 0) fail($sformatf("interval 128 samples the 128th add first, so no earlier add can be accepted, sp%0d add %0d accepted", i, early));
+      if (!sweep_results[i][128] || !sweep_results[i][129]) fail($sformatf("interval 128 and threshold 1 must install on the 128th add, sp%0d", i));
+    end
+
     // every filter counter: 64 fresh lines at threshold 1, a full table at a time from an empty one
     configure(CFG_SAMPLE_INTERVAL, 32'd1);
     configure(CFG_INSTALL_THRESHOLD, 32'd1);
