@@ -80,3 +80,53 @@ What stays uncovered
 Coverage here is of lines and branches only. It says that the code ran, not that a check looked at the result,
 so the mutant figures are the better measure of the bench. Six mutants of the top and two of the partition
 survive.
+
+Surviving mutants
+-----------------
+
+We went through the eight survivors of the default draw again to find a bench check that each of them fails.
+None of them changes a port of the top.
+The bench cannot look inside the design instead, because sign-off's design check fails any reference into
+``dut`` (``bench/inside``) and the gate simulations run the same bench on netlists.
+So an assertion on a clock-gate enable or on a drain register is ruled out, and the survivors stay.
+
+=====  =======  =================================================  ===========================================
+draw   number   change                                             why no port of the top shows it
+=====  =======  =================================================  ===========================================
+top    6        lane 0 clock gate of ``u_part6``, enable at 1      the extra edges load lane registers that no
+                                                                   later cycle reads
+top    90       merge stage of row 2, ``left_valid`` stuck at 1    the stage's registers hold with no request,
+                in its clock enable                                so extra edges change nothing
+top    102      ``busy_next`` of ``u_part7`` stuck at 1            ``part_busy`` feeds only the partition's
+                                                                   clock gate in the top
+top    107      ``tbl_clear`` stuck at 1 in ``busy_next`` of       as 102
+                ``u_part5``
+top    105      ``drn_valid`` stuck at 1 in the pop condition      the branch writes 0 into registers that are
+                                                                   already 0
+top    109      read enable of a 64x64 macro in ``u_part6`` stuck  read data is used only in the cycle after a
+                at 1                                               read with the enable high
+part   27       constant 1 of the interval's zero test becomes     the top stores 1 when 0 is written, so the
+                129                                                partition never sees 0
+part   100      ``in_flight`` inverted in the next-mask logic      a beat never pops in its first cycle,
+                                                                   because the merge stage's grant is registered
+=====  =======  =================================================  ===========================================
+
+Survivors 6, 90, 102, 107 and 109 cost only power, in the idle window and under light traffic.
+Survivors 27 and 100 follow the partition's own port rules, which allow an interval of 0 and ``drn_ready`` in
+the first cycle of a beat, so a bench of the partition alone would reach them.
+
+One check came out of this.
+``config_ops`` had never set bit 7 of ``sample_interval``, so it now clears the sample counters with
+``vdds_rst_n``, writes an interval of 128 and a threshold of 1, and sends 130 adds 40 cycles apart to a fresh
+line from each subpartition.
+No add before the 128th may be accepted, and the 129th and 130th must be.
+It does not catch survivor 27, but with the zero test's constant changed to 128 instead it reports
+``interval 128 samples the 128th add first, so no earlier add can be accepted, sp0 add 2 accepted`` once for
+each subpartition.
+The 130 adds take about 5,400 cycles, and the run now simulates 20,557 cycles in 0.5 s.
+
+With the check in, ``--only bench,coverage,mutants`` passes at both levels.
+Every bench run passes, and coverage is 708 of 709 lines and 307 of 308 branches at the top and every line and
+branch of the partition.
+The draws catch 29 of 30 and 15 of 20 at the top and 29 of 30 and 19 of 20 in the partition, and the eight
+survivors are the ones in the table.
