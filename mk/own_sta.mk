@@ -97,7 +97,7 @@ own-flat-timing-case: $(STA_LIB)/SS/liberty.stamp
 # SLVT SHARE
 # The specification's limit is 32% of the standard-cell instances at each level and in all.
 STA_PART_DB ?= $(BUILD)/staysail_part/6_final.odb
-STA_TOP_DB ?= $(BUILD)/staysail_top/6_final.odb
+STA_TOP_DB ?= $(BUILD)/staysail_top/$(TOP_STAGE).odb
 STA_PART_FLOORPLAN_DB ?= $(BUILD)/staysail_part/2_floorplan.odb
 slvt_share = env PART_DB=$(STA_PART_DB) TOP_DB=$(STA_TOP_DB) LIMIT_PCT=32 $(1) $(STA_OPENROAD) scripts/sta/slvt_share.tcl
 
@@ -140,8 +140,9 @@ own-ir-maps: doc/ir_VDD.png doc/ir_VDDS.png doc/ir_part_VDDS.png
 doc/ir_VDD.png: scripts/sta/ir_map.py FORCE
 	$(call ir_map,$(TOP_OUT)/ir/VDD.voltage.csv,VDD,staysail_top VDD,$@,360)
 
+# At the top, VDDS reaches only the eight partitions, one terminal each, so its map has a square for each.
 doc/ir_VDDS.png: scripts/sta/ir_map.py FORCE
-	$(call ir_map,$(TOP_OUT)/ir/VDDS.voltage.csv,VDDS,staysail_top VDDS,$@,360)
+	$(call ir_map,$(TOP_OUT)/ir/VDDS.voltage.csv,VDDS,staysail_top VDDS,$@,360,-rd terminals=8 -rd step=97)
 
 doc/ir_part_VDDS.png: scripts/sta/ir_map.py FORCE
 	$(call ir_map,$(PART_OUT)/ir/VDDS.voltage.csv,VDDS,staysail_part VDDS,$@,480)
@@ -154,3 +155,6 @@ own-ir-maps-case:
 	! $(call ir_map,tests/cases/ir_cut.voltage.csv,VDDS,case,$(STA_CASE)/ir_cut.png,200,-rd report=tests/cases/ir_cut_report.txt) \
 	  > $(STA_CASE)/ir_cut.log 2>&1
 	grep '^IR MAP FAIL: VDDS: worst drop .* differs from .* in tests/cases/ir_cut_report.txt' $(STA_CASE)/ir_cut.log
+	! $(call ir_map,tests/cases/ir_partition_missing.voltage.csv,VDDS,case,$(STA_CASE)/ir_partition.png,200,-rd report=tests/cases/ir_partition_missing_report.txt -rd terminals=8 -rd step=97) \
+	  > $(STA_CASE)/ir_partition.log 2>&1
+	grep '^IR MAP FAIL: VDDS: tests/cases/ir_partition_missing.voltage.csv holds 7 terminals, not 8' $(STA_CASE)/ir_partition.log

@@ -1,5 +1,5 @@
 # klayout -zz -r scripts/sta/ir_map.py -rd voltages=NET.voltage.csv -rd net=VDDS -rd title="..." -rd png=OUT.png
-#   [-rd report=NET.log] [-rd supply=0.7] [-rd step=1.0] [-rd width=360]
+#   [-rd report=NET.log] [-rd supply=0.7] [-rd step=1.0] [-rd width=360] [-rd terminals=N]
 # Draws the static drop of one supply net over the die from sign-off's per-terminal voltages.
 import csv
 import math
@@ -58,21 +58,35 @@ if os.path.isfile(log):
         fail(f"worst drop {worst[2] * 1e3:.3f} mV in {voltages} differs from {logged * 1e3:.3f} mV in {log}")
 else:
     fail(f"missing file {log}")
-if len(points) < 100:
+# A net that reaches only hardened blocks has one terminal in each, and their number is given.
+if "terminals" in globals():
+    if len(points) != int(terminals):
+        fail(f"{voltages} holds {len(points)} terminals, not {terminals}")
+elif len(points) < 100:
     fail(f"{voltages} holds {len(points)} terminals, too few for a die")
 
 # GRID
-# Each square of the grid shows the largest drop of the terminals in it.
-x0 = min(point[0] for point in points)
-y0 = min(point[1] for point in points)
-x1 = max(point[0] for point in points)
-y1 = max(point[1] for point in points)
-columns = int((x1 - x0) / step) + 1
-rows_count = int((y1 - y0) / step) + 1
+# Each square of the grid shows the largest drop of the terminals in it. A net that reaches only blocks gets
+# one square for each block instead, in the blocks' own rows and columns.
 grid = {}
-for x, y, drop, _, _ in points:
-    key = (int((x - x0) / step), int((y - y0) / step))
-    grid[key] = max(grid.get(key, 0.0), drop)
+if "terminals" in globals():
+    xs = sorted({point[0] for point in points})
+    ys = sorted({point[1] for point in points})
+    columns, rows_count = len(xs), len(ys)
+    for x, y, drop, _, _ in points:
+        grid[(xs.index(x), ys.index(y))] = drop
+    worst_square = (xs.index(worst[0]) + 0.5, ys.index(worst[1]) + 0.5)
+else:
+    x0 = min(point[0] for point in points)
+    y0 = min(point[1] for point in points)
+    x1 = max(point[0] for point in points)
+    y1 = max(point[1] for point in points)
+    columns = int((x1 - x0) / step) + 1
+    rows_count = int((y1 - y0) / step) + 1
+    for x, y, drop, _, _ in points:
+        key = (int((x - x0) / step), int((y - y0) / step))
+        grid[key] = max(grid.get(key, 0.0), drop)
+    worst_square = ((worst[0] - x0) / step, (worst[1] - y0) / step)
 
 # COLOUR SCALE
 # Dark blue for no drop through green and yellow to red at the worst drop.
@@ -103,19 +117,20 @@ for (column, row), drop in grid.items():
     top.shapes(cells[level]).insert(pya.Box(column * size, row * size, (column + 1) * size, (row + 1) * size))
 
 # Worst terminal, colour bar and labels
-worst_x = int(round((worst[0] - x0) / layout.dbu))
-worst_y = int(round((worst[1] - y0) / layout.dbu))
-mark = size * 2
+worst_x = int(round(worst_square[0] * size))
+worst_y = int(round(worst_square[1] * size))
+mark = size * 2 if "terminals" not in globals() else size // 8
 top.shapes(marks).insert(pya.Box(worst_x - mark, worst_y - mark, worst_x + mark, worst_y + mark))
 map_width = columns * size
 map_height = rows_count * size
-bar_x = map_width + 4 * size
-bar_width = max(4 * size, map_width // 12)
+unit = int(round(min(step, 1.0) / layout.dbu))
+bar_x = map_width + 4 * unit
+bar_width = max(4 * unit, map_width // 12)
 for level in range(levels):
     bottom = map_height * level // levels
     top.shapes(cells[level]).insert(pya.Box(bar_x, bottom, bar_x + bar_width, map_height * (level + 1) // levels))
 text_size = max(map_width, map_height) // 30
-label_x = bar_x + bar_width + 2 * size
+label_x = bar_x + bar_width + 2 * unit
 for value, y in ((0.0, 0), (worst[2] / 2, map_height // 2), (worst[2], map_height - text_size)):
     text = pya.Text(f"{value * 1e3:.2f} mV", label_x, y)
     text.size = text_size
