@@ -7,13 +7,13 @@ set_propagated_clock [all_clocks]
 
 # DETAILED ROUTE
 # From the global-route database, whose guides end at MAX_ROUTING_LAYER. On top-r21 the router went from
-# 24,770 violations to 236 in its first 17 passes (most on M3 in the spine, five to ten minutes a pass on
-# eight threads), and the rip-up pass that followed raised them to 1,630. It therefore stops after
-# that many passes; what is left stays in the database and in the report, and the sign-off run
-# counts it.
+# 24,770 violations to 236 in passes 0 to 16, five to ten minutes a pass on eight threads, and the rip-up pass 17
+# raised them to 1,630, nearly all in the spine's south end. The route therefore ends after pass 16
+# (-droute_end_iter names the last pass that runs); what is left stays in the database and in the report, and the
+# sign-off run counts it.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock M4-$::env(MAX_ROUTING_LAYER)
-set detailed_route_passes 17
+set detailed_route_passes 16
 detailed_route -output_drc $reports/6_route_drc.rpt -verbose 1 -droute_end_iter $detailed_route_passes
 write_db $results/6_2_detail_route.odb
 check_antennas -report_file $reports/6_antenna.rpt
@@ -32,6 +32,10 @@ check_supplies
 
 check_placement -verbose
 check_macros
+
+# The stage's figures use placement estimates, since the routed top is extracted by sign-off. With no parasitics
+# at all, top-r21 read +84.2 ps setup and -50.4 ps hold here.
+estimate_parasitics -placement
 report_stage 6_final
 write_db $results/6_final.odb
 write_def $results/6_final.def
