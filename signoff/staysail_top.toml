@@ -5,11 +5,12 @@ patience = 4
 [vars]
 part_views = "build/staysail_part/views"
 top_results = "build/staysail_top"
+top_stage = "6_final"
 
 [files]
 synth = "$top_results/1_synth.v"
-odb = "$top_results/6_final.odb"
-gds = "$top_results/6_final.gds"
+odb = "$top_results/$top_stage.odb"
+gds = "$top_results/$top_stage.gds"
 
 # HARDENED PARTITION AND ITS MEMORY
 [[macro]]
@@ -118,4 +119,3 @@ reason = "scan_mode bypasses the reset synchronizers in test"
 # POWER
 [power]
 mode = "func"
-macro_mw.fakeregfile_64x64 = 3.0
