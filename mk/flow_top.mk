@@ -18,7 +18,7 @@ TOP_COMMON := flow/common/settings.tcl flow/common/design_setup.tcl flow/common/
 # A constraint that names nothing is an error of the flow, not a warning to read past.
 top_log_check = ! grep -E 'STA-(0349|0350|0351|0352|0353|0354|0355)|not found' $(1)
 
-.PHONY: top-synth top-floorplan top-pdn top-global top-place top-cts top-route top-gds top-signoff top-bumps top-check top-check-bad top-early top-clean
+.PHONY: top-synth top-floorplan top-pdn top-global top-place top-cts top-route top-gds top-eco top-signoff top-bumps top-check top-check-bad top-early top-clean
 
 # BUMP MAP
 # Regenerated and committed whenever the partition's size moves the die.
@@ -99,18 +99,34 @@ $(TOP)/6_final.odb: $(TOP)/6_final.hash
 
 # LAYOUT STREAM
 # The partitions come from their own stream; their register files ship no layout and stay empty.
+top_gds = klayout -zz -r flow/common/gds.py -rd tech=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+  -rd lefs="$$(echo $(KIT)/lef/asap7_tech_*.lef $(KIT)/lef/asap7sc7p5t_28_*.lef $(TOP_PARTITION_LEF))" \
+  -rd layouts="$$(echo $(KIT)/gds/*.gds) $(PART)/6_final.gds" -rd top=staysail_top -rd in_def=$(TOP)/$(1).def \
+  -rd out=$(TOP)/$(1).tmp.gds -rd allow_empty='fakeregfile_.*' > $(TOP)/logs/$(1)_gds.log && \
+  mv $(TOP)/$(1).tmp.gds $(TOP)/$(1).gds
 top-gds: $(TOP)/6_final.gds
 $(TOP)/6_final.gds: $(TOP)/6_final.odb $(PART)/6_final.gds flow/common/gds.py
-	klayout -zz -r flow/common/gds.py -rd tech=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
-	  -rd lefs="$$(echo $(KIT)/lef/asap7_tech_*.lef $(KIT)/lef/asap7sc7p5t_28_*.lef $(TOP_PARTITION_LEF))" \
-	  -rd layouts="$$(echo $(KIT)/gds/*.gds) $(PART)/6_final.gds" -rd top=staysail_top -rd in_def=$(TOP)/6_final.def \
-	  -rd out=$(TOP)/6_final.tmp.gds -rd allow_empty='fakeregfile_.*' > $(TOP)/logs/6_gds.log
-	mv $(TOP)/6_final.tmp.gds $@
+	$(call top_gds,6_final)
+
+# TIMING ECO
+# Repair on parasitics extracted from the routed top, then the stream of the patched top, which
+# `make top-signoff TOP_STAGE=7_eco` judges. On top-r21 its detailed route stopped with a segmentation fault
+# after guide connectivity errors on nets that the repair had not touched, so the stage has not completed yet.
+top-eco: $(TOP)/7_eco.gds
+$(TOP)/7_eco.hash: $(TOP)/6_final.odb flow/staysail_top/eco.tcl flow/staysail_top/clamps.tcl $(TOP_COMMON) FORCE
+	$(call content_hash,$(TOP_TOOLS))
+$(TOP)/7_eco.odb: $(TOP)/7_eco.hash
+	env INPUT_DB=$(TOP)/6_final.odb $(TOP_OPENROAD) -log $(TOP)/logs/7_eco.log flow/staysail_top/eco.tcl
+	$(call top_log_check,$(TOP)/logs/7_eco.log)
+$(TOP)/7_eco.gds: $(TOP)/7_eco.odb $(PART)/6_final.gds flow/common/gds.py
+	$(call top_gds,7_eco)
 
 # SIGN-OFF
 # The whole run at this level reads the partition's views and needs the partition's own run to have passed.
-top-signoff: $(TOP)/6_final.gds $(TOP)/1_synth.v
-	signoff run signoff/staysail_top.toml
+# TOP_STAGE=7_eco judges the top after its timing ECO.
+TOP_STAGE ?= 6_final
+top-signoff: $(TOP)/$(TOP_STAGE).gds $(TOP)/1_synth.v
+	signoff run signoff/staysail_top.toml -D top_stage=$(TOP_STAGE)
 
 # FLOORPLAN TARGETS AND EARLY SIGN-OFF
 top-check: $(TOP)/4_place.odb scripts/check_top_floorplan.tcl

@@ -36,12 +36,12 @@ HANDOFF_CORNERS := SS TT FF
 PART_HANDOFF := $(HANDOFF)/staysail_part
 TOP_HANDOFF := $(HANDOFF)/staysail_top
 PART_HANDOFF_DB ?= $(BUILD)/staysail_part/6_final.odb
-TOP_HANDOFF_DB ?= $(BUILD)/staysail_top/6_final.odb
+TOP_HANDOFF_DB ?= $(BUILD)/staysail_top/$(TOP_STAGE).odb
 PART_SIGNOFF_OUT := $(BUILD)/signoff/staysail_part
 TOP_SIGNOFF_OUT := $(BUILD)/signoff/staysail_top
 PART_HANDOFF_INPUTS = $(PART_HANDOFF_DB) $(BUILD)/staysail_part/6_final.gds $(PART_SIGNOFF_OUT)/layout/final.v \
   $(PART_SIGNOFF_OUT)/layout/final.pg.v $(foreach corner,$(HANDOFF_CORNERS),$(PART_SIGNOFF_OUT)/parasitics/$(corner).spef)
-TOP_HANDOFF_INPUTS = $(TOP_HANDOFF_DB) $(BUILD)/staysail_top/6_final.gds $(TOP_SIGNOFF_OUT)/layout/final.v \
+TOP_HANDOFF_INPUTS = $(TOP_HANDOFF_DB) $(BUILD)/staysail_top/$(TOP_STAGE).gds $(TOP_SIGNOFF_OUT)/layout/final.v \
   $(TOP_SIGNOFF_OUT)/layout/final.pg.v $(foreach corner,$(HANDOFF_CORNERS),$(TOP_SIGNOFF_OUT)/parasitics/$(corner).spef)
 TOP_HANDOFF_PARTITION_LIBS = $(foreach corner,$(HANDOFF_CORNERS),$(subst %CORNER%,$(corner),$(TOP_PARTITION_LIB)))
 
@@ -94,7 +94,7 @@ handoff-top: $(KIT)/kit.stamp
 	  flow/staysail_top/views.tcl > /dev/null || exit 1; \
 	done
 	cp $(TOP_HANDOFF)/session/staysail_top.lef $(TOP_HANDOFF)/session/staysail_top_*.lib $(TOP_HANDOFF)/
-	cp $(BUILD)/staysail_top/6_final.gds $(TOP_HANDOFF)/staysail_top.gds
+	cp $(BUILD)/staysail_top/$(TOP_STAGE).gds $(TOP_HANDOFF)/staysail_top.gds
 	cp $(TOP_SIGNOFF_OUT)/layout/final.v $(TOP_HANDOFF)/staysail_top.v
 	cp $(TOP_SIGNOFF_OUT)/layout/final.pg.v $(TOP_HANDOFF)/staysail_top.pg.v
 	for corner in $(HANDOFF_CORNERS); do \

@@ -155,6 +155,7 @@ own-ir-maps-case:
 	! $(call ir_map,tests/cases/ir_cut.voltage.csv,VDDS,case,$(STA_CASE)/ir_cut.png,200,-rd report=tests/cases/ir_cut_report.txt) \
 	  > $(STA_CASE)/ir_cut.log 2>&1
 	grep '^IR MAP FAIL: VDDS: worst drop .* differs from .* in tests/cases/ir_cut_report.txt' $(STA_CASE)/ir_cut.log
+	# ir_partition_missing is top-r21's VDDS output with u_part6's line left out.
 	! $(call ir_map,tests/cases/ir_partition_missing.voltage.csv,VDDS,case,$(STA_CASE)/ir_partition.png,200,-rd report=tests/cases/ir_partition_missing_report.txt -rd terminals=8 -rd step=97) \
 	  > $(STA_CASE)/ir_partition.log 2>&1
 	grep '^IR MAP FAIL: VDDS: tests/cases/ir_partition_missing.voltage.csv holds 7 terminals, not 8' $(STA_CASE)/ir_partition.log

@@ -1,0 +1,127 @@
+source flow/staysail_top/open.tcl
+source flow/common/checks.tcl
+source flow/common/reports.tcl
+source flow/staysail_top/clamps.tcl
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock M4-$::env(MAX_ROUTING_LAYER)
+
+# TIMING ECO ON THE ROUTED TOP
+# Repair reads parasitics extracted from the routed top with the kit's extraction rules, and the kit's cut
+# resistances (its setRC.tcl gives them in kilohms). Only the cells that repair adds or resizes may move; each
+# net that touches one of them loses its wires and is routed again, and the rest of the routing stays as it
+# is. Slew and capacitance come first, since the scan enable and scan mode nets broke the slew limit once
+# routed (top-r21). Margins are smaller than the route stage's, since the parasitics are extracted ones; the
+# detailed route, which starts from a routed top, gets eight passes.
+set setup_margin_ps 5
+set hold_margin_ps 5
+set route_passes 8
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set rc_file [open $::env(FLOW_HOME)/platforms/asap7/setRC.tcl]
+set cuts 0
+foreach line [split [read $rc_file] \n] {
+  if {[regexp {^set_layer_rc -via (V[0-9]) -resistance ([0-9.Ee+-]+)} $line -> layer kilohms]} {
+    [$tech findLayer $layer] setResistance [expr {1000.0 * $kilohms}]
+    incr cuts
+  }
+}
+close $rc_file
+if {$cuts == 0} { error "no cut resistance found in the kit's setRC.tcl" }
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+write_spef $results/7_eco_input.spef
+foreach corner $corners {
+  read_spef -corner $corner $results/7_eco_input.spef
+}
+report_stage 7_eco_before
+
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName] \
+    [$inst getPlacementStatus]]
+}
+
+remove_fillers
+global_route -start_incremental
+set_thread_count 2
+repair_design -slew_margin 10 -cap_margin 10 -verbose
+repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 10 -skip_gate_cloning -verbose \
+  -max_iterations 100
+if {[catch {repair_timing -hold -hold_margin $hold_margin_ps -verbose -max_buffer_percent 1} message]} {
+  if {![string match *RSZ-0060* $message]} { error $message }
+  puts "hold repair stopped at its buffer cap: $message"
+}
+set_thread_count $::env(THREADS)
+global_connect
+join_filter_fence
+
+# Unchanged cells are locked for the legalization, so that only new and resized cells move.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} continue
+  lassign [dict get $before $name] location orient master status
+  if {$master eq [[$inst getMaster] getName] && $status in {PLACED FIRM}} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst $status
+  }
+}
+legalize_with_clamps
+foreach {inst status} $locked {
+  $inst setPlacementStatus $status
+}
+
+# Nets of new, resized or moved cells lose their wires.
+set touched [dict create]
+set added 0
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name]} {
+    lassign [dict get $before $name] location orient master status
+    if {$location eq [$inst getLocation] && $orient eq [$inst getOrient] && $master eq [[$inst getMaster] getName]} {
+      continue
+    }
+    incr changed
+  } else {
+    incr added
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    dict set touched [$net getName] $net
+  }
+}
+set destroyed 0
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+puts "ECO: $added cells added, $changed changed, [dict size $touched] nets touched, $destroyed wires destroyed"
+
+global_route -end_incremental -allow_congestion
+detailed_route -output_drc $reports/7_eco_drc.rpt -verbose 1 -droute_end_iter $route_passes
+check_antennas -report_file $reports/7_eco_antenna.rpt
+
+# FILL
+set fill_cells {}
+foreach tag $::env(VT_TAGS) {
+  foreach cell $::env(FILL_CELLS) {
+    lappend fill_cells [regsub {_L$} $cell _$tag]
+  }
+}
+filler_placement $fill_cells
+global_connect
+check_supplies
+check_placement -verbose
+check_macros
+estimate_parasitics -global_routing
+report_stage 7_eco
+write_db $results/7_eco.odb
+write_def $results/7_eco.def
