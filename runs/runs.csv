@@ -33,3 +33,4 @@ top-r21,b017d12,staysail_top,4_place,6.7,0.0,10.1,,,4368.6,33367
 top-r21,b017d12,staysail_top,5_before_repair,-252.1,-62639.6,-53.2,,,4460.7,33966
 top-r21,b017d12,staysail_top,5_cts,-68.2,-55143.0,9.7,,,4594.4,35264
 top-r21,e3c4ed1,staysail_top,6_1_global_route,-31.5,-93.7,5.8,0,,4595.3,35270
+top-r21,83f9f75,staysail_top,6_final,-100.8,-97100.0,0.2,,1617,4595.3,35270
