@@ -6,7 +6,7 @@ PICTURE_LEFS = $(KIT)/lef/asap7_tech_1x_201209.lef $(wildcard $(KIT)/lef/asap7sc
   $(KIT)/lef/fakeregfile_64x64.lef
 
 .PHONY: pictures
-pictures: doc/layout_part.png doc/layout_top.png
+pictures: doc/layout_part.png doc/layout_top.png doc/layout_top_spine_south.png
 
 $(BUILD)/pictures/%.def: FORCE
 	@mkdir -p $(@D)
@@ -21,3 +21,9 @@ doc/layout_top.png: $(BUILD)/pictures/staysail_top.def scripts/layout_picture.py
 	klayout -zz -r scripts/layout_picture.py -rd design=$< \
 	  -rd lefs="$(PICTURE_LEFS) $(BUILD)/staysail_part/views/staysail_part.lef" -rd png=$@ -rd width=240 \
 	  -rd layers="OUTLINE M5.OBS M4.OBS"
+
+# The south end of the spine, where the top's routing markers gather (top-r21), on M2 to M5.
+doc/layout_top_spine_south.png: $(BUILD)/pictures/staysail_top.def scripts/layout_picture.py
+	klayout -zz -r scripts/layout_picture.py -rd design=$< \
+	  -rd lefs="$(PICTURE_LEFS) $(BUILD)/staysail_part/views/staysail_part.lef" -rd png=$@ -rd width=360 \
+	  -rd layers="OUTLINE M2 M3 M4.OBS M5" -rd window="90 30 120 60"
