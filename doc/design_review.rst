@@ -64,22 +64,22 @@ The project's own netlist simulations ran on the placed top's netlist, and the t
      - Isolation is released before the partition registers have been clocked in reset, so strobes such as partition 0's ``cfg_valid`` are unknown at release and can corrupt the top's registers.
      - serious
      - Power-up holds ``vdds_rst_n`` low for at least 8 cycles, with the gates forced open (R4), before ``pc_iso_en`` is released.
-     - ``make own-sequencing`` on the placed top's netlist: no isolation error, no unknown control output and no accept while VDDS is off, and every home write after power-up matches the reference model. The run still fails its rule that no top output is unknown, on data and scan outputs (``runs/own_sequencing_power.rst``).
+     - ``make own-sequencing`` on top-r21's netlist after repair at global route: no unknown top output and no accept while VDDS is off, and all 1,004 home writes after power-up match the reference model (``runs/own_sequencing_power.rst``).
    * - R10
      - ``pc_iso_en`` (500 ps input delay) reaches the ``sp_req_ready`` clamp and port (400 ps output delay) over about 380 um of wire. That leaves 70 ps for a path that needs about 330 ps.
      - serious
      - ``pc_iso_en`` is registered in VDD flops beside the clamps, one per strip row and one per spine row, and the clamps follow it one cycle later.
-     - signoff timing in ``func`` and ``func_iso`` (first full pass, not done yet)
+     - signoff timing in ``func`` and ``func_iso`` on the routed top (top-r21): no ``pc_iso_en`` path is among the misses. With the same extraction, ``pc_iso_en`` reaches the isolation flops with +30.3 ps at SS, and the flops reach ``sp_req_ready`` with +378.1 ps (``runs/top_r21_first_signoff.rst``).
    * - R11
      - The top grid's 1.8% share of the IR drop cannot be met with one source point per bump. The macros alone draw 1.3 W/mm2 over a partition, which gives about 2.2% with point sources.
      - serious
      - Each bump feeds source points over its pad footprint on M9, most M8 and M9 straps over the partitions are VDDS and VSS, and the split is 2.0% top and 0.4% partition.
-     - signoff ir at both levels with the committed bump map. The partition meets its 0.4% share in part-r8 (0.285% on VDDS) after two grid changes from 0.57% in part-r6. The top's run is not done yet.
+     - signoff ir at both levels with the committed bump map. The partition meets its 0.4% share in part-r8 (0.285% on VDDS) after two grid changes from 0.57% in part-r6. The routed top (top-r21) meets its 2.0% share: VDD 0.598%, VDDS 1.774%, VSS 1.475%.
    * - R12
      - The plan called 50,000 a cell limit, while the size check allows 1.5 times the ``cells`` setting.
      - minor
      - ``cells`` is twice the estimate (50,000 and 32,000), so the check allows 75,000 and 48,000. The sizing parameter aims at 25,000 and 16,000.
-     - signoff size: passed for the partition in part-r6 (25,329 synthesized cells against 75,000). The top's run is not done yet.
+     - signoff size: passed for the partition in part-r6 (25,329 synthesized cells against 75,000) and for the top in top-r21 (30,763 synthesized cells against 48,000).
    * - S1
      - A read, fence or configuration write that transfers right behind a held read is declined with ``wait`` but loses its own action: no drain request, fence pass or register write. The hold is released by the first read's drain and the trailing request is never served.
      - serious
