@@ -22,11 +22,29 @@ Sign-off's router check lists 1,617 markers, and they gather in one box of
     Lef58CutSpacingTable/V3  118   Lef58EolKeepOut/M2       105
 
 The box is where the spine meets the south band, between ``u_part3`` and ``u_part7`` and just above the filter
-fence (which ends at y = 38.9 um). It holds 631 cells with 3,274 pins in 168 um2, about 19 pins per um2, and
-the nets of the band into the spine all pass it. Global route showed no overflow there, so the hot spot shows
-only in detailed routing. The deck's 163 markers and the 46 shorts found by the trace lie in the same box, and
-no net is open. ``doc/layout_top_spine_south.png`` (``make pictures``) shows M2 to M5 from x = 90 to 120 um and y = 30 to 60 um, with M3 filling the spine down to its mouth. The fix belongs in placement: a lower cell density at the mouth of the spine, judged by a
-detailed route, since global route does not see it.
+fence (which ends at y = 38.9 um). Its cells are no denser than elsewhere in the spine, and far less dense than
+in the band:
+
+==========================================  ==========  ===========  ==========
+14 x 12 um box, after repair at global route  cell area   pins         pins/um2
+==========================================  ==========  ===========  ==========
+spine mouth (x 98 to 112, y 38 to 50 um)    44%         3,094        18.4
+spine, y 200 to 212 um                      44%         2,801        16.7
+spine, y 120 to 132 um                      41%         3,245        19.3
+south band, x 120 to 134, y 20 to 32 um     68%         5,077        30.2
+==========================================  ==========  ===========  ==========
+
+What sets the mouth apart is the traffic through it: 2,060 nets have pins on both sides of y = 40 um, against
+1,590 at y = 200 um, and below the partitions' lower edge they can only enter the spine and the two strips.
+Global route showed no overflow there, so its capacity model overstates what the detailed router finds at
+the mouth. ``doc/layout_top_spine_south.png`` (``make pictures``) shows M2 to M5 from x = 90 to 120 um and
+y = 30 to 60 um, with M3 filling the spine down to its mouth. The deck's 163 markers and the 46 shorts found
+by the trace lie in the same box, and no net is open.
+
+Lowering the cell density at the mouth would not by itself free the tracks that these nets need. The next
+probes hold back more of the global router's capacity over the mouth, so that it spreads the band's nets
+between the spine and the strips, and spread the band's pins to the partitions along the mouth; each is
+judged by a detailed route of the mouth, since global route does not show the fault.
 
 Sign-off
 --------

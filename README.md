@@ -57,7 +57,7 @@ Closed:
 Open:
 
 - Top setup at SS: -100.8 ps after routing (sign-off and flat timing agree), against -31.5 ps estimated after repair at global route. Hold misses by 3.5 ps at TT in sign-off (one endpoint, `pc_drain_req` into `drain_request`), and flat timing reads -6.6 ps at TT and -2.2 ps at FF inside the top.
-- Top routing: 1,617 router markers, 163 DRC markers and 46 shorts, nearly all of them in a 14 x 16 um box at the south end of the spine, where 631 cells with 3,274 pins sit in 168 um2. Global route saw no overflow there. The route of top-r21 stopped after pass 17, the first rip-up pass (236 markers after pass 16, 1,630 after it); the route stage now ends after pass 16, and the hot spot needs a lower cell density in placement.
+- Top routing: 1,617 router markers, 163 DRC markers and 46 shorts, nearly all of them in a 14 x 16 um box at the south end of the spine. Its cells are no denser than elsewhere in the spine, but 2,060 nets cross y = 40 um there and in the strips, and global route saw no overflow. The route of top-r21 stopped after pass 17, the first rip-up pass (236 markers after pass 16, 1,630 after it); the route stage now ends after pass 16. The next probes hold back more global-route capacity over the mouth of the spine, judged by detailed route.
 - Top slew (74 pins at SS, worst 0.768 ns on the `scan_mode` input of the `scan_out` gates; the scan enable at FF) and port skew (62.2 ps at SS, limit 50 ps, at `drain_request`).
 - The timing ECO stage (`make top-eco`) repairs on the routed top's own extraction, but its detailed route stopped with a segmentation fault, so no patched top exists.
 - Eight mutants survive the default draws (six at the top, two in the partition). None changes a port of the top, and the bench may not look inside the design, so they stand (`runs/coverage.rst`).
