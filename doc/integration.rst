@@ -213,5 +213,5 @@ The partition's views matter only to the top.
 Its one input that is not registered at its edge is ``drn_ready``, with a 600 ps input budget (*Staysail-HPU interface*, section "Drain port timing"), and the top drives it from a register.
 
 The partition's set exists for run part-r8.
-The top's needs the routed top and its sign-off run, which do not exist yet.
+The top's set exists for run top-r21, a routed top whose sign-off misses stand in ``signoff/pending``.
 The sequencing results and the IR maps of both rails are not part of ``make handoff`` yet, because the scripts that make them are still open.

@@ -79,17 +79,17 @@ that did not exist and with one whose files were dated back::
 Hand-off of the top
 -------------------
 
-``make handoff-top`` was run and stopped at once, because the top has no routed database and no sign-off run yet::
+``make handoff-top`` ran on the routed top-r21 and its first whole sign-off run. The UPF check passed on the
+sign-off power netlist (1,565 clamps traced, 16 isolation flops, 0 failed), and the view script wrote the LEF
+and the Liberty at SS, TT and FF (1,672 pins each), one corner a session, on parasitics extracted from the
+routed database. The set holds the GDS, both netlists, the SPEF of each corner, the SDC and the UPF, under
+``build/handoff/staysail_top`` with its manifest. It is the set of a top that misses sign-off: its setup,
+hold, slew, port skew and routing misses stand in ``signoff/pending``.
+
+Earlier, before the top was routed, ``make handoff-top`` stopped at once on its missing inputs::
 
     hand-off input missing: build/staysail_top/6_final.odb
     hand-off input missing: build/signoff/staysail_top/layout/final.v
-
-The top's view script was tried at TT on the placed database (``VIEW_PARASITICS=placement``), with estimated
-wires and ideal clocks.
-It wrote the LEF and the Liberty in 13 s, and the SDC copy that it read differed from the top's SDC in the
-``set_driving_cell`` line alone.
-Its extraction branch, which the hand-off uses, needs a routed top and has not run.
-Nothing of the top is handed off.
 
 Drain ready at the top
 ----------------------
