@@ -79,7 +79,9 @@ checks). The second whole run (``--record``, 1,856 s, with the misses above in t
 22 checks. Power gives 318.9 mW on ``test=workload`` at TT, and the static drops are 0.598% on VDD (at the
 spine's south end), 1.774% on VDDS (at ``u_part6``) and 1.475% on VSS, against 2.0%. Its only failure was the
 pending row for ``levels``, which then passed, so the row was removed; ``--only levels`` passes without it.
-Every other failure is on the pending list, with the figures above.
+Every other failure is on the pending list, with the figures above. A third whole run without the row (about 1,720 s,
+figures compared with the recorded ones) reads SIGNOFF OPEN: 24 checks pass, and routing, drc, lvs, slack,
+clocks and electrical are open.
 
 Timing after routing
 --------------------
@@ -135,4 +137,3 @@ What failed or was not run
 
 - Setup at SS, hold at TT, slew, port skew, and the routing, DRC and short markers, as listed above.
 - The ECO's detailed route, and with it any sign-off of a patched top.
-- No whole run was repeated after the ``levels`` row was removed.

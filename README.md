@@ -11,7 +11,7 @@ The routed top (left: eight partitions in two columns, the spine between them, t
 
 ## Targets and results
 
-The design is **not signed off**. The partition has SIGNOFF PASS from `signoff` (run part-r9, recorded at commit 9eb9433, and passing again on the current RTL and bench). The top is routed, streamed and through its first whole sign-off run in `func`, `func_iso` and `shift` (top-r21, route at commit 83f9f75, run recorded in `runs/signoff.csv`), with 22 checks passed. It misses setup at SS (-100.8 ps), hold at TT (-3.5 ps), slew, port skew, and the routing, DRC and short markers of one hot spot at the south end of the spine. The record is `runs/top_r21_first_signoff.rst`, and every miss stands in `signoff/pending`. Figures name the run in `runs/runs.csv` and its commit.
+The design is **not signed off**. The partition has SIGNOFF PASS from `signoff` (run part-r9, recorded at commit 9eb9433, and passing again on the current RTL and bench). The top is routed, streamed and through its first whole sign-off run in `func`, `func_iso` and `shift` (top-r21, route at commit 83f9f75, run recorded in `runs/signoff.csv`), whose third run reads SIGNOFF OPEN with 24 checks passed (power, ir, levels and record among them). It misses setup at SS (-100.8 ps), hold at TT (-3.5 ps), slew, port skew, and the routing, DRC and short markers of one hot spot at the south end of the spine. The record is `runs/top_r21_first_signoff.rst`, and every miss stands in `signoff/pending`. Figures name the run in `runs/runs.csv` and its commit.
 Register-file figures rest on a typical-only view with a 10% derate and are estimates.
 
 | target | specification | measured | run, commit |
@@ -49,7 +49,7 @@ Closed:
 - RTL freeze, at commit b017d12. The last changes zero the home write lanes outside the mask, clear the home port on `rst_n` and gate every `scan_out` bit with `scan_mode`. With them the sequencing simulation passes, and `signoff`'s logic checks pass on the top's netlist (top-r21). Later changes go in as ECOs.
 - Partition flow to GDS, with SIGNOFF PASS on its whole run (part-r9, 27 checks; 28 checks on the current RTL and bench) and its hand-off views (`make handoff-part`).
 - Top flow to GDS (`make top-gds`): global route with its repair and detailed route as separate stages, fill and the stream with the partitions' layout. Top-r21 is routed with 0 open nets and streamed.
-- First whole sign-off run of the top in `func`, `func_iso` and `shift`, recorded (`runs/top_r21_first_signoff.rst`). Power and IR pass: VDD 0.598%, VDDS 1.774% and VSS 1.475% against the top's 2.0% share.
+- First whole sign-off run of the top in `func`, `func_iso` and `shift`, recorded (`runs/top_r21_first_signoff.rst`); the latest run reads SIGNOFF OPEN, with every miss in `signoff/pending`. Power and IR pass: VDD 0.598%, VDDS 1.774% and VSS 1.475% against the top's 2.0% share.
 - UPF for both domains (`upf/`), with the clamps named as the cells that the RTL places. `make own-upf` passes on the routed top.
 - The project's own checks, each with a case that shows that it can fail, run by `make signoff`: flat timing across both levels, scan shift through all 36 chains, four-state reset, VDDS-off sequencing, idle power, SLVT share, utilization and channel widths, IR maps and the UPF check. Their run records are in `runs/own_*.rst`. On the routed top all of them pass but flat timing.
 - Top clock tree and global route: root sinks balanced, clamps fixed beside their partition pins, clock nets routed from M4 with resistance-aware layer assignment, and a global route with no overflow (`runs/top_r19_r21_route.rst`).
