@@ -11,7 +11,7 @@ The routed top (left: eight partitions in two columns, the spine between them, t
 
 ## Targets and results
 
-The design is **not signed off**. The partition has SIGNOFF PASS from `signoff` (run part-r9, recorded at commit 9eb9433, and passing again on the current RTL and bench). The top is routed, streamed and through its first whole sign-off run in `func`, `func_iso` and `shift` (top-r21, route at commit 83f9f75, run recorded in `runs/signoff.csv`), whose third run reads SIGNOFF OPEN with 24 checks passed (power, ir, levels and record among them). It misses setup at SS (-100.8 ps), hold at TT (-3.5 ps), slew, port skew, and the routing, DRC and short markers of one hot spot at the south end of the spine. The record is `runs/top_r21_first_signoff.rst`, and every miss stands in `signoff/pending`. Figures name the run in `runs/runs.csv` and its commit.
+The design is **not signed off**. The partition has SIGNOFF PASS from `signoff` (run part-r9, recorded at commit 9eb9433, and passing again on the current RTL and bench). The top is routed, streamed and through its first whole sign-off run in `func`, `func_iso` and `shift` (top-r21, route at commit 83f9f75, sign-off configuration at 2f12adf, figures recorded in `runs/signoff.csv`), whose third run reads SIGNOFF OPEN with 24 checks passed (power, ir, levels and record among them). It misses setup at SS (-100.8 ps), hold at TT (-3.5 ps), slew, port skew, and the routing, DRC and short markers of one hot spot at the south end of the spine. The record is `runs/top_r21_first_signoff.rst`, and every miss stands in `signoff/pending`. Figures name the run in `runs/runs.csv` and its commit.
 Register-file figures rest on a typical-only view with a 10% derate and are estimates.
 
 | target | specification | measured | run, commit |
