@@ -91,7 +91,8 @@ $(TOP)/6_1_global_route.odb: $(TOP)/6_1_global_route.hash
 	env INPUT_DB=$(TOP)/5_cts.odb $(TOP_OPENROAD) -log $(TOP)/logs/6_1_global_route.log flow/staysail_top/route_global.tcl
 	$(call top_log_check,$(TOP)/logs/6_1_global_route.log)
 
-$(TOP)/6_final.hash: $(TOP)/6_1_global_route.odb flow/staysail_top/route_detail.tcl $(TOP_COMMON) FORCE
+$(TOP)/6_final.hash: $(TOP)/6_1_global_route.odb flow/staysail_top/route_detail.tcl flow/common/fill.tcl \
+  $(TOP_COMMON) FORCE
 	$(call content_hash,$(TOP_TOOLS))
 $(TOP)/6_final.odb: $(TOP)/6_final.hash
 	env INPUT_DB=$(TOP)/6_1_global_route.odb $(TOP_OPENROAD) -log $(TOP)/logs/6_route.log flow/staysail_top/route_detail.tcl
@@ -113,7 +114,8 @@ $(TOP)/6_final.gds: $(TOP)/6_final.odb $(PART)/6_final.gds flow/common/gds.py
 # `make top-signoff TOP_STAGE=7_eco` judges. On top-r21 its detailed route stopped with a segmentation fault
 # after guide connectivity errors on nets that the repair had not touched, so the stage has not completed yet.
 top-eco: $(TOP)/7_eco.gds
-$(TOP)/7_eco.hash: $(TOP)/6_final.odb flow/staysail_top/eco.tcl flow/staysail_top/clamps.tcl $(TOP_COMMON) FORCE
+$(TOP)/7_eco.hash: $(TOP)/6_final.odb flow/staysail_top/eco.tcl flow/staysail_top/clamps.tcl flow/common/fill.tcl \
+  $(TOP_COMMON) FORCE
 	$(call content_hash,$(TOP_TOOLS))
 $(TOP)/7_eco.odb: $(TOP)/7_eco.hash
 	env INPUT_DB=$(TOP)/6_final.odb $(TOP_OPENROAD) -log $(TOP)/logs/7_eco.log flow/staysail_top/eco.tcl

@@ -1,6 +1,7 @@
 source flow/staysail_top/open.tcl
 source flow/common/checks.tcl
 source flow/common/reports.tcl
+source flow/common/fill.tcl
 source flow/staysail_top/clamps.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
@@ -110,14 +111,7 @@ detailed_route -output_drc $reports/7_eco_drc.rpt -verbose 1 -droute_end_iter $r
 check_antennas -report_file $reports/7_eco_antenna.rpt
 
 # FILL
-set fill_cells {}
-foreach tag $::env(VT_TAGS) {
-  foreach cell $::env(FILL_CELLS) {
-    lappend fill_cells [regsub {_L$} $cell _$tag]
-  }
-}
-filler_placement $fill_cells
-global_connect
+place_fill
 check_supplies
 check_placement -verbose
 check_macros

@@ -1,6 +1,7 @@
 source flow/staysail_top/open.tcl
 source flow/common/checks.tcl
 source flow/common/reports.tcl
+source flow/common/fill.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
@@ -19,15 +20,7 @@ write_db $results/6_2_detail_route.odb
 check_antennas -report_file $reports/6_antenna.rpt
 
 # FILL
-# Each Vt flavour in use needs fill of its own implant.
-set fill_cells {}
-foreach tag $::env(VT_TAGS) {
-  foreach cell $::env(FILL_CELLS) {
-    lappend fill_cells [regsub {_L$} $cell _$tag]
-  }
-}
-filler_placement $fill_cells
-global_connect
+place_fill
 check_supplies
 
 check_placement -verbose
