@@ -59,7 +59,8 @@ if os.path.isfile(log):
 else:
     fail(f"missing file {log}")
 # A net that reaches only hardened blocks has one terminal in each, and their number is given.
-if "terminals" in globals():
+blocks = "terminals" in globals()
+if blocks:
     if len(points) != int(terminals):
         fail(f"{voltages} holds {len(points)} terminals, not {terminals}")
 elif len(points) < 100:
@@ -69,7 +70,7 @@ elif len(points) < 100:
 # Each square of the grid shows the largest drop of the terminals in it. A net that reaches only blocks gets
 # one square for each block instead, in the blocks' own rows and columns.
 grid = {}
-if "terminals" in globals():
+if blocks:
     xs = sorted({point[0] for point in points})
     ys = sorted({point[1] for point in points})
     columns, rows_count = len(xs), len(ys)
@@ -119,7 +120,7 @@ for (column, row), drop in grid.items():
 # Worst terminal, colour bar and labels
 worst_x = int(round(worst_square[0] * size))
 worst_y = int(round(worst_square[1] * size))
-mark = size * 2 if "terminals" not in globals() else size // 8
+mark = size // 8 if blocks else size * 2
 top.shapes(marks).insert(pya.Box(worst_x - mark, worst_y - mark, worst_x + mark, worst_y + mark))
 map_width = columns * size
 map_height = rows_count * size
