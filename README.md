@@ -22,11 +22,11 @@ Register-file figures rest on a typical-only view with a 10% derate and are esti
 | hold, top | >= 0 | **-3.5 ps** at TT on one endpoint (sign-off), +2.4 ps at SS, +0.2 ps at FF | top-r21, 83f9f75 |
 | routing, DRC and LVS, top | clean | **1,617** router markers, 163 deck markers, 46 shorts, 0 opens, nearly all in a 14 x 16 um box at the south end of the spine | top-r21, 83f9f75 |
 | flat timing across both levels | >= 0 | setup at SS -100.8 ps inside the top, +65.4 ps across the boundary; hold -6.6 ps at TT and -2.2 ps at FF inside the top (`make own-flat-timing`) | top-r21, part-r9 |
-| throughput | 32 word updates per cycle | 32.000 (`bench_word_updates_per_cycle`, run `test=workload`) | CI bench, e3c4ed1 |
-| decision latency | at most 3 cycles | exactly 3, asserted on every decision in all 12 bench runs | CI bench, e3c4ed1 |
-| same-word integer updates | one per cycle | no stall, asserted in `test=mixed_kind` | CI bench, e3c4ed1 |
-| coverage | 90% of lines and branches | top 708 of 709 lines and 307 of 308 branches, partition all (sign-off `coverage`, in CI) | CI, e3c4ed1 |
-| mutants | 26 of 30 and 14 of 20 | top 29 of 30 and 15 of 20, partition 29 of 30 and 19 of 20 | CI, e3c4ed1 |
+| throughput | 32 word updates per cycle | 32.000 (`bench_word_updates_per_cycle`, run `test=workload`) | CI bench, c602496 |
+| decision latency | at most 3 cycles | exactly 3, asserted on every decision in all 12 bench runs | CI bench, c602496 |
+| same-word integer updates | one per cycle | no stall, asserted in `test=mixed_kind` | CI bench, c602496 |
+| coverage | 90% of lines and branches | top 708 of 709 lines and 307 of 308 branches, partition all (sign-off `coverage`, in CI) | CI, c602496 |
+| mutants | 26 of 30 and 14 of 20 | top 29 of 30 and 15 of 20, partition 29 of 30 and 19 of 20 | CI, c602496 |
 | SLVT share | at most 32% of cells | partition 1.80%, top 5.3% routed (`make own-slvt`) | part-r9; top-r21, 83f9f75 |
 | partition utilization | 53% | 52.99% at floorplan, 56.71% after routing (`make own-utilization`) | part-r9, 61e05b7 |
 | channels and spine | at most 12 um | spine 12.00 um, channels 4.00 um, strips 6.00 um on the placed top (`make own-utilization`) | top-r12; own check at 61e05b7 |
