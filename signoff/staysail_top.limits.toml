@@ -48,3 +48,7 @@ load_ff = 4
 [[goal]]
 figure = "bench_word_updates_per_cycle"
 min = 32.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 92000
