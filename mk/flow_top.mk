@@ -18,7 +18,7 @@ TOP_COMMON := flow/common/settings.tcl flow/common/design_setup.tcl flow/common/
 # A constraint that names nothing is an error of the flow, not a warning to read past.
 top_log_check = ! grep -E 'STA-(0349|0350|0351|0352|0353|0354|0355)|not found' $(1)
 
-.PHONY: top-synth top-floorplan top-pdn top-global top-place top-cts top-route top-gds top-eco top-signoff top-bumps top-check top-check-bad top-early top-clean
+.PHONY: top-synth top-floorplan top-pdn top-global top-place top-cts top-route top-gds top-eco top-signoff top-bumps top-check top-check-bad top-early top-clean top-cut-nets
 
 # BUMP MAP
 # Regenerated and committed whenever the partition's size moves the die.
@@ -85,6 +85,7 @@ $(TOP)/5_cts.odb: $(TOP)/5_cts.hash
 # Global route with its repair, then detailed route and fill, each from the database of the one before.
 top-route: $(TOP)/6_final.odb
 $(TOP)/6_1_global_route.hash: $(TOP)/5_cts.odb flow/staysail_top/route_global.tcl flow/staysail_top/clamps.tcl \
+  flow/staysail_top/clock_balance.tcl \
   $(TOP_COMMON) FORCE
 	$(call content_hash,$(TOP_TOOLS))
 $(TOP)/6_1_global_route.odb: $(TOP)/6_1_global_route.hash
@@ -133,6 +134,12 @@ top-signoff: $(TOP)/$(TOP_STAGE).gds $(TOP)/1_synth.v
 # FLOORPLAN TARGETS AND EARLY SIGN-OFF
 top-check: $(TOP)/4_place.odb scripts/check_top_floorplan.tcl
 	env $(TOP_ENV) PLACED_DB=$(TOP)/4_place.odb openroad -no_init -no_splash -exit -threads 1 scripts/check_top_floorplan.tcl
+
+# NETS ACROSS THE SPINE
+# Nets that cross the spine's mouth and each boundary between partition rows, by stream and by unit.
+TOP_CUTS ?= 40 135.2 232.3 329.4
+top-cut-nets: $(TOP)/$(TOP_STAGE).odb scripts/cut_nets.py
+	env DB=$< CUTS="$(TOP_CUTS)" openroad -python -no_init -no_splash -exit scripts/cut_nets.py
 
 top-early: $(TOP)/4_place.odb
 	signoff run signoff/staysail_top.toml --early $(TOP)/4_place.odb

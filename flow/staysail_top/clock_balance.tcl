@@ -7,6 +7,15 @@
 
 set ::clock_balance_count 0
 
+# The reset synchronizers feed the clock-gate enables, which are captured at the gates near the root, so they stay
+# on the early branch and are never lengthened.
+proc clock_balance_exempt {name} {
+  foreach pattern $::env(CLOCK_BALANCE_EXEMPT) {
+    if {[string match $pattern $name]} { return 1 }
+  }
+  return 0
+}
+
 proc clock_is_buffer {inst} {
   return [regexp {^BUFx[0-9]+[a-z]*_ASAP7_75t_(L|SL|R)$} [[$inst getMaster] getName]]
 }
@@ -91,6 +100,7 @@ proc balance_root_sinks {target tolerance share stage_delays default_delay buffe
   foreach sink [clock_root_sinks] {
     lassign $sink iterm arrival
     set name [$iterm getName]
+    if {[clock_balance_exempt $name]} continue
     set delay $default_delay
     if {[dict exists $stage_delays $name]} { set delay [dict get $stage_delays $name] }
     set stages [expr {int($share * ($target - $arrival) / $delay)}]
@@ -145,4 +155,73 @@ proc trim_root_sinks {target tolerance added stage_delays} {
     odb::dbNet_destroy $output
   }
   return [llength $removed]
+}
+
+# The balancing chain in front of a root sink, from the sink's pin back toward the root.
+proc root_sink_chain {iterm} {
+  set chain {}
+  set net [$iterm getNet]
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set buffer [$driver getInst]
+    if {![string match clock_balance_* [$buffer getName]] || [llength [$net getITerms]] != 2} break
+    lappend chain [$buffer getName]
+    set net [[$buffer findITerm A] getNet]
+  }
+  return $chain
+}
+
+# REBALANCING ON ROUTE ESTIMATES
+# Each root sink's arrival without its chain is what its branch gives on its own. The latest of these is the new
+# target: chains that now overshoot it lose buffers from the sink's end, one measured stage delay each, and the
+# rounds then lengthen what falls short.
+proc rebalance_root_sinks {tolerance buffer} {
+  set block [ord::get_db_block]
+  set target 0.0
+  set trims {}
+  set exempt {}
+  foreach sink [clock_root_sinks] {
+    lassign $sink iterm arrival
+    set chain [root_sink_chain $iterm]
+    set natural $arrival
+    set stage_delay $::env(CLOCK_BALANCE_MIN_STAGE_PS)
+    if {[llength $chain] > 0} {
+      set first [$block findInst [lindex $chain end]]
+      set chain_delay [expr {([get_property [get_pins [$iterm getName]] arrival_max_rise] - \
+        [get_property [get_pins [$first getName]/A] arrival_max_rise])}]
+      set natural [expr {$arrival - $chain_delay}]
+      set stage_delay [expr {max($stage_delay, $chain_delay / [llength $chain])}]
+    }
+    if {[clock_balance_exempt [$iterm getName]]} {
+      lappend exempt {*}$chain
+      continue
+    }
+    set target [expr {max($target, $natural)}]
+    lappend trims [list $iterm $arrival $chain $stage_delay]
+  }
+  set removed $exempt
+  set stage_delays {}
+  foreach trim $trims {
+    lassign $trim iterm arrival chain stage_delay
+    dict set stage_delays [$iterm getName] $stage_delay
+    set count [expr {min(int(($arrival - $target) / $stage_delay), [llength $chain])}]
+    if {$arrival - $target > $tolerance && $count > 0} {
+      lappend removed {*}[lrange $chain 0 [expr {$count - 1}]]
+    }
+  }
+  foreach name $removed {
+    set buffer [$block findInst $name]
+    set input [[$buffer findITerm A] getNet]
+    set output [[$buffer findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+      if {[$iterm getInst] eq $buffer} continue
+      $iterm disconnect
+      $iterm connect $input
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+  }
+  puts [format "rebalance: target %.1f ps, %d chain buffers removed" $target [llength $removed]]
+  return [list $target $stage_delays]
 }

@@ -4,7 +4,7 @@ DESIGN = staysail_top
 CLOCK_PERIOD_PS = 1000
 # ABC maps for 700 ps, which leaves the wires of the band about 300 ps of the period.
 ABC_TARGET_PS = 700
-KEEP_MODULES = staysail_top_filter*
+KEEP_MODULES = staysail_top_filter* staysail_top_table_master* staysail_top_drain_engine*
 SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* SDF* ICG* DHL* DLL*
 ABC_DRIVER = BUFx2_ASAP7_75t_L
 ABC_LOAD_FF = 4
@@ -29,6 +29,8 @@ BAND_UM = 40
 PIN_LAYER = M4
 # About 1,750 um2 of filter cells with scan at 60% across the band's 40 um.
 FILTER_FENCE_UM = 76
+# About 560 um2 of table master and drain engine cells at 50% across the band's 35 um of fenced rows.
+BAND_LOGIC_FENCE_UM = 34
 TAP_DISTANCE_UM = 25
 
 # POWER GRID
@@ -53,6 +55,7 @@ CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 CTS_CLUSTER_SIZE = 20
 # Root sinks within this of the latest one keep their arrival.
 CLOCK_BALANCE_TOLERANCE_PS = 10
+CLOCK_BALANCE_EXEMPT = u_rst_sync.stage* u_vdds_rst_sync.stage*
 CLOCK_BALANCE_BUFFER = BUFx2_ASAP7_75t_L
 # A stage of that buffer into the next one is no faster than this at the slow corner.
 CLOCK_BALANCE_MIN_STAGE_PS = 12

@@ -23,7 +23,7 @@ clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFF
   -dont_use_dummy_load
 set_propagated_clock [all_clocks]
 repair_clock_nets
-join_filter_fence
+join_fences
 write_db $results/5_1_tree.odb
 
 # The spine's foot is full once the tree is in, and the filter fence under it is closed to other cells, so
@@ -43,7 +43,7 @@ set stage_delays {}
 set share 0.6
 for {set round 1} {$round <= 8} {incr round} {
   if {$round == 6} {
-    join_filter_fence
+    join_fences
     detailed_placement -max_displacement {2000 200}
     estimate_parasitics -placement
   }
@@ -60,7 +60,7 @@ for {set round 1} {$round <= 8} {incr round} {
   puts "balance round $round: [dict size $added] sinks lengthened, $trimmed buffers trimmed, toward $target ps"
   set share 0.8
 }
-join_filter_fence
+join_fences
 detailed_placement -max_displacement {2000 200}
 estimate_parasitics -placement
 report_root_sinks balanced

@@ -31,7 +31,7 @@ if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -verbose -ma
 set_thread_count $::env(THREADS)
 global_connect
 
-join_filter_fence
+join_fences
 legalize_with_clamps
 check_placement -verbose
 

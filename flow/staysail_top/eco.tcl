@@ -57,7 +57,7 @@ if {[catch {repair_timing -hold -hold_margin $hold_margin_ps -verbose -max_buffe
 }
 set_thread_count $::env(THREADS)
 global_connect
-join_filter_fence
+join_fences
 
 # Unchanged cells are locked for the legalization, so that only new and resized cells move.
 set locked {}

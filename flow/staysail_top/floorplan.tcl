@@ -121,6 +121,29 @@ if {$members < 2048} {
 }
 puts [format "filter fence %.3f to %.3f um, %d cells" $fence_x0 $fence_x1 $members]
 
+# TABLE MASTER AND DRAIN ENGINE FENCE
+# Left free, global placement pulled the table master and the drain engine up into the spine's foot, where their
+# own nets and those to the filter crossed the mouth about 250 times more than the data flow needs (top-r21). A
+# second exclusive region beside the filter fence holds both units.
+set units [odb::dbRegion_create $block band_logic]
+set units_x0 [expr {$fence_x1 + $site_width}]
+set units_x1 [expr {$units_x0 + $::env(BAND_LOGIC_FENCE_UM)}]
+odb::dbBox_create $units [expr {round($units_x0 * $dbu)}] [expr {round(13 * $row_height * $dbu)}] \
+  [expr {round($units_x1 * $dbu)}] [expr {round($fence_y1 * $dbu)}]
+$units setRegionType EXCLUSIVE
+set units_group [odb::dbGroup_create $units band_logic]
+set members 0
+foreach inst [$block getInsts] {
+  if {[string match u_table_master/* [$inst getName]] || [string match u_drain_engine/* [$inst getName]]} {
+    $units_group addInst $inst
+    incr members
+  }
+}
+if {$members < 1000} {
+  error "the table master and drain engine fence found only $members cells"
+}
+puts [format "table master and drain engine fence %.3f to %.3f um, %d cells" $units_x0 $units_x1 $members]
+
 # SUBPARTITION PINS
 # Each sp port sits on the die edge straight in front of its partition pin, on the same track.
 set pin_layer [$tech findLayer $::env(PIN_LAYER)]
@@ -139,10 +162,13 @@ foreach bterm [$block getBTerms] {
 }
 
 # SOUTH PINS
-# The home port, the power controller, clock, resets and scan leave on the south edge.
+# The home port, the power controller, clock, resets and scan leave on the south edge. The clock pin stands at
+# the spine's foot, so that the trunk runs straight up the spine.
+place_pin -pin_name clk -layer M5 -location [list [expr {$die_width / 2}] 0] -pin_size {0.048 0.240} \
+  -force_to_die_boundary
 set south {}
 foreach bterm [$block getBTerms] {
-  if {![string match sp* [$bterm getName]]} {
+  if {![string match sp* [$bterm getName]] && [$bterm getName] ne "clk"} {
     lappend south [$bterm getName]
   }
 }

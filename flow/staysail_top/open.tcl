@@ -39,21 +39,23 @@ if {![info exists ::env(INPUT_DB)]} {
 source flow/common/design_setup.tcl
 read_sdc $::env(SDC)
 
-# Buffers that repair or the clock tree put inside the filter fence join its group before each legalization, or
-# legalization would have to push them out of the band's middle.
-proc join_filter_fence {} {
+# Buffers that repair or the clock tree put inside a fence join its group before each legalization, or
+# legalization would have to push them out.
+proc join_fences {} {
   set block [ord::get_db_block]
-  set group [$block findGroup filter]
   set joined 0
-  foreach box [[$block findRegion filter] getBoundaries] {
-    foreach inst [$block getInsts] {
-      if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} continue
-      lassign [$inst getLocation] x y
-      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
-        $group addInst $inst
-        incr joined
+  foreach region [$block getRegions] {
+    set group [$block findGroup [$region getName]]
+    foreach box [$region getBoundaries] {
+      foreach inst [$block getInsts] {
+        if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} continue
+        lassign [$inst getLocation] x y
+        if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+          $group addInst $inst
+          incr joined
+        }
       }
     }
   }
-  puts "filter fence: $joined cells joined"
+  puts "fences: $joined cells joined"
 }

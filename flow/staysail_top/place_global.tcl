@@ -88,7 +88,7 @@ puts "clamps: $clamps fixed beside their partition pins, their input nets kept f
 global_placement -skip_io -density $::env(PLACE_DENSITY)
 set south {}
 foreach port [get_ports *] {
-  if {![string match sp* [get_name $port]]} {
+  if {![string match sp* [get_name $port]] && [get_name $port] ne "clk"} {
     lappend south [get_name $port]
   }
 }

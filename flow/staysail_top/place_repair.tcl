@@ -16,9 +16,12 @@ repair_timing -setup -setup_margin 20 -repair_tns 100
 global_connect
 
 # LEGAL PLACEMENT
-join_filter_fence
+join_fences
 write_db $results/4_2_repaired.odb
-detailed_placement
+
+# With both fences in the band, a cell that global placement left at a partition's foot may find its nearest
+# free site past the fences.
+detailed_placement -max_displacement {2000 200}
 check_placement -verbose
 optimize_mirroring
 
