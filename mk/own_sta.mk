@@ -159,3 +159,38 @@ own-ir-maps-case:
 	! $(call ir_map,tests/cases/ir_partition_missing.voltage.csv,VDDS,case,$(STA_CASE)/ir_partition.png,200,-rd report=tests/cases/ir_partition_missing_report.txt -rd terminals=8 -rd step=97) \
 	  > $(STA_CASE)/ir_partition.log 2>&1
 	grep '^IR MAP FAIL: VDDS: tests/cases/ir_partition_missing.voltage.csv holds 7 terminals, not 8' $(STA_CASE)/ir_partition.log
+
+# CLOCK GROUPS
+# The top's tree by sink group at each corner in func, against sign-off's sink rows where a table is given.
+CLOCK_CORNERS := SS TT FF
+CLOCK_DB ?= $(STA_TOP_DB)
+CLOCK_SPEF ?= $(STA_TOP_SPEF)
+CLOCK_SIGNOFF_TSV ?= $(TOP_OUT)/timing/func/%CORNER%/sta.tsv
+CLOCK_SECTIONS := SINK GROUPS|DERATE COST WITHIN GROUPS|DERATE COST BETWEEN ROLES|DERATE COST BETWEEN PLACES|CLOCK CELLS|DELAY SHARE BY GROUP|SIGN-OFF COMPARISON|RECONVERGENCE CHECK
+clock_groups = env CORNER=$(1) TOP_DB=$(CLOCK_DB) SPEF=$(subst %CORNER%,$(1),$(CLOCK_SPEF)) LIB_DIR=$(STA_LIB)/$(1) \
+  PARTITION_LIB=$(subst %CORNER%,$(1),$(TOP_PARTITION_LIB)) SDC=$(STA_SDC) \
+  SIGNOFF_TSV=$(subst %CORNER%,$(1),$(CLOCK_SIGNOFF_TSV)) $(2) $(STA_OPENROAD) scripts/sta/clock_groups.tcl
+
+.PHONY: clock-groups clock-groups-case
+clock-groups: $(foreach corner,$(CLOCK_CORNERS),$(STA_LIB)/$(corner)/liberty.stamp)
+	@mkdir -p $(STA_OUT)/clock_groups
+	@failed=0; \
+	for corner in $(CLOCK_CORNERS); do \
+	  report=$(STA_OUT)/clock_groups/$$corner.rpt; \
+	  $(call clock_groups,$$corner) > $$report 2>&1 || failed=1; \
+	  for section in '$(subst |,' ',$(CLOCK_SECTIONS))'; do \
+	    grep -qE "^$$section( |$$)" $$report || { echo "$$report has no section $$section"; failed=1; }; \
+	  done; \
+	  grep -E '^(CLOCK GROUPS|FIGURE)' $$report || { echo "$$report gives no verdict"; failed=1; }; \
+	done; \
+	test $$failed -eq 0
+
+# Each case must fail with its own finding.
+clock-groups-case: $(STA_LIB)/SS/liberty.stamp
+	@mkdir -p $(STA_CASE)
+	! $(call clock_groups,SS,CHECK_EDIT=tests/cases/clock_groups_no_partition.tcl) > $(STA_CASE)/clock_no_partition.rpt 2>&1
+	grep '^CLOCK GROUPS FAIL: the top holds 7 partitions, not 8' $(STA_CASE)/clock_no_partition.rpt
+	! $(call clock_groups,SS,CHECK_EDIT=tests/cases/clock_groups_wide_band.tcl) > $(STA_CASE)/clock_wide_band.rpt 2>&1
+	grep '^CLOCK GROUPS FAIL: group spine u_part3/u_part7 is empty' $(STA_CASE)/clock_wide_band.rpt
+	! $(call clock_groups,SS,SIGNOFF_TSV=tests/cases/clock_groups_no_sinks.tsv) > $(STA_CASE)/clock_no_sinks.rpt 2>&1
+	grep '^CLOCK GROUPS FAIL: tests/cases/clock_groups_no_sinks.tsv has no sink rows' $(STA_CASE)/clock_no_sinks.rpt
