@@ -159,3 +159,36 @@ own-ir-maps-case:
 	! $(call ir_map,tests/cases/ir_partition_missing.voltage.csv,VDDS,case,$(STA_CASE)/ir_partition.png,200,-rd report=tests/cases/ir_partition_missing_report.txt -rd terminals=8 -rd step=97) \
 	  > $(STA_CASE)/ir_partition.log 2>&1
 	grep '^IR MAP FAIL: VDDS: tests/cases/ir_partition_missing.voltage.csv holds 7 terminals, not 8' $(STA_CASE)/ir_partition.log
+
+# ESTIMATE AGAINST EXTRACTION
+# The top's global-route database is timed at SS on sign-off's extracted SPEF of the routed top and then on the
+# flow's estimate, and the worst extracted setup paths and the clock arrivals at the gates and the reset
+# synchronizers must agree within EST_LIMIT_PS. The layer values come from derive_layer_rc.py.
+EST_DB ?= $(BUILD)/staysail_top/6_1_global_route.odb
+EST_ROUTED_DEF ?= $(BUILD)/staysail_top/6_final.def
+EST_SPEF ?= $(TOP_OUT)/parasitics/SS.spef
+EST_RC ?= flow/common/estimate_rc.tcl
+EST_PATHS ?= 30
+EST_LIMIT_PS ?= 10
+estimate_check = env DB=$(EST_DB) SPEF=$(EST_SPEF) LIB_DIR=$(STA_LIB)/SS PART_LIB=$(subst %CORNER%,SS,$(TOP_PARTITION_LIB)) \
+  MACRO_LIB=$(STA_MACRO_LIB) SDC=$(STA_SDC) PATHS=$(EST_PATHS) LIMIT_PS=$(EST_LIMIT_PS) $(1) \
+  $(STA_OPENROAD) scripts/sta/estimate_vs_extraction.tcl
+
+.PHONY: own-estimate own-estimate-case own-estimate-rc
+
+own-estimate: $(STA_LIB)/SS/liberty.stamp
+	@mkdir -p $(STA_OUT)/estimate
+	-$(call estimate_check,ESTIMATE_RC=$(EST_RC) NETS_REPORT=$(STA_OUT)/estimate/nets.tsv) > $(STA_OUT)/estimate/estimate.rpt 2>&1
+	grep -v '^  [A-Za-z0-9]*_ASAP7\|^  fakeregfile' $(STA_OUT)/estimate/estimate.rpt
+	grep -q '^ESTIMATE VS EXTRACTION PASS' $(STA_OUT)/estimate/estimate.rpt
+
+# The platform's own values must fail.
+own-estimate-case: $(STA_LIB)/SS/liberty.stamp
+	@mkdir -p $(STA_CASE)
+	! $(call estimate_check,ESTIMATE_RC=) > $(STA_CASE)/estimate_platform.rpt 2>&1
+	grep -o '^ESTIMATE VS EXTRACTION FAIL: setup WNS differs by [0-9.]* ps' $(STA_CASE)/estimate_platform.rpt
+
+own-estimate-rc:
+	@mkdir -p $(STA_OUT)/estimate
+	env DB=$(EST_DB) OUT=$(STA_OUT)/estimate/guide_lengths.tsv $(STA_OPENROAD) scripts/sta/guide_lengths.tcl
+	python3 scripts/sta/derive_layer_rc.py $(EST_ROUTED_DEF) $(EST_SPEF) $(STA_OUT)/estimate/guide_lengths.tsv > $(EST_RC)
