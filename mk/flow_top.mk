@@ -85,7 +85,7 @@ $(TOP)/5_cts.odb: $(TOP)/5_cts.hash
 # Global route with its repair, then detailed route and fill, each from the database of the one before.
 top-route: $(TOP)/6_final.odb
 $(TOP)/6_1_global_route.hash: $(TOP)/5_cts.odb flow/staysail_top/route_global.tcl flow/staysail_top/clamps.tcl \
-  flow/staysail_top/clock_balance.tcl \
+  flow/staysail_top/clock_balance.tcl flow/common/estimate_rc.tcl \
   $(TOP_COMMON) FORCE
 	$(call content_hash,$(TOP_TOOLS))
 $(TOP)/6_1_global_route.odb: $(TOP)/6_1_global_route.hash

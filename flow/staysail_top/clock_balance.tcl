@@ -94,7 +94,7 @@ proc report_root_sinks {label} {
 # One round: every root sink more than the tolerance short of the target gets a chain of buffers at its clock
 # pin, long enough for the given share of what it lacks at its own stage delay (the default for a sink not yet
 # measured). The result gives each lengthened sink's name with its new buffers, the one at the pin last.
-proc balance_root_sinks {target tolerance share stage_delays default_delay buffer} {
+proc balance_root_sinks {target tolerance share stage_delays default_delay buffer {direct 0}} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set added {}
   foreach sink [clock_root_sinks] {
@@ -110,6 +110,10 @@ proc balance_root_sinks {target tolerance share stage_delays default_delay buffe
     set buffers {}
     for {set stage 0} {$stage < $stages} {incr stage} {
       incr ::clock_balance_count
+      if {$direct} {
+        lappend buffers [insert_clock_buffer $iterm $buffer $x $y]
+        continue
+      }
       insert_buffer -buffer_cell $buffer -load_pins [get_pins $name] -location $location \
         -buffer_name clock_balance_$::clock_balance_count -net_name clock_balance_net_$::clock_balance_count
       lappend buffers [[[[$iterm getNet] getFirstOutput] getInst] getName]
@@ -117,6 +121,24 @@ proc balance_root_sinks {target tolerance share stage_delays default_delay buffe
     dict set added $name $buffers
   }
   return $added
+}
+
+# On route estimates the resizer's insert_buffer leaves the estimator in a state that it then refuses (EST-0104),
+# so the chains after global route are built in the database directly.
+proc insert_clock_buffer {iterm buffer x y} {
+  set block [ord::get_db_block]
+  set name clock_balance_route_$::clock_balance_count
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $buffer] $name]
+  set output [odb::dbNet_create $block clock_balance_route_net_$::clock_balance_count]
+  $output setSigType CLOCK
+  set input [$iterm getNet]
+  $iterm disconnect
+  $iterm connect $output
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $output
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $name
 }
 
 proc root_sink_arrivals {} {
@@ -176,7 +198,7 @@ proc root_sink_chain {iterm} {
 # Each root sink's arrival without its chain is what its branch gives on its own. The latest of these is the new
 # target: chains that now overshoot it lose buffers from the sink's end, one measured stage delay each, and the
 # rounds then lengthen what falls short.
-proc rebalance_root_sinks {tolerance buffer} {
+proc rebalance_root_sinks {tolerance buffer {fixed_target ""}} {
   set block [ord::get_db_block]
   set target 0.0
   set trims {}
@@ -200,12 +222,13 @@ proc rebalance_root_sinks {tolerance buffer} {
     set target [expr {max($target, $natural)}]
     lappend trims [list $iterm $arrival $chain $stage_delay]
   }
+  if {$fixed_target ne ""} { set target $fixed_target }
   set removed $exempt
   set stage_delays {}
   foreach trim $trims {
     lassign $trim iterm arrival chain stage_delay
     dict set stage_delays [$iterm getName] $stage_delay
-    set count [expr {min(int(($arrival - $target) / $stage_delay), [llength $chain])}]
+    set count [expr {min(round(($arrival - $target) / $stage_delay), [llength $chain])}]
     if {$arrival - $target > $tolerance && $count > 0} {
       lappend removed {*}[lrange $chain 0 [expr {$count - 1}]]
     }

@@ -1,3 +1,4 @@
+set corners {ss tt ff}
 source flow/staysail_top/open.tcl
 source flow/common/checks.tcl
 source flow/common/reports.tcl
@@ -48,7 +49,9 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 set_thread_count 2
+unset_case_analysis [get_ports scan_mode]
 repair_design -slew_margin 10 -cap_margin 10 -verbose
+set_case_analysis 0 [get_ports scan_mode]
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 10 -skip_gate_cloning -verbose \
   -max_iterations 100
 if {[catch {repair_timing -hold -hold_margin $hold_margin_ps -verbose -max_buffer_percent 1} message]} {

@@ -1,3 +1,6 @@
+# Hold is repaired at TT as well. The drain request's input path met hold at SS and FF and missed it by 3.5 ps at
+# TT (top-r21), because its delay cells and the register's clock chain scale differently between corners.
+set corners {ss tt ff}
 source flow/staysail_top/open.tcl
 source flow/common/checks.tcl
 source flow/common/reports.tcl
@@ -26,11 +29,50 @@ global_route -congestion_report_file $reports/6_congestion.rpt -verbose -resista
 estimate_parasitics -global_routing
 report_stage 6_1_before_repair
 
+# CLOCK REBALANCING ON ROUTE ESTIMATES
+# The tree was balanced on placement estimates. Routed, its root sinks spread from 618 to 710 ps (top-r21), so
+# the chains are trimmed and lengthened again on the route estimate before timing repair. Each round is
+# legalized and routed, because a chain buffer's own wire moves its sink by as much as the buffer.
+source flow/staysail_top/clock_balance.tcl
+report_root_sinks routed
+set target ""
+for {set round 1} {$round <= 3} {incr round} {
+  global_route -start_incremental
+  lassign [rebalance_root_sinks $::env(CLOCK_BALANCE_TOLERANCE_PS) $::env(CLOCK_BALANCE_BUFFER) $target] \
+    target stage_delays
+  global_route -end_incremental -allow_congestion
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+  set added [balance_root_sinks $target $::env(CLOCK_BALANCE_TOLERANCE_PS) 0.8 $stage_delays 25.0 \
+    $::env(CLOCK_BALANCE_BUFFER) 1]
+  global_connect
+  join_fences
+  legalize_with_clamps
+  global_route -end_incremental -allow_congestion
+  estimate_parasitics -global_routing
+  puts "rebalance round $round: [dict size $added] sinks lengthened toward $target ps"
+}
+report_root_sinks rebalanced
+
+# ROUTE ESTIMATES FOR REPAIR
+# The platform's layer values put 40% too little capacitance on the long M3, M5 and M7 nets, so repair at this
+# stage saw -31.5 ps where extraction gave -100.8 ps (top-r21). Its clock arrivals, though, agree with extraction
+# within 13 ps, so the tree is balanced on them and repair runs on values fitted to the extraction.
+source flow/common/estimate_rc.tcl
+estimate_parasitics -global_routing
+report_stage 6_1_rebalanced
+
 # ANTENNAS AND TIMING REPAIR ON ROUTE ESTIMATES
 # Repair runs on two threads and with -verbose, as after the tree.
 global_route -start_incremental
 repair_antennas -iterations 5 -ratio_margin 20
 set_thread_count 2
+
+# Routed nets are longer than the tree stage's estimates, and the scan enable tree broke the slew limit at SS and FF
+# (top-r21). repair_design passes over a net that case analysis holds constant, so scan_mode is freed for it.
+unset_case_analysis [get_ports scan_mode]
+repair_design -slew_margin 20 -cap_margin 10 -verbose
+set_case_analysis 0 [get_ports scan_mode]
 repair_timing -setup -setup_margin 10 -repair_tns 0 -skip_gate_cloning -verbose \
   -max_iterations 30
 if {[catch {repair_timing -hold -hold_margin 5 -verbose -max_buffer_percent 1} message]} {
@@ -39,7 +81,7 @@ if {[catch {repair_timing -hold -hold_margin 5 -verbose -max_buffer_percent 1} m
 }
 set_thread_count $::env(THREADS)
 global_connect
-join_filter_fence
+join_fences
 legalize_with_clamps
 global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
