@@ -3,7 +3,8 @@ Top run r21: hold at TT and the slew of the scan nets
 
 Sign-off of top-r21 found one hold miss and 74 pins over the slew limit. We traced both on the r21 databases
 and repaired the routed top in a scratch session, timed with sign-off's extracted parasitics. The flow change
-that follows is in commit 60618a6. It has not yet run through the flow.
+that follows went into the global-route stage and the timing ECO (commit 1962904). The tree stage keeps its
+two corners and its repair for top-r22.
 
 Hold on the drain request
 -------------------------
@@ -58,8 +59,8 @@ found 8 nets with ``scan_mode`` held and left ``net7511`` alone, and freeing ``s
 too. The ``scan_en`` nets are not constant. They were buffered once, at placement, on estimated wires, and no
 later stage repaired slew. Neither net was dont-touch.
 
-The flow now runs ``repair_design`` with ``scan_mode`` freed after the tree and at global route, and the timing
-ECO frees ``scan_mode`` around its own ``repair_design``.
+The flow now runs ``repair_design`` with ``scan_mode`` freed at global route, and the timing ECO frees
+``scan_mode`` around its own ``repair_design``.
 
 Repair on the routed top
 ------------------------
@@ -90,8 +91,8 @@ has not been tried.
 Not checked
 -----------
 
-- The changed flow has not run. Its repair at the tree and at global route uses estimates, and the margin of
-  20% has not been measured against the extraction.
+- Its repair at global route uses estimates, and the margin of 20% has not been measured against the
+  extraction. Top-r22 is the first run with it.
 - The scratch repair was not routed. Its changed nets were timed on placement estimates, not extraction.
 - Only ``func`` was timed after the repair. ``func_iso`` and ``shift`` were not.
 - The flat timing across the hierarchy (-6.6 ps at TT and -2.2 ps at FF inside the top) was not rerun.
