@@ -17,17 +17,13 @@ report_stage 5_before_repair
 # its first pass for more than ten minutes at one, two and eight threads on the balanced tree; with it, the same
 # database made about ten passes a minute. Gate cloning stalled on the clock-gate enables as well. Repair takes
 # the worst paths only, in a bounded number of passes, because the pass over all endpoints had not ended after
-# 300 passes and 33 minutes (top-r15). Hold repair is bounded too: after 1,300 passes it was adding buffers at
-# the drain request's scan input without moving the worst slack from -12.5 ps (top-r16), and -max_iterations
-# does not stop it, so its buffers are capped. Reaching the cap is an error of the tool, after which the design
-# stands with the buffers already in, so the flow goes on.
+# 300 passes and 33 minutes (top-r15).
+# Hold is left to the global-route stage, which repairs it at all three corners on route estimates. Here, after
+# setup repair, hold repair added 651 buffers in 730 passes without moving the worst slack (-34.8 ps at
+# drain_request's scan pins) or the total (-116.3 ps) (top-r22).
 set_thread_count 2
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 0 -skip_gate_cloning -verbose \
   -max_iterations 100
-if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -verbose -max_buffer_percent 3} message]} {
-  if {![string match *RSZ-0060* $message]} { error $message }
-  puts "hold repair stopped at its buffer cap: $message"
-}
 set_thread_count $::env(THREADS)
 global_connect
 

@@ -75,7 +75,7 @@ repair_design -slew_margin 20 -cap_margin 10 -verbose
 set_case_analysis 0 [get_ports scan_mode]
 repair_timing -setup -setup_margin 10 -repair_tns 0 -skip_gate_cloning -verbose \
   -max_iterations 30
-if {[catch {repair_timing -hold -hold_margin 5 -verbose -max_buffer_percent 1} message]} {
+if {[catch {repair_timing -hold -hold_margin 5 -verbose -max_buffer_percent 3} message]} {
   if {![string match *RSZ-0060* $message]} { error $message }
   puts "hold repair stopped at its buffer cap: $message"
 }
