@@ -110,14 +110,15 @@ $(TOP)/6_final.gds: $(TOP)/6_final.odb $(PART)/6_final.gds flow/common/gds.py
 	$(call top_gds,6_final)
 
 # TIMING ECO
-# Repair on parasitics extracted from the routed top, then the stream of the patched top, which
-# `make top-signoff TOP_STAGE=7_eco` judges. On top-r21 its detailed route stopped with a segmentation fault
-# after guide connectivity errors on nets that the repair had not touched, so the stage has not completed yet.
+# Extraction in a session of its own, then repair on its SPEF and the route of the touched nets, then the
+# stream of the patched top, which `make top-signoff TOP_STAGE=7_eco` judges.
 top-eco: $(TOP)/7_eco.gds
-$(TOP)/7_eco.hash: $(TOP)/6_final.odb flow/staysail_top/eco.tcl flow/staysail_top/clamps.tcl flow/common/fill.tcl \
-  $(TOP_COMMON) FORCE
+$(TOP)/7_eco.hash: $(TOP)/6_final.odb flow/staysail_top/eco_extract.tcl flow/staysail_top/eco.tcl \
+  flow/staysail_top/clamps.tcl flow/common/fill.tcl $(TOP_COMMON) FORCE
 	$(call content_hash,$(TOP_TOOLS))
 $(TOP)/7_eco.odb: $(TOP)/7_eco.hash
+	env INPUT_DB=$(TOP)/6_final.odb $(TOP_OPENROAD) -log $(TOP)/logs/7_eco_extract.log flow/staysail_top/eco_extract.tcl
+	$(call top_log_check,$(TOP)/logs/7_eco_extract.log)
 	env INPUT_DB=$(TOP)/6_final.odb $(TOP_OPENROAD) -log $(TOP)/logs/7_eco.log flow/staysail_top/eco.tcl
 	$(call top_log_check,$(TOP)/logs/7_eco.log)
 $(TOP)/7_eco.gds: $(TOP)/7_eco.odb $(PART)/6_final.gds flow/common/gds.py

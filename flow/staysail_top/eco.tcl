@@ -10,30 +10,16 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock M4-$::env(MAX_ROUTING_LAYER)
 
 # TIMING ECO ON THE ROUTED TOP
-# Repair reads parasitics extracted from the routed top with the kit's extraction rules, and the kit's cut
-# resistances (its setRC.tcl gives them in kilohms). Only the cells that repair adds or resizes may move; each
-# net that touches one of them loses its wires and is routed again, and the rest of the routing stays as it
-# is. Slew and capacitance come first, since the scan enable and scan mode nets broke the slew limit once
-# routed (top-r21). Margins are smaller than the route stage's, since the parasitics are extracted ones; the
-# detailed route, which starts from a routed top, gets eight passes.
+# Repair reads the parasitics that eco_extract.tcl wrote from this same database in its own session. Only the
+# cells that repair adds or resizes may move; each net that touches one of them loses its wires and is routed
+# again, and the rest of the routing stays as it is. Slew and capacitance come first, since the scan enable
+# and scan mode nets broke the slew limit once routed (top-r21). Margins are smaller than the route stage's,
+# since the parasitics are extracted ones; the detailed route, which starts from a routed top, gets eight
+# passes.
 set setup_margin_ps 5
 set hold_margin_ps 5
 set route_passes 8
 set block [ord::get_db_block]
-set tech [ord::get_db_tech]
-set rc_file [open $::env(FLOW_HOME)/platforms/asap7/setRC.tcl]
-set cuts 0
-foreach line [split [read $rc_file] \n] {
-  if {[regexp {^set_layer_rc -via (V[0-9]) -resistance ([0-9.Ee+-]+)} $line -> layer kilohms]} {
-    [$tech findLayer $layer] setResistance [expr {1000.0 * $kilohms}]
-    incr cuts
-  }
-}
-close $rc_file
-if {$cuts == 0} { error "no cut resistance found in the kit's setRC.tcl" }
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-write_spef $results/7_eco_input.spef
 foreach corner $corners {
   read_spef -corner $corner $results/7_eco_input.spef
 }
