@@ -25,10 +25,26 @@ foreach corner $corners {
 }
 report_stage 7_eco_before
 
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName] \
     [$inst getPlacementStatus]]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  dict set pins_before [$net getName] [net_pins $net]
 }
 
 remove_fillers
@@ -61,7 +77,9 @@ foreach {inst status} $locked {
   $inst setPlacementStatus $status
 }
 
-# Nets of new, resized or moved cells lose their wires.
+# Nets of new, resized or moved cells lose their wires, and so does every net whose pins changed. Repair
+# swaps the nets on commutative inputs and removes buffers without touching the cells around them, so the
+# cells alone miss those nets.
 set touched [dict create]
 set added 0
 set changed 0
@@ -82,6 +100,16 @@ foreach inst [$block getInsts] {
     dict set touched [$net getName] $net
   }
 }
+set repinned 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  set name [$net getName]
+  if {[dict exists $touched $name]} continue
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+    dict set touched $name $net
+    incr repinned
+  }
+}
 set destroyed 0
 dict for {name net} $touched {
   set wire [$net getWire]
@@ -90,7 +118,8 @@ dict for {name net} $touched {
     incr destroyed
   }
 }
-puts "ECO: $added cells added, $changed changed, [dict size $touched] nets touched, $destroyed wires destroyed"
+puts "ECO: $added cells added, $changed changed, [dict size $touched] nets touched ($repinned by their pins alone),\
+ $destroyed wires destroyed"
 
 global_route -end_incremental -allow_congestion
 detailed_route -output_drc $reports/7_eco_drc.rpt -verbose 1 -droute_end_iter $route_passes
