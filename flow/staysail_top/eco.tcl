@@ -14,11 +14,9 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 # cells that repair adds or resizes may move; each net that touches one of them loses its wires and is routed
 # again, and the rest of the routing stays as it is. Slew and capacitance come first, since the scan enable
 # and scan mode nets broke the slew limit once routed (top-r21). Margins are smaller than the route stage's,
-# since the parasitics are extracted ones; the detailed route, which starts from a routed top, gets eight
-# passes.
+# since the parasitics are extracted ones.
 set setup_margin_ps 5
 set hold_margin_ps 5
-set route_passes 8
 set block [ord::get_db_block]
 foreach corner $corners {
   read_spef -corner $corner $results/7_eco_input.spef
@@ -121,6 +119,11 @@ dict for {name net} $touched {
 puts "ECO: $added cells added, $changed changed, [dict size $touched] nets touched ($repinned by their pins alone),\
  $destroyed wires destroyed"
 
+# ROUTE
+# On a database that is already routed, the router's passes 0 to 2 route only the nets without wires. Each
+# later pass rips up every net near any marker on the die, which would rework the 1,630 markers that top-r21's
+# route left in the spine, at five to ten minutes a pass. The ECO therefore ends after pass 2.
+set route_passes 2
 global_route -end_incremental -allow_congestion
 detailed_route -output_drc $reports/7_eco_drc.rpt -verbose 1 -droute_end_iter $route_passes
 check_antennas -report_file $reports/7_eco_antenna.rpt
