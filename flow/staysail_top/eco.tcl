@@ -120,10 +120,12 @@ puts "ECO: $added cells added, $changed changed, [dict size $touched] nets touch
  $destroyed wires destroyed"
 
 # ROUTE
-# On a database that is already routed, the router's passes 0 to 2 route only the nets without wires. Each
-# later pass rips up every net near any marker on the die, which would rework the 1,630 markers that top-r21's
-# route left in the spine, at five to ten minutes a pass. The ECO therefore ends after pass 2.
-set route_passes 2
+# On a database that is already routed, the router's passes 0 to 2 route only the nets without wires. The later
+# passes clear the markers that the new wires make, and on the way rip up untouched nets near any marker,
+# among them the clock trunks and the nets at the spine's mouth, where top-r21's route left 1,630 markers. On
+# a 40 um window of top-r21's ECO, passes 0 to 2 left 55 markers where there had been 5, and pass 3 cleared
+# them and moved 17 of the 5,997 untouched wires.
+set route_passes 8
 global_route -end_incremental -allow_congestion
 detailed_route -output_drc $reports/7_eco_drc.rpt -verbose 1 -droute_end_iter $route_passes
 check_antennas -report_file $reports/7_eco_antenna.rpt
