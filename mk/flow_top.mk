@@ -111,7 +111,8 @@ $(TOP)/6_final.gds: $(TOP)/6_final.odb $(PART)/6_final.gds flow/common/gds.py
 
 # TIMING ECO
 # Extraction in a session of its own, then repair on its SPEF and the route of the touched nets, then the
-# stream of the patched top, which `make top-signoff TOP_STAGE=7_eco` judges.
+# stream of the patched top, which `make top-signoff TOP_STAGE=7_eco` judges. On top-r21 the stage has not yet
+# run to its end, since its detailed route needs more memory than that run had (run record of top-r21's ECO).
 top-eco: $(TOP)/7_eco.gds
 $(TOP)/7_eco.hash: $(TOP)/6_final.odb flow/staysail_top/eco_extract.tcl flow/staysail_top/eco.tcl \
   flow/staysail_top/clamps.tcl flow/common/fill.tcl $(TOP_COMMON) FORCE
