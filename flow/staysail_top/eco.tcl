@@ -11,39 +11,39 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock M4-$::env(MAX_ROUTING_LAYER)
 
 # TIMING ECO ON THE ROUTED TOP
-# Repair reads parasitics extracted from the routed top with the kit's extraction rules, and the kit's cut
-# resistances (its setRC.tcl gives them in kilohms). Only the cells that repair adds or resizes may move; each
-# net that touches one of them loses its wires and is routed again, and the rest of the routing stays as it
-# is. Slew and capacitance come first, since the scan enable and scan mode nets broke the slew limit once
-# routed (top-r21). Margins are smaller than the route stage's, since the parasitics are extracted ones; the
-# detailed route, which starts from a routed top, gets eight passes.
+# Repair reads the parasitics that eco_extract.tcl wrote from this same database in its own session. Only the
+# cells that repair adds or resizes may move; each net that touches one of them loses its wires and is routed
+# again, and the rest of the routing stays as it is. Slew and capacitance come first, since the scan enable
+# and scan mode nets broke the slew limit once routed (top-r21). Margins are smaller than the route stage's,
+# since the parasitics are extracted ones.
 set setup_margin_ps 5
 set hold_margin_ps 5
-set route_passes 8
 set block [ord::get_db_block]
-set tech [ord::get_db_tech]
-set rc_file [open $::env(FLOW_HOME)/platforms/asap7/setRC.tcl]
-set cuts 0
-foreach line [split [read $rc_file] \n] {
-  if {[regexp {^set_layer_rc -via (V[0-9]) -resistance ([0-9.Ee+-]+)} $line -> layer kilohms]} {
-    [$tech findLayer $layer] setResistance [expr {1000.0 * $kilohms}]
-    incr cuts
-  }
-}
-close $rc_file
-if {$cuts == 0} { error "no cut resistance found in the kit's setRC.tcl" }
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-write_spef $results/7_eco_input.spef
 foreach corner $corners {
   read_spef -corner $corner $results/7_eco_input.spef
 }
 report_stage 7_eco_before
 
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName] \
     [$inst getPlacementStatus]]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  dict set pins_before [$net getName] [net_pins $net]
 }
 
 remove_fillers
@@ -78,7 +78,9 @@ foreach {inst status} $locked {
   $inst setPlacementStatus $status
 }
 
-# Nets of new, resized or moved cells lose their wires.
+# Nets of new, resized or moved cells lose their wires, and so does every net whose pins changed. Repair
+# swaps the nets on commutative inputs and removes buffers without touching the cells around them, so the
+# cells alone miss those nets.
 set touched [dict create]
 set added 0
 set changed 0
@@ -99,6 +101,16 @@ foreach inst [$block getInsts] {
     dict set touched [$net getName] $net
   }
 }
+set repinned 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  set name [$net getName]
+  if {[dict exists $touched $name]} continue
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+    dict set touched $name $net
+    incr repinned
+  }
+}
 set destroyed 0
 dict for {name net} $touched {
   set wire [$net getWire]
@@ -107,8 +119,16 @@ dict for {name net} $touched {
     incr destroyed
   }
 }
-puts "ECO: $added cells added, $changed changed, [dict size $touched] nets touched, $destroyed wires destroyed"
+puts "ECO: $added cells added, $changed changed, [dict size $touched] nets touched ($repinned by their pins alone),\
+ $destroyed wires destroyed"
 
+# ROUTE
+# On a database that is already routed, the router's passes 0 to 2 route only the nets without wires. The later
+# passes clear the markers that the new wires make, and on the way rip up untouched nets near any marker,
+# among them the clock trunks and the nets at the spine's mouth, where top-r21's route left 1,630 markers. On
+# a 40 um window of top-r21's ECO, passes 0 to 2 left 55 markers where there had been 5, and pass 3 cleared
+# them and moved 17 of the 5,997 untouched wires.
+set route_passes 8
 global_route -end_incremental -allow_congestion
 detailed_route -output_drc $reports/7_eco_drc.rpt -verbose 1 -droute_end_iter $route_passes
 check_antennas -report_file $reports/7_eco_antenna.rpt
