@@ -84,13 +84,16 @@ $(TOP)/5_cts.odb: $(TOP)/5_cts.hash
 # ROUTING
 # Global route with its repair, then detailed route and fill, each from the database of the one before.
 top-route: $(TOP)/6_final.odb
-$(TOP)/6_1_global_route.hash: $(TOP)/5_cts.odb flow/staysail_top/route_global.tcl flow/staysail_top/clamps.tcl \
+$(TOP)/6_1_global_route.hash: $(TOP)/5_cts.odb flow/staysail_top/route_global.tcl flow/staysail_top/route_repair.tcl \
+  flow/staysail_top/clamps.tcl \
   flow/staysail_top/clock_balance.tcl flow/common/estimate_rc.tcl \
   $(TOP_COMMON) FORCE
 	$(call content_hash,$(TOP_TOOLS))
 $(TOP)/6_1_global_route.odb: $(TOP)/6_1_global_route.hash
 	env INPUT_DB=$(TOP)/5_cts.odb $(TOP_OPENROAD) -log $(TOP)/logs/6_1_global_route.log flow/staysail_top/route_global.tcl
 	$(call top_log_check,$(TOP)/logs/6_1_global_route.log)
+	env INPUT_DB=$(TOP)/6_1_balanced.odb $(TOP_OPENROAD) -log $(TOP)/logs/6_1_route_repair.log flow/staysail_top/route_repair.tcl
+	$(call top_log_check,$(TOP)/logs/6_1_route_repair.log)
 
 $(TOP)/6_final.hash: $(TOP)/6_1_global_route.odb flow/staysail_top/route_detail.tcl flow/common/fill.tcl \
   $(TOP_COMMON) FORCE

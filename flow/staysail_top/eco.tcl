@@ -54,9 +54,11 @@ repair_design -slew_margin 10 -cap_margin 10 -verbose
 set_case_analysis 0 [get_ports scan_mode]
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 10 -skip_gate_cloning -verbose \
   -max_iterations 100
-if {[catch {repair_timing -hold -hold_margin $hold_margin_ps -verbose -max_buffer_percent 1} message]} {
+# Hold repair runs in bounded calls, as at global route, since one call can stall on a single pin.
+for {set call 1} {$call <= 4} {incr call} {
+  if {![catch {repair_timing -hold -hold_margin $hold_margin_ps -verbose -max_buffer_percent 0.25} message]} break
   if {![string match *RSZ-0060* $message]} { error $message }
-  puts "hold repair stopped at its buffer cap: $message"
+  puts "hold repair call $call stopped at its buffer cap"
 }
 set_thread_count $::env(THREADS)
 global_connect

@@ -54,36 +54,4 @@ for {set round 1} {$round <= 3} {incr round} {
 }
 report_root_sinks rebalanced
 
-# ROUTE ESTIMATES FOR REPAIR
-# The platform's layer values put 40% too little capacitance on the long M3, M5 and M7 nets, so repair at this
-# stage saw -31.5 ps where extraction gave -100.8 ps (top-r21). Its clock arrivals, though, agree with extraction
-# within 13 ps, so the tree is balanced on them and repair runs on values fitted to the extraction.
-source flow/common/estimate_rc.tcl
-estimate_parasitics -global_routing
-report_stage 6_1_rebalanced
-
-# ANTENNAS AND TIMING REPAIR ON ROUTE ESTIMATES
-# Repair runs on two threads and with -verbose, as after the tree.
-global_route -start_incremental
-repair_antennas -iterations 5 -ratio_margin 20
-set_thread_count 2
-
-# Routed nets are longer than the tree stage's estimates, and the scan enable tree broke the slew limit at SS and FF
-# (top-r21). repair_design passes over a net that case analysis holds constant, so scan_mode is freed for it.
-unset_case_analysis [get_ports scan_mode]
-repair_design -slew_margin 20 -cap_margin 10 -verbose
-set_case_analysis 0 [get_ports scan_mode]
-repair_timing -setup -setup_margin 10 -repair_tns 0 -skip_gate_cloning -verbose \
-  -max_iterations 30
-if {[catch {repair_timing -hold -hold_margin 5 -verbose -max_buffer_percent 3} message]} {
-  if {![string match *RSZ-0060* $message]} { error $message }
-  puts "hold repair stopped at its buffer cap: $message"
-}
-set_thread_count $::env(THREADS)
-global_connect
-join_fences
-legalize_with_clamps
-global_route -end_incremental -allow_congestion
-estimate_parasitics -global_routing
-report_stage 6_1_global_route
-write_db $results/6_1_global_route.odb
+write_db $results/6_1_balanced.odb

@@ -1,0 +1,57 @@
+# Hold is repaired at TT as well. The drain request's input path met hold at SS and FF and missed it by 3.5 ps at
+# TT (top-r21), because its delay cells and the register's clock chain scale differently between corners.
+set corners {ss tt ff}
+source flow/staysail_top/open.tcl
+source flow/common/checks.tcl
+source flow/common/reports.tcl
+source flow/staysail_top/clamps.tcl
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock M4-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
+set_global_routing_layer_adjustment M3 [expr {$::env(ROUTING_ADJUSTMENT) / 2}]
+set_global_routing_layer_adjustment M5 0.0
+set_global_routing_layer_adjustment M7 0.0
+
+# ROUTE ESTIMATES FOR REPAIR
+# The platform's layer values put 40% too little capacitance on the long M3, M5 and M7 nets, so repair at global
+# route saw -31.5 ps where extraction gave -100.8 ps (top-r21). Its clock arrivals, though, agree with extraction
+# within 13 ps, so the tree was balanced on them and repair runs on values fitted to the extraction. Repair starts
+# in a session of its own, since the balancing's edits leave the estimator in a state that the resizer refuses
+# (EST-0104).
+source flow/common/estimate_rc.tcl
+estimate_parasitics -global_routing
+report_stage 6_1_rebalanced
+
+# ANTENNAS AND TIMING REPAIR ON ROUTE ESTIMATES
+# Repair runs on two threads and with -verbose, as after the tree.
+global_route -start_incremental
+repair_antennas -iterations 5 -ratio_margin 20
+set_thread_count 2
+
+# Routed nets are longer than the tree stage's estimates, and the scan enable tree broke the slew limit at SS and FF
+# (top-r21). repair_design passes over a net that case analysis holds constant, so scan_mode is freed for it.
+unset_case_analysis [get_ports scan_mode]
+repair_design -slew_margin 20 -cap_margin 10 -verbose
+set_case_analysis 0 [get_ports scan_mode]
+repair_timing -setup -setup_margin 10 -repair_tns 0 -skip_gate_cloning -verbose \
+  -max_iterations 150
+
+# Within one call, hold repair stalls once it reaches drain_request's scan input: after the tree it added 651
+# buffers in 730 passes without moving the worst or the total slack, while a new call on the same database
+# repaired that pin in its first pass (top-r22). Repair therefore runs in bounded calls, 3% of cells in all.
+for {set call 1} {$call <= 6} {incr call} {
+  if {![catch {repair_timing -hold -hold_margin 5 -verbose -max_buffer_percent 0.5} message]} break
+  if {![string match *RSZ-0060* $message]} { error $message }
+  puts "hold repair call $call stopped at its buffer cap"
+}
+set_thread_count $::env(THREADS)
+global_connect
+join_fences
+legalize_with_clamps
+global_route -end_incremental -allow_congestion
+estimate_parasitics -global_routing
+report_stage 6_1_global_route
+write_db $results/6_1_global_route.odb
