@@ -34,3 +34,8 @@ top-r21,b017d12,staysail_top,5_before_repair,-252.1,-62639.6,-53.2,,,4460.7,3396
 top-r21,b017d12,staysail_top,5_cts,-68.2,-55143.0,9.7,,,4594.4,35264
 top-r21,e3c4ed1,staysail_top,6_1_global_route,-31.5,-93.7,5.8,0,,4595.3,35270
 top-r21,83f9f75,staysail_top,6_final,-100.8,-97100.0,0.2,,1617,4595.3,35270
+top-r22,6df90eb,staysail_top,4_place,10.8,0.0,14.6,,,4334.0,33460
+top-r22,7251bce,staysail_top,5_before_repair,-84.0,-52600.1,-63.0,,,4413.5,33910
+top-r22,7251bce,staysail_top,5_cts,-72.5,-134.4,-75.2,,,4414.7,33910
+top-r22,3678a6e,staysail_top,6_1_before_repair,-21.8,-817.4,-42.8,0,,4414.7,33910
+top-r22,3678a6e,staysail_top,6_1_rebalanced,-121.3,-149449.4,-79.4,,,4414.9,33913
