@@ -39,3 +39,4 @@ top-r22,7251bce,staysail_top,5_before_repair,-84.0,-52600.1,-63.0,,,4413.5,33910
 top-r22,7251bce,staysail_top,5_cts,-72.5,-134.4,-75.2,,,4414.7,33910
 top-r22,3678a6e,staysail_top,6_1_before_repair,-21.8,-817.4,-42.8,0,,4414.7,33910
 top-r22,3678a6e,staysail_top,6_1_rebalanced,-121.3,-149449.4,-79.4,,,4414.9,33913
+top-r22,3678a6e,staysail_top,6_1_global_route,-73.3,-89536.6,5.0,0,,4456.1,34312
