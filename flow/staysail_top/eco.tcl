@@ -48,12 +48,39 @@ foreach net [$block getNets] {
 
 remove_fillers
 global_route -start_incremental
+
+# CLOCK PIN SLEW
+# Trimmed balancing chains left the reset synchronizers and sample_valid at the ends of long clock wires, with
+# up to 172 ps of slew at TT against the 60 ps that a register's clock pin may have, and sixteen sample-merge
+# registers just over it on two weak leaves (top-r22). A pin over 100 ps at SS gets a buffer beside it, and a
+# leaf buffer that drives a pin over 70 ps at SS is made stronger.
+set clock_buffers 0
+set clock_resized {}
+foreach pin [all_registers -clock_pins] {
+  set slew [get_property $pin slew_max]
+  if {$slew <= 70} continue
+  if {$slew > 100} {
+    incr clock_buffers
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [list $pin] -buffer_name eco_clock_pin_$clock_buffers \
+      -net_name eco_clock_pin_net_$clock_buffers
+    continue
+  }
+  set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+  if {[llength $driver] == 1 && [regexp {^BUFx(2|3|4|5|6f|8)_ASAP7_75t_(L|SL|R)$} [get_property $driver ref_name]]} {
+    dict set clock_resized [get_full_name $driver] $driver
+  }
+}
+dict for {name driver} $clock_resized {
+  replace_cell $driver BUFx16f_ASAP7_75t_L
+}
+puts "clock pins: $clock_buffers buffers added, [dict size $clock_resized] leaf buffers made stronger"
+
 set_thread_count 2
 unset_case_analysis [get_ports scan_mode]
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 set_case_analysis 0 [get_ports scan_mode]
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 10 -skip_gate_cloning -verbose \
-  -max_iterations 100
+  -max_iterations 40
 # Hold repair runs in bounded calls, as at global route, since one call can stall on a single pin.
 for {set call 1} {$call <= 4} {incr call} {
   if {![catch {repair_timing -hold -hold_margin $hold_margin_ps -verbose -max_buffer_percent 0.25} message]} break
