@@ -40,3 +40,11 @@ top-r22,7251bce,staysail_top,5_cts,-72.5,-134.4,-75.2,,,4414.7,33910
 top-r22,3678a6e,staysail_top,6_1_before_repair,-21.8,-817.4,-42.8,0,,4414.7,33910
 top-r22,3678a6e,staysail_top,6_1_rebalanced,-121.3,-149449.4,-79.4,,,4414.9,33913
 top-r22,3678a6e,staysail_top,6_1_global_route,-73.3,-89536.6,5.0,0,,4456.1,34312
+top-r23a,3678a6e+patch-a,staysail_top,4_1_global,-229.7,-261210.8,2.2,,,4203.7,31600
+top-r23a,3678a6e+patch-a,staysail_top,4_place,-2.7,-2.7,7.8,,,4329.5,33260
+top-r23a,3678a6e+patch-a,staysail_top,5_before_repair,-312.6,-95296.5,-47.5,,,4412.4,33742
+top-r23a,3678a6e+patch-a,staysail_top,5_cts,-117.5,-5597.3,-49.0,,,4414.6,33754
+top-r23b,3678a6e+patch,staysail_top,4_1_global,-199.2,-208517.0,3.1,,,4209.5,31608
+top-r23b,3678a6e+patch,staysail_top,4_place,16.8,0.0,12.4,,,4333.5,33268
+top-r23b,3678a6e+patch,staysail_top,5_before_repair,-110.6,-39868.3,-61.7,,,4414.7,33739
+top-r23b,3678a6e+patch,staysail_top,5_cts,-46.6,-216.6,-55.1,,,4415.7,33739
