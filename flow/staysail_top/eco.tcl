@@ -79,7 +79,9 @@ set_thread_count 2
 unset_case_analysis [get_ports scan_mode]
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 set_case_analysis 0 [get_ports scan_mode]
-repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 10 -skip_gate_cloning -verbose \
+# With -repair_tns 10, setup repair was still working through its endpoints after 230 passes and 27 minutes, its
+# worst slack unmoved at -30.1 ps on the stage's own extraction (top-r22), so it takes the worst paths only.
+repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 0 -skip_gate_cloning -verbose \
   -max_iterations 40
 # Hold repair runs in bounded calls, as at global route, since one call can stall on a single pin.
 for {set call 1} {$call <= 4} {incr call} {
