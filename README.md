@@ -52,7 +52,7 @@ Closed:
 - Global-route estimate: layer values fitted to top-r21's extraction (`flow/common/estimate_rc.tcl`, `make own-estimate-rc`) for repair at global route, and `make own-estimate`, which compares the estimate with extraction path by path (`runs/top_r21_estimate.rst`).
 - Clock: the pin stands at the spine's foot, the reset synchronizers stay on the early branch, and the root sinks are balanced again on the route estimate after global route. `make clock-groups` gives insertion delay, spread and the derate's cost by group of sinks (`runs/top_r21_clock_groups.rst`).
 - Hold repair runs at SS, TT and FF together at global route, in bounded calls, since one call stalls on a single pin (`runs/top_r22_closure.rst`).
-- The timing ECO's crash is explained and mended: extraction rewrote every wire in place and the router then read the untouched nets as open, so extraction now runs in a session of its own (`runs/top_r21_eco.rst`).
+- The timing ECO's crash is explained: extraction rewrote every wire in place and the router then read the untouched nets as open, so extraction now runs in a session of its own (`runs/top_r21_eco.rst`).
 - UPF for both domains (`upf/`), with the clamps named as the cells that the RTL places. `make own-upf` passes on the routed top.
 - The project's own checks, each with a case that shows that it can fail, run by `make signoff`: flat timing across both levels, scan shift through all 36 chains, four-state reset, VDDS-off sequencing, idle power, SLVT share, utilization and channel widths, IR maps and the UPF check. Their run records are in `runs/own_*.rst`. On top-r22's routed top all of them pass but flat timing.
 
