@@ -193,7 +193,21 @@ beside each register clock pin over 100 ps of slew at SS and makes the leaf buff
 stronger (5 buffers and 6 leaf buffers on top-r22). Its first full run was stopped while setup repair, on
 every tenth violating endpoint, was still working after 230 passes and 27 minutes with the worst slack
 unmoved at -30.1 ps (from -64.0 ps) on the stage's own extraction. The stage now repairs the worst paths only.
-The run with that change had not finished when this record was written.
+The run with that change (commit 7afaaa8, seven threads) read, on the stage's own extraction
+without sign-off's derates:
+
+==========================  ===================  ===================
+SS setup, FF hold           before the ECO       after repair
+==========================  ===================  ===================
+setup WNS                   -64.0 ps             -26.1 ps
+setup TNS                   -63.3 ns             -13.1 ns
+hold WNS                    -12.7 ps             +5.2 ps
+==========================  ===================  ===================
+
+Repair resized 291 cells (274 of them to a faster Vt), added 45 hold buffers in one call and the 5 clock-pin
+buffers, and strengthened 6 leaf buffers. The stage then legalized only the new and changed cells and took the
+wires off 1,023 of the 1,074 nets that they touch, 3 of them for pin swaps alone. Its detailed route was still
+running when this record was written, so the patched top has no marker count, stream or sign-off run yet.
 
 Not checked
 -----------
