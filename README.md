@@ -36,6 +36,7 @@ Register-file figures rest on a typical-only view with a 10% derate and are esti
 | idle power | at most 15% of full load | 1.17% (1.606 mW of 137.015 mW standard-cell power) on the routed netlists with their TT parasitics | own check, top-r22 |
 | sequencing simulation | no unknown top output, no accept while VDDS is off | passes: no accept and no unknown output while VDDS is off, 1,004 of 1,004 home writes replayed against the model | own check on the routed netlists, top-r22 |
 | scan shift | every chain | 36 chains, 47,126 bits, none wrong, on the routed netlists | own check, top-r22 |
+| outline | at most 92,000 um2 (top) and 8,700 um2 (partition) | 90,134.8 um2 and 8,671.9 um2 (sign-off `goals` passes at both levels) | top-r22; part-r9 |
 | size, partition | 25,000 instances planned | 27,634 cells after routing (25,319 at synthesis) | part-r9, 9eb9433 |
 | size, top | 16,000 instances planned | 34,312 cells routed (**twice the estimate**, see below); 218,561 cells at both levels | top-r22, 3678a6e |
 
