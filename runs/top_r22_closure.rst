@@ -206,8 +206,10 @@ hold WNS                    -12.7 ps             +5.2 ps
 
 Repair resized 291 cells (274 of them to a faster Vt), added 45 hold buffers in one call and the 5 clock-pin
 buffers, and strengthened 6 leaf buffers. The stage then legalized only the new and changed cells and took the
-wires off 1,023 of the 1,074 nets that they touch, 3 of them for pin swaps alone. Its detailed route was still
-running when this record was written, so the patched top has no marker count, stream or sign-off run yet.
+wires off 1,023 of the 1,074 nets that they touch, 3 of them for pin swaps alone. Its detailed route, on those
+nets with the rest of the routing kept, went from 2,885 markers after pass 0 to 320, 286 and 24 after passes 1
+to 3, and was still running when this record was written, so the patched top has no final marker count,
+stream or sign-off run yet.
 
 Not checked
 -----------

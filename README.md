@@ -63,7 +63,7 @@ Open:
 - Top hold: 2 to 10 scan inputs fed from the sample merge miss by up to 12.7 ps at FF after routing, although global route's repair left +5.0 ps.
 - Clocks: port skew 57.5 ps at SS (limit 50 ps; three isolation flops early), and 17 register clock pins over 60 ps of slew at TT, up to 171.9 ps at the reset synchronizers, whose balancing chains the rebalancing removed.
 - Routing: 7 router markers (metal spacing where top wires meet `u_part2`'s and `u_part7`'s inner edges) and 2 deck markers (M5.W.3: the clock pin's shape is 48 nm wide, an even multiple of M5's minimum width).
-- Timing ECO (`make top-eco`): on top-r22 its repair reached -26.1 ps of setup at SS and +5.2 ps of hold at FF on its own extraction (from -64.0 and -12.7 ps), and it buffered the clock pins over the slew limit, but its detailed route was still running at this landing. The routed top above is `6_final` without a patch, and the patched top has no sign-off run.
+- Timing ECO (`make top-eco`): on top-r22 its repair reached -26.1 ps of setup at SS and +5.2 ps of hold at FF on its own extraction (from -64.0 and -12.7 ps), and it buffered the clock pins over the slew limit, but its detailed route was still running at this landing (24 markers after its fourth pass). The routed top above is `6_final` without a patch, and the patched top has no sign-off run.
 - Eight mutants survive the default draws (six at the top, two in the partition). None changes a port of the top, and the bench may not look inside the design, so they stand (`runs/coverage.rst`).
 - The top is twice its planned size. Most of it is the counting filter (two banks of 256 four-bit counters, about 2,100 flops and their update logic), the table master and the merge chain. The size check still passes (the `cells` setting of 32,000 allows 48,000).
 
