@@ -48,3 +48,4 @@ top-r23b,3678a6e+patch,staysail_top,4_1_global,-199.2,-208517.0,3.1,,,4209.5,316
 top-r23b,3678a6e+patch,staysail_top,4_place,16.8,0.0,12.4,,,4333.5,33268
 top-r23b,3678a6e+patch,staysail_top,5_before_repair,-110.6,-39868.3,-61.7,,,4414.7,33739
 top-r23b,3678a6e+patch,staysail_top,5_cts,-46.6,-216.6,-55.1,,,4415.7,33739
+top-r22,3678a6e,staysail_top,6_final,-64.0,-60390.0,-12.7,,7,4456.1,34312
