@@ -85,9 +85,8 @@ $(TOP)/5_cts.odb: $(TOP)/5_cts.hash
 # Global route with its repair, then detailed route and fill, each from the database of the one before.
 top-route: $(TOP)/6_final.odb
 $(TOP)/6_1_global_route.hash: $(TOP)/5_cts.odb flow/staysail_top/route_global.tcl flow/staysail_top/route_repair.tcl \
-  flow/staysail_top/clamps.tcl \
-  flow/staysail_top/clock_balance.tcl flow/common/estimate_rc.tcl \
-  $(TOP_COMMON) FORCE
+  flow/staysail_top/clamps.tcl flow/staysail_top/routing.tcl flow/staysail_top/hold_repair.tcl \
+  flow/staysail_top/clock_balance.tcl flow/common/estimate_rc.tcl $(TOP_COMMON) FORCE
 	$(call content_hash,$(TOP_TOOLS))
 $(TOP)/6_1_global_route.odb: $(TOP)/6_1_global_route.hash
 	env INPUT_DB=$(TOP)/5_cts.odb $(TOP_OPENROAD) -log $(TOP)/logs/6_1_global_route.log flow/staysail_top/route_global.tcl
@@ -96,7 +95,7 @@ $(TOP)/6_1_global_route.odb: $(TOP)/6_1_global_route.hash
 	$(call top_log_check,$(TOP)/logs/6_1_route_repair.log)
 
 $(TOP)/6_final.hash: $(TOP)/6_1_global_route.odb flow/staysail_top/route_detail.tcl flow/common/fill.tcl \
-  $(TOP_COMMON) FORCE
+  flow/staysail_top/routing.tcl $(TOP_COMMON) FORCE
 	$(call content_hash,$(TOP_TOOLS))
 $(TOP)/6_final.odb: $(TOP)/6_final.hash
 	env INPUT_DB=$(TOP)/6_1_global_route.odb $(TOP_OPENROAD) -log $(TOP)/logs/6_route.log flow/staysail_top/route_detail.tcl
@@ -115,11 +114,11 @@ $(TOP)/6_final.gds: $(TOP)/6_final.odb $(PART)/6_final.gds flow/common/gds.py
 
 # TIMING ECO
 # Extraction in a session of its own, then repair on its SPEF and the route of the touched nets, then the
-# stream of the patched top, which `make top-signoff TOP_STAGE=7_eco` judges. On top-r21 the stage has not yet
-# run to its end, since its detailed route needs more memory than that run had (run record of top-r21's ECO).
+# stream of the patched top, which `make top-signoff TOP_STAGE=7_eco` judges.
 top-eco: $(TOP)/7_eco.gds
 $(TOP)/7_eco.hash: $(TOP)/6_final.odb flow/staysail_top/eco_extract.tcl flow/staysail_top/eco.tcl \
-  flow/staysail_top/clamps.tcl flow/common/fill.tcl $(TOP_COMMON) FORCE
+  flow/staysail_top/clamps.tcl flow/common/fill.tcl flow/staysail_top/routing.tcl flow/staysail_top/hold_repair.tcl \
+  flow/staysail_top/clock_balance.tcl $(TOP_COMMON) FORCE
 	$(call content_hash,$(TOP_TOOLS))
 $(TOP)/7_eco.odb: $(TOP)/7_eco.hash
 	env INPUT_DB=$(TOP)/6_final.odb $(TOP_OPENROAD) -log $(TOP)/logs/7_eco_extract.log flow/staysail_top/eco_extract.tcl

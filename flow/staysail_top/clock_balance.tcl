@@ -124,12 +124,18 @@ proc balance_root_sinks {target tolerance share stage_delays default_delay buffe
 }
 
 # On route estimates the resizer's insert_buffer leaves the estimator in a state that it then refuses (EST-0104),
-# so the chains after global route are built in the database directly.
-proc insert_clock_buffer {iterm buffer x y} {
+# so the chains after global route are built in the database directly. The caller counts the buffer in
+# ::clock_balance_count, which numbers its name.
+proc insert_clock_buffer {iterm buffer x y {prefix clock_balance_route}} {
   set block [ord::get_db_block]
-  set name clock_balance_route_$::clock_balance_count
+  # A later session counts from zero again, so a name that an earlier stage took is passed over.
+  while {[$block findInst ${prefix}_$::clock_balance_count] ne "NULL"
+         || [$block findNet ${prefix}_net_$::clock_balance_count] ne "NULL"} {
+    incr ::clock_balance_count
+  }
+  set name ${prefix}_$::clock_balance_count
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $buffer] $name]
-  set output [odb::dbNet_create $block clock_balance_route_net_$::clock_balance_count]
+  set output [odb::dbNet_create $block ${prefix}_net_$::clock_balance_count]
   $output setSigType CLOCK
   set input [$iterm getNet]
   $iterm disconnect
@@ -247,4 +253,104 @@ proc rebalance_root_sinks {tolerance buffer {fixed_target ""}} {
   }
   puts [format "rebalance: target %.1f ps, %d chain buffers removed" $target [llength $removed]]
   return [list $target $stage_delays]
+}
+
+# CLOCK PIN SLEW
+# A register's clock pin may see 60 ps of slew at TT. After the rebalancing, trimmed chains left the reset
+# synchronizers and sample_valid at the ends of long clock wires, with up to 172 ps at TT, and sixteen sample-merge
+# registers just over the limit on two weak leaves (top-r22). A pin whose slew at the slow corner passes
+# buffer_ps gets a buffer beside it, and a leaf buffer that drives a pin over strong_ps becomes the strong cell.
+proc repair_clock_pin_slew {buffer_ps strong_ps buffer strong} {
+  set buffered 0
+  set leaves {}
+  foreach pin [all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {$slew <= $strong_ps} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || $iterm eq ""} { error "no database pin for [get_full_name $pin]" }
+    if {$slew > $buffer_ps} {
+      incr ::clock_balance_count
+      lassign [[$iterm getInst] getLocation] x y
+      insert_clock_buffer $iterm $buffer $x $y clock_slew
+      incr buffered
+      continue
+    }
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set leaf [$driver getInst]
+    if {[regexp {^BUFx(2|3|4|5|6f|8)_ASAP7_75t_(L|SL|R)$} [[$leaf getMaster] getName]]} {
+      dict set leaves [$leaf getName] $leaf
+    }
+  }
+  set master [[ord::get_db] findMaster $strong]
+  foreach leaf [dict values $leaves] {
+    $leaf swapMaster $master
+  }
+  puts "clock pin slew: $buffered buffers added, [dict size $leaves] leaf buffers made $strong"
+  return [expr {$buffered + [dict size $leaves]}]
+}
+
+# PORT REGISTER SKEW
+# Sign-off holds each port register's clock arrival at every corner within 50 ps of the mean arrival at all
+# registers, both without the derate. On top-r22, balanced on route estimates, three isolation flops stood
+# 57.5 ps early at SS once extracted. The port registers here are the top's registers with a path from an
+# input port or to an output port; clock gates and the reset synchronizers, which stay early, are not among
+# them. One that arrives more than early_ps before the mean gets buffers at its clock pin, one stage_ps each,
+# up to the mean less target_ps. A late one is reported, since a buffer cannot bring it earlier.
+proc nominal_arrival {pin} {
+  # The SDC derates early and late paths by the same 5%, so the arrival without it is the mean of the two.
+  return [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
+}
+
+proc port_registers {} {
+  set inputs {}
+  foreach port [all_inputs -no_clocks] {
+    if {[get_full_name $port] ni $::env(PORT_SKEW_FREE_INPUTS)} { lappend inputs $port }
+  }
+  set registers {}
+  foreach pin [concat [get_fanout -from $inputs -endpoints_only -flat] \
+                 [get_fanin -to [all_outputs] -startpoints_only -flat]] {
+    if {[sta::object_type $pin] ne "Pin"} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    # An output port among the endpoints has no instance pin.
+    if {$iterm eq "NULL"} continue
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]]} continue
+    if {[clock_balance_exempt [[$iterm getInst] getName]]} continue
+    foreach clock_pin [get_pins -of_objects [get_cells -of_objects $pin] -filter "is_clock == 1"] {
+      dict set registers [get_full_name $clock_pin] $clock_pin
+    }
+  }
+  if {[dict size $registers] == 0} { error "no port registers found" }
+  return $registers
+}
+
+proc balance_port_registers {corner early_ps target_ps stage_ps buffer} {
+  set registers [port_registers]
+  set mean [mean_clock_arrival clk $corner]
+  set buffered 0
+  set late 0
+  set spread 0.0
+  dict for {name pin} $registers {
+    set arrival [nominal_arrival $pin]
+    set spread [expr {max($spread, abs($arrival - $mean))}]
+    if {$arrival - $mean > $early_ps} {
+      puts [format "port register %s late at %.1f ps against a mean of %.1f ps" $name $arrival $mean]
+      incr late
+      continue
+    }
+    if {$mean - $arrival <= $early_ps} continue
+    set stages [expr {max(1, int(round(($mean - $arrival - $target_ps) / $stage_ps)))}]
+    set iterm [sta::sta_to_db_pin $pin]
+    lassign [[$iterm getInst] getLocation] x y
+    for {set stage 0} {$stage < $stages} {incr stage} {
+      incr ::clock_balance_count
+      insert_clock_buffer $iterm $buffer $x $y port_skew
+    }
+    puts [format "port register %s at %.1f ps against a mean of %.1f ps: %d buffers" $name $arrival $mean $stages]
+    incr buffered $stages
+  }
+  puts [format "port registers: %d, mean arrival at all registers %.1f ps, worst %.1f ps from it;\
+ %d buffers added, %d late" [dict size $registers] $mean $spread $buffered $late]
+  return $buffered
 }

@@ -4,7 +4,7 @@ DESIGN = staysail_top
 CLOCK_PERIOD_PS = 1000
 # ABC maps for 700 ps, which leaves the wires of the band about 300 ps of the period.
 ABC_TARGET_PS = 700
-KEEP_MODULES = staysail_top_filter* staysail_top_table_master* staysail_top_drain_engine*
+KEEP_MODULES = staysail_top_filter* staysail_top_table_master* staysail_top_drain_engine* staysail_top_sample_merge*
 SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* SDF* ICG* DHL* DLL*
 ABC_DRIVER = BUFx2_ASAP7_75t_L
 ABC_LOAD_FF = 4
@@ -60,8 +60,18 @@ CLOCK_BALANCE_BUFFER = BUFx2_ASAP7_75t_L
 # A stage of that buffer into the next one is no faster than this at the slow corner.
 CLOCK_BALANCE_MIN_STAGE_PS = 12
 SETUP_MARGIN_PS = 20
-HOLD_MARGIN_PS = 10
+# Clock-pin slew at the slow corner above which a pin gets its own buffer, and above which its leaf buffer
+# becomes the strong one. The limit is 60 ps at TT.
+CLOCK_SLEW_BUFFER_PS = 100
+CLOCK_SLEW_STRONG_PS = 70
+CLOCK_SLEW_BUFFER = BUFx4_ASAP7_75t_L
+CLOCK_SLEW_STRONG = BUFx16f_ASAP7_75t_L
+# Port registers more than this before their mean arrival at SS are lengthened to within the target of it
+# (sign-off allows 50 ps). Inputs that every sign-off mode but shift holds constant do not make a port register.
+PORT_SKEW_EARLY_PS = 35
+PORT_SKEW_TARGET_PS = 20
+PORT_SKEW_FREE_INPUTS = scan_en scan_mode
 
 # MACHINE
-THREADS = 8
-CPUS = 0-7
+THREADS = 12
+CPUS = 0-11

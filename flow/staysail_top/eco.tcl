@@ -7,8 +7,9 @@ source flow/staysail_top/clamps.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-  -clock M4-$::env(MAX_ROUTING_LAYER)
+source flow/staysail_top/routing.tcl
+source flow/staysail_top/hold_repair.tcl
+source flow/staysail_top/clock_balance.tcl
 
 # TIMING ECO ON THE ROUTED TOP
 # Repair reads the parasitics that eco_extract.tcl wrote from this same database in its own session. Only the
@@ -49,31 +50,14 @@ foreach net [$block getNets] {
 remove_fillers
 global_route -start_incremental
 
-# CLOCK PIN SLEW
-# Trimmed balancing chains left the reset synchronizers and sample_valid at the ends of long clock wires, with
-# up to 172 ps of slew at TT against the 60 ps that a register's clock pin may have, and sixteen sample-merge
-# registers just over it on two weak leaves (top-r22). A pin over 100 ps at SS gets a buffer beside it, and a
-# leaf buffer that drives a pin over 70 ps at SS is made stronger.
-set clock_buffers 0
-set clock_resized {}
-foreach pin [all_registers -clock_pins] {
-  set slew [get_property $pin slew_max]
-  if {$slew <= 70} continue
-  if {$slew > 100} {
-    incr clock_buffers
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [list $pin] -buffer_name eco_clock_pin_$clock_buffers \
-      -net_name eco_clock_pin_net_$clock_buffers
-    continue
-  }
-  set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
-  if {[llength $driver] == 1 && [regexp {^BUFx(2|3|4|5|6f|8)_ASAP7_75t_(L|SL|R)$} [get_property $driver ref_name]]} {
-    dict set clock_resized [get_full_name $driver] $driver
-  }
-}
-dict for {name driver} $clock_resized {
-  replace_cell $driver BUFx16f_ASAP7_75t_L
-}
-puts "clock pins: $clock_buffers buffers added, [dict size $clock_resized] leaf buffers made stronger"
+# CLOCK PIN SLEW AND PORT REGISTER SKEW
+# The global-route stage repaired clock-pin slew on route estimates; the extraction shows what it left. Port
+# registers that the extraction shows early get buffers at their clock pins before the timing repair, which
+# then sees their new arrivals. New nets have no extracted parasitics, so their arrivals count pin loads alone.
+repair_clock_pin_slew $::env(CLOCK_SLEW_BUFFER_PS) $::env(CLOCK_SLEW_STRONG_PS) $::env(CLOCK_SLEW_BUFFER) \
+  $::env(CLOCK_SLEW_STRONG)
+balance_port_registers ss $::env(PORT_SKEW_EARLY_PS) $::env(PORT_SKEW_TARGET_PS) $::env(CLOCK_BALANCE_MIN_STAGE_PS) \
+  $::env(CLOCK_BALANCE_BUFFER)
 
 set_thread_count 2
 unset_case_analysis [get_ports scan_mode]
@@ -83,12 +67,8 @@ set_case_analysis 0 [get_ports scan_mode]
 # worst slack unmoved at -30.1 ps on the stage's own extraction (top-r22), so it takes the worst paths only.
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 0 -skip_gate_cloning -verbose \
   -max_iterations 40
-# Hold repair runs in bounded calls, as at global route, since one call can stall on a single pin.
-for {set call 1} {$call <= 4} {incr call} {
-  if {![catch {repair_timing -hold -hold_margin $hold_margin_ps -verbose -max_buffer_percent 0.25} message]} break
-  if {![string match *RSZ-0060* $message]} { error $message }
-  puts "hold repair call $call stopped at its buffer cap"
-}
+# Hold repair runs in bounded calls, as at global route, 1% of cells in all.
+repair_hold_in_calls 4 $hold_margin_ps 0.25
 set_thread_count $::env(THREADS)
 global_connect
 join_fences

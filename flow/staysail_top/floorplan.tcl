@@ -69,6 +69,25 @@ foreach name {u_part0 u_part1 u_part2 u_part3 u_part4 u_part5 u_part6 u_part7} {
     [expr {double([lindex [partition_box $name] 0]) / $dbu}] [expr {double([lindex [partition_box $name] 1]) / $dbu}]]
 }
 
+# PARTITION EDGE KEEPOUTS
+# A partition's abstract blocks M1 to M6 up to its edge, and the router takes that blockage for wide metal,
+# which wants 72 nm of space on M4. On top-r22 its vias on the first M3 and M5 tracks outside an edge left
+# their M2 and M4 ends 13 to 61 nm from it, and the seven markers that the route could not clear stood
+# there. No top via therefore stands on M3 or M5 within 0.1 um of a partition's east or west edge. The pins
+# are on M4, so their wires still reach them, and no shape of these keepouts is streamed.
+set keepout [expr {round(0.1 * $dbu)}]
+set keepouts 0
+foreach name {u_part0 u_part1 u_part2 u_part3 u_part4 u_part5 u_part6 u_part7} {
+  lassign [partition_box $name] x0 y0 x1 y1
+  foreach layer_name {M3 M5} {
+    set layer [$tech findLayer $layer_name]
+    odb::dbObstruction_create $block $layer [expr {$x0 - $keepout}] $y0 $x0 $y1
+    odb::dbObstruction_create $block $layer $x1 $y0 [expr {$x1 + $keepout}] $y1
+    incr keepouts 2
+  }
+}
+puts "partition edge keepouts: $keepouts"
+
 # ROWS
 # Cells go into the strips, the spine and the south band only. Rows above the band are cut at the
 # two partition columns, so the channels between partition rows stay free for routing.
@@ -144,6 +163,54 @@ if {$members < 1000} {
 }
 puts [format "table master and drain engine fence %.3f to %.3f um, %d cells" $units_x0 $units_x1 $members]
 
+# SPINE FOOT FENCE
+# Left free, the sample merge's output registers settled halfway up the spine (y 166 to 178 um on top-r22), and
+# their hashes reached the filter's counters over about 130 um of wire. Those registers are fenced at the spine's
+# foot between the two columns of clamps. The select and the one-entry buffers stay free, because with them in the
+# fence the sample clock gate followed them down and its enable paths from the upper rows failed (top-r23a).
+# The reset synchronizers join them beside the clock pin, on the early branch of the tree. Left free, they
+# moved up the spine to y 105 to 116 um (top-r23b), and on top-r22 they hung at the far end of a 200 um root
+# net, with 172 ps of clock slew at TT.
+set stage {}
+set synchronizers {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isSequential]} continue
+  if {[regexp {^u_sample_merge/sample_} [$inst getName]]} {
+    dict set stage [$inst getName] $inst
+  } elseif {[regexp {^u_(vdds_)?rst_sync\.stage} [$inst getName]]} {
+    dict set synchronizers [$inst getName] $inst
+  }
+}
+if {[dict size $stage] < 50} {
+  error "the spine foot fence found only [dict size $stage] sample merge output registers"
+}
+if {[dict size $synchronizers] < 4} {
+  error "the spine foot fence found only [dict size $synchronizers] reset synchronizer stages"
+}
+set stage [dict merge $stage $synchronizers]
+set stage_area 0.0
+dict for {name inst} $stage {
+  set master [$inst getMaster]
+  set stage_area [expr {$stage_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+
+# The fence stands at 55% of its cells' area, in the rows from the spine's foot up.
+set sample_x0 [expr {ceil(($left_x1 / double($dbu) + 3.0) / $site_width) * $site_width}]
+set sample_x1 [expr {floor(($right_x0 / double($dbu) - 3.0) / $site_width) * $site_width}]
+set sample_y0 [expr {ceil((double($band_top) / $dbu + 0.5) / $row_height) * $row_height}]
+set sample_rows [expr {int(ceil($stage_area / 0.55 / ($sample_x1 - $sample_x0) / $row_height))}]
+set sample_y1 [expr {$sample_y0 + $sample_rows * $row_height}]
+set sample [odb::dbRegion_create $block spine_foot]
+odb::dbBox_create $sample [expr {round($sample_x0 * $dbu)}] [expr {round($sample_y0 * $dbu)}] \
+  [expr {round($sample_x1 * $dbu)}] [expr {round($sample_y1 * $dbu)}]
+$sample setRegionType EXCLUSIVE
+set sample_group [odb::dbGroup_create $sample spine_foot]
+dict for {name inst} $stage {
+  $sample_group addInst $inst
+}
+puts [format "spine foot fence %.3f to %.3f um by %.3f to %.3f um, %d cells of %.1f um2" \
+  $sample_x0 $sample_x1 $sample_y0 $sample_y1 [dict size $stage] $stage_area]
+
 # SUBPARTITION PINS
 # Each sp port sits on the die edge straight in front of its partition pin, on the same track.
 set pin_layer [$tech findLayer $::env(PIN_LAYER)]
@@ -164,7 +231,7 @@ foreach bterm [$block getBTerms] {
 # SOUTH PINS
 # The home port, the power controller, clock, resets and scan leave on the south edge. The clock pin stands at
 # the spine's foot, so that the trunk runs straight up the spine.
-place_pin -pin_name clk -layer M5 -location [list [expr {$die_width / 2}] 0] -pin_size {0.048 0.240} \
+place_pin -pin_name clk -layer M5 -location [list [expr {$die_width / 2}] 0] -pin_size {0.024 0.084} \
   -force_to_die_boundary
 set south {}
 foreach bterm [$block getBTerms] {

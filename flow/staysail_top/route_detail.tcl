@@ -12,8 +12,7 @@ set_propagated_clock [all_clocks]
 # raised them to 1,630, nearly all in the spine's south end. The route therefore ends after pass 16
 # (-droute_end_iter names the last pass that runs); what is left stays in the database and in the report, and the
 # sign-off run counts it.
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-  -clock M4-$::env(MAX_ROUTING_LAYER)
+source flow/staysail_top/routing.tcl
 set detailed_route_passes 16
 detailed_route -output_drc $reports/6_route_drc.rpt -verbose 1 -droute_end_iter $detailed_route_passes
 write_db $results/6_2_detail_route.odb

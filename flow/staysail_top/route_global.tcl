@@ -10,20 +10,9 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
 # GLOBAL ROUTE
-# The partitions keep M1 to M6 to themselves, so the top's wires over them run on M7 and around them in the
-# strips, the spine and the channels. The tree was built for M5 wires. On M2 and M3, with about twice
-# the resistance, its long root nets took up to 250 ps more (top-r19), so clock nets start at M4. The
-# router's resistance-aware assignment puts the other long nets on the upper layers as well.
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-  -clock M4-$::env(MAX_ROUTING_LAYER)
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
-
-# The spine's vertical layers are its bottleneck: 561 nets cross its middle on about 770 tracks. M5 and M7,
-# which no cell pin reaches, are not held back, and M3 by half as much. What overflow is left after 30 rounds
-# goes on to the detailed router (top-r21 stopped at 281 gcell edges after 100 rounds).
-set_global_routing_layer_adjustment M3 [expr {$::env(ROUTING_ADJUSTMENT) / 2}]
-set_global_routing_layer_adjustment M5 0.0
-set_global_routing_layer_adjustment M7 0.0
+# What overflow is left after 30 rounds goes on to the detailed router (top-r21 stopped at 281 gcell edges after
+# 100 rounds).
+source flow/staysail_top/routing.tcl
 global_route -congestion_report_file $reports/6_congestion.rpt -verbose -resistance_aware \
   -congestion_iterations 30 -allow_congestion
 estimate_parasitics -global_routing
@@ -53,5 +42,16 @@ for {set round 1} {$round <= 3} {incr round} {
   puts "rebalance round $round: [dict size $added] sinks lengthened toward $target ps"
 }
 report_root_sinks rebalanced
+
+# CLOCK PIN SLEW
+# Thresholds at the slow corner for the limit of 60 ps at TT; slew there is about 1.5 times that at TT.
+global_route -start_incremental
+repair_clock_pin_slew $::env(CLOCK_SLEW_BUFFER_PS) $::env(CLOCK_SLEW_STRONG_PS) $::env(CLOCK_SLEW_BUFFER) \
+  $::env(CLOCK_SLEW_STRONG)
+global_connect
+join_fences
+legalize_with_clamps
+global_route -end_incremental -allow_congestion
+estimate_parasitics -global_routing
 
 write_db $results/6_1_balanced.odb

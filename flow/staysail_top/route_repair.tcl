@@ -8,12 +8,8 @@ source flow/staysail_top/clamps.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-  -clock M4-$::env(MAX_ROUTING_LAYER)
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
-set_global_routing_layer_adjustment M3 [expr {$::env(ROUTING_ADJUSTMENT) / 2}]
-set_global_routing_layer_adjustment M5 0.0
-set_global_routing_layer_adjustment M7 0.0
+source flow/staysail_top/routing.tcl
+source flow/staysail_top/hold_repair.tcl
 
 # ROUTE ESTIMATES FOR REPAIR
 # The platform's layer values put 40% too little capacitance on the long M3, M5 and M7 nets, so repair at global
@@ -39,14 +35,8 @@ set_case_analysis 0 [get_ports scan_mode]
 repair_timing -setup -setup_margin 10 -repair_tns 0 -skip_gate_cloning -verbose \
   -max_iterations 150
 
-# Within one call, hold repair stalls once it reaches drain_request's scan input: after the tree it added 651
-# buffers in 730 passes without moving the worst or the total slack, while a new call on the same database
-# repaired that pin in its first pass (top-r22). Repair therefore runs in bounded calls, 3% of cells in all.
-for {set call 1} {$call <= 6} {incr call} {
-  if {![catch {repair_timing -hold -hold_margin 5 -verbose -max_buffer_percent 0.5} message]} break
-  if {![string match *RSZ-0060* $message]} { error $message }
-  puts "hold repair call $call stopped at its buffer cap"
-}
+# Hold repair runs in bounded calls, 3% of cells in all.
+repair_hold_in_calls 6 5 0.5
 set_thread_count $::env(THREADS)
 global_connect
 join_fences
