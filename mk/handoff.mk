@@ -45,6 +45,22 @@ TOP_HANDOFF_INPUTS = $(TOP_HANDOFF_DB) $(BUILD)/staysail_top/$(TOP_STAGE).gds $(
   $(TOP_SIGNOFF_OUT)/layout/final.pg.v $(foreach corner,$(HANDOFF_CORNERS),$(TOP_SIGNOFF_OUT)/parasitics/$(corner).spef)
 TOP_HANDOFF_PARTITION_LIBS = $(foreach corner,$(HANDOFF_CORNERS),$(subst %CORNER%,$(corner),$(TOP_PARTITION_LIB)))
 
+# HAND-OFF SDC
+# The project SDCs take the port delays from the sign-off installation's helper, which an integrator does not
+# have. Each mode is therefore timed once as sign-off times it, at SS, and written out resolved: every port
+# delay then counts from a named register, and the resets' bound holds SS's mean clock arrival as a number.
+# The Liberty copies are those of the flat timing (own_sta.mk), which time shift behind the clock gates.
+HANDOFF_SDC_CORNER := SS
+HANDOFF_LIB := $(BUILD)/own_sta/lib
+PART_MODES := func shift
+TOP_MODES := func func_iso shift
+PART_MACRO_LIBS = $(KIT)/lib/fakeregfile_64x64.lib
+TOP_MACRO_LIBS = $(TOP_PARTITION_LIB)
+resolve_sdc = env DESIGN=$(1) MODE=$(2) CORNER=$(3) DB=$(4) SPEF=$(5) LIB_DIR=$(HANDOFF_LIB)/$(3) \
+  MACRO_LIBS="$(subst %CORNER%,$(3),$(6))" SDC=constraints/$(1).sdc OUT_SDC=$(7) ENDPOINTS=$(8) \
+  $(HANDOFF_OPENROAD) scripts/handoff/resolve_sdc.tcl > $(9) 2>&1; \
+  grep -E '^(RESOLVE|FIGURE)' $(9); grep -q '^RESOLVE DONE' $(9)
+
 # Every input must exist, and none that comes from the routed database (the first in the list) may be older.
 handoff_inputs = missing=0; \
   for file in $(1); do test -s $$file || { echo "hand-off input missing: $$file"; missing=1; }; done; \
@@ -58,7 +74,7 @@ handoff_inputs = missing=0; \
 
 handoff: handoff-part handoff-top
 
-handoff-part: $(KIT)/kit.stamp
+handoff-part: $(KIT)/kit.stamp $(HANDOFF_LIB)/$(HANDOFF_SDC_CORNER)/liberty.stamp
 	@$(call handoff_inputs,$(PART_HANDOFF_INPUTS))
 	rm -rf $(PART_HANDOFF)
 	mkdir -p $(PART_HANDOFF)/session
@@ -75,13 +91,16 @@ handoff-part: $(KIT)/kit.stamp
 	for corner in $(HANDOFF_CORNERS); do \
 	  cp $(PART_SIGNOFF_OUT)/parasitics/$$corner.spef $(PART_HANDOFF)/staysail_part_$$corner.spef; \
 	done
-	cp constraints/staysail_part.sdc upf/staysail_part.upf $(PART_HANDOFF)/
+	for mode in $(PART_MODES); do \
+	  $(call resolve_sdc,staysail_part,$$mode,$(HANDOFF_SDC_CORNER),$(PART_HANDOFF_DB),$(PART_SIGNOFF_OUT)/parasitics/$(HANDOFF_SDC_CORNER).spef,$(PART_MACRO_LIBS),$(PART_HANDOFF)/staysail_part_$$mode.sdc,$(PART_HANDOFF)/session/endpoints_$$mode.tsv,$(PART_HANDOFF)/session/resolve_$$mode.log) || exit 1; \
+	done
+	cp upf/staysail_part.upf $(PART_HANDOFF)/
 	cd $(PART_HANDOFF) && sha256sum staysail_part* > MANIFEST.sha256
 	@cat $(PART_HANDOFF)/MANIFEST.sha256
 
 # The top is handed over only with a passing UPF check on its power netlist, which also holds every clamp to
 # its rail.
-handoff-top: $(KIT)/kit.stamp
+handoff-top: $(KIT)/kit.stamp $(HANDOFF_LIB)/$(HANDOFF_SDC_CORNER)/liberty.stamp
 	@$(call handoff_inputs,$(TOP_HANDOFF_INPUTS))
 	@$(call handoff_inputs,$(TOP_HANDOFF_PARTITION_LIBS))
 	$(MAKE) --no-print-directory own-upf TOP_NETLIST=$(TOP_SIGNOFF_OUT)/layout/final.pg.v
@@ -100,6 +119,10 @@ handoff-top: $(KIT)/kit.stamp
 	for corner in $(HANDOFF_CORNERS); do \
 	  cp $(TOP_SIGNOFF_OUT)/parasitics/$$corner.spef $(TOP_HANDOFF)/staysail_top_$$corner.spef; \
 	done
-	cp constraints/staysail_top.sdc upf/staysail_top.upf $(HANDOFF)/check_upf.rpt $(TOP_HANDOFF)/
+	for mode in $(TOP_MODES); do \
+	  $(call resolve_sdc,staysail_top,$$mode,$(HANDOFF_SDC_CORNER),$(TOP_HANDOFF_DB),$(TOP_SIGNOFF_OUT)/parasitics/$(HANDOFF_SDC_CORNER).spef,$(TOP_MACRO_LIBS),$(TOP_HANDOFF)/staysail_top_$$mode.sdc,$(TOP_HANDOFF)/session/endpoints_$$mode.tsv,$(TOP_HANDOFF)/session/resolve_$$mode.log) || exit 1; \
+	done
+	cp upf/staysail_top.upf $(HANDOFF)/check_upf.rpt $(TOP_HANDOFF)/
 	cd $(TOP_HANDOFF) && sha256sum staysail_top* check_upf.rpt > MANIFEST.sha256
 	@cat $(TOP_HANDOFF)/MANIFEST.sha256
+
