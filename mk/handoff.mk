@@ -92,7 +92,7 @@ handoff-part: $(KIT)/kit.stamp $(HANDOFF_LIB)/$(HANDOFF_SDC_CORNER)/liberty.stam
 	  cp $(PART_SIGNOFF_OUT)/parasitics/$$corner.spef $(PART_HANDOFF)/staysail_part_$$corner.spef; \
 	done
 	for mode in $(PART_MODES); do \
-	  $(call resolve_sdc,staysail_part,$$mode,$(HANDOFF_SDC_CORNER),$(PART_HANDOFF_DB),$(PART_SIGNOFF_OUT)/parasitics/$(HANDOFF_SDC_CORNER).spef,$(PART_MACRO_LIBS),$(PART_HANDOFF)/staysail_part_$$mode.sdc,$(PART_HANDOFF)/session/endpoints_$$mode.tsv,$(PART_HANDOFF)/session/resolve_$$mode.log) || exit 1; \
+	  $(call resolve_sdc,staysail_part,$$mode,$(HANDOFF_SDC_CORNER),$(PART_HANDOFF_DB),$(PART_SIGNOFF_OUT)/parasitics/$(HANDOFF_SDC_CORNER).spef,$(PART_MACRO_LIBS),$(PART_HANDOFF)/staysail_part_$$mode.sdc,,$(PART_HANDOFF)/session/resolve_$$mode.log) || exit 1; \
 	done
 	cp upf/staysail_part.upf $(PART_HANDOFF)/
 	cd $(PART_HANDOFF) && sha256sum staysail_part* > MANIFEST.sha256
@@ -120,9 +120,163 @@ handoff-top: $(KIT)/kit.stamp $(HANDOFF_LIB)/$(HANDOFF_SDC_CORNER)/liberty.stamp
 	  cp $(TOP_SIGNOFF_OUT)/parasitics/$$corner.spef $(TOP_HANDOFF)/staysail_top_$$corner.spef; \
 	done
 	for mode in $(TOP_MODES); do \
-	  $(call resolve_sdc,staysail_top,$$mode,$(HANDOFF_SDC_CORNER),$(TOP_HANDOFF_DB),$(TOP_SIGNOFF_OUT)/parasitics/$(HANDOFF_SDC_CORNER).spef,$(TOP_MACRO_LIBS),$(TOP_HANDOFF)/staysail_top_$$mode.sdc,$(TOP_HANDOFF)/session/endpoints_$$mode.tsv,$(TOP_HANDOFF)/session/resolve_$$mode.log) || exit 1; \
+	  $(call resolve_sdc,staysail_top,$$mode,$(HANDOFF_SDC_CORNER),$(TOP_HANDOFF_DB),$(TOP_SIGNOFF_OUT)/parasitics/$(HANDOFF_SDC_CORNER).spef,$(TOP_MACRO_LIBS),$(TOP_HANDOFF)/staysail_top_$$mode.sdc,,$(TOP_HANDOFF)/session/resolve_$$mode.log) || exit 1; \
 	done
 	cp upf/staysail_top.upf $(HANDOFF)/check_upf.rpt $(TOP_HANDOFF)/
 	cd $(TOP_HANDOFF) && sha256sum staysail_top* check_upf.rpt > MANIFEST.sha256
 	@cat $(TOP_HANDOFF)/MANIFEST.sha256
 
+# READ-BACK OF THE HAND-OFF VIEWS
+# Each view of the set that make handoff wrote is read back in a fresh session and compared: the timing views
+# against sign-off's slack and the project SDC's at every endpoint, each GDS against its LEF, and the partition's
+# Liberty model against the partition's own netlist at every port. Every session's log must end in a verdict.
+HANDOFF_CHECK := $(HANDOFF)/check
+HANDOFF_STA = taskset -c $(HANDOFF_CPUS) sta -no_init -no_splash -exit -threads 1
+HANDOFF_SLACK_PS := 0.1
+HANDOFF_PORT_PS := 1
+HANDOFF_CHECK_CORNERS := SS TT FF
+handoff_modes.staysail_part = $(PART_MODES)
+handoff_modes.staysail_top = $(TOP_MODES)
+handoff_db.staysail_part = $(PART_HANDOFF_DB)
+handoff_db.staysail_top = $(TOP_HANDOFF_DB)
+handoff_signoff.staysail_part = $(PART_SIGNOFF_OUT)
+handoff_signoff.staysail_top = $(TOP_SIGNOFF_OUT)
+handoff_macros.staysail_part = $(PART_MACRO_LIBS)
+handoff_macros.staysail_top = $(TOP_MACRO_LIBS)
+handoff_views.staysail_part = $(PART_MACRO_LIBS)
+handoff_views.staysail_top = $(PART_HANDOFF)/staysail_part_%CORNER%.lib
+
+.PHONY: handoff-check handoff-check-sdc handoff-check-gds handoff-check-ports handoff-check-case
+
+handoff-check: handoff-check-sdc handoff-check-gds handoff-check-ports
+
+# SDC AND SLACK
+# The project SDC is resolved at every corner again, for the endpoint slack that the hand-off SDC, resolved at
+# SS, must reproduce there and for the register that each corner's own resolution would count from.
+read_back = env DESIGN=$(1) MODE=$(2) CORNER=$(3) NETLIST=$(4) SPEF=$(5) LIB_DIR=$(HANDOFF_LIB)/$(3) \
+  MACRO_LIBS="$(subst %CORNER%,$(3),$(6))" SDC=$(7) SDC_CORNER=$(HANDOFF_SDC_CORNER) CORNER_SDC=$(8) ENDPOINTS=$(9) \
+  REPORT=$(10) TOLERANCE_PS=$(HANDOFF_SLACK_PS) $(HANDOFF_STA) scripts/handoff/read_back.tcl
+
+define handoff_sdc_rule
+$(HANDOFF_CHECK)/sdc/$(1)_$(2)_$(3).resolve.log: scripts/handoff/resolve_sdc.tcl $(HANDOFF)/$(1)/MANIFEST.sha256 \
+  $(HANDOFF_LIB)/$(3)/liberty.stamp
+	@mkdir -p $$(@D)
+	$$(call resolve_sdc,$(1),$(2),$(3),$$(handoff_db.$(1)),$$(handoff_signoff.$(1))/parasitics/$(3).spef,$$(handoff_macros.$(1)),$$(@D)/$(1)_$(2)_$(3).sdc,$$(@D)/$(1)_$(2)_$(3).endpoints.tsv,$$@.tmp)
+	mv $$@.tmp $$@
+
+$(HANDOFF_CHECK)/sdc/$(1)_$(2)_$(3).log: $(HANDOFF_CHECK)/sdc/$(1)_$(2)_$(3).resolve.log scripts/handoff/read_back.tcl
+	-$$(call read_back,$(1),$(2),$(3),$(HANDOFF)/$(1)/$(1).v,$(HANDOFF)/$(1)/$(1)_$(3).spef,$$(handoff_views.$(1)),$(HANDOFF)/$(1)/$(1)_$(2).sdc,$$(@D)/$(1)_$(2)_$(3).sdc,$$(@D)/$(1)_$(2)_$(3).endpoints.tsv,$$(handoff_signoff.$(1))/report.json) > $$@.tmp 2>&1
+	grep -E '^(HANDOFF SDC|read_sdc|annotation|check_setup|reference|setup|hold|endpoints|  )' $$@.tmp | grep -v '^  read '
+	grep -q '^HANDOFF SDC \(PASS\|FAIL\)' $$@.tmp
+	mv $$@.tmp $$@
+endef
+HANDOFF_SDC_LOGS :=
+$(foreach level,staysail_part staysail_top,$(foreach mode,$(handoff_modes.$(level)),$(foreach corner,$(HANDOFF_CHECK_CORNERS), \
+  $(eval $(call handoff_sdc_rule,$(level),$(mode),$(corner))) \
+  $(eval HANDOFF_SDC_LOGS += $(HANDOFF_CHECK)/sdc/$(level)_$(mode)_$(corner).log))))
+
+handoff-check-sdc: $(HANDOFF_SDC_LOGS)
+	@failed=0; \
+	for log in $(HANDOFF_SDC_LOGS); do \
+	  grep -h '^HANDOFF SDC' $$log; grep -q '^HANDOFF SDC PASS' $$log || failed=1; \
+	done; \
+	test $$failed -eq 0 && echo "hand-off SDC: every level, mode and corner reads back"
+
+# GDS AGAINST LEF
+check_gds = klayout -zz -r scripts/handoff/check_gds.py -rd gds=$(1) -rd lef=$(2) -rd top=$(3)
+
+handoff-check-gds:
+	@mkdir -p $(HANDOFF_CHECK)
+	@failed=0; \
+	for level in staysail_part staysail_top; do \
+	  $(call check_gds,$(HANDOFF)/$$level/$$level.gds,$(HANDOFF)/$$level/$$level.lef,$$level) \
+	    > $(HANDOFF_CHECK)/gds_$$level.log 2>&1; \
+	  cat $(HANDOFF_CHECK)/gds_$$level.log; \
+	  grep -q '^HANDOFF GDS PASS' $(HANDOFF_CHECK)/gds_$$level.log || failed=1; \
+	done; \
+	test $$failed -eq 0
+
+# PARTITION MODEL AGAINST THE PARTITION
+# At each corner the partition's own netlist is timed with its own derates, and the model with the top's, as
+# each level's sign-off times them. The same pair without any derate is compared as well, which shows what the
+# model's arcs carry, and gives no verdict.
+port_timing = env ROLE=$(1) CORNER=$(2) PART_NETLIST=$(PART_HANDOFF)/staysail_part.v \
+  PART_SPEF=$(PART_HANDOFF)/staysail_part_$(2).spef LIB_DIR=$(HANDOFF_LIB)/$(2) MACRO_LIB=$(PART_MACRO_LIBS) \
+  MODEL_LIB=$(PART_HANDOFF)/staysail_part_$(2).lib SDC=$(PART_HANDOFF)/staysail_part_func.sdc DERATE_SDC=$(3) \
+  TABLE=$(HANDOFF_CHECK)/ports/$(4).tsv INSIDE_TABLE=$(HANDOFF_CHECK)/ports/$(5).tsv TOLERANCE_PS=$(HANDOFF_PORT_PS) \
+  $(6) $(HANDOFF_STA) scripts/handoff/port_timing.tcl
+
+define handoff_port_rule
+$(HANDOFF_CHECK)/ports/$(1).log: scripts/handoff/port_timing.tcl $(PART_HANDOFF)/MANIFEST.sha256 \
+  $(TOP_HANDOFF)/MANIFEST.sha256 $(HANDOFF_LIB)/$(1)/liberty.stamp
+	@mkdir -p $$(@D)
+	$$(call port_timing,inside,$(1),$(PART_HANDOFF)/staysail_part_func.sdc,inside_$(1),) > $$@.tmp 2>&1
+	grep -q '^HANDOFF PORTS PASS' $$@.tmp
+	$$(call port_timing,inside,$(1),,inside_bare_$(1),) >> $$@.tmp 2>&1
+	grep -q '^HANDOFF PORTS PASS: inside $(1), no derates' $$@.tmp
+	-$$(call port_timing,model,$(1),,model_bare_$(1),inside_bare_$(1),JUDGE=0) >> $$@.tmp 2>&1
+	-$$(call port_timing,model,$(1),$(TOP_HANDOFF)/staysail_top_func.sdc,model_$(1),inside_$(1),) >> $$@.tmp 2>&1
+	grep -E '^(HANDOFF PORTS|by port|    )' $$@.tmp
+	grep -q '^HANDOFF PORTS COMPARED: model $(1), no derates' $$@.tmp
+	grep -q '^HANDOFF PORTS \(PASS\|FAIL\): model $(1), derates' $$@.tmp
+	mv $$@.tmp $$@
+endef
+$(foreach corner,$(HANDOFF_CHECK_CORNERS),$(eval $(call handoff_port_rule,$(corner))))
+
+handoff-check-ports: $(foreach corner,$(HANDOFF_CHECK_CORNERS),$(HANDOFF_CHECK)/ports/$(corner).log)
+	@failed=0; \
+	for corner in $(HANDOFF_CHECK_CORNERS); do \
+	  grep -h '^HANDOFF PORTS .*: model' $(HANDOFF_CHECK)/ports/$$corner.log; \
+	  grep -q '^HANDOFF PORTS PASS: model' $(HANDOFF_CHECK)/ports/$$corner.log || failed=1; \
+	done; \
+	test $$failed -eq 0
+
+# Each case must fail its check with its own finding. The corrupted views are copies of the hand-off set's,
+# edited here.
+HANDOFF_CASE := $(HANDOFF_CHECK)/cases
+part_read_back = $(call read_back,staysail_part,func,SS,$(PART_HANDOFF)/staysail_part.v,$(1),$(PART_MACRO_LIBS),$(2),$(HANDOFF_CHECK)/sdc/staysail_part_func_SS.sdc,$(HANDOFF_CHECK)/sdc/staysail_part_func_SS.endpoints.tsv,$(PART_SIGNOFF_OUT)/report.json)
+
+handoff-check-case: $(HANDOFF_CHECK)/sdc/staysail_part_func_SS.resolve.log $(HANDOFF_CHECK)/sdc/staysail_top_func_SS.resolve.log \
+  $(HANDOFF_CHECK)/ports/SS.log
+	@mkdir -p $(HANDOFF_CASE)
+	# The project SDC itself does not stand alone.
+	! $(call part_read_back,$(PART_HANDOFF)/staysail_part_SS.spef,constraints/staysail_part.sdc) \
+	  > $(HANDOFF_CASE)/sdc_helper.log 2>&1
+	grep "^HANDOFF SDC FAIL: .*the SDC holds 'source /opt/signoff/sdc.tcl'" $(HANDOFF_CASE)/sdc_helper.log
+	# A hand-off SDC that names a port the netlist does not have.
+	sed 's/get_ports {sp_req_valid}/get_ports {sp_req_vld}/' $(PART_HANDOFF)/staysail_part_func.sdc \
+	  > $(HANDOFF_CASE)/renamed_port.sdc
+	! $(call part_read_back,$(PART_HANDOFF)/staysail_part_SS.spef,$(HANDOFF_CASE)/renamed_port.sdc) \
+	  > $(HANDOFF_CASE)/sdc_renamed_port.log 2>&1
+	grep -o "^HANDOFF SDC FAIL: .*read_sdc gave [0-9]* warnings, first .*port 'sp_req_vld' not found" \
+	  $(HANDOFF_CASE)/sdc_renamed_port.log
+	grep -o "check_setup reports Warning: There is 1 input port missing set_input_delay" \
+	  $(HANDOFF_CASE)/sdc_renamed_port.log
+	# A SPEF that lost the parasitics of its first net.
+	awk '/^\*D_NET/ && !cut { skip = 1 } skip && /^\*END/ { skip = 0; cut = 1; next } !skip' \
+	  $(PART_HANDOFF)/staysail_part_SS.spef > $(HANDOFF_CASE)/cut_net.spef
+	! $(call part_read_back,$(HANDOFF_CASE)/cut_net.spef,$(PART_HANDOFF)/staysail_part_func.sdc) \
+	  > $(HANDOFF_CASE)/sdc_cut_net.log 2>&1
+	grep -o "^HANDOFF SDC FAIL: .* 1 unannotated and 0 partially unannotated drivers with a load" \
+	  $(HANDOFF_CASE)/sdc_cut_net.log
+	# The top timed against the partition's FF model at SS.
+	! $(call read_back,staysail_top,func,SS,$(TOP_HANDOFF)/staysail_top.v,$(TOP_HANDOFF)/staysail_top_SS.spef,$(PART_HANDOFF)/staysail_part_FF.lib,$(TOP_HANDOFF)/staysail_top_func.sdc,$(HANDOFF_CHECK)/sdc/staysail_top_func_SS.sdc,$(HANDOFF_CHECK)/sdc/staysail_top_func_SS.endpoints.tsv,$(TOP_SIGNOFF_OUT)/report.json) \
+	  > $(HANDOFF_CASE)/sdc_wrong_model.log 2>&1
+	grep -o "^HANDOFF SDC FAIL: .*worst [a-z]* slack [-0-9.]* ps differs from sign-off's [-0-9.]* ps by more than [0-9.]* ps" \
+	  $(HANDOFF_CASE)/sdc_wrong_model.log
+	# The partition's GDS against the top's LEF, and against its own LEF made taller and short of one pin.
+	! $(call check_gds,$(PART_HANDOFF)/staysail_part.gds,$(TOP_HANDOFF)/staysail_top.lef,staysail_part) \
+	  > $(HANDOFF_CASE)/gds_other_lef.log 2>&1
+	grep -o "^HANDOFF GDS FAIL: staysail_part: the LEF describes staysail_top, not staysail_part" \
+	  $(HANDOFF_CASE)/gds_other_lef.log
+	sed -e 's/^\(  SIZE [0-9.]* BY \)[0-9.]* ;/\1100 ;/' -e '/^  PIN sp_req_valid$$/,/^  END sp_req_valid$$/d' \
+	  $(PART_HANDOFF)/staysail_part.lef > $(HANDOFF_CASE)/edited.lef
+	! $(call check_gds,$(PART_HANDOFF)/staysail_part.gds,$(HANDOFF_CASE)/edited.lef,staysail_part) \
+	  > $(HANDOFF_CASE)/gds_edited_lef.log 2>&1
+	grep -o "outline top edge at [0-9.]* um, LEF at 100.0000 um" $(HANDOFF_CASE)/gds_edited_lef.log
+	grep -o "1 labels name no LEF pin, first sp_req_valid" $(HANDOFF_CASE)/gds_edited_lef.log
+	# The partition's FF model against its own timing at SS.
+	! $(call port_timing,model,SS,$(TOP_HANDOFF)/staysail_top_func.sdc,case_model_FF_at_SS,inside_SS,MODEL_LIB=$(PART_HANDOFF)/staysail_part_FF.lib) \
+	  > $(HANDOFF_CASE)/ports_wrong_corner.log 2>&1
+	grep -E "^    output  setup    230 .* 230$$" $(HANDOFF_CASE)/ports_wrong_corner.log
+	grep -o "^HANDOFF PORTS FAIL: model SS, .* by more than [0-9.]* ps" $(HANDOFF_CASE)/ports_wrong_corner.log

@@ -1,5 +1,5 @@
 # Usage: env DESIGN=staysail_top MODE=func CORNER=SS DB=.. SPEF=.. LIB_DIR=.. MACRO_LIBS=".." SDC=.. [OUT_SDC=..]
-#   ENDPOINTS=.. openroad -no_init -exit scripts/handoff/resolve_sdc.tcl
+#   [ENDPOINTS=..] openroad -no_init -exit scripts/handoff/resolve_sdc.tcl
 # Times a level on the project SDC as sign-off does, writes the constraints out resolved, and lists the slack at
 # every endpoint for the read-back to compare against.
 set design $::env(DESIGN)
@@ -65,18 +65,27 @@ if {[info exists ::env(OUT_SDC)] && $::env(OUT_SDC) ne ""} {
 }
 
 # ENDPOINTS
-# One row for each endpoint, check and side, with the worst slack of its paths.
+# One row for each endpoint, check and side, with the worst slack of its paths and that path's startpoint.
 proc ps {seconds} { format %.3f [sta::time_sta_ui $seconds] }
-set channel [open $::env(ENDPOINTS) w]
+set table [expr {[info exists ::env(ENDPOINTS)] ? $::env(ENDPOINTS) : ""}]
+foreach side {max min} {
+  puts "FIGURE resolve_[dict get {max setup min hold} $side]_${mode}_${corner}_ps [ps [sta::worst_slack_cmd $side]]"
+}
+if {$table eq ""} {
+  puts "RESOLVE DONE: $design, mode $mode, corner $corner"
+  exit 0
+}
+set channel [open $table w]
 foreach side {max min} {
   set worst {}
   foreach end [find_timing_paths -path_delay $side -group_path_count 100000000 -endpoint_path_count 1] {
     set key [list $side [get_full_name [$end pin]] [string map {" " _} [$end check_role]]]
     set slack [$end slack]
-    if {![dict exists $worst $key] || $slack < [dict get $worst $key]} { dict set worst $key $slack }
+    if {![dict exists $worst $key] || $slack < [lindex [dict get $worst $key] 0]} {
+      dict set worst $key [list $slack [get_full_name [get_property $end startpoint]]]
+    }
   }
-  dict for {key slack} $worst { puts $channel [join [concat $key [ps $slack]] \t] }
-  puts "FIGURE resolve_[dict get {max setup min hold} $side]_${mode}_${corner}_ps [ps [sta::worst_slack_cmd $side]]"
+  dict for {key found} $worst { puts $channel [join [concat $key [ps [lindex $found 0]] [lindex $found 1]] \t] }
   puts "  [dict size $worst] endpoint checks on the $side side"
 }
 close $channel

@@ -1,0 +1,170 @@
+# Usage: env ROLE=inside|model CORNER=SS PART_NETLIST=.. [PART_SPEF=.. LIB_DIR=.. MACRO_LIB=..] [MODEL_LIB=..]
+#   SDC=.. [DERATE_SDC=..] TABLE=.. [INSIDE_TABLE=.. TOLERANCE_PS=.. JUDGE=1] sta -no_init -exit port_timing.tcl
+# Times every port of the partition at one corner, either inside the routed netlist or through the Liberty
+# model that the top reads, on the same probe constraints. The model's session compares the two.
+set role $::env(ROLE)
+set corner $::env(CORNER)
+set derate_sdc [expr {[info exists ::env(DERATE_SDC)] ? $::env(DERATE_SDC) : ""}]
+set judge [expr {[info exists ::env(JUDGE)] ? $::env(JUDGE) : 1}]
+set faults {}
+proc fail {text} { lappend ::faults $text }
+proc ps {seconds} { format %.3f [sta::time_sta_ui $seconds] }
+proc finish {} {
+  set verdict [expr {$::role eq "model" && !$::judge ? "COMPARED" : [llength $::faults] ? "FAIL" : "PASS"}]
+  set setting [expr {$::derate_sdc eq "" ? "no derates" : "derates of [file tail $::derate_sdc]"}]
+  if {[llength $::faults]} {
+    puts "HANDOFF PORTS $verdict: $::role $::corner, $setting: [join $::faults {; }]"
+    exit [expr {$verdict eq "FAIL"}]
+  }
+  puts "HANDOFF PORTS $verdict: $::role $::corner, $setting"
+  exit 0
+}
+
+# INPUTS
+if {$role ni {inside model}} { fail "ROLE is inside or model, not '$role'" }
+set files [list $::env(PART_NETLIST) $::env(SDC)]
+if {$derate_sdc ne ""} { lappend files $derate_sdc }
+if {$role eq "inside"} {
+  set libraries [lsort [glob -nocomplain $::env(LIB_DIR)/asap7sc7p5t_*_${corner}_nldm_*.lib]]
+  if {[llength $libraries] != 15} { fail "found [llength $libraries] cell libraries for $corner in $::env(LIB_DIR), not 15" }
+  lappend files $::env(PART_SPEF) $::env(MACRO_LIB)
+} else {
+  lappend files $::env(MODEL_LIB) $::env(INSIDE_TABLE)
+}
+foreach file $files {
+  if {![file isfile $file] || [file size $file] == 0} { fail "missing file $file" }
+}
+puts "port timing: $role, corner $corner"
+foreach file $files { puts "  read $file" }
+if {[llength $faults]} { set judge 1; finish }
+
+# DESIGN
+# The model is placed alone in a shell with the partition's own ports, each wired straight to its pin.
+suppress_msg 1212
+if {$role eq "inside"} {
+  foreach library $libraries { read_liberty $library }
+  read_liberty $::env(MACRO_LIB)
+  read_verilog $::env(PART_NETLIST)
+  link_design staysail_part
+  read_spef $::env(PART_SPEF)
+} else {
+  read_liberty $::env(MODEL_LIB)
+  set channel [open $::env(PART_NETLIST)]
+  set header [read $channel 200000]
+  close $channel
+  set declarations [regexp -all -inline -line {^\s*(input|output|inout)\s+(\[\d+:\d+\]\s+)?(\w+);} $header]
+  set names [lmap {- - - name} $declarations { set name }]
+  set shell [file rootname $::env(TABLE)].shell.v
+  set channel [open $shell w]
+  puts $channel "module partition_shell ([join $names {, }]);"
+  foreach {- direction range name} $declarations { puts $channel "  $direction [string trim $range] $name;" }
+  puts $channel "  staysail_part u_model ([join [lmap name $names { format .%s(%s) $name $name }] {, }]);"
+  puts $channel "endmodule"
+  close $channel
+  read_verilog $shell
+  link_design partition_shell
+}
+
+# PROBE CONSTRAINTS
+# Zero port delays against the ideal clock edge, no driving cell and the project's load, as the views were
+# written. The partition SDC's case analysis and exceptions apply to both sessions. The derates are each
+# level's own: the partition's inside, and the top's on the model, as the top's sign-off applies them.
+proc statements {file} {
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  split [string map [list "\\\n" " "] $text] \n
+}
+create_clock -name clk -period 1000 [get_ports clk]
+set_propagated_clock [get_clocks clk]
+set inputs [lmap port [all_inputs] { if {[get_full_name $port] eq "clk"} continue; set port }]
+set_input_delay 0 -clock clk $inputs
+set_output_delay 0 -clock clk [all_outputs]
+set_load 4 [all_outputs]
+set taken {}
+foreach statement [statements $::env(SDC)] {
+  set command [lindex [split [string trim $statement]] 0]
+  if {$command in {set_case_analysis set_false_path set_max_delay set_min_delay set_multicycle_path}} {
+    eval $statement
+    dict incr taken $command
+  }
+}
+if {$derate_sdc ne ""} {
+  foreach statement [statements $derate_sdc] {
+    if {[lindex [split [string trim $statement]] 0] ne "set_timing_derate"} continue
+    eval $statement
+    dict incr taken set_timing_derate
+  }
+  if {![dict exists $taken set_timing_derate]} { fail "$derate_sdc sets no derate" }
+}
+puts "probe: [join [lmap {command count} $taken { format "%d %s" $count $command }] {, }]"
+
+# PORT SLACK
+# The worst setup and hold slack of the paths from each input and to each output.
+set table {}
+foreach port [concat $inputs [all_outputs]] {
+  set name [get_full_name $port]
+  if {[sta::pin_sim_logic_value [sta::get_port_pin_error port $port]] in {0 1}} continue
+  set direction [get_property $port direction]
+  set option [expr {$direction eq "input" ? "-from" : "-to"}]
+  foreach {check side} {setup max hold min} {
+    set ends [find_timing_paths $option $port -path_delay $side -group_path_count 1 -endpoint_path_count 1]
+    if {[llength $ends]} { dict set table [list $name $direction $check] [ps [[lindex $ends 0] slack]] }
+  }
+}
+set channel [open $::env(TABLE) w]
+dict for {key slack} $table { puts $channel [join [concat $key $slack] \t] }
+close $channel
+puts "ports: [dict size $table] port checks timed"
+if {![dict size $table]} { fail "no port has a timed path" }
+if {$role eq "inside"} finish
+
+# MODEL AGAINST INSIDE
+set tolerance $::env(TOLERANCE_PS)
+set channel [open $::env(INSIDE_TABLE)]
+set inside {}
+foreach line [split [string trim [read $channel]] \n] {
+  set fields [split $line \t]
+  if {[llength $fields] != 4 || ![string is double -strict [lindex $fields 3]]} {
+    fail "unparsed line in $::env(INSIDE_TABLE): '$line'"
+    break
+  }
+  dict set inside [lrange $fields 0 2] [lindex $fields 3]
+}
+close $channel
+set missing [lmap key [dict keys $inside] { if {[dict exists $table $key]} continue; set key }]
+set extra [lmap key [dict keys $table] { if {[dict exists $inside $key]} continue; set key }]
+if {[llength $missing]} { fail "[llength $missing] port checks have no arc in the model, first [lindex $missing 0]" }
+if {[llength $extra]} { fail "[llength $extra] port checks of the model are not timed inside, first [lindex $extra 0]" }
+set rows {}
+dict for {key slack} $table {
+  if {![dict exists $inside $key]} continue
+  set difference [expr {$slack - [dict get $inside $key]}]
+  lappend rows [list [expr {abs($difference)}] $difference {*}$key $slack [dict get $inside $key]]
+}
+set rows [lsort -real -decreasing -index 0 $rows]
+puts "by port kind, model minus inside (ps):"
+puts [format "    %-6s  %-5s  %5s  %9s  %9s  %9s  %s" ports check count lowest median highest "over $tolerance ps"]
+foreach direction {input output} {
+  foreach check {setup hold} {
+    set values [lsort -real [lmap row $rows {
+      if {[lindex $row 3] ne $direction || [lindex $row 4] ne $check} continue
+      lindex $row 1
+    }]]
+    if {![llength $values]} continue
+    set over [llength [lmap value $values { if {abs($value) <= $tolerance} continue; set value }]]
+    puts [format "    %-6s  %-5s  %5d  %+9.3f  %+9.3f  %+9.3f  %d" $direction $check [llength $values] [lindex $values 0] \
+      [lindex $values [expr {[llength $values] / 2}]] [lindex $values end] $over]
+    set largest [expr {abs([lindex $values 0]) > abs([lindex $values end]) ? [lindex $values 0] : [lindex $values end]}]
+    puts [format "FIGURE handoff_port_%s_%s_%s_ps %.3f" $direction $check $corner $largest]
+  }
+}
+puts "largest differences (ps):"
+puts [format "    %-24s  %-6s  %-5s  %10s  %10s  %9s" port ports check model inside difference]
+foreach row [lrange $rows 0 9] {
+  lassign $row - difference name direction check model measured
+  puts [format "    %-24s  %-6s  %-5s  %10.3f  %10.3f  %+9.3f" $name $direction $check $model $measured $difference]
+}
+set over [llength [lmap row $rows { if {[lindex $row 0] <= $tolerance} continue; set row }]]
+if {$over} { fail "$over of [llength $rows] port checks of the model differ from the partition's own by more than $tolerance ps" }
+finish
