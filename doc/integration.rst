@@ -200,7 +200,7 @@ Liberty        ``staysail_part_{SS,TT,FF}.lib``   ``staysail_top_{SS,TT,FF}.lib`
 netlist        ``staysail_part.v``                ``staysail_top.v``                sign-off's ``layout/final.v``
 power netlist  ``staysail_part.pg.v``             ``staysail_top.pg.v``             sign-off's ``layout/final.pg.v``
 SPEF           ``staysail_part_{SS,TT,FF}.spef``  ``staysail_top_{SS,TT,FF}.spef``  sign-off's ``parasitics/CORNER.spef``
-SDC            ``staysail_part.sdc``              ``staysail_top.sdc``              ``constraints/``
+SDC            ``staysail_part_MODE.sdc``         ``staysail_top_MODE.sdc``         each mode of the project SDC, resolved at SS
 UPF            ``staysail_part.upf``              ``staysail_top.upf``              ``upf/``
 =============  =================================  ================================  =========================================
 
@@ -209,9 +209,19 @@ The Liberty views are written in a session with that corner alone, from the leve
 The partition's views come from ``flow/staysail_part/views.tcl`` and the top's from ``flow/staysail_top/views.tcl``, both on parasitics extracted in the session from the routed database, and the top's with the partitions timed by their own Liberty views.
 The partition's three SPEF files are identical, because the kit has one extraction rule set, so its corners differ only in the cells' Liberty.
 
+The project SDCs call the sign-off installation's helper for their port delays, so the set holds them resolved instead, one file for each mode (``func`` and ``shift`` in the partition, ``func``, ``func_iso`` and ``shift`` at the top).
+Each is written by ``write_sdc`` from a session that times the mode as sign-off does at SS.
+Its port delays count from one register clock pin with ``-reference_pin``, the top's reset bound is a number, and the file ends with the on-chip-variation analysis type that its derates need.
+At SS it gives sign-off's slack at every endpoint.
+At TT and FF the port paths differ from sign-off's by up to 4.5 ps and the top's reset paths by up to 229 ps, which the run record *Hand-off views and the UPF check* lists with the rest of the read-back.
+
+``make handoff-check`` reads every view of the set back in a fresh session.
+Its comparison of the partition's Liberty model with the partition's own timing fails, because the model carries no early clock-to-output arc and no derate, so the top's sign-off is optimistic across the partition boundary (by up to 94 ps of hold at a partition output, at SS).
+``make own-flat-timing`` does not use the model.
+
 The partition's views matter only to the top.
 Its one input that is not registered at its edge is ``drn_ready``, with a 600 ps input budget (*Staysail-HPU interface*, section "Drain port timing"), and the top drives it from a register.
 
-The partition's set exists for run part-r8.
-The top's set exists for run top-r21, a routed top whose sign-off misses stand in ``signoff/pending``.
+The partition's set was last collected for run part-r9.
+The top's was collected for top-r22's routed database, a top whose sign-off misses stand in ``signoff/pending``.
 The sequencing results and the IR maps of both rails are not part of ``make handoff`` yet, because the scripts that make them are still open.
