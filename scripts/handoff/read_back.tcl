@@ -1,5 +1,5 @@
 # Usage: env DESIGN=staysail_top MODE=func CORNER=SS NETLIST=.. SPEF=.. LIB_DIR=.. MACRO_LIBS=".." SDC=..
-#   SDC_CORNER=SS CORNER_SDC=.. ENDPOINTS=.. REPORT=report.json TOLERANCE_PS=0.5
+#   SDC_CORNER=SS CORNER_SDC=.. ENDPOINTS=.. REPORT=report.json TOLERANCE_PS=0.1
 #   sta -no_init -exit scripts/handoff/read_back.tcl
 # Reads one level's hand-off views in a session that knows nothing of the sign-off installation, and holds its
 # slack to sign-off's figures and to the project SDC's slack at every endpoint.
