@@ -68,7 +68,7 @@ set_case_analysis 0 [get_ports scan_mode]
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 0 -skip_gate_cloning -verbose \
   -max_iterations 40
 # Hold repair runs in bounded calls, as at global route, 1% of cells in all.
-repair_hold_in_calls 4 $hold_margin_ps 0.25
+repair_hold_in_calls 4 $hold_margin_ps 0.25 {join_fences; legalize_with_clamps}
 set_thread_count $::env(THREADS)
 global_connect
 join_fences

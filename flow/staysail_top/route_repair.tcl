@@ -35,8 +35,11 @@ set_case_analysis 0 [get_ports scan_mode]
 repair_timing -setup -setup_margin 10 -repair_tns 0 -skip_gate_cloning -verbose \
   -max_iterations 150
 
-# Hold repair runs in bounded calls, 3% of cells in all.
-repair_hold_in_calls 6 5 0.5
+# The buffers of repair_design and the resized cells are legal before hold repair, whose own legalization
+# then deals with its buffers alone. Hold repair runs in bounded calls, 3% of cells in all.
+join_fences
+legalize_with_clamps
+repair_hold_in_calls 6 5 0.5 {join_fences; legalize_with_clamps}
 set_thread_count $::env(THREADS)
 global_connect
 join_fences
