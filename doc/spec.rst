@@ -10,7 +10,7 @@ The block is built in ASAP7 at 1.0 GHz and has two levels.
 Eight identical partitions (``staysail_part``, instances ``u_part0`` to ``u_part7``) each serve one subpartition.
 The top (``staysail_top``) finds the hot lines, keeps the eight table copies equal, drains partials to the home bank and isolates the partitions.
 The partitions sit on a switched rail, VDDS, and the top on VDD.
-We plan 25,000 instances per partition and 16,000 in the top, 216,000 in all, with four register-file macros per partition and 32 in all.
+We plan 25,000 instances per partition and 34,000 in the top, 234,000 in all, with four register-file macros per partition and 32 in all.
 
 What is seen at the ports is specified in the *Staysail-HPU interface*.
 This document gives the implementation behind it and the budgets that size it.
@@ -500,7 +500,7 @@ macros per partition            4 x 234                                     936 
 partition cells (estimate)      25,000 instances                            3,700 um2
 partition core at 53%           (3,700 + 936) / 0.53                        8,750 um2
 partition                       square root of 8,750, plus 2 x 1.08 um      about 96 x 96 um
-top cells (estimate)            16,000 instances                            2,600 um2
+top cells (routed, top-r22)     34,312 instances                            4,456 um2
 die width                       2 x 6 + 2 x 96 + 12                         216 um
 die height                      4 + 4 x 96 + 3 x 4 + 40                     440 um
 macro power density             4 x 3 mW / 8,750 um2                        1.4 W/mm2
@@ -515,6 +515,56 @@ The floorplan scripts derive the partition from its synthesized area and the die
 The first floorplan at 16 hot lines has 4,384 um2 of cells (scan flops included) and macros, so a core of 90.9 x 91.0 um and a partition of 93.1 x 93.2 um, a little under the estimate.
 The die then follows at 2 x 6 + 2 x 93.1 + 12 = 210.2 um by 4 + 4 x 93.2 + 3 x 4 + 40 = 428.6 um.
 The top has not been rebuilt at that size yet, and the bump map committed now is still for the 32-line die of 233.4 x 474.1 um.
+
+Size of the top
+~~~~~~~~~~~~~~~
+
+The plan first put the top at 16,000 instances.
+The routed top (top-r22) has 34,312 standard cells, so the plan now carries 34,000.
+The counting filter alone takes 80% of the old figure, and the filter, the merge chain and the table master together come to 1.5 times it.
+
+We measured the units by running the flow's synthesis script with its settings, but with the hierarchy of every module of the top kept (commit eb1586d, RTL as frozen at b017d12).
+The flow itself keeps only the filter, the table master, the drain engine and the sample merge, and gives 31,074 cells for the same RTL.
+Top-r22 kept the sample merge flat and had 31,221 (the same synthesis repeated at that setting gives a netlist identical to the one that top-r22's sign-off read).
+
+==========================================  ======  =====  ================================================================
+unit                                        cells   flops  contents
+==========================================  ======  =====  ================================================================
+counting filter                             12,816  2,083  2,048 counter flops, the 16 x 16 select grids of both banks, increment, halving and write trees
+drain merge chain (four stages)             6,836   1,124  1,709 a stage, each with a two-entry register of 137-bit beats and its 3:1 arbiter
+table master                                4,274   605    16 tags of 34 bits with their valid, recent-use and draining bits, candidate lookup, free-slot choice and clock sweep
+home port                                   2,095   351    the write register and its second register (170 bits each), write count, lane zeroing
+sample merge                                1,892   379    eight one-entry sample buffers, round robin, both filter hashes
+clamps                                      1,582   0      190 cells in the spine and 5 in the strip for each partition, 22 on partition 0's configuration outputs
+drain engine                                1,090   143    drain classes and their priority, fence pass, acknowledge counting
+configuration registers                     380     67
+table bus                                   221     50
+isolation flops and their enable            34      16
+clock gates                                 19      0      8 for the partitions and 11 for the units
+reset synchronizers                         16      4      two, with their scan bypass
+top level                                   207     0      150 tie cells, scan-out gates and glue
+total                                       31,462  4,822
+==========================================  ======  =====  ================================================================
+
+Keeping every boundary costs 388 cells against the flow's netlist, of which 137 are tie cells (156 against 19).
+
+Layout then adds buffers and the clock tree.
+We counted the routed database's cells by the names that the tools give them (top-r22, flow at commit 3678a6e, from its netlist written by sign-off):
+
+==========================================  ======  ==========================================================================
+origin                                      cells   names
+==========================================  ======  ==========================================================================
+logic and flops from synthesis              28,084  synthesis names, the flops swapped to scan flops in place
+repair buffers and clones                   3,784   ``place``, ``fanout``, ``load_slew``, ``wire``, ``rebuffer``, ``clone``, ``max_length``
+port buffers                                1,642   ``input`` and ``output``, at 1,402 input and all 240 output port bits
+clock tree                                  449     ``clkbuf_``, ``delaybuf_``, ``clock_balance_``
+hold buffers                                349     ``hold``
+scan-out gates                              4       ``scan_out_gate_``
+total                                       34,312
+==========================================  ======  ==========================================================================
+
+Only 4 of synthesis' 3,137 buffers are left in the routed database, so its 28,084 cells are the synthesized 31,221 less 3,133 buffers and 4 tie cells.
+Scan stitching adds no cells beyond the four scan-out gates, because every flop but the 16 isolation flops and the 4 synchronizer flops is swapped for a scan flop in place.
 
 Lane cycle at SS
 ~~~~~~~~~~~~~~~~
@@ -592,12 +642,14 @@ Size settings
 level              estimate       ``cells`` setting          size check allows (1.5 x setting)
 =================  =============  =========================  ===================================
 ``staysail_part``  25,000         50,000                     75,000
-``staysail_top``   16,000         32,000                     48,000
+``staysail_top``   34,000         32,000                     48,000
 =================  =============  =========================  ===================================
 
-The setting is twice the estimate, because synthesis settings alone move the count by about half.
-The sizing parameter, not the setting, aims the design at the estimate.
-All eight partitions with the top come to 8 x 25,000 + 16,000 = 216,000 instances.
+The settings were made twice the first estimates (25,000 and 16,000), because synthesis settings alone move the count by about half.
+The sizing parameter, not the setting, aims the partition at its estimate.
+The top's setting stays at 32,000 although its estimate is now 34,000.
+The size check counts synthesized cells without buffers and ties, 28,065 for top-r22, so it passes with 41% of its 48,000 to spare.
+All eight partitions with the top come to 8 x 25,000 + 34,000 = 234,000 instances.
 
 Verification
 ------------
