@@ -7,9 +7,19 @@ A second pass over the revised plan found the cases S1 to S6.
 
 Bench runs are selected with ``+test=`` on the top-level testbench.
 All of them (``random`` in two rounds, seed 1 and seed 2) pass in the Verilator build of the bench, ``make bench-local``.
-The netlist and layout runs belong to the first full pass of ``make signoff``.
-So far only the partition has whole sign-off runs (part-r6 to part-r8 in ``runs/``).
-The project's own netlist simulations ran on the placed top's netlist, and the top's own sign-off run is recorded in ``runs/``.
+The partition has whole sign-off runs from part-r6 to part-r9, and part-r9's run on the current RTL and bench gives SIGNOFF PASS.
+The top has two whole sign-off runs on its routed database, and neither is signed off:
+
+=======  ===========  ==========  ==============  ==============  ===========  =========  ============================
+run      flow commit  setup, SS   worst hold      router markers  DRC markers  LVS        static drop, VDD VDDS VSS
+=======  ===========  ==========  ==============  ==============  ===========  =========  ============================
+top-r21  83f9f75      -100.8 ps   -3.5 ps at TT   1,617           163          46 shorts  0.598%, 1.774%, 1.475%
+top-r22  3678a6e      -64.0 ps    -12.7 ps at FF  7               2            clean      0.849%, 1.774%, 1.475%
+=======  ===========  ==========  ==============  ==============  ===========  =========  ============================
+
+Top-r21 has 35,270 cells and top-r22 34,312, and they draw 318.9 mW and 318.4 mW on ``test=workload`` at TT. Top-r21's last whole run reads SIGNOFF OPEN, with routing, drc, lvs, slack, clocks and electrical open.
+Their run records (*Top run r21: detailed route, GDS and the first whole sign-off run* and *Top run r22: closure of the spine's mouth, the clock balance and the route estimate*) give each check, and the misses stand in the pending list.
+The project's own netlist simulations ran on top-r21's routed netlists: scan shift, four-state reset, sequencing and idle power pass, and flat timing fails.
 
 .. list-table::
    :header-rows: 1
@@ -74,12 +84,12 @@ The project's own netlist simulations ran on the placed top's netlist, and the t
      - The top grid's 1.8% share of the IR drop cannot be met with one source point per bump. The macros alone draw 1.3 W/mm2 over a partition, which gives about 2.2% with point sources.
      - serious
      - Each bump feeds source points over its pad footprint on M9, most M8 and M9 straps over the partitions are VDDS and VSS, and the split is 2.0% top and 0.4% partition.
-     - signoff ir at both levels with the committed bump map. The partition meets its 0.4% share in part-r8 (0.285% on VDDS) after two grid changes from 0.57% in part-r6. The routed top (top-r21) meets its 2.0% share: VDD 0.598%, VDDS 1.774%, VSS 1.475%.
+     - signoff ir at both levels with the committed bump map. The partition meets its 0.4% share in part-r8 (0.285% on VDDS) after two grid changes from 0.57% in part-r6. The routed top meets its 2.0% share in top-r21 (VDD 0.598%, VDDS 1.774%, VSS 1.475%) and in top-r22 (VDD 0.849%, VDDS 1.774%, VSS 1.475%).
    * - R12
      - The plan called 50,000 a cell limit, while the size check allows 1.5 times the ``cells`` setting.
      - minor
-     - ``cells`` is twice the estimate (50,000 and 32,000), so the check allows 75,000 and 48,000. The sizing parameter aims at 25,000 and 16,000.
-     - signoff size: passed for the partition in part-r6 (25,329 synthesized cells against 75,000) and for the top in top-r21 (30,763 synthesized cells against 48,000).
+     - ``cells`` is twice the estimate (50,000 and 32,000), so the check allows 75,000 and 48,000. The sizing parameter aims at 25,000 and 16,000. The top's estimate is now 34,000, from its routed size, and its setting stays at 32,000.
+     - signoff size: passed for the partition in part-r6 (25,329 synthesized cells against 75,000) and for the top in top-r21 (30,763 synthesized cells against 48,000) and top-r22 (28,065 cells without buffers and ties against 48,000).
    * - S1
      - A read, fence or configuration write that transfers right behind a held read is declined with ``wait`` but loses its own action: no drain request, fence pass or register write. The hold is released by the first read's drain and the trailing request is never served.
      - serious
