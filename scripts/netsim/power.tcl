@@ -121,6 +121,7 @@ foreach level {top partitions} {
 # POWER
 set macro_watts 0.0
 set cell_watts 0.0
+set part_watts [dict create]
 set macros 0
 foreach inst [get_cells -hierarchical *] {
   if {[get_property $inst is_hierarchical]} { continue }
@@ -130,9 +131,21 @@ foreach inst [get_cells -hierarchical *] {
     incr macros
   } else {
     set cell_watts [expr {$cell_watts + $watts}]
+    if {[regexp {^(u_part[0-7])/} [get_full_name $inst] -> part]} {
+      set before [expr {[dict exists $part_watts $part] ? [dict get $part_watts $part] : 0.0}]
+      dict set part_watts $part [expr {$before + $watts}]
+    }
   }
 }
 if {$macros != 32} { fail "$name: $macros register files found, 32 expected" }
 report_power
 puts [format "power: %s: standard cells %.3f mW, register files %.3f mW (%d, not counted)" \
         $name [expr {$cell_watts * 1e3}] [expr {$macro_watts * 1e3}] $macros]
+set parts_total 0.0
+set each {}
+foreach part [lsort [dict keys $part_watts]] {
+  set parts_total [expr {$parts_total + [dict get $part_watts $part]}]
+  lappend each [format "%s %.3f" $part [expr {[dict get $part_watts $part] * 1e3}]]
+}
+puts [format "power: %s: standard cells %.3f mW in the top, %.3f mW in the eight partitions (%s)" \
+        $name [expr {($cell_watts - $parts_total) * 1e3}] [expr {$parts_total * 1e3}] [join $each ", "]]

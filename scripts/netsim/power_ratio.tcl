@@ -16,25 +16,34 @@ proc read_text {file} {
 }
 
 # BENCH RUNS
-foreach {name file} [list idle $idle_bench load $load_bench] {
-  set text [read_text $file]
-  if {![regexp -line {^idle bench: mode (\S+), window of (\d+) cycles from cycle (\d+), (\d+) requests offered, ([0-9.]+) word updates per cycle$} \
-          $text line mode window start offered speed]} {
-    puts "FAIL idle power: $file has no window line"
-    exit 1
-  }
-  puts "$name run: $line"
-  set requests($name) $offered
-  set rate($name) $speed
+set text [read_text $idle_bench]
+if {![regexp -line {^idle bench: mode (\S+), window of (\d+) cycles from cycle (\d+), (\d+) requests offered, ([0-9.]+) word updates per cycle$} \
+        $text line mode window start offered speed]} {
+  puts "FAIL idle power: $idle_bench has no window line"
+  exit 1
 }
-if {$requests(idle) != 0} {
-  lappend failures "the idle window offers $requests(idle) requests"
+puts "idle run: $line"
+if {$offered != 0} {
+  lappend failures "the idle window offers $offered requests"
 }
+
+# Full load is the testbench's workload run, which must pass its own checks.
+set text [read_text $load_bench]
+if {![regexp -line {^test workload: (\d+) cycles, .* (\d+) words accepted$} $text line cycles words]} {
+  puts "FAIL idle power: $load_bench has no workload line"
+  exit 1
+}
+if {![regexp -line {^BENCH PASS$} $text]} {
+  puts "FAIL idle power: the workload run in $load_bench did not pass"
+  exit 1
+}
+puts "load run: $line"
+set load_rate [expr {double($words) / $cycles}]
 
 # POWER RUNS
 foreach {name file} [list idle $idle_power load $load_power] {
   set text [read_text $file]
-  foreach line [regexp -all -inline -line {^(?:annotation|note|POWER ERROR):.*$} $text] {
+  foreach line [regexp -all -inline -line {^(?:annotation|note|POWER ERROR):.*$|^power: .* in the top, .*$} $text] {
     puts $line
   }
   if {![regexp -line {^power: \S+: standard cells ([0-9.]+) mW, register files ([0-9.]+) mW} $text -> cells macros]} {
@@ -51,8 +60,8 @@ if {$power(load) <= 0.0} {
 
 # VERDICT
 set ratio [expr {100.0 * $power(idle) / $power(load)}]
-puts [format "idle standard-cell power %.3f mW, full load %.3f mW (%.2f word updates per cycle), ratio %.2f%%, limit %s%%" \
-        $power(idle) $power(load) $rate(load) $ratio $limit]
+puts [format "idle standard-cell power %.3f mW, full load %.3f mW (%.2f word updates per cycle over the run), ratio %.2f%%, limit %s%%" \
+        $power(idle) $power(load) $load_rate $ratio $limit]
 puts [format "register files, not counted: idle %.3f mW, full load %.3f mW" $macro(idle) $macro(load)]
 if {$ratio > $limit} {
   lappend failures [format "idle power is %.2f%% of full load, above %s%%" $ratio $limit]

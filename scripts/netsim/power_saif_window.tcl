@@ -1,6 +1,7 @@
 # Usage: tclsh power_saif_window.tcl IN OUT BENCH_LOG
 # Verilator's SAIF counts toggles from $dumpvars on but spans the whole run, charging the time before the
 # window to T0. This copy spans the window alone, so that toggle rates and duty are those of the window.
+# The testbench's workload run is dumped from its start, and its window is the whole run.
 
 lassign $argv in_file out_file bench_log
 set period_ps 1000
@@ -8,7 +9,7 @@ set period_ps 1000
 set handle [open $bench_log]
 set text [read $handle]
 close $handle
-if {![regexp -line {window of (\d+) cycles} $text -> cycles]} {
+if {![regexp -line {window of (\d+) cycles} $text -> cycles] && ![regexp -line {^test workload: (\d+) cycles} $text -> cycles]} {
   puts stderr "power_saif_window: $bench_log has no window line"
   exit 1
 }

@@ -1,5 +1,5 @@
 `timescale 1ns/1ps
-// Netlist bench for the activity of an idle unit and of full-rate FP32 scatter.
+// Netlist bench for the activity of an idle unit with every line hot.
 module staysail_idle_tb;
 
   localparam int PARTS = 8;
@@ -257,10 +257,7 @@ module staysail_idle_tb;
     // the window whose activity is dumped
     words_before = accepted_words;
     start_cycle = cycle;
-    if (mode == "load") begin
-      for (int part = 0; part < PARTS; part++)
-        for (int k = 0; k < window; k++) push(part, OP_FADD, line[LINES / 2 + int'(next_random() % (LINES / 2))], 4'hF);
-    end else if (mode == "busy") begin
+    if (mode == "busy") begin
       for (int part = 0; part < PARTS; part++)
         for (int k = 0; k < window / 4; k++) push(part, OP_IADD, line[int'(next_random() % (LINES / 2))], 4'hF);
     end
@@ -268,7 +265,7 @@ module staysail_idle_tb;
     $dumpvars(0, dut);
     step(window);
     $display("idle bench: mode %s, window of %0d cycles from cycle %0d, %0d requests offered, %0.3f word updates per cycle",
-             mode, window, start_cycle, mode == "load" ? PARTS * window : (mode == "busy" ? PARTS * (window / 4) : 0),
+             mode, window, start_cycle, mode == "busy" ? PARTS * (window / 4) : 0,
              real'(accepted_words - words_before) / real'(window));
     $display("IDLE POWER BENCH DONE");
     $finish;
