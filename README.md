@@ -33,7 +33,7 @@ Register-file figures rest on a typical-only view with a 10% derate and are esti
 | static IR drop, partition share | 0.4% of 0.7 V | 0.279% on VDDS (worst node of sign-off's `ir` output), map in `doc/ir_part_VDDS.png` | part-r8 and part-r9, 9eb9433 |
 | static IR drop, top share | 2.0% | VDD 0.849%, VDDS 1.774% (at `u_part6`), VSS 1.475% (sign-off `ir`), maps in `doc/ir_VDD.png` and `doc/ir_VDDS.png` | top-r22, 3678a6e |
 | power, top | | 318.4 mW on `test=workload` at TT, each partition at its own run's 38.67 mW (sign-off `power`) | top-r22, 3678a6e |
-| idle power | at most 15% of full load | 1.17% (1.606 mW of 137.015 mW standard-cell power) on the routed netlists with their TT parasitics | own check, top-r22 |
+| idle power | at most 15% of full load | 1.57% (1.606 mW of 102.371 mW standard-cell power, full load on `test=workload` as in sign-off's power) on the routed netlists with their TT parasitics | own check, top-r22 |
 | sequencing simulation | no unknown top output, no accept while VDDS is off | passes: no accept and no unknown output while VDDS is off, 1,004 of 1,004 home writes replayed against the model | own check on the routed netlists, top-r22 |
 | scan shift | every chain | 36 chains, 47,126 bits, none wrong, on the routed netlists | own check, top-r22 |
 | outline | at most 92,000 um2 (top) and 8,700 um2 (partition) | 90,134.8 um2 and 8,671.9 um2 (sign-off `goals` passes at both levels) | top-r22; part-r9 |
