@@ -20,6 +20,7 @@ top-r22  3678a6e      -64.0 ps    -12.7 ps at FF  7               2            c
 Top-r21 has 35,270 cells and top-r22 34,312, and they draw 318.9 mW and 318.4 mW on ``test=workload`` at TT. Top-r21's last whole run reads SIGNOFF OPEN, with routing, drc, lvs, slack, clocks and electrical open.
 Their run records (*Top run r21: detailed route, GDS and the first whole sign-off run* and *Top run r22: closure of the spine's mouth, the clock balance and the route estimate*) give each check, and the misses stand in the pending list.
 The project's own netlist simulations ran on top-r21's routed netlists: scan shift, four-state reset, sequencing and idle power pass, and flat timing fails.
+Idle power was measured again on top-r22's, against the workload run that sign-off's power check reads (*VDDS sequencing and idle power on the netlists*).
 
 .. list-table::
    :header-rows: 1
