@@ -678,7 +678,7 @@ Its runs are selected with ``+test=``:
 ==================  ===========================================================================
 run                 covers
 ==================  ===========================================================================
-``workload``        full-rate integer traffic (throughput) and full-rate FP32 scatter (activity for power)
+``workload``        full-rate integer traffic (throughput) and full-rate FP32 scatter, the whole run giving the activity for power (full load of the idle-power check)
 ``read_hold``       read hits under full-rate adds, and read misses at full rate
 ``evict_read``      reads after own adds during an eviction, with a slow home bank
 ``mixed_kind``      interleaved integer and FP32 on one lane, kind mismatches, same-word distances 1 to 6
