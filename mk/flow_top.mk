@@ -118,7 +118,7 @@ $(TOP)/6_final.gds: $(TOP)/6_final.odb $(PART)/6_final.gds flow/common/gds.py
 top-eco: $(TOP)/7_eco.gds
 $(TOP)/7_eco.hash: $(TOP)/6_final.odb flow/staysail_top/eco_extract.tcl flow/staysail_top/eco.tcl \
   flow/staysail_top/clamps.tcl flow/common/fill.tcl flow/staysail_top/routing.tcl flow/staysail_top/hold_repair.tcl \
-  flow/staysail_top/clock_balance.tcl $(TOP_COMMON) FORCE
+  flow/staysail_top/clock_balance.tcl flow/staysail_top/port_skew.tcl $(TOP_COMMON) FORCE
 	$(call content_hash,$(TOP_TOOLS))
 $(TOP)/7_eco.odb: $(TOP)/7_eco.hash
 	env INPUT_DB=$(TOP)/6_final.odb $(TOP_OPENROAD) -log $(TOP)/logs/7_eco_extract.log flow/staysail_top/eco_extract.tcl

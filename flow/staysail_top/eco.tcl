@@ -10,6 +10,7 @@ set_propagated_clock [all_clocks]
 source flow/staysail_top/routing.tcl
 source flow/staysail_top/hold_repair.tcl
 source flow/staysail_top/clock_balance.tcl
+source flow/staysail_top/port_skew.tcl
 
 # TIMING ECO ON THE ROUTED TOP
 # Repair reads the parasitics that eco_extract.tcl wrote from this same database in its own session. Only the
