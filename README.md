@@ -5,9 +5,9 @@ Eight partitions (`staysail_part`, `u_part0` to `u_part7`) on the switched rail 
 The top (`staysail_top`, on VDD) samples the traffic into a counting filter, installs and evicts hot lines in all eight copies, drains the partials to the home bank as masked reduce-add writes, and clamps the partitions' outputs while VDDS is off.
 The design has 16 hot lines per partition (`HOT_LINES`, on `fakeregfile_64x64`), 32 register files in all.
 
-<img src="doc/layout_top.png" height="300" alt="routed top"> <img src="doc/layout_part.png" height="300" alt="routed partition">
+<img src="doc/layout_top.png" height="300" alt="floorplan of the routed top"> <img src="doc/layout_part.png" height="300" alt="routed partition">
 
-The routed top (left: eight partitions in two columns, the spine between them, the south band below; run top-r22) and the routed partition (right: the four register files in the middle third, M5 and M6 shown; run part-r9). Pictures made by `make pictures`, which also draws the south end of the spine, where top-r21's routing markers gathered (`doc/layout_top_spine_south.png`, now top-r22).
+The floorplan of the routed top (left, run top-r23 at `6_final`, before the timing ECO) shows the eight partitions in two columns with their four register files each, the spine between the columns (pale yellow), the channels between the rows (pale blue), the strips along the die edges (pale pink) and the south band (beige). The top's cells are coloured by unit where they are placed: counting filter red, table master blue, drain engine orange, merge chain green, sample merge purple, home port brown, table bus cyan, configuration olive, clamps and isolation flops pink, clock gates and reset synchronizers black (drawn as 3 um marks). Gates of flattened units have lost their unit's name, so each takes the unit of the nearest named cells that it drives. Grey is the rest: buffers, the clock tree, the scan-output gates and 96 gates that reach no named cell (3,938 of the top's 34,381 cells, fillers, decaps and taps not drawn). The three fences (filter, band logic and the spine's foot) are outlined in black. The routed partition (right: the four register files in the middle third, M5 and M6 shown; run part-r9) also gives the register files in the top's picture. Pictures made by `make pictures` (the top's stage is `TOP_PICTURE_STAGE`, by default the ECO's `7_eco`), which also draws the south end of the spine, where top-r21's routing markers gathered (`doc/layout_top_spine_south.png`, top-r22).
 
 ## Targets and results
 
