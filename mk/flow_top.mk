@@ -114,7 +114,7 @@ $(TOP)/6_final.gds: $(TOP)/6_final.odb $(PART)/6_final.gds flow/common/gds.py
 
 # TIMING ECO
 # Extraction in a session of its own, then repair on its SPEF and the route of the touched nets, then the
-# stream of the patched top, which `make top-signoff TOP_STAGE=7_eco` judges.
+# stream of the patched top, which is the top's final database.
 top-eco: $(TOP)/7_eco.gds
 $(TOP)/7_eco.hash: $(TOP)/6_final.odb flow/staysail_top/eco_extract.tcl flow/staysail_top/eco.tcl \
   flow/staysail_top/clamps.tcl flow/common/fill.tcl flow/staysail_top/routing.tcl flow/staysail_top/hold_repair.tcl \
@@ -130,8 +130,8 @@ $(TOP)/7_eco.gds: $(TOP)/7_eco.odb $(PART)/6_final.gds flow/common/gds.py
 
 # SIGN-OFF
 # The whole run at this level reads the partition's views and needs the partition's own run to have passed.
-# TOP_STAGE=7_eco judges the top after its timing ECO.
-TOP_STAGE ?= 6_final
+# TOP_STAGE=6_final judges the routed top before its timing ECO.
+TOP_STAGE ?= 7_eco
 top-signoff: $(TOP)/$(TOP_STAGE).gds $(TOP)/1_synth.v
 	signoff run signoff/staysail_top.toml -D top_stage=$(TOP_STAGE)
 

@@ -49,3 +49,12 @@ top-r23b,3678a6e+patch,staysail_top,4_place,16.8,0.0,12.4,,,4333.5,33268
 top-r23b,3678a6e+patch,staysail_top,5_before_repair,-110.6,-39868.3,-61.7,,,4414.7,33739
 top-r23b,3678a6e+patch,staysail_top,5_cts,-46.6,-216.6,-55.1,,,4415.7,33739
 top-r22,3678a6e,staysail_top,6_final,-64.0,-60390.0,-12.7,,7,4456.1,34312
+top-r23,eb1586d,staysail_top,4_1_global,-244.9,-344318.3,10.1,,,4222.1,31789
+top-r23,eb1586d,staysail_top,4_place,18.6,0.0,10.4,,,4349.1,33450
+top-r23,eb1586d,staysail_top,5_before_repair,-164.3,-67292.9,-58.0,,,4436.8,34007
+top-r23,eb1586d,staysail_top,5_cts,-101.9,-1960.4,-54.8,,,4437.9,34007
+top-r23,eb1586d,staysail_top,6_1_before_repair,-36.4,-430.8,-56.6,0,,4437.9,34007
+top-r23,f16857c,staysail_top,6_1_rebalanced,-106.6,-118729.1,-76.4,,,4437.2,33995
+top-r23,f16857c,staysail_top,6_1_global_route,-50.4,-46143.5,5.1,0,,4479.6,34381
+top-r23,f16857c,staysail_top,6_final,-86.8,-45650.0,-4.2,,0,4479.6,34381
+top-r23,126f521,staysail_top,7_eco,-49.0,-31670.0,-12.6,,0,4484.7,34423

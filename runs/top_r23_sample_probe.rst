@@ -22,9 +22,9 @@ We first fenced the whole output stage: the fan-in cone of those registers back 
 the sample clock gate down to the foot and made the tree stage worse, so the fence of top-r23b holds the registers
 alone.
 
-The change for top-r23b is ``runs/top_r23_sample_fence.patch``, against the flow of commit 3678a6e. It is not
-in the flow, because top-r22's detailed route and ECO were built without it, and it is the first change for the
-next run. Top-r23a differed only in the fence's members and height.
+Top-r23b's change went into the flow at commit eb1586d, with the reset synchronizers added to the fence, and
+the whole run top-r23 (``runs/top_r23_closure.rst``) carries it. Top-r23a differed from top-r23b only in the
+fence's members and height.
 
 Both runs went through synthesis to legal placement (``make top-place``) and the tree stage (``make top-cts``), on
 three threads. The global-route stage was not run.

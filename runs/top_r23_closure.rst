@@ -1,0 +1,167 @@
+Top run r23: spine-foot fence, partition edge keepouts and the ECO stage
+=======================================================================
+
+Top-r23 is the third whole run of the top from synthesis, after top-r22. It carries the sample-merge fence of
+the r23 probes (``runs/top_r23_sample_probe.rst``) and the fixes for top-r22's routing, DRC and clock misses.
+The partition is part-r9, unchanged. Stage figures come from the stages' own ``report_stage`` lines, routed
+figures from ``signoff`` as named.
+
+Changes
+-------
+
+- Spine-foot fence. The sample merge's 56 output registers and the four reset-synchronizer stages stand in one
+  exclusive region at the spine's foot, x 102.114 to 108.054 um and y 40.770 to 47.520 um (60 cells, 21.9 um2).
+  On top-r22 the synchronizers hung at the far end of a 200 um root clock net (``clknet_1_0_1_clk_regs``,
+  a BUFx12 driving nine chain heads and four synchronizer stages across the band), with 171.9 ps of clock slew
+  at TT. In top-r23b they had drifted up the spine to y 105 to 116 um.
+- Partition edge keepouts. Top-r22's seven router markers were all metal spacing between a top wire and a
+  partition's abstract, which blocks M1 to M6 up to the partition's edge. The router reads that blockage as
+  wide metal, which wants 72 nm on M4, and its vias on the first M3 or M5 track outside the edge left the
+  M2 or M4 ends 13 to 61 nm from it (for example ``net6043``, a 110 um repair net in the spine, at
+  x = 99.157 um against ``u_part2``'s edge at 99.096 um). The floorplan now blocks M3 and M5 within 0.1 um
+  of each partition's east and west edges (32 obstructions, not streamed). The pins are on M4 and keep their
+  access.
+- Clock pin. Its shape is 24 by 84 nm on M5, as the placer's other pins, instead of 48 by 240 nm, which broke
+  M5.W.3 twice.
+- Clock-pin slew after rebalancing. Once the root sinks are rebalanced at global route, a register clock pin
+  over 100 ps at SS gets a buffer beside it, and a leaf buffer that drives a pin over 70 ps becomes a
+  BUFx16f. The ECO runs the same procedure on its extraction.
+- Port registers in the ECO. The ECO measures each port register's clock arrival at SS on its extraction,
+  as the SDC's helper does for the port delays (the mean of the early and late arrival), against the mean
+  at all registers, and lengthens one that stands more than 35 ps early to within 20 ps of that mean.
+- One routing-settings file (``flow/staysail_top/routing.tcl``) for global route, its repair session, the
+  detailed route and the ECO, which had run its incremental global route on the default layer capacities,
+  and one bounded hold-repair procedure (``flow/staysail_top/hold_repair.tcl``) for the repair session and
+  the ECO.
+- Threads: 12 on cores 0 to 11 for every stage, pinned in the top's configuration.
+
+Placement and the tree
+----------------------
+
+=================================================  ==============  ==============
+SS, ``func``                                       top-r22         top-r23
+=================================================  ==============  ==============
+setup WNS, ``4_place``                             +10.8 ps        +18.6 ps
+setup WNS before repair, tree stage                -84.0 ps        -164.3 ps
+setup WNS after repair (``5_cts``)                 -72.5 ps        -101.9 ps
+hold WNS at FF, ``5_cts``                          -75.2 ps        -54.8 ps
+root sinks after the tree                          490.0 to        466.0 to
+                                                   659.4 ps        700.5 ps
+nets across y = 40 um at placement                 445             498
+nets across y = 135.2 um at placement              487             497
+=================================================  ==============  ==============
+
+The tree stage ended 29 ps worse than top-r22's and 55 ps worse than the probe top-r23b, which had the same
+sample fence without the synchronizers. The latest root sink after the tree was the filter's gate
+(``u_cg_filter``, 2,083 registers) at 700.5 ps, about 41 ps later than top-r22's latest, and every other root
+sink was lengthened toward it. The worst path after repair runs from an isolation flop, balanced to that
+target, through about 200 clamp gates and the drain engine to the drain clock gate's enable, which is captured at
+the gate's own pin at 458 ps::
+
+    gen_clamp[0].u_clamp_spine.iso/CLK    691.5 ps
+    ... nine BUFx10 over the clamp enables, the clamp, the drain engine ...
+    u_cg_drain.u_icg/ENA                 1493.6 ps   required 1391.7 ps   slack -101.9 ps
+
+The placement itself does not show this: the sample indices still reach the filter in time, and the loss is
+the skew between the late root sinks and the root gates. At placement the mouth carried 53 more nets than on
+top-r22 (sample stream 91 against 63), from the sample registers that now sit below it.
+
+Global route and its repair
+---------------------------
+
+Global route left no overflow, with 423,109 um of wire (top-r22: 374,678 um). The rebalancing set its target at
+657.6 ps, removed 21 chain buffers and lengthened six sinks, and the root sinks then spread from 529.2 to
+667.9 ps (the synchronizers early, as intended). The clock-pin slew step found one leaf to strengthen.
+
+The repair session's first hold-repair call stopped with DPL-0036: the call's own legalization, at the placer's
+default reach of 500 sites and 100 rows, found no site for a new hold buffer and a repair buffer of the table
+master at the spine's foot. The stage now legalizes at the flow's wider reach before hold repair and after any
+call that ends that way (``flow/staysail_top/hold_repair.tcl``, commit f16857c). Only the repair session was run
+again, from ``6_1_balanced.odb``; the second call finished.
+
+=================================================  ==============  ==============
+SS, ``func``, route estimate with fitted layers    top-r22         top-r23
+=================================================  ==============  ==============
+setup WNS before repair                            -121.3 ps       -106.6 ps
+setup WNS after repair                             -73.3 ps        -50.4 ps
+hold WNS at FF after repair                        +5.0 ps         +5.1 ps
+=================================================  ==============  ==============
+
+Detailed route
+--------------
+
+The route reached no marker in its 17 passes (0 to 16), 61 minutes on 12 threads, peak 16.4 GB::
+
+    pass      0       1      2      3      4      5    6    7    8    9    10   11  12  13  14  15  16
+    markers   28,275  8,951  7,951  1,703  1,018  735  638  555  529  459  133  65  49  11  11  11  0
+
+Top-r22's route had stood at seven markers from its seventh pass to its last.
+
+Sign-off's router check passes on ``6_final`` (``--only slack,clocks,routing,electrical``): no router marker,
+no open and no short. The keepouts took the markers at the partitions' edges away.
+
+Timing ECO
+----------
+
+The ECO stage (``make top-eco``) ran to its end from ``make`` for the first time: extraction in its own session,
+then on that extraction the clock-pin slew step (two buffers, five leaves strengthened), the port registers
+(365 found, mean arrival at all registers 628.7 ps, worst 37.0 ps from it, one buffer), repair_design (10
+buffers), 40 passes of setup repair, one hold call (27 buffers), and the route of the 1,215 nets touched by 42
+new and 291 changed cells. Its route went from 4,885 markers to 0 in seven passes. The stage took 41 minutes,
+25 of them in the route, with a peak of 19.3 GB.
+
+The first ECO run of top-r23 was stopped in its hold repair. Its port-register step had taken each register's
+late arrival from SS and its early one from FF in the three-corner session, so the mean of the two stood about
+125 ps early, and it began to put 8 to 11 buffers in front of each port register. The step now takes both
+arrivals at the named corner, as the SDC's helper measures them for the port delays (commit 126f521). On a
+session with SS alone and top-r22's sign-off parasitics, the same step reads 365 port registers, a mean of
+582.0 ps and a worst of 57.5 ps, which are sign-off's figures for top-r22.
+
+Moving the port-register procedures out of ``clock_balance.tcl`` changed that file's content after the tree
+and global-route stages had run. They never call those procedures, so the two stages' hashes were written
+again and their databases kept.
+
+Sign-off
+--------
+
+``signoff run`` on ``6_final`` ran slack, clocks, routing and electrical only (``--only``, three cores); the
+whole run on ``7_eco`` ran with ``--record``.
+
+=========================================  ==============  ==============  ==============
+                                           top-r22         top-r23         top-r23
+                                           6_final         6_final         7_eco
+=========================================  ==============  ==============  ==============
+setup at SS, ``func``                      -64.0 ps        -86.8 ps        -49.0 ps
+endpoints missing setup at SS              1,957           1,769           1,617
+hold, worst corner                         -12.7 ps (FF)   -4.2 ps (FF)    -12.6 ps (FF)
+router markers                             7               0               0
+DRC markers (190 sampled windows)          2               not run         0
+port skew at SS                            57.5 ps         passes          passes
+clock-pin slew at TT, worst                171.9 ps        96.8 ps         105.8 ps
+pins over 60 ps at TT                      17              21              31
+electrical                                 passes          7 slew pins     4 slew pins,
+                                                                           1 capacitance
+LVS                                        clean           not run         clean
+power on ``test=workload``                 318.4 mW        not run         318.7 mW
+=========================================  ==============  ==============  ==============
+
+Sign-off on ``7_eco`` reads SIGNOFF FAIL with 24 checks passed. Routing, DRC and the record check pass on
+their items and failed only on the pending rows that named top-r22's misses, now removed. Electrical fails,
+and slack and clocks stay open.
+
+The worst setup paths after the ECO run from ``home_wr_ready`` into the home port's registers. The hold miss
+and the electrical misses come from the ECO's own edits. It buffered the clock pin of
+``u_sample_merge/buffer_valid[0]`` for slew, and sign-off's worst hold miss at every corner (6.1 ps at SS, 10.0 ps at
+TT, 12.6 ps at FF) ends at that register. Its repair_design put ``wire9894`` on a net that then reached 35.4 fF. The nets that the ECO creates
+have no extracted parasitics in its session, so its repairs saw them without wire. The clock-pin slew that
+remains (up to 105.8 ps at TT on the sample merge's leaves) was under the step's thresholds on the ECO's
+extraction.
+
+Unchecked and open
+------------------
+
+- The tree stage's 29 ps loss against top-r22 was read from one path. The late filter gate at the top of the
+  balance and the early root gates were not changed in this run; that is the clock redesign still to do.
+- The ECO's new nets need an estimate before each repair (or a second round on its own routed database).
+- The own checks other than flat timing were not run on ``7_eco``.
+- Sign-off's DRC ran on 190 of the die's 946 windows, as every run does.
