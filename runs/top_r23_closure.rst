@@ -157,6 +157,13 @@ have no extracted parasitics in its session, so its repairs saw them without wir
 remains (up to 105.8 ps at TT on the sample merge's leaves) was under the step's thresholds on the ECO's
 extraction.
 
+Flat timing over both netlists (``make own-flat-timing``, sign-off's extraction of ``7_eco`` and part-r9) shows
+what the ECO's unestimated net costs across the boundary. The worst setup path at SS runs from ``tbl_line[17]``
+into ``u_part4``'s ``command_line[17]`` at -139.1 ps, and 274 ps of it is ``wire9894``, an HB1xp67 that drives
+35.4 fF with 671 ps of slew. The top's own sign-off, which reads the partition through its Liberty model, puts
+that port at no worse than -49.0 ps. Inside ``u_part0`` setup keeps +36.6 ps. Hold is -12.2 to -12.7 ps at FF
+and -10.0 ps at TT on the top's paths, and -11.6 ps across the boundary at FF.
+
 Unchecked and open
 ------------------
 
