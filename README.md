@@ -80,7 +80,7 @@ Tools the project needs: Yosys with `read_slang`, OpenROAD and OpenSTA, Verilato
 | `make bench-local` | the twelve bench runs in Verilator, without `signoff` |
 | `make part-place`, `make part-route`, `make part-gds`, `make part-views` | partition stages; each stage writes a checkpoint under `build/staysail_part/` and redoes itself when the content of its inputs changes |
 | `make top-place`, `make top-cts`, `make top-route`, `make top-gds` | top stages, reading the partition's views from its routed database |
-| `make top-eco`, `make top-signoff TOP_STAGE=7_eco` | timing ECO on the routed top (extraction in a session of its own, repair, route of the changed nets, fill) and its sign-off run |
+| `make top-eco`, `make top-signoff` | timing ECO on the routed top (extraction in a session of its own, clock-pin slew, port registers, repair, route of the changed nets, fill), whose `7_eco` is the top's final database, and its sign-off run (`TOP_STAGE=6_final` judges the top before the ECO) |
 | `make top-cut-nets`, `make clock-groups`, `make own-estimate` | nets across the spine's mouth and row boundaries by stream and unit; the clock tree by sink group with the derate's cost; the route estimate against extraction, path by path |
 | `make handoff` | GDS, LEF, Liberty for each corner, netlists, SPEF, an SDC for each mode resolved to stand alone, and UPF of both levels under `build/handoff/` |
 | `make handoff-check`, `make handoff-check-case` | each hand-off view read back in a fresh session (slack against sign-off at every corner and mode, GDS against LEF, the partition's Liberty model against its netlist), and the corrupted views that each comparison must reject |
