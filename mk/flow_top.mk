@@ -18,7 +18,7 @@ TOP_COMMON := flow/common/settings.tcl flow/common/design_setup.tcl flow/common/
 # A constraint that names nothing is an error of the flow, not a warning to read past.
 top_log_check = ! grep -E 'STA-(0349|0350|0351|0352|0353|0354|0355)|not found' $(1)
 
-.PHONY: top-synth top-floorplan top-pdn top-global top-place top-cts top-route top-gds top-eco top-signoff top-bumps top-check top-check-bad top-early top-clean top-cut-nets
+.PHONY: top-synth top-floorplan top-pdn top-global top-place top-cts top-route top-gds top-eco top-eco2 top-signoff top-bumps top-check top-check-bad top-early top-clean top-cut-nets
 
 # BUMP MAP
 # Regenerated and committed whenever the partition's size moves the die.
@@ -128,10 +128,33 @@ $(TOP)/7_eco.odb: $(TOP)/7_eco.hash
 $(TOP)/7_eco.gds: $(TOP)/7_eco.odb $(PART)/6_final.gds flow/common/gds.py
 	$(call top_gds,7_eco)
 
+# SECOND ECO ROUND
+# The first round's new nets have no extracted parasitics in its own session, so its repairs see them without
+# wire. The same scripts run again on its routed database, whose extraction has them. They write into a folder
+# of their own, since they name their outputs after the first round.
+TOP_ECO2 := $(TOP)/eco_round2
+TOP_ECO2_OPENROAD = env $(TOP_ENV) RESULTS=$(TOP_ECO2) taskset -c $(TOP_CPUS) openroad -no_init -no_splash -exit \
+  -threads $(call top_setting,THREADS)
+top-eco2: $(TOP)/8_eco.gds
+$(TOP)/8_eco.hash: $(TOP)/7_eco.odb flow/staysail_top/eco_extract.tcl flow/staysail_top/eco.tcl \
+  flow/staysail_top/clamps.tcl flow/common/fill.tcl flow/staysail_top/routing.tcl flow/staysail_top/hold_repair.tcl \
+  flow/staysail_top/clock_balance.tcl flow/staysail_top/port_skew.tcl $(TOP_COMMON) FORCE
+	$(call content_hash,$(TOP_TOOLS))
+$(TOP)/8_eco.odb: $(TOP)/8_eco.hash
+	@mkdir -p $(TOP_ECO2)
+	env INPUT_DB=$(TOP)/7_eco.odb $(TOP_ECO2_OPENROAD) -log $(TOP)/logs/8_eco_extract.log flow/staysail_top/eco_extract.tcl
+	$(call top_log_check,$(TOP)/logs/8_eco_extract.log)
+	env INPUT_DB=$(TOP)/7_eco.odb $(TOP_ECO2_OPENROAD) -log $(TOP)/logs/8_eco.log flow/staysail_top/eco.tcl
+	$(call top_log_check,$(TOP)/logs/8_eco.log)
+	cp $(TOP_ECO2)/7_eco.def $(TOP)/8_eco.def
+	cp $(TOP_ECO2)/7_eco.odb $@
+$(TOP)/8_eco.gds: $(TOP)/8_eco.odb $(PART)/6_final.gds flow/common/gds.py
+	$(call top_gds,8_eco)
+
 # SIGN-OFF
 # The whole run at this level reads the partition's views and needs the partition's own run to have passed.
 # TOP_STAGE=6_final judges the routed top before its timing ECO.
-TOP_STAGE ?= 7_eco
+TOP_STAGE ?= 8_eco
 top-signoff: $(TOP)/$(TOP_STAGE).gds $(TOP)/1_synth.v
 	signoff run signoff/staysail_top.toml -D top_stage=$(TOP_STAGE)
 
