@@ -11,36 +11,36 @@ The floorplan of the routed top (left, run top-r23 at `6_final`, before the timi
 
 ## Targets and results
 
-The design is **not signed off**. The partition has SIGNOFF PASS from `signoff` (run part-r9, 29 checks, repeated on the current limits with the outline goal). The top is routed, streamed, patched by its timing ECO and through its third whole sign-off run in `func`, `func_iso` and `shift` (top-r23: `7_eco`, flow at commit 126f521 on twelve threads, sign-off with `--record`). Routing (0 router markers), DRC, LVS, port skew, IR, power and the outline now pass at the top. Setup at SS (-49.0 ps), hold at one sample-merge register (-12.6 ps at FF), clock-pin slew at TT (105.8 ps) and four slew pins and one capacitance pin that the ECO left stay open. Top-r23's changes and their causes are in `runs/top_r23_closure.rst`, and every miss stands in `signoff/pending`. Figures name the run in `runs/runs.csv` and its commit.
+The design is **not signed off**. The partition has SIGNOFF PASS from `signoff` (run part-r9, 29 checks, repeated on the current limits with the outline goal). The top is routed, streamed, patched by two rounds of its timing ECO and through its third whole sign-off run in `func`, `func_iso` and `shift` (top-r23: `8_eco`, flow at commit f7134ef, twelve threads, sign-off with `--record`). Routing (0 router markers), DRC, LVS, the electrical limits, port skew, IR, power and the outline pass at the top; sign-off reads 26 checks passed. Setup at SS (-43.3 ps), hold at FF (-1.0 ps on two endpoints) and clock-pin slew at TT (91.8 ps) stay open. Top-r23's changes and their causes are in `runs/top_r23_closure.rst`, and every miss stands in `signoff/pending`. Figures name the run in `runs/runs.csv` and its commit.
 Register-file figures rest on a typical-only view with a 10% derate and are estimates.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | clock at SS, partition | 1.0 GHz, setup slack >= 0 | +20.7 ps, routed, sign-off `slack` passes at SS, TT, FF in `func` and `shift` | part-r9, 9eb9433 |
 | hold at FF, partition | >= 0 with 8 ps uncertainty | +2.2 ps (sign-off) | part-r9, 9eb9433 |
-| clock at SS, top | 1.0 GHz | **-49.0 ps** after the ECO (sign-off `slack`, 1,617 of 11,482 endpoints, -31.7 ns in all, worst from `home_wr_ready` into the home port); TT and FF pass; -86.8 ps before the ECO; top-r22 read -64.0 ps | top-r23 `7_eco`, 126f521 |
-| hold, top | >= 0 | **-12.6 ps** at FF, -10.0 ps at TT, -6.1 ps at SS, worst at `u_sample_merge/buffer_valid[0]`, whose clock pin the ECO buffered (sign-off) | top-r23 `7_eco`, 126f521 |
-| routing, DRC and LVS, top | clean | 0 router markers, 0 opens, 0 shorts; DRC passes on its 190 sampled windows; LVS clean; top-r22 had 7 router and 2 deck markers | top-r23 `7_eco`, 126f521 |
-| electrical, top | Liberty's and the SDC's limits | **4** pins over the slew limit at SS (worst 687 ps) and **1** over the capacitance limit, on a net that the ECO buffered | top-r23 `7_eco`, 126f521 |
-| clocks, top | slew at most 60 ps at TT, port registers within 50 ps of the mean | port skew passes; slew **105.8 ps** at TT, 31 of 4,822 pins over, on the sample merge's leaves | top-r23 `7_eco`, 126f521 |
-| flat timing across both levels | >= 0 | **fails**: setup at SS -139.1 ps across the partition boundary (`tbl_line[17]` into `u_part4`, through a net that the ECO buffered), +36.6 ps inside `u_part0`; hold -12.2 to -12.7 ps at FF and -10.0 ps at TT on the top's paths, -11.6 ps across the boundary at FF (`make own-flat-timing`) | top-r23 `7_eco` with part-r9 |
+| clock at SS, top | 1.0 GHz | **-43.3 ps** after the second ECO round (sign-off `slack`, 1,657 of 11,482 endpoints, -32.9 ns in all, worst from the sample indices into the filter's `candidate_valid`); TT and FF pass; -86.8 ps routed, -49.0 ps after the first round; top-r22 read -64.0 ps | top-r23 `8_eco`, f7134ef |
+| hold, top | >= 0 | **-1.0 ps** at FF on 2 endpoints (`u_part3`'s `smp_slot` into the sample merge), SS and TT pass (sign-off) | top-r23 `8_eco`, f7134ef |
+| routing, DRC and LVS, top | clean | 0 router markers, 0 opens, 0 shorts; DRC passes (258 rules on the sampled windows); LVS clean; top-r22 had 7 router and 2 deck markers | top-r23 `8_eco`, f7134ef |
+| electrical, top | Liberty's and the SDC's limits | passes (the first ECO round's four slew pins and one capacitance pin were repaired by the second) | top-r23 `8_eco`, f7134ef |
+| clocks, top | slew at most 60 ps at TT, port registers within 50 ps of the mean | port skew passes; slew **91.8 ps** at TT, 33 of 4,822 pins over, on the sample merge's leaves | top-r23 `8_eco`, f7134ef |
+| flat timing across both levels | >= 0 | **fails**: setup at SS -58.0 ps across the partition boundary (`scan_in[27]` into `u_part5`, then `tbl_line[1]` into `u_part4` at -53.6 ps), +36.6 ps inside `u_part0`; hold -10.4 ps at FF and -8.7 ps at TT across the boundary (`sp6_req_data` into `u_part6`), +3.1 ps inside at FF (`make own-flat-timing`) | top-r23 `8_eco` with part-r9 |
 | throughput | 32 word updates per cycle | 32.000 (`bench_word_updates_per_cycle`, run `test=workload`) | CI bench, c602496 |
 | decision latency | at most 3 cycles | exactly 3, asserted on every decision in all 12 bench runs | CI bench, c602496 |
 | same-word integer updates | one per cycle | no stall, asserted in `test=mixed_kind` | CI bench, c602496 |
 | coverage | 90% of lines and branches | top 708 of 709 lines and 307 of 308 branches, partition all (sign-off `coverage`, in CI) | CI, c602496 |
 | mutants | 26 of 30 and 14 of 20 | top 29 of 30 and 15 of 20, partition 29 of 30 and 19 of 20 | CI, c602496 |
-| SLVT share | at most 32% of cells | partition 1.80%, top 3.4% routed (`make own-slvt`); top-r23 5.0% after the ECO (flow's own count) | part-r9; top-r22, 3678a6e; top-r23 |
+| SLVT share | at most 32% of cells | partition 1.80%, top 3.4% routed (`make own-slvt`); top-r23 5.8% after the ECO (flow's own count) | part-r9; top-r22, 3678a6e; top-r23 |
 | partition utilization | 53% | 52.99% at floorplan, 56.71% after routing (`make own-utilization`) | part-r9, 61e05b7 |
 | channels and spine | at most 12 um | spine 12.00 um, channels 4.00 um, strips 6.00 um on the placed top (`make own-utilization`) | top-r12; own check at 61e05b7 |
 | static IR drop, partition share | 0.4% of 0.7 V | 0.279% on VDDS (worst node of sign-off's `ir` output), map in `doc/ir_part_VDDS.png` | part-r8 and part-r9, 9eb9433 |
-| static IR drop, top share | 2.0% | VDD 0.498%, VDDS 1.774% (at `u_part6`), VSS 1.475% (sign-off `ir`); the maps in `doc/ir_VDD.png` and `doc/ir_VDDS.png` are top-r22's | top-r23 `7_eco`, 126f521 |
-| power, top | | 318.7 mW on `test=workload` at TT, each partition at its own run's 38.67 mW (sign-off `power`) | top-r23 `7_eco`, 126f521 |
+| static IR drop, top share | 2.0% | VDD 0.499%, VDDS 1.774% (at `u_part6`), VSS 1.475% (sign-off `ir`); the maps in `doc/ir_VDD.png` and `doc/ir_VDDS.png` are top-r22's | top-r23 `8_eco`, f7134ef |
+| power, top | | 318.7 mW on `test=workload` at TT, each partition at its own run's 38.67 mW (sign-off `power`) | top-r23 `8_eco`, f7134ef |
 | idle power | at most 15% of full load | 1.57% (1.606 mW of 102.371 mW standard-cell power, full load on `test=workload` as in sign-off's power) on the routed netlists with their TT parasitics | own check, top-r22 |
 | sequencing simulation | no unknown top output, no accept while VDDS is off | passes: no accept and no unknown output while VDDS is off, 1,004 of 1,004 home writes replayed against the model | own check on the routed netlists, top-r22 |
 | scan shift | every chain | 36 chains, 47,126 bits, none wrong, on the routed netlists | own check, top-r22 |
 | outline | at most 92,000 um2 (top) and 8,700 um2 (partition) | 90,134.8 um2 and 8,671.9 um2 (sign-off `goals` passes at both levels) | top-r23; part-r9 |
 | size, partition | 25,000 instances planned | 27,634 cells after routing (25,319 at synthesis) | part-r9, 9eb9433 |
-| size, top | 34,000 instances planned (first estimate 16,000) | 34,423 cells after the ECO; 218,672 cells at both levels | top-r23 `7_eco`, 126f521 |
+| size, top | 34,000 instances planned (first estimate 16,000) | 34,449 cells after the ECO; 218,698 cells at both levels | top-r23 `8_eco`, f7134ef |
 
 ## What is closed and what is open
 
@@ -52,20 +52,20 @@ Closed:
 - RTL freeze, at commit b017d12. The last changes zero the home write lanes outside the mask, clear the home port on `rst_n` and gate every `scan_out` bit with `scan_mode`. Later changes go in as ECOs. No RTL changed for top-r22.
 - Partition flow to GDS, with SIGNOFF PASS on its whole run (part-r9, 29 checks on the current RTL, bench and limits, the outline goal of 8,700 um2 among them at 8,671.9 um2) and its hand-off views (`make handoff-part`).
 - Top flow to GDS and through its timing ECO (`make top-eco`), with its third whole sign-off run (top-r23). The detailed route now converges to no marker (17 passes, 61 minutes on twelve threads), and so does the ECO's route of the nets it touches. The table master and the drain engine are fenced in the band (top-r22), the sample merge's output registers and the reset synchronizers at the spine's foot, and M3 and M5 keep 0.1 um off the partitions' east and west edges, where top-r22's last markers stood. LVS is clean, and DRC passes with the clock pin drawn at M5's width.
-- The ECO stage runs to its end from `make` on a fresh stage (41 minutes on top-r23): extraction in its own session, clock-pin slew, port-register balance, repair and the route of the touched nets. It took setup at SS from -86.8 to -49.0 ps in sign-off.
+- The ECO runs to its end from `make` in two rounds (`make top-eco`, `make top-eco2`; 41 and 74 minutes on top-r23): extraction in its own session, clock-pin slew, port-register balance, repair and the route of the touched nets, each round's route to 0 markers. The second round works on the first one's extraction, so it sees the nets that the first one made. Setup at SS went from -86.8 to -49.0 and then -43.3 ps in sign-off, and the electrical limits pass.
 - Global-route estimate: layer values fitted to top-r21's extraction (`flow/common/estimate_rc.tcl`, `make own-estimate-rc`) for repair at global route, and `make own-estimate`, which compares the estimate with extraction path by path (`runs/top_r21_estimate.rst`).
 - Clock: the pin stands at the spine's foot, the reset synchronizers stay on the early branch beside it, the root sinks are balanced again on the route estimate after global route, and the ECO balances the port registers on its extraction, so port skew passes. `make clock-groups` gives insertion delay, spread and the derate's cost by group of sinks (`runs/top_r21_clock_groups.rst`).
 - Hold repair runs at SS, TT and FF together at global route, in bounded calls, since one call stalls on a single pin (`runs/top_r22_closure.rst`).
 - The timing ECO's crash is explained: extraction rewrote every wire in place and the router then read the untouched nets as open, so extraction now runs in a session of its own (`runs/top_r21_eco.rst`).
 - UPF for both domains (`upf/`), with the clamps named as the cells that the RTL places. `make own-upf` passes on the routed top.
-- The project's own checks, each with a case that shows that it can fail, run by `make signoff`: flat timing across both levels, scan shift through all 36 chains, four-state reset, VDDS-off sequencing, idle power, SLVT share, utilization and channel widths, IR maps and the UPF check. Their run records are in `runs/own_*.rst`. On top-r22's routed top all of them pass but flat timing. On top-r23's final top only flat timing and the hand-off read-back were run again.
+- The project's own checks, each with a case that shows that it can fail, run by `make signoff`: flat timing across both levels, scan shift through all 36 chains, four-state reset, VDDS-off sequencing, idle power, SLVT share, utilization and channel widths, IR maps and the UPF check. Their run records are in `runs/own_*.rst`. On top-r22's routed top all of them pass but flat timing. On top-r23's final top only flat timing was run again.
 
 Open:
 
-- Top setup at SS: -49.0 ps after the ECO (1,617 endpoints), the worst from `home_wr_ready` into the home port's registers. The tree stage came out 29 ps worse than top-r22's: the filter's gate set a later balance target (700.5 ps), so the isolation flops launch late into the root gates' enables, which are captured at the gates' own early pins. The clock redesign (root gates and their enable registers on the early branch, balancing that shortens late branches) has not been done.
-- Top hold: -12.6 ps at FF at `u_sample_merge/buffer_valid[0]`, whose clock pin the ECO buffered for slew. The ECO's new nets have no parasitics in its own session, so its hold and slew repair saw them without wire. The same cause left four slew pins and one capacitance pin (`wire9894`, an HB1xp67 driving 35.4 fF on `tbl_line[17]`'s way to `u_part4`). Flat timing shows what that costs across the boundary: -139.1 ps at SS on that path, where the top's own sign-off, through the partition's Liberty model, reads -49.0 ps at worst.
-- Clocks: 31 register clock pins over 60 ps of slew at TT, up to 105.8 ps on the sample merge's leaves, under the thresholds at which the ECO acts on its own extraction.
-- The partition's Liberty models (the top's view of it) fail the hand-off port comparison: no early clock-to-output arc, no derates, `rst_n` as a setup check (`runs/handoff.rst`). The top's sign-off therefore reads the boundary optimistically, and flat timing over both netlists judges it.
+- Top setup at SS: -43.3 ps after the second ECO round (1,657 endpoints), the worst from the sample indices into the filter's `candidate_valid`, then the home port's input paths. The tree stage came out 29 ps worse than top-r22's: the filter's gate set a later balance target (700.5 ps), so the isolation flops launch late into the root gates' enables, which are captured at the gates' own early pins. The clock redesign (root gates and their enable registers on the early branch, balancing that shortens late branches) has not been done, and no RTL change was made.
+- Top hold: -1.0 ps at FF on two endpoints of the sample merge. Each ECO round's own new nets have no parasitics in its session, so a round sees its own buffers without wire.
+- Clocks: 33 register clock pins over 60 ps of slew at TT, up to 91.8 ps on the sample merge's leaves, under the thresholds at which the ECO acts on its own extraction.
+- Flat timing over both netlists fails across the partition boundary: setup at SS -58.0 ps (scan and table-bus inputs of the partitions) and hold at FF -10.4 ps (subpartition request data that passes the top straight into `u_part6`). The top's own sign-off reads the partition through its Liberty models, which fail the hand-off port comparison (no early clock-to-output arc, no derates, `rst_n` as a setup check, `runs/handoff.rst`), so it reads that boundary optimistically.
 - Eight mutants survive the default draws (six at the top, two in the partition). None changes a port of the top, and the bench may not look inside the design, so they stand (`runs/coverage.rst`).
 - The top came out at twice its first estimate of 16,000 instances. The specification now plans 34,000 from a count by unit (*Staysail-HPU specification*, section "Size of the top"), most of it the counting filter (12,816 cells with 2,083 flops), the merge chain and the table master. The `cells` setting stays at 32,000, and the size check passes (28,065 of the 48,000 it allows).
 
@@ -80,7 +80,7 @@ Tools the project needs: Yosys with `read_slang`, OpenROAD and OpenSTA, Verilato
 | `make bench-local` | the twelve bench runs in Verilator, without `signoff` |
 | `make part-place`, `make part-route`, `make part-gds`, `make part-views` | partition stages; each stage writes a checkpoint under `build/staysail_part/` and redoes itself when the content of its inputs changes |
 | `make top-place`, `make top-cts`, `make top-route`, `make top-gds` | top stages, reading the partition's views from its routed database |
-| `make top-eco`, `make top-signoff` | timing ECO on the routed top (extraction in a session of its own, clock-pin slew, port registers, repair, route of the changed nets, fill), whose `7_eco` is the top's final database, and its sign-off run (`TOP_STAGE=6_final` judges the top before the ECO) |
+| `make top-eco`, `make top-eco2`, `make top-signoff` | the two rounds of the timing ECO on the routed top (extraction in a session of its own, clock-pin slew, port registers, repair, route of the changed nets, fill), whose `8_eco` is the top's final database, and its sign-off run (`TOP_STAGE=6_final` or `7_eco` judges an earlier stage) |
 | `make top-cut-nets`, `make clock-groups`, `make own-estimate` | nets across the spine's mouth and row boundaries by stream and unit; the clock tree by sink group with the derate's cost; the route estimate against extraction, path by path |
 | `make handoff` | GDS, LEF, Liberty for each corner, netlists, SPEF, an SDC for each mode resolved to stand alone, and UPF of both levels under `build/handoff/` |
 | `make handoff-check`, `make handoff-check-case` | each hand-off view read back in a fresh session (slack against sign-off at every corner and mode, GDS against LEF, the partition's Liberty model against its netlist), and the corrupted views that each comparison must reject |
