@@ -114,17 +114,22 @@ $(TOP)/6_final.gds: $(TOP)/6_final.odb $(PART)/6_final.gds flow/common/gds.py
 
 # TIMING ECO
 # Extraction in a session of its own, then repair on its SPEF and the route of the touched nets, then the
-# stream of the patched top, which is the top's final database.
+# stream of the patched top. A round reads the database in $(1) and runs openroad as $(2), with logs named $(3).
+TOP_ECO_INPUTS := flow/staysail_top/eco_extract.tcl flow/staysail_top/eco.tcl flow/staysail_top/clamps.tcl \
+  flow/common/fill.tcl flow/staysail_top/routing.tcl flow/staysail_top/hold_repair.tcl \
+  flow/staysail_top/clock_balance.tcl flow/staysail_top/port_skew.tcl $(TOP_COMMON)
+define top_eco_round
+	env INPUT_DB=$(1) $(2) -log $(TOP)/logs/$(3)_extract.log flow/staysail_top/eco_extract.tcl
+	$(call top_log_check,$(TOP)/logs/$(3)_extract.log)
+	env INPUT_DB=$(1) $(2) -log $(TOP)/logs/$(3).log flow/staysail_top/eco.tcl
+	$(call top_log_check,$(TOP)/logs/$(3).log)
+endef
+
 top-eco: $(TOP)/7_eco.gds
-$(TOP)/7_eco.hash: $(TOP)/6_final.odb flow/staysail_top/eco_extract.tcl flow/staysail_top/eco.tcl \
-  flow/staysail_top/clamps.tcl flow/common/fill.tcl flow/staysail_top/routing.tcl flow/staysail_top/hold_repair.tcl \
-  flow/staysail_top/clock_balance.tcl flow/staysail_top/port_skew.tcl $(TOP_COMMON) FORCE
+$(TOP)/7_eco.hash: $(TOP)/6_final.odb $(TOP_ECO_INPUTS) FORCE
 	$(call content_hash,$(TOP_TOOLS))
 $(TOP)/7_eco.odb: $(TOP)/7_eco.hash
-	env INPUT_DB=$(TOP)/6_final.odb $(TOP_OPENROAD) -log $(TOP)/logs/7_eco_extract.log flow/staysail_top/eco_extract.tcl
-	$(call top_log_check,$(TOP)/logs/7_eco_extract.log)
-	env INPUT_DB=$(TOP)/6_final.odb $(TOP_OPENROAD) -log $(TOP)/logs/7_eco.log flow/staysail_top/eco.tcl
-	$(call top_log_check,$(TOP)/logs/7_eco.log)
+	$(call top_eco_round,$(TOP)/6_final.odb,$(TOP_OPENROAD),7_eco)
 $(TOP)/7_eco.gds: $(TOP)/7_eco.odb $(PART)/6_final.gds flow/common/gds.py
 	$(call top_gds,7_eco)
 
@@ -136,16 +141,11 @@ TOP_ECO2 := $(TOP)/eco_round2
 TOP_ECO2_OPENROAD = env $(TOP_ENV) RESULTS=$(TOP_ECO2) taskset -c $(TOP_CPUS) openroad -no_init -no_splash -exit \
   -threads $(call top_setting,THREADS)
 top-eco2: $(TOP)/8_eco.gds
-$(TOP)/8_eco.hash: $(TOP)/7_eco.odb flow/staysail_top/eco_extract.tcl flow/staysail_top/eco.tcl \
-  flow/staysail_top/clamps.tcl flow/common/fill.tcl flow/staysail_top/routing.tcl flow/staysail_top/hold_repair.tcl \
-  flow/staysail_top/clock_balance.tcl flow/staysail_top/port_skew.tcl $(TOP_COMMON) FORCE
+$(TOP)/8_eco.hash: $(TOP)/7_eco.odb $(TOP_ECO_INPUTS) FORCE
 	$(call content_hash,$(TOP_TOOLS))
 $(TOP)/8_eco.odb: $(TOP)/8_eco.hash
 	@mkdir -p $(TOP_ECO2)
-	env INPUT_DB=$(TOP)/7_eco.odb $(TOP_ECO2_OPENROAD) -log $(TOP)/logs/8_eco_extract.log flow/staysail_top/eco_extract.tcl
-	$(call top_log_check,$(TOP)/logs/8_eco_extract.log)
-	env INPUT_DB=$(TOP)/7_eco.odb $(TOP_ECO2_OPENROAD) -log $(TOP)/logs/8_eco.log flow/staysail_top/eco.tcl
-	$(call top_log_check,$(TOP)/logs/8_eco.log)
+	$(call top_eco_round,$(TOP)/7_eco.odb,$(TOP_ECO2_OPENROAD),8_eco)
 	cp $(TOP_ECO2)/7_eco.def $(TOP)/8_eco.def
 	cp $(TOP_ECO2)/7_eco.odb $@
 $(TOP)/8_eco.gds: $(TOP)/8_eco.odb $(PART)/6_final.gds flow/common/gds.py
