@@ -20,16 +20,19 @@ foreach region [$block getRegions] {
     puts $out "fence [$region getName] [microns $box]"
   }
 }
-set partitions 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    puts $out "partition [$inst getName] [microns [$inst getBBox]] [$inst getOrient]"
-    incr partitions
+# Each macro of a block as a line of its kind, with its orientation if asked for; a block with none is an error.
+proc write_macros {out block kind source {orient 0}} {
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set line "$kind [$inst getName] [microns [$inst getBBox]]"
+    if {$orient} { append line " [$inst getOrient]" }
+    puts $out $line
+    incr count
   }
+  if {$count == 0} { error "no $kind placed in $source" }
 }
-if {$partitions == 0} {
-  error "no partition placed in $::env(TOP_DB)"
-}
+write_macros $out $block partition $::env(TOP_DB) 1
 
 # REGISTER FILES OF THE PARTITION
 # Given in the partition's own coordinates, from its routed database, since the top reads only its abstract.
@@ -37,16 +40,7 @@ set part_db [odb::dbDatabase_create]
 odb::read_db $part_db $::env(PART_DB)
 set part_block [[$part_db getChip] getBlock]
 puts $out "part_die [microns [$part_block getDieArea]]"
-set register_files 0
-foreach inst [$part_block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    puts $out "register_file [$inst getName] [microns [$inst getBBox]]"
-    incr register_files
-  }
-}
-if {$register_files == 0} {
-  error "no register file placed in $::env(PART_DB)"
-}
+write_macros $out $part_block register_file $::env(PART_DB)
 
 # UNITS BY NAME
 # Flops keep their register names, and the filter, table master, drain engine and sample merge keep their
