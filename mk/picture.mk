@@ -1,9 +1,9 @@
 # LAYOUT PICTURES
 # The committed pictures in doc/ are made by these targets from the routed databases as they stand
 # (PICTURE_STAGE=4_place for placement). They never start a flow stage, so build the level first.
-# The top's final database is the timing ECO's, so the top has a stage of its own.
+# The top's picture follows the stage that its sign-off judges, the timing ECO's final round.
 PICTURE_STAGE ?= 6_final
-TOP_PICTURE_STAGE ?= 7_eco
+TOP_PICTURE_STAGE ?= $(TOP_STAGE)
 picture_stage_staysail_part = $(PICTURE_STAGE)
 picture_stage_staysail_top = $(TOP_PICTURE_STAGE)
 PICTURE_LEFS = $(KIT)/lef/asap7_tech_1x_201209.lef $(wildcard $(KIT)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
