@@ -23,7 +23,7 @@ Register-file figures rest on a typical-only view with a 10% derate and are esti
 | routing, DRC and LVS, top | clean | 0 router markers, 0 opens, 0 shorts; DRC passes (258 rules on the sampled windows); LVS clean; top-r22 had 7 router and 2 deck markers | top-r23 `8_eco`, f7134ef |
 | electrical, top | Liberty's and the SDC's limits | passes (the first ECO round's four slew pins and one capacitance pin were repaired by the second) | top-r23 `8_eco`, f7134ef |
 | clocks, top | slew at most 60 ps at TT, port registers within 50 ps of the mean | port skew passes; slew **91.8 ps** at TT, 33 of 4,822 pins over, on the sample merge's leaves | top-r23 `8_eco`, f7134ef |
-| flat timing across both levels | >= 0 | **fails**: setup at SS -58.0 ps across the partition boundary (`scan_in[27]` into `u_part5`, then `tbl_line[1]` into `u_part4` at -53.6 ps), +36.6 ps inside `u_part0`; hold -10.4 ps at FF and -8.7 ps at TT across the boundary (`sp6_req_data` into `u_part6`), +3.1 ps inside at FF (`make own-flat-timing`) | top-r23 `8_eco` with part-r9 |
+| flat timing across both levels | >= 0 | **fails**: setup at SS -58.0 ps across the partition boundary (`scan_in[27]` into `u_part5`, then `tbl_line[1]` into `u_part4` at -53.6 ps), +36.6 ps inside `u_part0`; hold -10.4 ps at FF and -8.7 ps at TT across the boundary (`sp6_req_data` into `u_part6`), +3.1 ps inside at FF (`make own-flat-timing`) | top-r23 `8_eco`, f7134ef, with part-r9 |
 | throughput | 32 word updates per cycle | 32.000 (`bench_word_updates_per_cycle`, run `test=workload`) | CI bench, c602496 |
 | decision latency | at most 3 cycles | exactly 3, asserted on every decision in all 12 bench runs | CI bench, c602496 |
 | same-word integer updates | one per cycle | no stall, asserted in `test=mixed_kind` | CI bench, c602496 |
