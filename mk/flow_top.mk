@@ -18,7 +18,7 @@ TOP_COMMON := flow/common/settings.tcl flow/common/design_setup.tcl flow/common/
 # A constraint that names nothing is an error of the flow, not a warning to read past.
 top_log_check = ! grep -E 'STA-(0349|0350|0351|0352|0353|0354|0355)|not found' $(1)
 
-.PHONY: top-synth top-floorplan top-pdn top-global top-place top-cts top-route top-gds top-eco top-eco2 top-signoff top-bumps top-check top-check-bad top-early top-clean top-cut-nets
+.PHONY: top-synth top-floorplan top-pdn top-global top-place top-cts top-route top-gds top-eco top-eco2 top-eco3 top-signoff top-bumps top-check top-check-bad top-early top-clean top-cut-nets
 
 # BUMP MAP
 # Regenerated and committed whenever the partition's size moves the die.
@@ -150,6 +150,26 @@ $(TOP)/8_eco.odb: $(TOP)/8_eco.hash
 	cp $(TOP_ECO2)/7_eco.odb $@
 $(TOP)/8_eco.gds: $(TOP)/8_eco.odb $(PART)/6_final.gds flow/common/gds.py
 	$(call top_gds,8_eco)
+
+# THIRD ECO ROUND: USEFUL SKEW AND ISOLATION TAPS
+# The second round left setup at SS on three groups of paths whose clocks, not their logic, set the slack. The
+# third round makes the edits that flow/staysail_top/eco_round3.tcl lists with their reasons, then repairs as the others
+# do. It also repairs clock-pin slew from 70 ps at SS, about TT's limit of 60 ps, since the second round left 33
+# pins over that limit under its threshold of 100.
+TOP_ECO3 := $(TOP)/eco_round3
+TOP_ECO3_ENV := ECO_EDITS=flow/staysail_top/eco_round3.tcl CLOCK_SLEW_BUFFER_PS=70 CLOCK_SLEW_STRONG_PS=60
+TOP_ECO3_OPENROAD = env $(TOP_ENV) RESULTS=$(TOP_ECO3) $(TOP_ECO3_ENV) taskset -c $(TOP_CPUS) openroad -no_init -no_splash \
+  -exit -threads $(call top_setting,THREADS)
+top-eco3: $(TOP)/9_eco.gds
+$(TOP)/9_eco.hash: $(TOP)/8_eco.odb $(TOP_ECO_INPUTS) flow/staysail_top/eco_edits.tcl flow/staysail_top/eco_round3.tcl FORCE
+	$(call content_hash,$(TOP_TOOLS) $(TOP_ECO3_ENV))
+$(TOP)/9_eco.odb: $(TOP)/9_eco.hash
+	@mkdir -p $(TOP_ECO3)
+	$(call top_eco_round,$(TOP)/8_eco.odb,$(TOP_ECO3_OPENROAD),9_eco)
+	cp $(TOP_ECO3)/7_eco.def $(TOP)/9_eco.def
+	cp $(TOP_ECO3)/7_eco.odb $@
+$(TOP)/9_eco.gds: $(TOP)/9_eco.odb $(PART)/6_final.gds flow/common/gds.py
+	$(call top_gds,9_eco)
 
 # SIGN-OFF
 # The whole run at this level reads the partition's views and needs the partition's own run to have passed.

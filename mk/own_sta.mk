@@ -227,3 +227,21 @@ own-estimate-rc:
 	@mkdir -p $(STA_OUT)/estimate
 	env DB=$(EST_DB) OUT=$(STA_OUT)/estimate/guide_lengths.tsv $(STA_OPENROAD) scripts/sta/guide_lengths.tcl
 	python3 scripts/sta/derive_layer_rc.py $(EST_ROUTED_DEF) $(EST_SPEF) $(STA_OUT)/estimate/guide_lengths.tsv > $(EST_RC)
+
+# SKEW WINDOWS
+# Slack between the top's clock branches, at SS for setup in func and at FF and TT for hold in func and shift,
+# on the top's database and sign-off's parasitics. It chose the third ECO round's clock shifts.
+SKEW_SESSIONS := SS:func:setup FF:func:hold FF:shift:hold TT:func:hold TT:shift:hold
+skew_windows = env CORNER=$(word 1,$(subst :, ,$(1))) MODE=$(word 2,$(subst :, ,$(1))) CHECK=$(word 3,$(subst :, ,$(1))) \
+  TOP_DB=$(CLOCK_DB) SPEF=$(subst %CORNER%,$(word 1,$(subst :, ,$(1))),$(CLOCK_SPEF)) \
+  LIB_DIR=$(STA_LIB)/$(word 1,$(subst :, ,$(1))) \
+  PARTITION_LIB=$(subst %CORNER%,$(word 1,$(subst :, ,$(1))),$(TOP_PARTITION_LIB)) SDC=$(STA_SDC) \
+  OUT=$(STA_OUT)/skew_windows/$(subst :,_,$(1)).tsv $(STA_OPENROAD) scripts/sta/skew_windows.tcl
+
+.PHONY: skew-windows
+skew-windows: $(foreach corner,SS TT FF,$(STA_LIB)/$(corner)/liberty.stamp)
+	@mkdir -p $(STA_OUT)/skew_windows
+	$(foreach session,$(SKEW_SESSIONS),$(call skew_windows,$(session)) > $(STA_OUT)/skew_windows/$(subst :,_,$(session)).log 2>&1 &) wait
+	@failed=0; for session in $(subst :,_,$(SKEW_SESSIONS)); do \
+	  grep -q '^skew windows: ' $(STA_OUT)/skew_windows/$$session.log || { echo "$$session gave no table"; failed=1; }; \
+	done; test $$failed -eq 0

@@ -51,6 +51,22 @@ foreach net [$block getNets] {
 remove_fillers
 global_route -start_incremental
 
+# TARGETED EDITS
+# A round may name a file of edits in ECO_EDITS (eco_edits.tcl gives their kinds), which this round makes before
+# its repairs. Such a round then reads the SDC again, so that its port delays count from a register at the mean
+# clock arrival of this round's parasitics and edits, as sign-off picks it from its own parasitics. Read before
+# the parasitics, as open.tcl reads it, the reference lies about 10 ps off sign-off's (top-r23, 8_eco). Rounds
+# without ECO_EDITS skip both.
+if {[info exists ::env(ECO_EDITS)] && $::env(ECO_EDITS) ne ""} {
+  source flow/staysail_top/eco_edits.tcl
+  source $::env(ECO_EDITS)
+  apply_chain_taps $eco_chain_taps
+  apply_clock_skew $eco_clock_skew $::env(CLOCK_BALANCE_BUFFER) $eco_clock_stage_ps
+  read_sdc $::env(SDC)
+  set_propagated_clock [all_clocks]
+  report_stage 7_eco_edited
+}
+
 # CLOCK PIN SLEW AND PORT REGISTER SKEW
 # The global-route stage repaired clock-pin slew on route estimates; the extraction shows what it left. Port
 # registers that the extraction shows early get buffers at their clock pins before the timing repair, which
