@@ -76,12 +76,12 @@ Idle power was measured again on top-r22's, against the workload run that sign-o
      - Isolation is released before the partition registers have been clocked in reset, so strobes such as partition 0's ``cfg_valid`` are unknown at release and can corrupt the top's registers.
      - serious
      - Power-up holds ``vdds_rst_n`` low for at least 8 cycles, with the gates forced open (R4), before ``pc_iso_en`` is released.
-     - ``make own-sequencing`` on top-r21's netlist after repair at global route: no unknown top output and no accept while VDDS is off, and all 1,004 home writes after power-up match the reference model (``runs/own_sequencing_power.rst``).
+     - ``make own-sequencing`` on top-r21's netlist after repair at global route: no unknown top output and no accept while VDDS is off, and all 1,004 home writes after power-up match the reference model (run record *VDDS sequencing and idle power on the netlists*).
    * - R10
      - ``pc_iso_en`` (500 ps input delay) reaches the ``sp_req_ready`` clamp and port (400 ps output delay) over about 380 um of wire. That leaves 70 ps for a path that needs about 330 ps.
      - serious
      - ``pc_iso_en`` is registered in VDD flops beside the clamps, one per strip row and one per spine row, and the clamps follow it one cycle later.
-     - signoff timing in ``func`` and ``func_iso`` on the routed top (top-r21): no ``pc_iso_en`` path is among the misses. With the same extraction, ``pc_iso_en`` reaches the isolation flops with +30.3 ps at SS, and the flops reach ``sp_req_ready`` with +378.1 ps (``runs/top_r21_first_signoff.rst``).
+     - signoff timing in ``func`` and ``func_iso`` on the routed top (top-r21): no ``pc_iso_en`` path is among the misses. With the same extraction, ``pc_iso_en`` reaches the isolation flops with +30.3 ps at SS, and the flops reach ``sp_req_ready`` with +378.1 ps (run record *Top run r21: detailed route, GDS and the first whole sign-off run*).
    * - R11
      - The top grid's 1.8% share of the IR drop cannot be met with one source point per bump. The macros alone draw 1.3 W/mm2 over a partition, which gives about 2.2% with point sources.
      - serious
@@ -121,7 +121,7 @@ Idle power was measured again on top-r22's, against the workload run that sign-o
      - Scan shifts data into the flops that register ``pc_iso_en``. They clamp the partitions' scan outputs to 0, so no partition chain can be read.
      - serious
      - Those 16 flops have no reset and are put back to plain flops after the scan swap, and ``pc_iso_en`` is held low inside the top in ``scan_mode``.
-     - ``make own-scan-shift``: all 36 chains shift their own random data with ``pc_iso_en`` held high, on the placed top's netlist (``runs/own_scan_reset.rst``).
+     - ``make own-scan-shift``: all 36 chains shift their own random data with ``pc_iso_en`` held high, on the placed top's netlist (run record *Scan shift and four-state reset on the netlists*).
    * - B1
      - Found by the bench (``test=mixed_kind``, ``test=random`` round 2, seed 2) and by the protocol model. A partition reads its partial of a draining line out, which cleared the slot's kind. An add of the other kind from the same subpartition was then declined without ``wait`` and reached the home bank ahead of that partial.
      - serious

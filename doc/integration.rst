@@ -26,6 +26,17 @@ ports                    input delay      output delay      neighbour
 ``scan_*``               half the period  half the period   tester, 5 ns in shift
 =======================  ===============  ================  ========================================
 
+Pins
+----
+
+Signal pins sit on three edges of the die (210.222 x 428.760 um).
+The south edge carries the clock, the resets, the home bank, the power controller and scan, on M5.
+Subpartitions 0 to 3 enter on the west edge and 4 to 7 on the east edge, on M4, each at the height of its partition row.
+The supplies come from the bumps (see Supplies) and have no edge pins.
+Positions are pin centres, along the edge from the die's lower-left corner.
+
+.. include:: generated/pin_map.rst
+
 Resets
 ------
 

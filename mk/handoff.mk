@@ -30,7 +30,8 @@ own-upf-case: $(KIT)/kit.stamp
 	  $(HANDOFF)/check_upf_missing_instance.rpt
 
 # HAND-OFF VIEWS
-# Collected from what the flow and sign-off have built. No stage is rebuilt here, and every input must exist.
+# Collected from what the flow, sign-off and the sequencing simulation have built. No stage is rebuilt here, and
+# every input must exist. The IR files are sign-off's node voltages of each rail.
 # The LEF and the Liberty views are written again, one session a corner, from the routed database.
 HANDOFF_CORNERS := SS TT FF
 PART_HANDOFF := $(HANDOFF)/staysail_part
@@ -40,9 +41,11 @@ TOP_HANDOFF_DB ?= $(BUILD)/staysail_top/$(TOP_STAGE).odb
 PART_SIGNOFF_OUT := $(BUILD)/signoff/staysail_part
 TOP_SIGNOFF_OUT := $(BUILD)/signoff/staysail_top
 PART_HANDOFF_INPUTS = $(PART_HANDOFF_DB) $(BUILD)/staysail_part/6_final.gds $(PART_SIGNOFF_OUT)/layout/final.v \
-  $(PART_SIGNOFF_OUT)/layout/final.pg.v $(foreach corner,$(HANDOFF_CORNERS),$(PART_SIGNOFF_OUT)/parasitics/$(corner).spef)
+  $(PART_SIGNOFF_OUT)/layout/final.pg.v $(foreach corner,$(HANDOFF_CORNERS),$(PART_SIGNOFF_OUT)/parasitics/$(corner).spef) \
+  $(foreach net,VDDS VSS,$(PART_SIGNOFF_OUT)/ir/$(net).voltage.csv)
 TOP_HANDOFF_INPUTS = $(TOP_HANDOFF_DB) $(BUILD)/staysail_top/$(TOP_STAGE).gds $(TOP_SIGNOFF_OUT)/layout/final.v \
-  $(TOP_SIGNOFF_OUT)/layout/final.pg.v $(foreach corner,$(HANDOFF_CORNERS),$(TOP_SIGNOFF_OUT)/parasitics/$(corner).spef)
+  $(TOP_SIGNOFF_OUT)/layout/final.pg.v $(foreach corner,$(HANDOFF_CORNERS),$(TOP_SIGNOFF_OUT)/parasitics/$(corner).spef) \
+  $(foreach net,VDD VDDS VSS,$(TOP_SIGNOFF_OUT)/ir/$(net).voltage.csv) $(NETSIM_SEQ)/run/sim.log $(NETSIM_SEQ)/run/replay.log
 TOP_HANDOFF_PARTITION_LIBS = $(foreach corner,$(HANDOFF_CORNERS),$(subst %CORNER%,$(corner),$(TOP_PARTITION_LIB)))
 
 # HAND-OFF SDC
@@ -95,6 +98,7 @@ handoff-part: $(KIT)/kit.stamp $(HANDOFF_LIB)/$(HANDOFF_SDC_CORNER)/liberty.stam
 	  $(call resolve_sdc,staysail_part,$$mode,$(HANDOFF_SDC_CORNER),$(PART_HANDOFF_DB),$(PART_SIGNOFF_OUT)/parasitics/$(HANDOFF_SDC_CORNER).spef,$(PART_MACRO_LIBS),$(PART_HANDOFF)/staysail_part_$$mode.sdc,,$(PART_HANDOFF)/session/resolve_$$mode.log) || exit 1; \
 	done
 	cp upf/staysail_part.upf $(PART_HANDOFF)/
+	for net in VDDS VSS; do cp $(PART_SIGNOFF_OUT)/ir/$$net.voltage.csv $(PART_HANDOFF)/staysail_part_$$net.ir.csv; done
 	cd $(PART_HANDOFF) && sha256sum staysail_part* > MANIFEST.sha256
 	@cat $(PART_HANDOFF)/MANIFEST.sha256
 
@@ -123,6 +127,9 @@ handoff-top: $(KIT)/kit.stamp $(HANDOFF_LIB)/$(HANDOFF_SDC_CORNER)/liberty.stamp
 	  $(call resolve_sdc,staysail_top,$$mode,$(HANDOFF_SDC_CORNER),$(TOP_HANDOFF_DB),$(TOP_SIGNOFF_OUT)/parasitics/$(HANDOFF_SDC_CORNER).spef,$(TOP_MACRO_LIBS),$(TOP_HANDOFF)/staysail_top_$$mode.sdc,,$(TOP_HANDOFF)/session/resolve_$$mode.log) || exit 1; \
 	done
 	cp upf/staysail_top.upf $(HANDOFF)/check_upf.rpt $(TOP_HANDOFF)/
+	for net in VDD VDDS VSS; do cp $(TOP_SIGNOFF_OUT)/ir/$$net.voltage.csv $(TOP_HANDOFF)/staysail_top_$$net.ir.csv; done
+	cp $(NETSIM_SEQ)/run/sim.log $(TOP_HANDOFF)/staysail_top_sequencing.log
+	cp $(NETSIM_SEQ)/run/replay.log $(TOP_HANDOFF)/staysail_top_sequencing_replay.log
 	cd $(TOP_HANDOFF) && sha256sum staysail_top* check_upf.rpt > MANIFEST.sha256
 	@cat $(TOP_HANDOFF)/MANIFEST.sha256
 
@@ -280,3 +287,9 @@ handoff-check-case: $(HANDOFF_CHECK)/sdc/staysail_part_func_SS.resolve.log $(HAN
 	  > $(HANDOFF_CASE)/ports_wrong_corner.log 2>&1
 	grep -E "^    output  setup    230 .* 230$$" $(HANDOFF_CASE)/ports_wrong_corner.log
 	grep -o "^HANDOFF PORTS FAIL: model SS, .* by more than [0-9.]* ps" $(HANDOFF_CASE)/ports_wrong_corner.log
+
+# PIN MAP
+# The table in the integration notes, by edge and layer, from the top's routed DEF.
+.PHONY: pin-map
+pin-map: $(BUILD)/staysail_top/$(TOP_STAGE).def scripts/handoff/pin_map.py
+	python3 scripts/handoff/pin_map.py $< doc/generated/pin_map.rst
