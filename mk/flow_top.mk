@@ -18,7 +18,7 @@ TOP_COMMON := flow/common/settings.tcl flow/common/design_setup.tcl flow/common/
 # A constraint that names nothing is an error of the flow, not a warning to read past.
 top_log_check = ! grep -E 'STA-(0349|0350|0351|0352|0353|0354|0355)|not found' $(1)
 
-.PHONY: top-synth top-floorplan top-pdn top-global top-place top-cts top-route top-gds top-eco top-eco2 top-eco3 top-signoff top-bumps top-check top-check-bad top-early top-clean top-cut-nets
+.PHONY: top-synth top-floorplan top-pdn top-global top-place top-cts top-route top-gds top-eco top-eco2 top-eco3 top-eco4 top-signoff top-bumps top-check top-check-bad top-early top-clean top-cut-nets
 
 # BUMP MAP
 # Regenerated and committed whenever the partition's size moves the die.
@@ -170,6 +170,24 @@ $(TOP)/9_eco.odb: $(TOP)/9_eco.hash
 	cp $(TOP_ECO3)/7_eco.odb $@
 $(TOP)/9_eco.gds: $(TOP)/9_eco.odb $(PART)/6_final.gds flow/common/gds.py
 	$(call top_gds,9_eco)
+
+# FOURTH ECO ROUND
+# The same scripts on the third round's routed database, whose extraction holds that round's nets, with the edits
+# in flow/staysail_top/eco_round4.tcl and without clock-pin slew repair.
+TOP_ECO4 := $(TOP)/eco_round4
+TOP_ECO4_ENV := ECO_EDITS=flow/staysail_top/eco_round4.tcl CLOCK_SLEW_BUFFER_PS=1000 CLOCK_SLEW_STRONG_PS=1000
+TOP_ECO4_OPENROAD = env $(TOP_ENV) RESULTS=$(TOP_ECO4) $(TOP_ECO4_ENV) taskset -c $(TOP_CPUS) openroad -no_init -no_splash \
+  -exit -threads $(call top_setting,THREADS)
+top-eco4: $(TOP)/10_eco.gds
+$(TOP)/10_eco.hash: $(TOP)/9_eco.odb $(TOP_ECO_INPUTS) flow/staysail_top/eco_edits.tcl flow/staysail_top/eco_round4.tcl FORCE
+	$(call content_hash,$(TOP_TOOLS) $(TOP_ECO4_ENV))
+$(TOP)/10_eco.odb: $(TOP)/10_eco.hash
+	@mkdir -p $(TOP_ECO4)
+	$(call top_eco_round,$(TOP)/9_eco.odb,$(TOP_ECO4_OPENROAD),10_eco)
+	cp $(TOP_ECO4)/7_eco.def $(TOP)/10_eco.def
+	cp $(TOP_ECO4)/7_eco.odb $@
+$(TOP)/10_eco.gds: $(TOP)/10_eco.odb $(PART)/6_final.gds flow/common/gds.py
+	$(call top_gds,10_eco)
 
 # SIGN-OFF
 # The whole run at this level reads the partition's views and needs the partition's own run to have passed.

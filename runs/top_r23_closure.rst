@@ -204,6 +204,56 @@ partition boundary: setup at SS -58.0 ps from ``scan_in[27]`` into ``u_part5`` a
 into ``u_part4``, and hold at FF -10.4 ps on subpartition request data that passes the top straight into
 ``u_part6``. The top's own sign-off, through the partition's Liberty models, reads these optimistically.
 
+Third ECO round: useful skew and isolation taps
+-----------------------------------------------
+
+On ``8_eco`` the worst setup paths were set by the clock, not by their logic. ``make skew-windows``
+(``scripts/sta/skew_windows.tcl``) reads sign-off's parasitics and the worst slack between every pair of clock
+branches, a branch being the sinks below one clock gate together with the gate, whose enable it captures. Its
+tables at SS (setup, ``func``) and at FF and TT (hold, ``func`` and ``shift``) on ``8_eco`` gave these windows.
+
+=================================  =====  ======================================  =======================================
+branch                             sinks  setup at SS                             hold at FF
+=================================  =====  ======================================  =======================================
+sample merge (``u_cg_sample``)     379    launches into the filter at -43.3 ps;   launches into merge stage 2 at 12.8 ps
+                                          nothing captured under 80 ps but its    and into the home port at 13.6 ps
+                                          gate's enable (4.9 ps)
+home port (``u_cg_home``)          351    captures ``home_wr_ready`` at -37.2     captures scan hops at 5.6 to 13.6 ps
+                                          ps; launches with 191 ps to spare
+strip isolation flops              2      capture ``pc_iso_en`` at -29.8 and      over 20 ps
+                                          -3 ps; launch with over 400 ps
+=================================  =====  ======================================  =======================================
+
+The enables of the sample merge's and the drain engine's root gates come from the spine isolation flops through
+clamp gates that sit at the far end of each partition's isolation buffer chain (up to nine BUFx10 stages, about
+300 ps at SS). The third round (``make top-eco3``, stage ``9_eco``) makes the edits that
+``flow/staysail_top/eco_round3.tcl`` lists before its repairs. The 18 clamp gates in the fan-in of the two enables
+take the head of their chain (at most one buffer after the flop, or after the chain's hold buffer), the sample
+merge's gate loses three balancing buffers (-67.4 ps), the home port's gate gains two (+40 ps), and the two strip
+isolation flops gain two and one. The round then reads the SDC again after its parasitics, so its port budgets
+count from the same reference as sign-off's, and it repairs clock-pin slew from 70 ps at SS.
+
+::
+
+    FIGURES 7_eco_before setup_wns_ss_ps -43.3 setup_tns_ss_ps -29567.7 hold_wns_ff_ps -1.0
+    chain tap: 6 clamp gates in the fan-in of u_cg_sample.u_icg/ENA tapped
+    chain tap: 12 clamp gates in the fan-in of u_cg_drain.u_icg/ENA tapped
+    clock skew: u_cg_sample.u_icg asked -60.0 ps, got -67.4 ps
+    FIGURES 7_eco_edited setup_wns_ss_ps -2.8 setup_tns_ss_ps -22.4 hold_wns_ff_ps -35.2
+    clock pin slew: 18 buffers added, 1 leaf buffers made BUFx16f_ASAP7_75t_L
+    [INFO RSZ-0032] Inserted 74 hold buffers.
+    ECO: 121 cells added, 10 changed, 252 nets touched (13 by their pins alone), 131 wires destroyed
+
+The round's route went from 1,271 markers to 0 in six passes, and the whole round took 32 minutes on twelve
+threads. Sign-off on ``9_eco`` (``--record``) reads setup at SS -41.2 ps on 31 endpoints (-0.32 ns in all, from
+-32.9 ns), all from the reset synchronizer's second stage into the table bus's command registers. The round had
+buffered that synchronizer's clock pin for slew and put a 112 ps hold buffer on the reset net ahead of its
+fan-out, both in a session where its own new nets carried no parasitics. For the same reason hold is -22.2 ps at
+FF on a scan hop into a sample-merge register whose clock pin the round had buffered, and two data pins are over
+the slew limit at SS (337 ps). Clock-pin slew at TT fell from 91.8 to 69.2 ps (15 pins over 60). Slew on the
+sample merge's leaves is set by the leaf wires, so it barely changes with the corner, and a threshold of 70 ps at
+SS still left pins over 60 ps at TT.
+
 Unchecked and open
 ------------------
 
