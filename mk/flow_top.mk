@@ -18,7 +18,7 @@ TOP_COMMON := flow/common/settings.tcl flow/common/design_setup.tcl flow/common/
 # A constraint that names nothing is an error of the flow, not a warning to read past.
 top_log_check = ! grep -E 'STA-(0349|0350|0351|0352|0353|0354|0355)|not found' $(1)
 
-.PHONY: top-synth top-floorplan top-pdn top-global top-place top-cts top-route top-gds top-eco top-eco2 top-eco3 top-eco4 top-signoff top-bumps top-check top-check-bad top-early top-clean top-cut-nets
+.PHONY: top-synth top-floorplan top-pdn top-global top-place top-cts top-route top-gds top-eco top-eco2 top-eco3 top-eco4 top-reroute top-signoff top-bumps top-check top-check-bad top-early top-clean top-cut-nets
 
 # BUMP MAP
 # Regenerated and committed whenever the partition's size moves the die.
@@ -189,10 +189,27 @@ $(TOP)/10_eco.odb: $(TOP)/10_eco.hash
 $(TOP)/10_eco.gds: $(TOP)/10_eco.odb $(PART)/6_final.gds flow/common/gds.py
 	$(call top_gds,10_eco)
 
+# ROUTE CLEAN-UP AFTER THE FOURTH ROUND
+# The fourth round's route ended its passes with 10 markers in one spot of the spine (sample-merge cells at
+# y = 170 um). The nets at those markers are routed again on the round's database, which keeps its guides.
+TOP_REROUTE_PASSES := 8
+TOP_REROUTE_MARKERS := $(TOP_ECO4)/reports/7_eco_drc.rpt
+top-reroute: $(TOP)/11_reroute.gds
+$(TOP)/11_reroute.hash: $(TOP)/10_eco.odb $(TOP_REROUTE_MARKERS) flow/staysail_top/route_cleanup.tcl \
+  flow/staysail_top/routing.tcl flow/common/fill.tcl $(TOP_COMMON) FORCE
+	$(call content_hash,$(TOP_TOOLS) $(TOP_REROUTE_PASSES))
+$(TOP)/11_reroute.odb: $(TOP)/11_reroute.hash
+	env INPUT_DB=$(TOP)/10_eco.odb STAGE=11_reroute CLEANUP_PASSES=$(TOP_REROUTE_PASSES) \
+	  MARKER_REPORT=$(TOP_REROUTE_MARKERS) $(TOP_OPENROAD) \
+	  -log $(TOP)/logs/11_reroute.log flow/staysail_top/route_cleanup.tcl
+	$(call top_log_check,$(TOP)/logs/11_reroute.log)
+$(TOP)/11_reroute.gds: $(TOP)/11_reroute.odb $(PART)/6_final.gds flow/common/gds.py
+	$(call top_gds,11_reroute)
+
 # SIGN-OFF
 # The whole run at this level reads the partition's views and needs the partition's own run to have passed.
 # TOP_STAGE=6_final judges the routed top before its timing ECO.
-TOP_STAGE ?= 8_eco
+TOP_STAGE ?= 10_eco
 top-signoff: $(TOP)/$(TOP_STAGE).gds $(TOP)/1_synth.v
 	signoff run signoff/staysail_top.toml -D top_stage=$(TOP_STAGE)
 

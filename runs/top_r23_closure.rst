@@ -254,11 +254,62 @@ the slew limit at SS (337 ps). Clock-pin slew at TT fell from 91.8 to 69.2 ps (1
 sample merge's leaves is set by the leaf wires, so it barely changes with the corner, and a threshold of 70 ps at
 SS still left pins over 60 ps at TT.
 
+Fourth ECO round and route clean-up
+-----------------------------------
+
+The fourth round (``make top-eco4``, stage ``10_eco``) runs on ``9_eco``, whose extraction holds the third round's
+nets. Its edits (``flow/staysail_top/eco_round4.tcl``) remove the third round's hold buffer on the reset trunk,
+and it adds no clock-pin buffers. Its extraction read what sign-off had read::
+
+    FIGURES 7_eco_before setup_wns_ss_ps -41.2 setup_tns_ss_ps -374.9 hold_wns_ff_ps -22.2
+    ECO edits: buffer hold10009 removed
+    FIGURES 7_eco_edited setup_wns_ss_ps -10.6 setup_tns_ss_ps -79.0 hold_wns_ff_ps -22.2
+    [INFO RSZ-0032] Inserted 25 hold buffers.
+    ECO: 25 cells added, 30 changed, 131 nets touched (4 by their pins alone), 0 wires destroyed
+
+Repair removed the slew misses, sized 29 cells for setup and put in 25 hold buffers. The route went from 811
+markers to 10 in its passes 0 to 8 (passes 5 and 6 ran on one thread for about 10 minutes each), and the round
+took 70 minutes. The 10 markers sit in one spot of the spine (about 104 to 106 um, 169 to 171 um, between
+sample-merge nets). ``make top-reroute`` (stage ``11_reroute``) runs the router again on that database, which
+keeps the round's guides, and puts the fill back.
+
+Sign-off after the third and fourth rounds
+------------------------------------------
+
+=========================================  ==============  ==============  ==============
+sign-off, top-r23                          8_eco           9_eco           10_eco
+=========================================  ==============  ==============  ==============
+setup at SS, ``func``                      -43.3 ps        -41.2 ps        +4.5 ps
+endpoints missing setup at SS              1,657           31              0
+hold, worst corner                         -1.0 ps (FF)    -22.2 ps (FF)   +5.2 ps
+electrical                                 passes          2 slew pins     passes
+clock-pin slew at TT, worst                91.8 ps         69.2 ps         68.8 ps
+pins over 60 ps at TT                      33              15              15
+router markers                             0               0               10, one short
+LVS                                        clean           clean           the short
+checks passed                              26              26              26
+=========================================  ==============  ==============  ==============
+
+On ``10_eco`` sign-off's ``slack`` passes in every mode and at every corner, and so does ``electrical``. What
+remains at the top is the clock-pin slew on the sample merge's leaves and the one spot of the fourth round's
+route. Two clean-up routes of that spot were tried (``make top-reroute``, stage ``11_reroute``): one on the round's
+wires, which went from 58 markers to 11 in six passes and then ran on one worker, and one with the wires of the
+eight nets at the markers destroyed, which went from 246 to 56 in three passes and stalled likewise. Both were
+stopped, so ``10_eco`` is the top's final database and the route clean-up stage stays in the flow unused.
+
 Unchecked and open
 ------------------
 
-- The tree stage's 29 ps loss against top-r22 was read from one path. The late filter gate at the top of the
-  balance and the early root gates were not changed in this run; that is the clock redesign still to do.
-- The second round's own new nets again carry no parasitics in its session; no third round was run.
-- The own checks other than flat timing were not run on ``7_eco``.
+- Clock-pin slew at TT: 68.8 ps on 15 sample-merge pins. Per-pin buffers would take their input from the leaf
+  wire at a pin that the round's own extraction does not know, and the third round's 18 such buffers left hold
+  at -22.2 ps at FF. The leaf wires themselves (one leaf drives registers spread over the spine) were not
+  changed.
+- The 10 router markers and the short at (104.6, 170.1) um. The spot is dense with sample-merge cells that the
+  rounds sized and buffered; neither clean-up cleared it, and no placement change was tried there.
+- Flat timing across the partition boundary still fails (see the run record *Own checks: flat timing, SLVT share,
+  utilization and IR maps*). The top's own sign-off reads the partitions through their Liberty models.
+- The tree stage's late filter gate and the early root gates were not changed; the rounds worked around them with
+  clock shifts by branch instead of a new tree.
+- The second round's own new nets again carry no parasitics in its session, and the same holds for each later
+  round.
 - Sign-off's DRC ran on 190 of the die's 946 windows, as every run does.

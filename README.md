@@ -11,18 +11,18 @@ The floorplan of the routed top (left, run top-r23 at `6_final`, before the timi
 
 ## Targets and results
 
-The design is **not signed off**. The partition has SIGNOFF PASS from `signoff` (run part-r9, 29 checks, repeated on the current limits with the outline goal). The top is routed, streamed, patched by two rounds of its timing ECO and through its third whole sign-off run in `func`, `func_iso` and `shift` (top-r23: `8_eco`, flow at commit f7134ef, twelve threads, sign-off with `--record`). Routing (0 router markers), DRC, LVS, the electrical limits, port skew, IR, power and the outline pass at the top; sign-off reads 26 checks passed. Setup at SS (-43.3 ps), hold at FF (-1.0 ps on two endpoints) and clock-pin slew at TT (91.8 ps) stay open. Top-r23's changes and their causes are in `runs/top_r23_closure.rst`, and every miss stands in `signoff/pending`. Figures name the run in `runs/runs.csv` and its commit.
+The design is **not signed off**. The partition has SIGNOFF PASS from `signoff`, and its release run (`--release`) passes too (run part-r9, 29 checks, on the current limits with the outline goal). The top is routed, streamed, patched by four rounds of its timing ECO and through its fifth whole sign-off run in `func`, `func_iso` and `shift` (top-r23: `10_eco`, flow at commit 36bc389, twelve threads, sign-off with `--record`). Timing closes at the top: sign-off's `slack` passes at SS, TT and FF in every mode, and so do the electrical limits, port skew, DRC, IR, power and the outline. Clock-pin slew at TT (68.8 ps on 15 pins of the sample merge's leaves) stays open, and the fourth round's route left 10 markers in one spot of the spine, among them one short, which fails routing and LVS. Flat timing across the partition boundary fails. Top-r23's changes and their causes are in the run record *Top run r23: spine-foot fence, partition edge keepouts and the ECO stage*, and every miss stands in `signoff/pending`. Figures name the run in `runs/runs.csv` and its commit.
 Register-file figures rest on a typical-only view with a 10% derate and are estimates.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | clock at SS, partition | 1.0 GHz, setup slack >= 0 | +20.7 ps, routed, sign-off `slack` passes at SS, TT, FF in `func` and `shift` | part-r9, 9eb9433 |
 | hold at FF, partition | >= 0 with 8 ps uncertainty | +2.2 ps (sign-off) | part-r9, 9eb9433 |
-| clock at SS, top | 1.0 GHz | **-43.3 ps** after the second ECO round (sign-off `slack`, 1,657 of 11,482 endpoints, -32.9 ns in all, worst from the sample indices into the filter's `candidate_valid`); TT and FF pass; -86.8 ps routed, -49.0 ps after the first round; top-r22 read -64.0 ps | top-r23 `8_eco`, f7134ef |
-| hold, top | >= 0 | **-1.0 ps** at FF on 2 endpoints (`u_part3`'s `smp_slot` into the sample merge), SS and TT pass (sign-off) | top-r23 `8_eco`, f7134ef |
-| routing, DRC and LVS, top | clean | 0 router markers, 0 opens, 0 shorts; DRC passes (258 rules on the sampled windows); LVS clean; top-r22 had 7 router and 2 deck markers | top-r23 `8_eco`, f7134ef |
-| electrical, top | Liberty's and the SDC's limits | passes (the first ECO round's four slew pins and one capacitance pin were repaired by the second) | top-r23 `8_eco`, f7134ef |
-| clocks, top | slew at most 60 ps at TT, port registers within 50 ps of the mean | port skew passes; slew **91.8 ps** at TT, 33 of 4,822 pins over, on the sample merge's leaves | top-r23 `8_eco`, f7134ef |
+| clock at SS, top | 1.0 GHz | **passes**: +4.5 ps after the fourth ECO round (sign-off `slack`, every mode); -41.2 ps after the third round (31 endpoints), -43.3 ps after the second (1,657 endpoints), -86.8 ps routed | top-r23 `10_eco`, 36bc389 |
+| hold, top | >= 0 | **passes**: +5.2 ps (worst of SS, TT and FF, sign-off) | top-r23 `10_eco`, 36bc389 |
+| routing, DRC and LVS, top | clean | **10 router markers** in one spot of the spine (104 to 106 um, 169 to 171 um) with **one short** on M5 (`drn_beat[871]` to a sample-merge net), so routing and LVS fail; 0 opens; DRC passes on its sampled windows; `9_eco` had 0 markers, and two clean-up routes stalled at 11 and 56 | top-r23 `10_eco`, 36bc389 |
+| electrical, top | Liberty's and the SDC's limits | passes (the third round's two slew pins were repaired by the fourth) | top-r23 `10_eco`, 36bc389 |
+| clocks, top | slew at most 60 ps at TT, port registers within 50 ps of the mean | port skew passes; slew **68.8 ps** at TT, 15 of 4,822 pins over, on the sample merge's leaves (91.8 ps and 33 pins before the third round) | top-r23 `10_eco`, 36bc389 |
 | flat timing across both levels | >= 0 | **fails**: setup at SS -58.0 ps across the partition boundary (`scan_in[27]` into `u_part5`, then `tbl_line[1]` into `u_part4` at -53.6 ps), +36.6 ps inside `u_part0`; hold -10.4 ps at FF and -8.7 ps at TT across the boundary (`sp6_req_data` into `u_part6`), +3.1 ps inside at FF (`make own-flat-timing`) | top-r23 `8_eco`, f7134ef, with part-r9 |
 | throughput | 32 word updates per cycle | 32.000 (`bench_word_updates_per_cycle`, run `test=workload`) | CI bench, c602496 |
 | decision latency | at most 3 cycles | exactly 3, asserted on every decision in all 12 bench runs | CI bench, c602496 |
