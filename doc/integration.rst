@@ -37,6 +37,20 @@ Positions are pin centres, along the edge from the die's lower-left corner.
 
 .. include:: generated/pin_map.rst
 
+Clock latency
+-------------
+
+The port budgets above count from the mean clock arrival at the block's registers, which the block's own tree sets (run top-r23, ``10_eco``, sign-off ``clocks``).
+The chip's clock at the ``clk`` pin should therefore be aligned with the neighbours' register clocks advanced by this latency.
+
+======  ================================  ===================================================
+corner  mean arrival at the registers     port registers, farthest from the mean (365 of them)
+======  ================================  ===================================================
+SS      629.1 ps                          34.0 ps
+TT      472.7 ps                          24.4 ps
+FF      385.2 ps                          27.5 ps
+======  ================================  ===================================================
+
 Resets
 ------
 
@@ -280,3 +294,13 @@ Its one input that is not registered at its edge is ``drn_ready``, with a 600 ps
 The partition's set was last collected for run part-r9.
 The top's was collected for top-r22's routed database, a top whose sign-off misses stand in ``signoff/pending``.
 The set also holds the sequencing simulation's logs and sign-off's node voltages for each rail, VDD, VDDS and VSS at the top and VDDS and VSS in the partition (``*.ir.csv``), from which the maps in the README are drawn.
+
+Open items
+----------
+
+The block is handed over with these items open, each listed with its figure in the project's pending list.
+
+* Clock-pin slew at TT reaches 68.8 ps on 15 sample-merge registers, against 60 ps.
+* The last ECO round's route left 10 markers in one spot of the spine, one of them a short between ``drn_beat[871]`` and a sample-merge net on M5, so routing and LVS fail at the top.
+* Flat timing over both netlists fails across the partition boundary, where the top's sign-off reads the partitions through their Liberty models, which carry no early clock-to-output arc and no derate.
+* The partition's Liberty models therefore fail the hand-off's port comparison.

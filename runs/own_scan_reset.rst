@@ -122,10 +122,20 @@ written by ``scripts/netsim/scan_top_netlist.tcl`` to ``build/netsim_scan/top_ct
 out the same and both checks passed, in 220 s and 70 s (with the earlier window of 512 cycles after reset).
 The cases were not repeated on it.
 
+On the final netlists
+---------------------
+
+Both checks and their cases ran again on the top's sign-off netlist of top-r23 after its fourth ECO round
+(``10_eco``, flow at commit 36bc389; the file is byte for byte the one that sign-off writes for it) with
+part-r9's, and all four targets passed::
+
+    scan shift: PASS, 47126 bits checked on 36 chains
+    reset four-state: PASS, 34 top outputs known in cycles 73 to 4297, 80 partition outputs in cycles 9 to 4297
+    reset four-state: PASS, 34 top outputs known in cycles 73 to 4297, 80 partition outputs in cycles 10 to 4297
+
 Not checked
 -----------
 
-- The routed top. Both checks must be repeated on ``build/signoff/staysail_top/layout/final.v`` once it exists.
 - Timing of any kind, and hold in shift.
 - Resets alone, in mid-traffic or with a request in the first cycle after them. The bench covers those on RTL.
 - The lanes' registers have no reset, so by the RTL their clock gates' reset terms have no effect that these

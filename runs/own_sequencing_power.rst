@@ -1,12 +1,11 @@
 VDDS sequencing and idle power on the netlists
 ==============================================
 
-The sequencing simulation ran on the partition's sign-off netlist (``build/signoff/staysail_part/layout/final.v``,
-run part-r8). The routed top did not exist yet, so the top netlist was written from the placed database
-``build/staysail_top/4_place.odb`` by ``make netsim-top-placed`` (scan chains stitched, no clock tree) while the
-checkout stood at commit 43f92a2, and passed as ``TOP_NETLIST=build/netsim_seq/top_placed.v``. The idle-power
-figures come from the routed top of top-r22 (flow at commit 3678a6e) and the partition of part-r9, with their TT
-parasitics. Both targets default to the routed top's sign-off outputs and fail while those are missing.
+The sequencing simulation ran on the final netlists: the top's sign-off netlist of top-r23 after its fourth ECO
+round (``10_eco``, flow at commit 36bc389, ``build/signoff/staysail_top/layout/final.v``) and the partition's of
+part-r9. The idle-power figures come from the routed top of top-r22 (flow at commit 3678a6e) and the partition of
+part-r9, with their TT parasitics. Both targets default to the routed top's sign-off outputs and fail while those
+are missing.
 
 Sequencing simulation
 ---------------------
@@ -31,33 +30,21 @@ adds accepted before power-down, after power-up         849, 810 (380 and 410 FP
 requests transferred while VDDS was off                 210, none accepted
 isolation errors                                        0
 unknown control outputs after the first reset           0
+unknown data or scan outputs after the first reset      0
 home writes replayed, matched to partials               1,004 of 1,004 (``REPLAY PASS``)
-unknown data or scan outputs after the first reset      2,610 errors (check fails)
-run time                                                7.5 to 11 minutes, the case 7 minutes
 ======================================================  ==================================
 
-The check fails on its strictest rule, that no top output is unknown at any time after the first reset. The
-isolation itself holds: no accept while VDDS is off, every clamp at its value, and no output bit that was known
-before the power-down goes unknown while the rail is off. The unknown bits come from VDD registers that no reset
-clears, and they are unknown with VDDS on as well::
+::
 
-    sequencing: home_wr_data unknown in 470 cycles before power-down, 40 with VDDS off, 246 after power-up
-    sequencing: scan_out unknown in 929 cycles before power-down, 40 with VDDS off, 653 after power-up
     sequencing: 0 isolation errors (accepts, clamp values and outputs that went unknown while VDDS was off)
-    sequencing: 0 unknown control outputs, 2610 unknown data or scan outputs, 0 other errors
-    SEQUENCING ERROR cycle 1615: home_wr_data is unknown while VDDS is off, as before the power-down
-      (xxxxxxxx3ff25368xxxxxxxx4002797e)
+    sequencing: 0 unknown control outputs, 0 unknown data or scan outputs, 0 other errors
+    SEQUENCING PASS
+    replay: 3163 cycles, 2538 decisions, 456 releases, 1004 home writes (1004 matched to partials), 1004 acknowledges, 5813 words accepted
+    REPLAY PASS
 
-- ``home_wr_data`` carries the register-file words of lanes outside ``home_wr_mask``. A word that was never
-  written (or lost with VDDS) is unknown, and the home port's register holds the last write through the
-  power-down. Every lane inside the mask was known in all 1,004 writes.
-- ``scan_out[3:0]`` end the top's chains on data flops without reset (merge-chain and home-port skid
-  registers, ``home_addr``, ``home_wr_data``), and these show through in functional mode.
-- ``home_wr_addr``, ``chunk``, ``mask`` and ``fp`` are unknown until the first home write (cycle 139).
-
-Either the design clears these (zero the lanes outside the mask in the drain, end the chains on reset flops)
-or the rule is narrowed to the bits that carry meaning. The check stays failing until one of the two is
-decided.
+The strictest rule, that no top output is unknown at any time after the first reset, holds since the RTL zeroes
+the home write lanes outside the mask and gates every ``scan_out`` bit with ``scan_mode``. The first runs on the
+placed top had failed it on those bits.
 
 ``make own-sequencing-case`` edits a copy of the top netlist so that ``sp3_dec_accept`` is driven straight from
 ``u_part3``'s pin, and the run must report ``sp3_dec_accept goes unknown while VDDS is off``. The same target
@@ -170,8 +157,8 @@ On top-r22 the case target passes (5 minutes, reusing the full-load run)::
 Not checked
 -----------
 
-- The sequencing figures above are from the placed top. Its run on top-r21's routed netlists is recorded in
-  *Top run r21: detailed route, GDS and the first whole sign-off run*, and no run on top-r22's is recorded.
+- The idle-power figures are top-r22's. The run on the final netlists (``10_eco``) was not finished when these
+  notes were written.
 - Sequencing with ``rst_n`` during the VDDS cycle, scan mode while isolated, and a power-down without the
   drain.
 - Activity of the 24.5% of top cell outputs that the SAIF does not list, which OpenSTA propagates. This is the

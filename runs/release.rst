@@ -1,0 +1,32 @@
+Release 1.0: release runs of both levels
+========================================
+
+A release run is ``signoff run --release``, which applies the release bars on top of the whole sign-off run, so
+that any item left open in ``signoff/pending`` fails it. Each level was run from the databases in ``build/``
+that ``make`` had built from committed files, with ``signoff`` 1.6d. The runs wrote into folders of their own
+(``--out build/signoff_release/NAME``), so the sign-off runs that the top and the hand-off read stayed in place.
+
+Partition
+---------
+
+The partition's release run reads SIGNOFF PASS on part-r9 (flow at commit 9eb9433, checkout at commit fa7e60c),
+in about 20 minutes on three cores::
+
+    PASS  slack        42 of 42 items passed, 166 s
+    PASS  drc          3 of 3 items passed, 993 s
+    PASS  mutants      2 of 2 items passed, 1157 s
+    SIGNOFF PASS staysail_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+=================================  ======================
+figure                             part-r9, release run
+=================================  ======================
+setup slack                        +20.75 ps
+hold slack                         +2.24 ps
+power on ``test=workload`` at TT   38.67 mW
+static IR drop, worst net          0.285%
+die area                           8,671.9 um2
+cells at synthesis                 25,319
+=================================  ======================
+
+The mutant check passed with two survivors in the partition, as in its earlier runs: a constant bit of the
+sample interval's default and the drain's ``in_flight`` condition.

@@ -7,7 +7,7 @@ The design has 16 hot lines per partition (`HOT_LINES`, on `fakeregfile_64x64`),
 
 <img src="doc/layout_top.png" height="300" alt="floorplan of the routed top"> <img src="doc/layout_part.png" height="300" alt="routed partition">
 
-The floorplan of the routed top (left, run top-r23 at `6_final`, before the timing ECO) shows the eight partitions in two columns with their four register files each, the spine between the columns (pale yellow), the channels between the rows (pale blue), the strips along the die edges (pale pink) and the south band (beige). The top's cells are coloured by unit where they are placed: counting filter red, table master blue, drain engine orange, merge chain green, sample merge purple, home port brown, table bus cyan, configuration olive, clamps and isolation flops pink, clock gates and reset synchronizers black (drawn as 3 um marks). Gates of flattened units have lost their unit's name, so each takes the unit of the nearest named cells that it drives. Grey is the rest: buffers, the clock tree, the scan-output gates and 96 gates that reach no named cell (3,938 of the top's 34,381 cells, fillers, decaps and taps not drawn). The three fences (filter, band logic and the spine's foot) are outlined in black. The routed partition (right: the four register files in the middle third, M5 and M6 shown; run part-r9) also gives the register files in the top's picture. Pictures made by `make pictures` (the top's stage is `TOP_PICTURE_STAGE`, by default the ECO's `7_eco`), which also draws the south end of the spine, where top-r21's routing markers gathered (`doc/layout_top_spine_south.png`, top-r22).
+The floorplan of the routed top (left, run top-r23 at `6_final`, before the timing ECO) shows the eight partitions in two columns with their four register files each, the spine between the columns (pale yellow), the channels between the rows (pale blue), the strips along the die edges (pale pink) and the south band (beige). The top's cells are coloured by unit where they are placed: counting filter red, table master blue, drain engine orange, merge chain green, sample merge purple, home port brown, table bus cyan, configuration olive, clamps and isolation flops pink, clock gates and reset synchronizers black (drawn as 3 um marks). Gates of flattened units have lost their unit's name, so each takes the unit of the nearest named cells that it drives. Grey is the rest: buffers, the clock tree, the scan-output gates and 96 gates that reach no named cell (3,938 of the top's 34,381 cells, fillers, decaps and taps not drawn). The three fences (filter, band logic and the spine's foot) are outlined in black. The routed partition (right: the four register files in the middle third, M5 and M6 shown; run part-r9) also gives the register files in the top's picture. Pictures made by `make pictures` (the top's stage is `TOP_PICTURE_STAGE`, by default `TOP_STAGE`; the committed top picture was drawn with `TOP_PICTURE_STAGE=6_final`), which also draws the south end of the spine, where top-r21's routing markers gathered (`doc/layout_top_spine_south.png`, top-r22).
 
 ## Targets and results
 
@@ -29,44 +29,45 @@ Register-file figures rest on a typical-only view with a 10% derate and are esti
 | same-word integer updates | one per cycle | no stall, asserted in `test=mixed_kind` | CI bench, c602496 |
 | coverage | 90% of lines and branches | top 708 of 709 lines and 307 of 308 branches, partition all (sign-off `coverage`, in CI) | CI, c602496 |
 | mutants | 26 of 30 and 14 of 20 | top 29 of 30 and 15 of 20, partition 29 of 30 and 19 of 20 | CI, c602496 |
-| SLVT share | at most 32% of cells | partition 1.80%, top 3.4% routed (`make own-slvt`); top-r23 5.8% after the ECO (flow's own count) | part-r9; top-r22, 3678a6e; top-r23 |
+| SLVT share | at most 32% of cells | partition 1.80%, top 5.91%, both levels 2.35% (`make own-slvt`) | part-r9; top-r23 `10_eco`, 36bc389 |
 | partition utilization | 53% | 52.99% at floorplan, 56.71% after routing (`make own-utilization`) | part-r9, 61e05b7 |
 | channels and spine | at most 12 um | spine 12.00 um, channels 4.00 um, strips 6.00 um on the placed top (`make own-utilization`) | top-r12; own check at 61e05b7 |
 | static IR drop, partition share | 0.4% of 0.7 V | 0.279% on VDDS (worst node of sign-off's `ir` output), map in `doc/ir_part_VDDS.png` | part-r8 and part-r9, 9eb9433 |
-| static IR drop, top share | 2.0% | VDD 0.499%, VDDS 1.774% (at `u_part6`), VSS 1.475% (sign-off `ir`); the maps in `doc/ir_VDD.png` and `doc/ir_VDDS.png` are top-r22's | top-r23 `8_eco`, f7134ef |
-| power, top | | 318.7 mW on `test=workload` at TT, each partition at its own run's 38.67 mW (sign-off `power`) | top-r23 `8_eco`, f7134ef |
+| static IR drop, top share | 2.0% | VDD 0.500%, VDDS 1.774% (at `u_part6`), VSS 1.475% (sign-off `ir`), maps in `doc/ir_VDD.png` and `doc/ir_VDDS.png` (`make own-ir-maps`) | top-r23 `10_eco`, 36bc389 |
+| static IR drop, both levels | 3% at 1.25 times the FP32 workload's power (2.4% at its power) | the top's share and the partition's add: VDD 0.50% (no partition share), VDDS 1.774% + 0.279% = 2.05%, VSS 1.475% + 0.285% = 1.76% at the workload's power, so 0.63%, 2.57% and 2.20% at 1.25 times (static drop is linear in current) | top-r23 `10_eco`, 36bc389, with part-r9 |
+| power, top | | 318.8 mW on `test=workload` at TT, each partition at its own run's 38.67 mW (sign-off `power`) | top-r23 `10_eco`, 36bc389 |
 | idle power | at most 15% of full load | 1.57% (1.606 mW of 102.371 mW standard-cell power, full load on `test=workload` as in sign-off's power) on the routed netlists with their TT parasitics | own check, top-r22 |
-| sequencing simulation | no unknown top output, no accept while VDDS is off | passes: no accept and no unknown output while VDDS is off, 1,004 of 1,004 home writes replayed against the model | own check on the routed netlists, top-r22 |
-| scan shift | every chain | 36 chains, 47,126 bits, none wrong, on the routed netlists | own check, top-r22 |
+| sequencing simulation | no unknown top output, no accept while VDDS is off | passes: no accept and no unknown output while VDDS is off, no unknown output after the first reset, 1,004 of 1,004 home writes replayed against the model (`make own-sequencing`) | own check on the final netlists, top-r23 `10_eco`, 36bc389 |
+| scan shift | every chain | 36 chains, 47,126 bits, none wrong; four-state reset passes too (`make own-scan-shift`, `make own-reset-four-state`) | own check on the final netlists, top-r23 `10_eco`, 36bc389 |
 | outline | at most 92,000 um2 (top) and 8,700 um2 (partition) | 90,134.8 um2 and 8,671.9 um2 (sign-off `goals` passes at both levels) | top-r23; part-r9 |
 | size, partition | 25,000 instances planned | 27,634 cells after routing (25,319 at synthesis) | part-r9, 9eb9433 |
-| size, top | 34,000 instances planned (first estimate 16,000) | 34,449 cells after the ECO; 218,698 cells at both levels | top-r23 `8_eco`, f7134ef |
+| size, top | 34,000 instances planned (first estimate 16,000) | 34,591 cells after the fourth ECO round; 218,408 cells at both levels | top-r23 `10_eco`, 36bc389 |
 
 ## What is closed and what is open
 
 Closed:
 
-- Specification (`doc/spec.rst`), interface (`doc/interface.rst`), design review (`doc/design_review.rst`), integration notes (`doc/integration.rst`, with the power intent and the hand-off views), model notes (`doc/models.rst`).
+- Specification (*Staysail-HPU specification*), interface (*Staysail-HPU interface*), design review (*Staysail-HPU design review*), integration notes (*Staysail-HPU integration notes*, with the power intent and the hand-off views), model notes (*Protocol and pipeline models*).
 - Murphi models of the protocol and of the partition pipeline, with twelve variants that each show one rule to be needed (`make model`, outside CI).
 - Full RTL of both levels, the reference model and the self-checking bench (12 runs, all passing), coverage and mutants above their bars at both levels, judged in CI.
 - RTL freeze, at commit b017d12. The last changes zero the home write lanes outside the mask, clear the home port on `rst_n` and gate every `scan_out` bit with `scan_mode`. Later changes go in as ECOs. No RTL changed for top-r22.
-- Partition flow to GDS, with SIGNOFF PASS on its whole run (part-r9, 29 checks on the current RTL, bench and limits, the outline goal of 8,700 um2 among them at 8,671.9 um2) and its hand-off views (`make handoff-part`).
-- Top flow to GDS and through its timing ECO (`make top-eco`), with its third whole sign-off run (top-r23). The detailed route now converges to no marker (17 passes, 61 minutes on twelve threads), and so does the ECO's route of the nets it touches. The table master and the drain engine are fenced in the band (top-r22), the sample merge's output registers and the reset synchronizers at the spine's foot, and M3 and M5 keep 0.1 um off the partitions' east and west edges, where top-r22's last markers stood. LVS is clean, and DRC passes with the clock pin drawn at M5's width.
-- The ECO runs to its end from `make` in two rounds (`make top-eco`, `make top-eco2`; 41 and 74 minutes on top-r23): extraction in its own session, clock-pin slew, port-register balance, repair and the route of the touched nets, each round's route to 0 markers. The second round works on the first one's extraction, so it sees the nets that the first one made. Setup at SS went from -86.8 to -49.0 and then -43.3 ps in sign-off, and the electrical limits pass.
-- Global-route estimate: layer values fitted to top-r21's extraction (`flow/common/estimate_rc.tcl`, `make own-estimate-rc`) for repair at global route, and `make own-estimate`, which compares the estimate with extraction path by path (`runs/top_r21_estimate.rst`).
-- Clock: the pin stands at the spine's foot, the reset synchronizers stay on the early branch beside it, the root sinks are balanced again on the route estimate after global route, and the ECO balances the port registers on its extraction, so port skew passes. `make clock-groups` gives insertion delay, spread and the derate's cost by group of sinks (`runs/top_r21_clock_groups.rst`).
-- Hold repair runs at SS, TT and FF together at global route, in bounded calls, since one call stalls on a single pin (`runs/top_r22_closure.rst`).
-- The timing ECO's crash is explained: extraction rewrote every wire in place and the router then read the untouched nets as open, so extraction now runs in a session of its own (`runs/top_r21_eco.rst`).
+- Partition flow to GDS, with SIGNOFF PASS on its whole run and on its release run (part-r9, 29 checks on the current RTL, bench and limits, the outline goal of 8,700 um2 among them at 8,671.9 um2; run record *Release 1.0: release runs of both levels*) and its hand-off views (`make handoff-part`).
+- Top flow to GDS and through its timing ECO, with its fifth whole sign-off run (top-r23, `10_eco`). Timing closes at the top: setup +4.5 ps and hold +5.2 ps in every mode and at every corner, and the electrical limits, port skew (34.0 ps), DRC, IR, power and the outline pass. The table master and the drain engine are fenced in the band (top-r22), the sample merge's output registers and the reset synchronizers at the spine's foot, and M3 and M5 keep 0.1 um off the partitions' east and west edges.
+- The ECO runs from `make` in four rounds (`make top-eco` to `make top-eco4`; 41, 74, 32 and 70 minutes on top-r23): extraction in its own session, edits listed in a file for the round, clock-pin slew, port-register balance, repair and the route of the touched nets. The third round shifts clock branches within the windows that `make skew-windows` measures (the sample merge's gate 67 ps earlier, the home port's 40 ps later) and gives the root gates' enables the head of the isolation buffer chains; setup at SS went from -43.3 ps on 1,657 endpoints to -41.2 ps on 31. The fourth removes a hold buffer that the third had put on the reset trunk and repairs on an extraction that holds the third round's nets.
+- Global-route estimate: layer values fitted to top-r21's extraction (`flow/common/estimate_rc.tcl`, `make own-estimate-rc`) for repair at global route, and `make own-estimate`, which compares the estimate with extraction path by path (run record *Top run r21: global-route estimate against extraction*).
+- Clock: the pin stands at the spine's foot, the reset synchronizers stay on the early branch beside it, the root sinks are balanced again on the route estimate after global route, and the ECO balances the port registers on its extraction, so port skew passes. `make clock-groups` gives insertion delay, spread and the derate's cost by group of sinks (run record *Top-r21: clock tree by sink group*).
+- Hold repair runs at SS, TT and FF together at global route, in bounded calls, since one call stalls on a single pin (run record *Top run r22: closure of the spine's mouth, the clock balance and the route estimate*).
+- The timing ECO's crash is explained: extraction rewrote every wire in place and the router then read the untouched nets as open, so extraction now runs in a session of its own (run record *Top run r21: the timing ECO on the routed top*).
 - UPF for both domains (`upf/`), with the clamps named as the cells that the RTL places. `make own-upf` passes on the routed top.
 - The project's own checks, each with a case that shows that it can fail, run by `make signoff`: flat timing across both levels, scan shift through all 36 chains, four-state reset, VDDS-off sequencing, idle power, SLVT share, utilization and channel widths, IR maps and the UPF check. Their run records are in `runs/own_*.rst`. On top-r22's routed top all of them pass but flat timing. On top-r23's final top only flat timing was run again.
 
 Open:
 
-- Top setup at SS: -43.3 ps after the second ECO round (1,657 endpoints), the worst from the sample indices into the filter's `candidate_valid`, then the home port's input paths. The tree stage came out 29 ps worse than top-r22's: the filter's gate set a later balance target (700.5 ps), so the isolation flops launch late into the root gates' enables, which are captured at the gates' own early pins. The clock redesign (root gates and their enable registers on the early branch, balancing that shortens late branches) has not been done, and no RTL change was made.
-- Top hold: -1.0 ps at FF on two endpoints of the sample merge. Each ECO round's own new nets have no parasitics in its session, so a round sees its own buffers without wire.
-- Clocks: 33 register clock pins over 60 ps of slew at TT, up to 91.8 ps on the sample merge's leaves, under the thresholds at which the ECO acts on its own extraction.
-- Flat timing over both netlists fails across the partition boundary: setup at SS -58.0 ps (scan and table-bus inputs of the partitions) and hold at FF -10.4 ps (subpartition request data that passes the top straight into `u_part6`). The top's own sign-off reads the partition through its Liberty models, which fail the hand-off port comparison (no early clock-to-output arc, no derates, `rst_n` as a setup check, `runs/handoff.rst`), so it reads that boundary optimistically.
-- Eight mutants survive the default draws (six at the top, two in the partition). None changes a port of the top, and the bench may not look inside the design, so they stand (`runs/coverage.rst`).
+- Routing and LVS at the top: the fourth ECO round's route left 10 markers in one spot of the spine (104 to 106 um, 169 to 171 um), one of them a short between `drn_beat[871]` and a sample-merge net on M5. Two clean-up routes on that database (`make top-reroute`) stalled at 11 and 56 markers and were stopped. The third round's `9_eco` routes clean but misses setup by 41.2 ps.
+- The clock redesign (root gates and their enable registers on the early branch, balancing that shortens late branches) was not done as a new tree; the ECO shifts branches within their measured windows instead. No RTL change was made.
+- Clocks: 15 register clock pins over 60 ps of slew at TT, up to 68.8 ps on the sample merge's leaves, whose long leaf wires set the slew at every corner. Buffers at those pins are timed without the leaf wire at their input in the ECO's own session, and the third round's 18 buffers left hold at -22.2 ps at FF, so the fourth round added none.
+- Flat timing over both netlists fails across the partition boundary: setup at SS -58.0 ps (scan and table-bus inputs of the partitions) and hold at FF -10.4 ps (subpartition request data that passes the top straight into `u_part6`). The top's own sign-off reads the partition through its Liberty models, which fail the hand-off port comparison (no early clock-to-output arc, no derates, `rst_n` as a setup check, run record *Hand-off views and the UPF check*), so it reads that boundary optimistically.
+- Eight mutants survive the default draws (six at the top, two in the partition). None changes a port of the top, and the bench may not look inside the design, so they stand (run record *Bench coverage at both levels*).
 - The top came out at twice its first estimate of 16,000 instances. The specification now plans 34,000 from a count by unit (*Staysail-HPU specification*, section "Size of the top"), most of it the counting filter (12,816 cells with 2,083 flops), the merge chain and the table master. The `cells` setting stays at 32,000, and the size check passes (28,065 of the 48,000 it allows).
 
 ## Building
@@ -80,9 +81,9 @@ Tools the project needs: Yosys with `read_slang`, OpenROAD and OpenSTA, Verilato
 | `make bench-local` | the twelve bench runs in Verilator, without `signoff` |
 | `make part-place`, `make part-route`, `make part-gds`, `make part-views` | partition stages; each stage writes a checkpoint under `build/staysail_part/` and redoes itself when the content of its inputs changes |
 | `make top-place`, `make top-cts`, `make top-route`, `make top-gds` | top stages, reading the partition's views from its routed database |
-| `make top-eco`, `make top-eco2`, `make top-signoff` | the two rounds of the timing ECO on the routed top (extraction in a session of its own, clock-pin slew, port registers, repair, route of the changed nets, fill), whose `8_eco` is the top's final database, and its sign-off run (`TOP_STAGE=6_final` or `7_eco` judges an earlier stage) |
-| `make top-cut-nets`, `make clock-groups`, `make own-estimate` | nets across the spine's mouth and row boundaries by stream and unit; the clock tree by sink group with the derate's cost; the route estimate against extraction, path by path |
-| `make handoff` | GDS, LEF, Liberty for each corner, netlists, SPEF, an SDC for each mode resolved to stand alone, and UPF of both levels under `build/handoff/` |
+| `make top-eco` to `make top-eco4`, `make top-signoff` | the four rounds of the timing ECO on the routed top (extraction in a session of its own, the round's listed edits, clock-pin slew, port registers, repair, route of the changed nets, fill), whose `10_eco` is the top's final database, and its sign-off run (`TOP_STAGE` names an earlier stage); `make top-reroute` routes the markers of the fourth round again (stopped, not used) |
+| `make top-cut-nets`, `make clock-groups`, `make skew-windows`, `make own-estimate` | nets across the spine's mouth and row boundaries by stream and unit; the clock tree by sink group with the derate's cost; the slack between clock branches, which bounds a branch's shift; the route estimate against extraction, path by path |
+| `make handoff`, `make pin-map` | GDS, LEF, Liberty for each corner, netlists, SPEF, an SDC for each mode resolved to stand alone, UPF, IR node voltages of each rail and the sequencing logs of both levels under `build/handoff/`; the pin map of the integration notes from the top's DEF |
 | `make handoff-check`, `make handoff-check-case` | each hand-off view read back in a fresh session (slack against sign-off at every corner and mode, GDS against LEF, the partition's Liberty model against its netlist), and the corrupted views that each comparison must reject |
 | `make model` | both Murphi models and their failing variants |
 | `make formal` | the proof that the prefix adder equals `a + b` |
@@ -92,4 +93,4 @@ Tools the project needs: Yosys with `read_slang`, OpenROAD and OpenSTA, Verilato
 One tool fault is worked around in CI: `signoff`'s mutant runner once stopped with 'Text file busy' when it started a bench script that another of its threads still held open. CI repeats a bench-and-mutants step once for that message alone.
 Items that are not met yet stand in `signoff/pending`.
 `signoff run signoff/staysail_top.toml -D top_results=DIR` signs off the top's database, stream and synthesized netlist from another folder than `build/staysail_top`.
-The main sizes and margins are derived in `doc/spec.rst`, and each run that decided something has a record in `runs/`.
+The main sizes and margins are derived in *Staysail-HPU specification*, and each run that decided something has a record in `runs/`.
