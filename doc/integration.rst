@@ -292,7 +292,7 @@ The partition's views matter only to the top.
 Its one input that is not registered at its edge is ``drn_ready``, with a 600 ps input budget (*Staysail-HPU interface*, section "Drain port timing"), and the top drives it from a register.
 
 The partition's set was last collected for run part-r9.
-The top's was collected for top-r22's routed database, a top whose sign-off misses stand in ``signoff/pending``.
+The top's was collected for top-r23's final database (``10_eco``), a top whose open items stand in the pending list (see Open items).
 The set also holds the sequencing simulation's logs and sign-off's node voltages for each rail, VDD, VDDS and VSS at the top and VDDS and VSS in the partition (``*.ir.csv``), from which the maps in the README are drawn.
 
 Open items

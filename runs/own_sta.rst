@@ -153,20 +153,44 @@ before taps) and the routed partition 56.71% (with taps, tree and repair). The p
 210.222 x 428.760 um, with strips of 6.000 to 6.030 um, a spine of 12.000 um, channels of 4.002 um, a north margin
 of 4.122 um and a band of 40.032 um, so ``own-utilization`` passes on it.
 
+Final top
+---------
+
+All four checks and their cases ran again on top-r23's final database (``10_eco``, flow at commit 36bc389) with
+part-r9, against the two sign-off runs.
+
+==============================  ==============================================================================
+check                           result
+==============================  ==============================================================================
+``own-flat-timing``             fails: setup at SS -33.9 ps across the partition boundary (``tbl_line[12]`` into
+                                ``u_part4``, then ``scan_in[27]`` into ``u_part5`` at -33.6 ps), +36.6 ps inside
+                                ``u_part0``; hold -11.1 ps at FF and -7.4 ps at TT, on ``sp6_req_data`` passing
+                                the top into ``u_part6``, +3.1 ps inside at FF; shift passes setup
+``own-slvt``                    passes: partition 1.80%, top 5.91%, both levels 2.35%
+``own-utilization``             passes: 52.99% at the partition's floorplan, 56.71% routed; strips 6.030 um,
+                                spine 12.000 um, channels 4.002 um, band 40.032 um
+``own-ir-maps``                 draws the three maps: top VDD 0.500% (3.50 mV), top VDDS 1.774% (12.42 mV, at
+                                ``u_part6``), partition VDDS 0.279% (1.96 mV)
+==============================  ==============================================================================
+
+Across the three runs of top-r23 the boundary paths moved with the top's side of them. On ``9_eco`` setup read
+-91.0 ps from ``tbl_line[1]``, whose net then ran through an HB1xp67 that drove 17.9 fF with 335 ps of slew, and
+the fourth ECO round repaired that pin for the top's own slew limit. The top's sign-off reads the same paths
+through the partition's Liberty model, which carries no early clock-to-output arc and no derate (run record
+*Hand-off views and the UPF check*), so it passes them.
+
 IR maps
 -------
 
-``doc/ir_part_VDDS.png`` is drawn from the partition's sign-off ``ir/VDDS.voltage.csv`` (part-r8): 63,559
+``doc/ir_part_VDDS.png`` is drawn from the partition's sign-off ``ir/VDDS.voltage.csv`` (part-r8, unchanged in part-r9): 63,559
 terminals, worst drop 1.956 mV, 0.279% of 0.7 V, at a register-file supply terminal (57.5, 26.6 um). The worst
 drop read from the CSV must match the figure in the net's sign-off log, so a file cut at a line end fails too.
-The top's maps (``doc/ir_VDD.png``, ``doc/ir_VDDS.png``) need the top's sign-off ``ir`` output and are not drawn.
+The top's maps (``doc/ir_VDD.png``, ``doc/ir_VDDS.png``) are drawn from top-r23's final sign-off run (``10_eco``).
 
 Not run or not met
 ------------------
 
-- ``own-flat-timing``, ``own-slvt``, ``own-utilization`` and ``own-ir-maps`` fail on their default inputs, because
-  the top's ``6_final.odb`` and ``build/signoff/staysail_top`` outputs are missing. None of the figures above
-  comes from the routed top.
+- Flat timing fails across the partition boundary on the final top (section "Final top").
 - The development run fails setup and hold (table above). The reset budget is a matter for the constraints, and
   the rest for the top's repair.
 - Flops are found with ``all_registers`` in OpenSTA, which sees no database, so the mean that the SDC computes

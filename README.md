@@ -23,7 +23,7 @@ Register-file figures rest on a typical-only view with a 10% derate and are esti
 | routing, DRC and LVS, top | clean | **10 router markers** in one spot of the spine (104 to 106 um, 169 to 171 um) with **one short** on M5 (`drn_beat[871]` to a sample-merge net), so routing and LVS fail; 0 opens; DRC passes on its sampled windows; `9_eco` had 0 markers, and two clean-up routes stalled at 11 and 56 | top-r23 `10_eco`, 36bc389 |
 | electrical, top | Liberty's and the SDC's limits | passes (the third round's two slew pins were repaired by the fourth) | top-r23 `10_eco`, 36bc389 |
 | clocks, top | slew at most 60 ps at TT, port registers within 50 ps of the mean | port skew passes; slew **68.8 ps** at TT, 15 of 4,822 pins over, on the sample merge's leaves (91.8 ps and 33 pins before the third round) | top-r23 `10_eco`, 36bc389 |
-| flat timing across both levels | >= 0 | **fails**: setup at SS -58.0 ps across the partition boundary (`scan_in[27]` into `u_part5`, then `tbl_line[1]` into `u_part4` at -53.6 ps), +36.6 ps inside `u_part0`; hold -10.4 ps at FF and -8.7 ps at TT across the boundary (`sp6_req_data` into `u_part6`), +3.1 ps inside at FF (`make own-flat-timing`) | top-r23 `8_eco`, f7134ef, with part-r9 |
+| flat timing across both levels | >= 0 | **fails**: setup at SS -33.9 ps across the partition boundary (`tbl_line[12]` into `u_part4`, `scan_in[27]` into `u_part5` at -33.6 ps), +36.6 ps inside `u_part0`; hold -11.1 ps at FF and -7.4 ps at TT across the boundary (`sp6_req_data` into `u_part6`), +3.1 ps inside at FF (`make own-flat-timing`) | top-r23 `10_eco`, 36bc389, with part-r9 |
 | throughput | 32 word updates per cycle | 32.000 (`bench_word_updates_per_cycle`, run `test=workload`) | CI bench, c602496 |
 | decision latency | at most 3 cycles | exactly 3, asserted on every decision in all 12 bench runs | CI bench, c602496 |
 | same-word integer updates | one per cycle | no stall, asserted in `test=mixed_kind` | CI bench, c602496 |
@@ -66,7 +66,7 @@ Open:
 - Routing and LVS at the top: the fourth ECO round's route left 10 markers in one spot of the spine (104 to 106 um, 169 to 171 um), one of them a short between `drn_beat[871]` and a sample-merge net on M5. Two clean-up routes on that database (`make top-reroute`) stalled at 11 and 56 markers and were stopped. The third round's `9_eco` routes clean but misses setup by 41.2 ps.
 - The clock redesign (root gates and their enable registers on the early branch, balancing that shortens late branches) was not done as a new tree; the ECO shifts branches within their measured windows instead. No RTL change was made.
 - Clocks: 15 register clock pins over 60 ps of slew at TT, up to 68.8 ps on the sample merge's leaves, whose long leaf wires set the slew at every corner. Buffers at those pins are timed without the leaf wire at their input in the ECO's own session, and the third round's 18 buffers left hold at -22.2 ps at FF, so the fourth round added none.
-- Flat timing over both netlists fails across the partition boundary: setup at SS -58.0 ps (scan and table-bus inputs of the partitions) and hold at FF -10.4 ps (subpartition request data that passes the top straight into `u_part6`). The top's own sign-off reads the partition through its Liberty models, which fail the hand-off port comparison (no early clock-to-output arc, no derates, `rst_n` as a setup check, run record *Hand-off views and the UPF check*), so it reads that boundary optimistically.
+- Flat timing over both netlists fails across the partition boundary: setup at SS -33.9 ps (table-bus and scan inputs of the partitions) and hold at FF -11.1 ps (subpartition request data that passes the top straight into `u_part6`). The top's own sign-off reads the partition through its Liberty models, which fail the hand-off port comparison (no early clock-to-output arc, no derates, `rst_n` as a setup check; run record *Hand-off views and the UPF check*), so it reads that boundary optimistically.
 - Eight mutants survive the default draws (six at the top, two in the partition). None changes a port of the top, and the bench may not look inside the design, so they stand (run record *Bench coverage at both levels*).
 - The top came out at twice its first estimate of 16,000 instances. The specification now plans 34,000 from a count by unit (*Staysail-HPU specification*, section "Size of the top"), most of it the counting filter (12,816 cells with 2,083 flops), the merge chain and the table master. The `cells` setting stays at 32,000, and the size check passes (28,065 of the 48,000 it allows).
 
