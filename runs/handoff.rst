@@ -89,6 +89,12 @@ holds the GDS, both netlists, the SPEF of each corner, an SDC for each mode and 
 ``signoff/pending``, so it is the set of a top that is not signed off. ``make handoff`` took 6 min 53 s for both
 levels.
 
+``make handoff`` ran again on top-r23's final database (``10_eco``, flow at commit 36bc389) and its sign-off run,
+and on part-r9. The UPF check passed on the sign-off power netlist (34,599 instances, 1,565 clamps traced, 16
+isolation flops, 0 failed). The set now also holds sign-off's node voltages of each rail at both levels and the
+sequencing simulation's logs on the same netlists. The top's open items (clock-pin slew, the routing spot with
+its short, flat timing) stand in ``signoff/pending``, so this too is the set of a top that is not signed off.
+
 Earlier, before the top was routed, ``make handoff-top`` stopped at once on its missing inputs::
 
     hand-off input missing: build/staysail_top/6_final.odb

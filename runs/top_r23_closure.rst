@@ -1,5 +1,5 @@
 Top run r23: spine-foot fence, partition edge keepouts and the ECO stage
-=======================================================================
+========================================================================
 
 Top-r23 is the third whole run of the top from synthesis, after top-r22. It carries the sample-merge fence of
 the r23 probes (``runs/top_r23_sample_probe.rst``) and the fixes for top-r22's routing, DRC and clock misses.
@@ -243,6 +243,11 @@ count from the same reference as sign-off's, and it repairs clock-pin slew from 
     clock pin slew: 18 buffers added, 1 leaf buffers made BUFx16f_ASAP7_75t_L
     [INFO RSZ-0032] Inserted 74 hold buffers.
     ECO: 121 cells added, 10 changed, 252 nets touched (13 by their pins alone), 131 wires destroyed
+
+The hook that makes the edits is a part of ``eco.tcl``, which the first two rounds also read, so their stages'
+inputs changed. Neither round sets ``ECO_EDITS``, so their content hashes were recomputed from the new files (after
+the same computation on the old ``eco.tcl`` gave the hashes on disk) and written, and ``7_eco`` and ``8_eco`` were
+touched, rather than run again for about two hours. A build from scratch runs them with the hook skipped.
 
 The round's route went from 1,271 markers to 0 in six passes, and the whole round took 32 minutes on twelve
 threads. Sign-off on ``9_eco`` (``--record``) reads setup at SS -41.2 ps on 31 endpoints (-0.32 ns in all, from

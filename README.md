@@ -59,7 +59,7 @@ Closed:
 - Hold repair runs at SS, TT and FF together at global route, in bounded calls, since one call stalls on a single pin (run record *Top run r22: closure of the spine's mouth, the clock balance and the route estimate*).
 - The timing ECO's crash is explained: extraction rewrote every wire in place and the router then read the untouched nets as open, so extraction now runs in a session of its own (run record *Top run r21: the timing ECO on the routed top*).
 - UPF for both domains (`upf/`), with the clamps named as the cells that the RTL places. `make own-upf` passes on the routed top.
-- The project's own checks, each with a case that shows that it can fail, run by `make signoff`: flat timing across both levels, scan shift through all 36 chains, four-state reset, VDDS-off sequencing, idle power, SLVT share, utilization and channel widths, IR maps and the UPF check. Their run records are in `runs/own_*.rst`. On top-r22's routed top all of them pass but flat timing. On top-r23's final top only flat timing was run again.
+- The project's own checks, each with a case that shows that it can fail, run by `make signoff`: flat timing across both levels, scan shift through all 36 chains, four-state reset, VDDS-off sequencing, idle power, SLVT share, utilization and channel widths, IR maps and the UPF check. Their run records are in `runs/own_*.rst`. On top-r23's final top (`10_eco`) scan shift, four-state reset, sequencing, SLVT share, utilization, the IR maps and the UPF check pass with their cases, `make handoff` collects the set, and flat timing fails (see Open); idle power was not run again on it, so its figure is top-r22's.
 
 Open:
 
@@ -67,6 +67,7 @@ Open:
 - The clock redesign (root gates and their enable registers on the early branch, balancing that shortens late branches) was not done as a new tree; the ECO shifts branches within their measured windows instead. No RTL change was made.
 - Clocks: 15 register clock pins over 60 ps of slew at TT, up to 68.8 ps on the sample merge's leaves, whose long leaf wires set the slew at every corner. Buffers at those pins are timed without the leaf wire at their input in the ECO's own session, and the third round's 18 buffers left hold at -22.2 ps at FF, so the fourth round added none.
 - Flat timing over both netlists fails across the partition boundary: setup at SS -33.9 ps (table-bus and scan inputs of the partitions) and hold at FF -11.1 ps (subpartition request data that passes the top straight into `u_part6`). The top's own sign-off reads the partition through its Liberty models, which fail the hand-off port comparison (no early clock-to-output arc, no derates, `rst_n` as a setup check; run record *Hand-off views and the UPF check*), so it reads that boundary optimistically.
+- Release 1.0 is not made. The partition's release run passes (run record *Release 1.0: release runs of both levels*), and the top's cannot while its items above stay open. `make signoff` from a clean clone with an empty build folder, which rebuilds the top's flow and its four ECO rounds (about eight hours on twelve threads), was not run, so the top's stages stand as `make` built them step by step, with the hash rewrites that the run record of top-r23 lists.
 - Eight mutants survive the default draws (six at the top, two in the partition). None changes a port of the top, and the bench may not look inside the design, so they stand (run record *Bench coverage at both levels*).
 - The top came out at twice its first estimate of 16,000 instances. The specification now plans 34,000 from a count by unit (*Staysail-HPU specification*, section "Size of the top"), most of it the counting filter (12,816 cells with 2,083 flops), the merge chain and the table master. The `cells` setting stays at 32,000, and the size check passes (28,065 of the 48,000 it allows).
 
