@@ -30,3 +30,23 @@ cells at synthesis                 25,319
 
 The mutant check passed with two survivors in the partition, as in its earlier runs: a constant bit of the
 sample interval's default and the drain's ``in_flight`` condition.
+
+Top
+---
+
+The top's release run ran on top-r23's final database (``10_eco``, flow at commit 36bc389) on three cores, beside
+the top's sign-off run of the same database, which reads SIGNOFF FAIL with 26 checks passed, ``lvs`` failing on the
+short and ``routing`` and ``clocks`` open. Under the release bars an open item fails, so the release run cannot
+pass. By the time these notes were written it had failed three checks and passed the rest it had reached; DRC and
+the mutants were still running::
+
+    FAIL  lvs          6 of 7 items passed, 595 s
+            fail shorts: 1 shorts: drn_beat[871] to u_sample_merge/net7169
+    FAIL  routing      4 of 11 items passed, 1529 s
+    FAIL  clocks       12 of 15 items passed, 2853 s
+            fail slew/func/TT: 68.772 ps (at most 60), u_sample_merge/sample_line[8]$_DFFE_PP_/CLK; 15 of 4822 pins over
+    PASS  slack        54 of 54 items passed, 632 s
+    PASS  sdc          29 of 29 items passed, 2856 s
+
+Release 1.0 is therefore not made. ``make signoff`` from a clean clone with an empty build folder was not run
+either: it rebuilds the top's whole flow and its four ECO rounds, about eight hours on twelve threads.
