@@ -18,7 +18,7 @@ TOP_COMMON := flow/common/settings.tcl flow/common/design_setup.tcl flow/common/
 # A constraint that names nothing is an error of the flow, not a warning to read past.
 top_log_check = ! grep -E 'STA-(0349|0350|0351|0352|0353|0354|0355)|not found' $(1)
 
-.PHONY: top-synth top-floorplan top-pdn top-global top-place top-cts top-route top-gds top-eco top-eco2 top-eco3 top-eco4 top-reroute top-signoff top-bumps top-check top-check-bad top-early top-clean top-cut-nets
+.PHONY: top-synth top-floorplan top-pdn top-global top-place top-cts top-route top-gds top-eco top-eco2 top-eco3 top-eco4 top-eco5 top-eco6 top-reroute top-signoff top-bumps top-check top-check-bad top-early top-clean top-cut-nets
 
 # BUMP MAP
 # Regenerated and committed whenever the partition's size moves the die.
@@ -133,61 +133,56 @@ $(TOP)/7_eco.odb: $(TOP)/7_eco.hash
 $(TOP)/7_eco.gds: $(TOP)/7_eco.odb $(PART)/6_final.gds flow/common/gds.py
 	$(call top_gds,7_eco)
 
+# LATER ECO ROUNDS
+# Each later round runs the same scripts on the routed database of the round before, whose extraction holds
+# that round's new nets, and writes into a folder of its own, since the scripts name their outputs after the
+# first round. A round is the stage $(1), read from stage $(2), in folder $(3), with the environment $(4),
+# which its hash counts, and the further inputs $(5), under the target $(6).
+define top_eco_later_round
+$(6): $$(TOP)/$(1).gds
+$$(TOP)/$(1).hash: $$(TOP)/$(2).odb $$(TOP_ECO_INPUTS) $(5) FORCE
+	$$(call content_hash,$$(TOP_TOOLS) $(4))
+$$(TOP)/$(1).odb: $$(TOP)/$(1).hash
+	@mkdir -p $$(TOP)/$(3)
+	$$(call top_eco_round,$$(TOP)/$(2).odb,env $$(TOP_ENV) RESULTS=$$(TOP)/$(3) $(4) taskset -c $$(TOP_CPUS) \
+	  openroad -no_init -no_splash -exit -threads $$(call top_setting,THREADS),$(1))
+	cp $$(TOP)/$(3)/7_eco.def $$(TOP)/$(1).def
+	cp $$(TOP)/$(3)/7_eco.odb $$@
+$$(TOP)/$(1).gds: $$(TOP)/$(1).odb $$(PART)/6_final.gds flow/common/gds.py
+	$$(call top_gds,$(1))
+endef
+TOP_ECO4 := $(TOP)/eco_round4
+
 # SECOND ECO ROUND
 # The first round's new nets have no extracted parasitics in its own session, so its repairs see them without
-# wire. The same scripts run again on its routed database, whose extraction has them. They write into a folder
-# of their own, since they name their outputs after the first round.
-TOP_ECO2 := $(TOP)/eco_round2
-TOP_ECO2_OPENROAD = env $(TOP_ENV) RESULTS=$(TOP_ECO2) taskset -c $(TOP_CPUS) openroad -no_init -no_splash -exit \
-  -threads $(call top_setting,THREADS)
-top-eco2: $(TOP)/8_eco.gds
-$(TOP)/8_eco.hash: $(TOP)/7_eco.odb $(TOP_ECO_INPUTS) FORCE
-	$(call content_hash,$(TOP_TOOLS))
-$(TOP)/8_eco.odb: $(TOP)/8_eco.hash
-	@mkdir -p $(TOP_ECO2)
-	$(call top_eco_round,$(TOP)/7_eco.odb,$(TOP_ECO2_OPENROAD),8_eco)
-	cp $(TOP_ECO2)/7_eco.def $(TOP)/8_eco.def
-	cp $(TOP_ECO2)/7_eco.odb $@
-$(TOP)/8_eco.gds: $(TOP)/8_eco.odb $(PART)/6_final.gds flow/common/gds.py
-	$(call top_gds,8_eco)
+# wire. The same scripts run again on its routed database, whose extraction has them.
+$(eval $(call top_eco_later_round,8_eco,7_eco,eco_round2,,,top-eco2))
 
 # THIRD ECO ROUND: USEFUL SKEW AND ISOLATION TAPS
 # The second round left setup at SS on three groups of paths whose clocks, not their logic, set the slack. The
 # third round makes the edits that flow/staysail_top/eco_round3.tcl lists with their reasons, then repairs as the others
 # do. It also repairs clock-pin slew from 70 ps at SS, about TT's limit of 60 ps, since the second round left 33
 # pins over that limit under its threshold of 100.
-TOP_ECO3 := $(TOP)/eco_round3
-TOP_ECO3_ENV := ECO_EDITS=flow/staysail_top/eco_round3.tcl CLOCK_SLEW_BUFFER_PS=70 CLOCK_SLEW_STRONG_PS=60
-TOP_ECO3_OPENROAD = env $(TOP_ENV) RESULTS=$(TOP_ECO3) $(TOP_ECO3_ENV) taskset -c $(TOP_CPUS) openroad -no_init -no_splash \
-  -exit -threads $(call top_setting,THREADS)
-top-eco3: $(TOP)/9_eco.gds
-$(TOP)/9_eco.hash: $(TOP)/8_eco.odb $(TOP_ECO_INPUTS) flow/staysail_top/eco_edits.tcl flow/staysail_top/eco_round3.tcl FORCE
-	$(call content_hash,$(TOP_TOOLS) $(TOP_ECO3_ENV))
-$(TOP)/9_eco.odb: $(TOP)/9_eco.hash
-	@mkdir -p $(TOP_ECO3)
-	$(call top_eco_round,$(TOP)/8_eco.odb,$(TOP_ECO3_OPENROAD),9_eco)
-	cp $(TOP_ECO3)/7_eco.def $(TOP)/9_eco.def
-	cp $(TOP_ECO3)/7_eco.odb $@
-$(TOP)/9_eco.gds: $(TOP)/9_eco.odb $(PART)/6_final.gds flow/common/gds.py
-	$(call top_gds,9_eco)
+$(eval $(call top_eco_later_round,9_eco,8_eco,eco_round3,ECO_EDITS=flow/staysail_top/eco_round3.tcl \
+  CLOCK_SLEW_BUFFER_PS=70 CLOCK_SLEW_STRONG_PS=60,flow/staysail_top/eco_edits.tcl flow/staysail_top/eco_round3.tcl,top-eco3))
 
 # FOURTH ECO ROUND
-# The same scripts on the third round's routed database, whose extraction holds that round's nets, with the edits
-# in flow/staysail_top/eco_round4.tcl and without clock-pin slew repair.
-TOP_ECO4 := $(TOP)/eco_round4
-TOP_ECO4_ENV := ECO_EDITS=flow/staysail_top/eco_round4.tcl CLOCK_SLEW_BUFFER_PS=1000 CLOCK_SLEW_STRONG_PS=1000
-TOP_ECO4_OPENROAD = env $(TOP_ENV) RESULTS=$(TOP_ECO4) $(TOP_ECO4_ENV) taskset -c $(TOP_CPUS) openroad -no_init -no_splash \
-  -exit -threads $(call top_setting,THREADS)
-top-eco4: $(TOP)/10_eco.gds
-$(TOP)/10_eco.hash: $(TOP)/9_eco.odb $(TOP_ECO_INPUTS) flow/staysail_top/eco_edits.tcl flow/staysail_top/eco_round4.tcl FORCE
-	$(call content_hash,$(TOP_TOOLS) $(TOP_ECO4_ENV))
-$(TOP)/10_eco.odb: $(TOP)/10_eco.hash
-	@mkdir -p $(TOP_ECO4)
-	$(call top_eco_round,$(TOP)/9_eco.odb,$(TOP_ECO4_OPENROAD),10_eco)
-	cp $(TOP_ECO4)/7_eco.def $(TOP)/10_eco.def
-	cp $(TOP_ECO4)/7_eco.odb $@
-$(TOP)/10_eco.gds: $(TOP)/10_eco.odb $(PART)/6_final.gds flow/common/gds.py
-	$(call top_gds,10_eco)
+# The edits in flow/staysail_top/eco_round4.tcl, without clock-pin slew repair.
+$(eval $(call top_eco_later_round,10_eco,9_eco,eco_round4,ECO_EDITS=flow/staysail_top/eco_round4.tcl \
+  CLOCK_SLEW_BUFFER_PS=1000 CLOCK_SLEW_STRONG_PS=1000,flow/staysail_top/eco_edits.tcl flow/staysail_top/eco_round4.tcl,top-eco4))
+
+# FIFTH ECO ROUND: LEAF CLUSTERS, THE ROUTE SPOT AND THE PARTITION BOUNDARY
+# The edits in flow/staysail_top/eco_round5.tcl, without clock-pin slew repair: the sample merge's leaves
+# clustered again by position, the fourth round's route spot laid out again, and cells at the partition
+# boundary sized as flat timing needs.
+$(eval $(call top_eco_later_round,11_eco,10_eco,eco_round5,ECO_EDITS=flow/staysail_top/eco_round5.tcl \
+  CLOCK_SLEW_BUFFER_PS=1000 CLOCK_SLEW_STRONG_PS=1000,flow/staysail_top/eco_edits.tcl flow/staysail_top/eco_round5.tcl,top-eco5))
+
+# SIXTH ECO ROUND
+# Repair on the fifth round's routed database, whose extraction holds the new leaf nets, with no edits
+# (flow/staysail_top/eco_round6.tcl lists none, so that the SDC is read again after the parasitics).
+$(eval $(call top_eco_later_round,12_eco,11_eco,eco_round6,ECO_EDITS=flow/staysail_top/eco_round6.tcl \
+  CLOCK_SLEW_BUFFER_PS=1000 CLOCK_SLEW_STRONG_PS=1000,flow/staysail_top/eco_edits.tcl flow/staysail_top/eco_round6.tcl,top-eco6))
 
 # ROUTE CLEAN-UP AFTER THE FOURTH ROUND
 # The fourth round's route ended its passes with 10 markers in one spot of the spine (sample-merge cells at

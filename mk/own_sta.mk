@@ -17,7 +17,7 @@ STA_MACRO_LIB := $(KIT)/lib/fakeregfile_64x64.lib
 STA_OPENROAD = taskset -c $(STA_CPUS) openroad -no_init -no_splash -exit -threads 1
 STA_TOOL = taskset -c $(STA_CPUS) sta -no_init -no_splash -threads 2 -exit
 
-.PHONY: own-flat-timing own-flat-timing-case own-flat-timing-placed own-slvt own-slvt-case own-utilization \
+.PHONY: boundary-resize own-flat-timing own-flat-timing-case own-flat-timing-placed own-slvt own-slvt-case own-utilization \
   own-utilization-case own-ir-maps own-ir-maps-case
 
 # LIBERTY FOR FLAT TIMING
@@ -53,7 +53,7 @@ sta_session = env CORNER=$(call sta_corner,$(1)) MODE=$(call sta_mode,$(1)) CHEC
   MACRO_LIB=$(STA_MACRO_LIB) SDC=$(STA_SDC) INPUT_NOTE="$(STA_NOTE)" $(3) $(STA_TOOL) scripts/sta/flat_timing.tcl
 
 define sta_session_rule
-$(STA_OUT)/flat/$(1).log: scripts/sta/flat_timing.tcl $(STA_SDC) $(STA_TOP_NETLIST) $(STA_PART_NETLIST) \
+$(STA_OUT)/flat/$(1).log: scripts/sta/flat_timing.tcl scripts/sta/flat_read.tcl $(STA_SDC) $(STA_TOP_NETLIST) $(STA_PART_NETLIST) \
   $(call sta_spef,$(1),$(STA_TOP_SPEF)) $(call sta_spef,$(1),$(STA_PART_SPEF)) \
   $(STA_LIB)/$(call sta_corner,$(1))/liberty.stamp
 	@mkdir -p $$(@D)
@@ -63,6 +63,26 @@ $(STA_OUT)/flat/$(1).log: scripts/sta/flat_timing.tcl $(STA_SDC) $(STA_TOP_NETLI
 	mv $$@.tmp $$@
 endef
 $(foreach session,$(STA_SESSIONS),$(eval $(call sta_session_rule,$(session))))
+
+# BOUNDARY PATHS FOR AN ECO ROUND
+# Flat timing of the subpartition request paths (hold at FF and TT, setup at SS) on the sign-off runs in
+# TOP_OUT and PART_OUT, and the input buffers that flat timing needs slower, written as a list that the fifth
+# ECO round reads (flow/staysail_top/eco_round5_resize.tcl, committed with this generator). Run by hand on the
+# database that a round starts from; it is no part of the flow.
+BOUNDARY_FROM := sp[0-7]_req_.*
+BOUNDARY_LIST ?= flow/staysail_top/eco_round5_resize.tcl
+$(STA_OUT)/boundary/%.tsv: scripts/sta/boundary_paths.tcl scripts/sta/flat_read.tcl $(STA_SDC) $(STA_TOP_NETLIST) \
+  $(STA_PART_NETLIST) $(STA_LIB)/SS/liberty.stamp $(STA_LIB)/TT/liberty.stamp $(STA_LIB)/FF/liberty.stamp
+	@mkdir -p $(@D)
+	env CORNER=$(word 1,$(subst _, ,$*)) MODE=func CHECKS=$(word 2,$(subst _, ,$*)) TOP_NETLIST=$(STA_TOP_NETLIST) \
+	  TOP_SPEF=$(call sta_spef,$*,$(STA_TOP_SPEF)) PART_NETLIST=$(STA_PART_NETLIST) \
+	  PART_SPEF=$(call sta_spef,$*,$(STA_PART_SPEF)) LIB_DIR=$(STA_LIB)/$(word 1,$(subst _, ,$*)) \
+	  MACRO_LIB=$(STA_MACRO_LIB) SDC=$(STA_SDC) FROM='$(BOUNDARY_FROM)' OUT=$@ \
+	  $(STA_TOOL) scripts/sta/boundary_paths.tcl | grep -E '^BOUNDARY PATHS'
+	test -s $@
+boundary-resize: $(STA_OUT)/boundary/FF_hold.tsv $(STA_OUT)/boundary/TT_hold.tsv $(STA_OUT)/boundary/SS_setup.tsv \
+  scripts/sta/boundary_resize.py
+	python3 scripts/sta/boundary_resize.py $(wordlist 1,3,$^) $(BOUNDARY_LIST)
 
 own-flat-timing: $(foreach session,$(STA_SESSIONS),$(STA_OUT)/flat/$(session).log)
 	@failed=0; \
