@@ -176,13 +176,15 @@ $(eval $(call top_eco_later_round,10_eco,9_eco,eco_round4,ECO_EDITS=flow/staysai
 # clustered again by position, the fourth round's route spot laid out again, and cells at the partition
 # boundary sized as flat timing needs.
 $(eval $(call top_eco_later_round,11_eco,10_eco,eco_round5,ECO_EDITS=flow/staysail_top/eco_round5.tcl \
-  CLOCK_SLEW_BUFFER_PS=1000 CLOCK_SLEW_STRONG_PS=1000,flow/staysail_top/eco_edits.tcl flow/staysail_top/eco_round5.tcl,top-eco5))
+  CLOCK_SLEW_BUFFER_PS=1000 CLOCK_SLEW_STRONG_PS=1000,flow/staysail_top/eco_edits.tcl flow/staysail_top/eco_round5.tcl \
+  flow/staysail_top/eco_round5_resize.tcl flow/staysail_top/eco_route_retry.tcl,top-eco5))
 
 # SIXTH ECO ROUND
 # Repair on the fifth round's routed database, whose extraction holds the new leaf nets, with no edits
 # (flow/staysail_top/eco_round6.tcl lists none, so that the SDC is read again after the parasitics).
 $(eval $(call top_eco_later_round,12_eco,11_eco,eco_round6,ECO_EDITS=flow/staysail_top/eco_round6.tcl \
-  CLOCK_SLEW_BUFFER_PS=1000 CLOCK_SLEW_STRONG_PS=1000,flow/staysail_top/eco_edits.tcl flow/staysail_top/eco_round6.tcl,top-eco6))
+  CLOCK_SLEW_BUFFER_PS=1000 CLOCK_SLEW_STRONG_PS=1000,flow/staysail_top/eco_edits.tcl flow/staysail_top/eco_round6.tcl \
+  flow/staysail_top/eco_route_retry.tcl,top-eco6))
 
 # ROUTE CLEAN-UP AFTER THE FOURTH ROUND
 # The fourth round's route ended its passes with 10 markers in one spot of the spine (sample-merge cells at

@@ -278,6 +278,11 @@ proc apply_resizes {pairs} {
   return [expr {[llength $pairs] / 2}]
 }
 
+# The round's route runs again where it stops at a pin without access point (eco_route_retry.tcl); the register
+# at whose scan enable pin the first try of this round stopped has its nets cleared before the route.
+set eco_route_clear_cells {gen_merge[0].gen_top_row.u_merge_stage.skid_beat[101]$_DFFE_PP_}
+source flow/staysail_top/eco_route_retry.tcl
+
 # The route spot is cleared first, while the per-pin buffers in it still hold their wires.
 clear_route_spot $eco_route_spot
 foreach branch $eco_leaf_branches {

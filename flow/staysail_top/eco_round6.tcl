@@ -8,3 +8,6 @@ set eco_clock_skew {}
 set eco_clock_stage_ps 20
 # The fifth round's limit on every pin, partition inputs among them, holds here too (the SDC is in ps).
 set_max_transition 320 [current_design]
+# The router runs again where it stops at a pin without access point (eco_route_retry.tcl).
+set eco_route_clear_cells {}
+source flow/staysail_top/eco_route_retry.tcl
