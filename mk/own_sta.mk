@@ -17,7 +17,7 @@ STA_MACRO_LIB := $(KIT)/lib/fakeregfile_64x64.lib
 STA_OPENROAD = taskset -c $(STA_CPUS) openroad -no_init -no_splash -exit -threads 1
 STA_TOOL = taskset -c $(STA_CPUS) sta -no_init -no_splash -threads 2 -exit
 
-.PHONY: boundary-resize own-flat-timing own-flat-timing-case own-flat-timing-placed own-slvt own-slvt-case own-utilization \
+.PHONY: boundary-resize boundary-resize-case own-flat-timing own-flat-timing-case own-flat-timing-placed own-slvt own-slvt-case own-utilization \
   own-utilization-case own-ir-maps own-ir-maps-case
 
 # LIBERTY FOR FLAT TIMING
@@ -83,6 +83,20 @@ $(STA_OUT)/boundary/%.tsv: scripts/sta/boundary_paths.tcl scripts/sta/flat_read.
 boundary-resize: $(STA_OUT)/boundary/FF_hold.tsv $(STA_OUT)/boundary/TT_hold.tsv $(STA_OUT)/boundary/SS_setup.tsv \
   scripts/sta/boundary_resize.py
 	python3 scripts/sta/boundary_resize.py $(wordlist 1,3,$^) $(BOUNDARY_LIST)
+
+# The generator must refuse a path whose cell is no input buffer, and one whose setup at SS would fall under its
+# floor, and must choose the buffer of a good path.
+boundary-resize-case:
+	@mkdir -p $(STA_OUT)/boundary_case
+	! python3 scripts/sta/boundary_resize.py tests/cases/boundary_hold_inverter.tsv tests/cases/boundary_hold_buffer.tsv \
+	  tests/cases/boundary_setup_ample.tsv $(STA_OUT)/boundary_case/inverter.tcl 2> $(STA_OUT)/boundary_case/inverter.log
+	grep 'is not a BUFx2 input buffer' $(STA_OUT)/boundary_case/inverter.log
+	! python3 scripts/sta/boundary_resize.py tests/cases/boundary_hold_buffer.tsv tests/cases/boundary_hold_buffer.tsv \
+	  tests/cases/boundary_setup_short.tsv $(STA_OUT)/boundary_case/short.tcl 2> $(STA_OUT)/boundary_case/short.log
+	grep 'of setup at SS, under 100.0 ps' $(STA_OUT)/boundary_case/short.log
+	python3 scripts/sta/boundary_resize.py tests/cases/boundary_hold_buffer.tsv tests/cases/boundary_hold_buffer.tsv \
+	  tests/cases/boundary_setup_ample.tsv $(STA_OUT)/boundary_case/good.tcl
+	grep -x '  input1 HB3xp67_ASAP7_75t_L' $(STA_OUT)/boundary_case/good.tcl
 
 own-flat-timing: $(foreach session,$(STA_SESSIONS),$(STA_OUT)/flat/$(session).log)
 	@failed=0; \

@@ -37,35 +37,35 @@ def read(path):
     return rows
 
 
-def worst_by_cell(rows):
-    worst, masters = {}, {}
+def worst_by_cell(rows, masters):
+    worst = {}
     for slack, _, _, cells in rows:
         for name, master in cells:
             worst[name] = min(worst.get(name, slack), slack)
-            masters[name] = master
-    return worst, masters
+            masters.setdefault(name, set()).add(master)
+    return worst
 
 
 def main():
     if len(sys.argv) != 5:
         sys.exit(__doc__)
-    hold_ff, masters = worst_by_cell(read(sys.argv[1]))
-    hold_tt, tt_masters = worst_by_cell(read(sys.argv[2]))
-    setup_ss, _ = worst_by_cell(read(sys.argv[3]))
-    masters.update(tt_masters)
+    masters = {}
+    hold_ff = worst_by_cell(read(sys.argv[1]), masters)
+    hold_tt = worst_by_cell(read(sys.argv[2]), masters)
+    setup_ss = worst_by_cell(read(sys.argv[3]), masters)
     chosen = {}
     for name in sorted(set(hold_ff) | set(hold_tt)):
         ff = hold_ff.get(name, float('inf'))
         tt = hold_tt.get(name, float('inf'))
         if min(ff, tt) >= HOLD_MARGIN_PS:
             continue
-        if not masters[name].startswith('BUFx2_'):
-            sys.exit(f'{name} ({masters[name]}) is not a BUFx2 input buffer')
+        if len(masters[name]) != 1 or not next(iter(masters[name])).startswith('BUFx2_'):
+            sys.exit(f'{name} ({", ".join(sorted(masters[name]))}) is not a BUFx2 input buffer')
         if name not in setup_ss:
             sys.exit(f'{name}: no setup path at SS')
         if setup_ss[name] < SETUP_FLOOR_PS:
             sys.exit(f'{name}: {setup_ss[name]:.1f} ps of setup at SS, under {SETUP_FLOOR_PS} ps')
-        suffix = masters[name].split('_', 1)[1]
+        suffix = next(iter(masters[name])).split('_', 1)[1]
         kind = 'HB3xp67' if ff < HB3_FF_PS or tt < HB3_TT_PS else 'HB2xp67'
         chosen[name] = f'{kind}_{suffix}'
     if not chosen:
