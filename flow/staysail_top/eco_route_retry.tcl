@@ -1,7 +1,7 @@
 # ROUTER RETRY ON A PIN WITHOUT ACCESS POINT
 # An ECO's detailed route can stop with DRT-1231, a pin without access point, on a net that the round did not
 # touch: a cell that the round placed beside that pin's cell leaves it no access that the net's old wire fits.
-# On top-r23's fifth round it stopped so in its third pass, at the scan enable pin of a merge-stage register
+# The first version of top-r23's fifth round stopped so in its third pass, at the scan enable pin of a merge-stage register
 # beside a new hold buffer. Sourced by a round's file of edits, this wraps the router: before the first
 # attempt every signal net of the cells in eco_route_clear_cells loses its wires, and when an attempt stops on
 # DRT-1231, every signal net of the named pin's cell loses its wires and the route runs again, at most
