@@ -302,19 +302,119 @@ wires, which went from 58 markers to 11 in six passes and then ran on one worker
 eight nets at the markers destroyed, which went from 246 to 56 in three passes and stalled likewise. Both were
 stopped, so ``10_eco`` is the top's final database and the route clean-up stage stays in the flow unused.
 
+Fifth ECO round: leaf clusters, the route spot and the partition boundary
+-------------------------------------------------------------------------
+
+The fifth round (``make top-eco5``, stage ``11_eco``) runs on ``10_eco`` with the edits that
+``flow/staysail_top/eco_round5.tcl`` lists and explains. Three causes were read off ``10_eco`` before it:
+
+- Clock-pin slew. The 15 pins over 60 ps at TT all hang on two leaves of the sample merge's lower branch
+  (``clkbuf_1_0_1_sample_clk``, 11 leaves, 219 sinks). The tree stage had clustered that branch's sinks across
+  the spine: ``clkbuf_leaf_16_sample_clk`` at y = 80 um drove registers from y = 42 to 169 um, and its input
+  already had 136 ps of slew at TT from the 130 um branch net above it. The farthest sink stood 90.2 um from
+  its leaf.
+- The route spot. 291 nets have wires in the 3.4 by 2.6 um box around the ten markers: the sample merge's
+  logic, eight bits of the drain bus (``drn_beat[868]`` to ``[875]``) and long repair nets of the sample merge
+  on M5. The fourth round had sized nine cells there and made ``last_pick[0]`` an SDFHx2, which moved three
+  neighbours; the third round's per-pin clock buffers stood in the box too.
+- Flat timing. ``make boundary-resize`` (``scripts/sta/boundary_paths.tcl`` and
+  ``scripts/sta/boundary_resize.py``) times the subpartition request paths flat on sign-off's parasitics. Each
+  passes the top through one BUFx2 into a partition's input register, with over 300 ps of setup at SS and hold
+  down to -11.1 ps at FF. The generator makes each such buffer with under 5 ps of hold at FF or TT an HB2xp67
+  or HB3xp67 (752 of them) and stops if a chosen cell is no BUFx2 or would keep under 100 ps of setup; its case
+  (``make boundary-resize-case``, in CI) shows both refusals. The table bus's worst chains drive two partitions
+  through a BUFx3 at up to 251 ps of slew behind a wire buffer that hold repair had made an HB1xp67; those nine
+  cells were sized by hand. OpenSTA's ``replace_cell`` on 10_eco's flat timing with all these sizes read hold
+  +2.3 ps at FF and +8.8 ps at TT, and the top's own timing was unchanged (setup +5.0 ps, hold +5.2 ps).
+
+The same reading found what the partition's Liberty model hides at the top: it carries no slew limit on its
+inputs, and the top's SDC sets none, so 216 partition input pins see over 320 ps of slew at SS on ``10_eco``
+(up to 1.07 ns on ``scan_mode``, 0.92 ns on a scan input, 0.70 ns on ``rst_n`` and 0.65 ns on the table bus),
+where the first cell inside the partition allows 320 ps. Sign-off's ``electrical`` check reads Liberty's and the
+SDC's limits and so does not see these pins either.
+
+The round was run in two versions.
+
+=========================================  ==========================  ==========================
+fifth round, top-r23                       first version               second version (kept)
+=========================================  ==========================  ==========================
+leaf buffers                               made anew at the centres    stay; sinks dealt out
+                                           of 19 groups (both lower    again among the 11 leaves
+                                           branches)                   of the lower branch
+partition input slew                       every pin held to 320 ps    not held
+route spot                                 291 nets' wires destroyed   the same
+cells added, changed                       211, 761                    4, 761
+route                                      stopped on DRT-1231 in its  1,234 to 289 markers in 9
+                                           third pass; run again,      passes, all in the spot
+                                           8,571 to 4 in 9 passes
+                                           (one net, over
+                                           ``u_part6``'s edge)
+sign-off (``--only``)                      setup -1.0 ns at SS, hold   setup passes, hold -5.4 ps
+                                           -482 ps, slew 2.39 ns, 113  at FF (3 endpoints),
+                                           fF                          electrical passes, clock-pin
+                                                                       slew 61.2 ps at TT (5 pins)
+=========================================  ==========================  ==========================
+
+The first version moved the leaf buffers to their groups' centres. The branch nets above them, about 130 um
+through the full spine each, then lost their wires and came back from the round's route at up to 148 fF, with
+one leaf 656 ps late at SS; the 121 buffers that repair put in for the 320 ps limit came back with detours of
+the same kind (``net10176``, 136 um between its pins, wandered from x = 99 to 204 um and ended over
+``u_part6``'s edge on M6). In the spine, where 561 nets cross on about 770 tracks, a long net that loses its
+wires in a round comes back much longer. Its first try also stopped in the router's third pass with DRT-1231
+at the scan enable pin of a merge-stage register beside a new hold buffer, the trap that ``signoff help
+closing`` names. ``flow/staysail_top/eco_route_retry.tcl`` now wraps the route of rounds five and six: the
+cell at a pin without access point loses its nets' wires and the route runs again (at most three times), and
+the named register's nets are cleared before the route.
+
+The second version keeps every leaf buffer where it stands, so no branch net loses its wires. Each leaf, in
+order along the spine, takes a run of neighbouring sinks chosen so that the farthest sink from its leaf is as
+near as it can be: 36.8 um, from 90.2. The 13 per-pin buffers of that branch go. The upper branch keeps its
+five per-pin buffers, since no upper leaf stands within 70 um of its lowest sinks. The partition inputs' slew
+was left as it was. The round took 35 minutes, 25 of them in its route::
+
+    FIGURES 7_eco_before setup_wns_ss_ps -3.3 setup_tns_ss_ps -6.9 hold_wns_ff_ps 5.2
+    leaf clusters: clkbuf_1_0_1_sample_clk, 219 sinks on 11 leaves, 13 per-pin buffers dissolved; farthest sink
+      from its leaf 36.8 um, from 90.2 um
+    FIGURES 7_eco_edited setup_wns_ss_ps 6.0 setup_tns_ss_ps 0.0 hold_wns_ff_ps -7.0
+    [INFO RSZ-0032] Inserted 4 hold buffers.
+    ECO: 4 cells added, 761 changed, 1541 nets touched (11 by their pins alone), 1535 wires destroyed
+
+Clock-pin slew at TT fell from 68.8 ps on 15 pins to 61.2 ps on 5 (``buffer_line[240]`` to ``[249]``, 21 to 33
+um from ``clkbuf_leaf_0_sample_clk``, a BUFx8). Flat timing on the second version reads hold across the boundary
+at +4.7 ps at FF (from -11.1), and at SS the table bus's five sized chains pass while ``tbl_slot[1]`` (-16.1
+ps) and ``tbl_line[5]`` (-7.6 ps) now miss, beside the two scan inputs (-35.0 and -21.8 ps), whose nets were
+left unbuffered.
+
+Sixth ECO round
+---------------
+
+The sixth round (``make top-eco6``, stage ``12_eco``) repairs on an extraction of ``11_eco`` with no edits
+(``flow/staysail_top/eco_round6.tcl``) and routes 24 passes instead of eight. Its repair put in 16 hold buffers.
+Its route went from 414 markers after its first pass to 157 after its eighth and 92 after its twelfth; from its
+twelfth pass on it ran on one worker in the router's late modes, at about ten minutes a pass.
+The round was stopped 51 minutes in, in its thirteenth pass, with 92 markers after its twelfth: at that pace
+its last twelve passes would have taken about two hours on one worker, with no sign that the spot would clear.
+``12_eco`` was therefore not written, and no sign-off of it exists.
+
 Unchecked and open
 ------------------
 
-- Clock-pin slew at TT: 68.8 ps on 15 sample-merge pins. Per-pin buffers would take their input from the leaf
-  wire at a pin that the round's own extraction does not know, and the third round's 18 such buffers left hold
-  at -22.2 ps at FF. The leaf wires themselves (one leaf drives registers spread over the spine) were not
-  changed.
-- The 10 router markers and the short at (104.6, 170.1) um. The spot is dense with sample-merge cells that the
-  rounds sized and buffered; neither clean-up cleared it, and no placement change was tried there.
-- Flat timing across the partition boundary still fails (see the run record *Own checks: flat timing, SLVT share,
-  utilization and IR maps*). The top's own sign-off reads the partitions through their Liberty models.
+- Clock-pin slew at TT: 68.8 ps on 15 sample-merge pins on the final database (``10_eco``). The fifth round's
+  second version brought it to 61.2 ps on 5 pins by dealing the lower branch's sinks out again; the pins left
+  over hang 21 to 33 um from a BUFx8 leaf. A stronger or moved leaf would take the branch net above it out of its
+  wires, which the first version showed to be unsafe in the spine.
+- The router markers and the short at (104.6, 170.1) um on ``10_eco``. Laying out all 291 nets of the spot again
+  (fifth round) left 289 markers after nine passes, and the sixth round's longer route did not clear them either.
+  The spot is dense with the sample merge's logic and repair buffers and the drain bus crosses it; no change of
+  placement there was tried beyond the removal of the per-pin clock buffers.
+- Flat timing across the partition boundary still fails on ``10_eco`` (see the run record *Own checks: flat
+  timing, SLVT share, utilization and IR maps*). On ``11_eco`` the boundary's hold passes and setup fails on two
+  scan inputs and two table-bus bits.
+- The partitions' inputs are held to no slew limit at the top (pending row ``partition_input_slew``): 216 pins
+  over 320 ps at SS on ``10_eco``.
 - The tree stage's late filter gate and the early root gates were not changed; the rounds worked around them with
   clock shifts by branch instead of a new tree.
-- The second round's own new nets again carry no parasitics in its session, and the same holds for each later
-  round.
+- The nets that a round creates, moves or repins carry no parasitics in its own session, in every round.
 - Sign-off's DRC ran on 190 of the die's 946 windows, as every run does.
+- ``10_eco`` stays the top's final database (``TOP_STAGE``): ``11_eco`` misses hold by 5.4 ps and routes worse,
+  and ``12_eco`` did not finish its route.

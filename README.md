@@ -11,7 +11,7 @@ The floorplan of the routed top (left, run top-r23 at `6_final`, before the timi
 
 ## Targets and results
 
-The design is **not signed off**. The partition has SIGNOFF PASS from `signoff`, and its release run (`--release`) passes too (run part-r9, 29 checks, on the current limits with the outline goal). The top is routed, streamed, patched by four rounds of its timing ECO and through its fifth whole sign-off run in `func`, `func_iso` and `shift` (top-r23: `10_eco`, flow at commit 36bc389, twelve threads, sign-off with `--record`). Timing closes at the top: sign-off's `slack` passes at SS, TT and FF in every mode, and so do the electrical limits, port skew, DRC, IR, power and the outline. Clock-pin slew at TT (68.8 ps on 15 pins of the sample merge's leaves) stays open, and the fourth round's route left 10 markers in one spot of the spine, among them one short, which fails routing and LVS. Sign-off reads SIGNOFF FAIL with 26 checks passed, `lvs` failing on the short and `routing` and `clocks` open, and the top's release run fails on the same items. Flat timing across the partition boundary fails. Top-r23's changes and their causes are in the run record *Top run r23: spine-foot fence, partition edge keepouts and the ECO stage*, and every miss stands in `signoff/pending`. Figures name the run in `runs/runs.csv` and its commit.
+The design is **not signed off**. The partition has SIGNOFF PASS from `signoff`, and its release run (`--release`) passes too (run part-r9, 29 checks, on the current limits with the outline goal). The top is routed, streamed, patched by four rounds of its timing ECO and through its fifth whole sign-off run in `func`, `func_iso` and `shift` (top-r23: `10_eco`, flow at commit 36bc389, twelve threads, sign-off with `--record`). Timing closes at the top: sign-off's `slack` passes at SS, TT and FF in every mode, and so do the electrical limits, port skew, DRC, IR, power and the outline. Clock-pin slew at TT (68.8 ps on 15 pins of the sample merge's leaves) stays open, and the fourth round's route left 10 markers in one spot of the spine, among them one short, which fails routing and LVS. Sign-off reads SIGNOFF FAIL with 26 checks passed, `lvs` failing on the short and `routing` and `clocks` open, and the top's release run fails on the same items. Flat timing across the partition boundary fails. Two further rounds were run on `10_eco` and did not replace it: the fifth (`11_eco`) dealt the lower sample-merge branch's sinks out again among its leaves (clock-pin slew 61.2 ps on 5 pins), laid out the 291 nets of the route spot again, and sized 761 boundary cells from flat timing (boundary hold +4.7 ps), but its route left 289 markers in the spot and it misses hold by 5.4 ps at FF; the sixth's longer route of that database was stopped at 92 markers, running on one worker. Top-r23's changes and their causes are in the run record *Top run r23: spine-foot fence, partition edge keepouts and the ECO stage*, and every miss stands in `signoff/pending`. Figures name the run in `runs/runs.csv` and its commit.
 Register-file figures rest on a typical-only view with a 10% derate and are estimates.
 
 | target | specification | measured | run, commit |
@@ -20,10 +20,10 @@ Register-file figures rest on a typical-only view with a 10% derate and are esti
 | hold at FF, partition | >= 0 with 8 ps uncertainty | +2.2 ps (sign-off) | part-r9, 9eb9433 |
 | clock at SS, top | 1.0 GHz | **passes**: +4.5 ps after the fourth ECO round (sign-off `slack`, every mode); -41.2 ps after the third round (31 endpoints), -43.3 ps after the second (1,657 endpoints), -86.8 ps routed | top-r23 `10_eco`, 36bc389 |
 | hold, top | >= 0 | **passes**: +5.2 ps (worst of SS, TT and FF, sign-off) | top-r23 `10_eco`, 36bc389 |
-| routing, DRC and LVS, top | clean | **10 router markers** in one spot of the spine (104 to 106 um, 169 to 171 um) with **one short** on M5 (`drn_beat[871]` to a sample-merge net), so routing and LVS fail; 0 opens; DRC passes on its sampled windows; `9_eco` had 0 markers, and two clean-up routes stalled at 11 and 56 | top-r23 `10_eco`, 36bc389 |
-| electrical, top | Liberty's and the SDC's limits | passes (the third round's two slew pins were repaired by the fourth) | top-r23 `10_eco`, 36bc389 |
-| clocks, top | slew at most 60 ps at TT, port registers within 50 ps of the mean | port skew passes; slew **68.8 ps** at TT, 15 of 4,822 pins over, on the sample merge's leaves (91.8 ps and 33 pins before the third round) | top-r23 `10_eco`, 36bc389 |
-| flat timing across both levels | >= 0 | **fails**: setup at SS -33.9 ps across the partition boundary (`tbl_line[12]` into `u_part4`, `scan_in[27]` into `u_part5` at -33.6 ps), +36.6 ps inside `u_part0`; hold -11.1 ps at FF and -7.4 ps at TT across the boundary (`sp6_req_data` into `u_part6`), +3.1 ps inside at FF (`make own-flat-timing`) | top-r23 `10_eco`, 36bc389, with part-r9 |
+| routing, DRC and LVS, top | clean | **10 router markers** in one spot of the spine (104 to 106 um, 169 to 171 um) with **one short** on M5 (`drn_beat[871]` to a sample-merge net), so routing and LVS fail; 0 opens; DRC passes on its sampled windows; `9_eco` had 0 markers; two clean-up routes stalled at 11 and 56, and laying out the spot's 291 nets again left 289 (`11_eco`) | top-r23 `10_eco`, 36bc389; `11_eco`, 4f5ad5e |
+| electrical, top | Liberty's and the SDC's limits | passes (the third round's two slew pins were repaired by the fourth); the partitions' inputs carry no limit in their Liberty model or the SDC, and **216 of them see over 320 ps at SS** (up to 1.07 ns), which no check of the top reads (pending row `partition_input_slew`) | top-r23 `10_eco`, 36bc389 |
+| clocks, top | slew at most 60 ps at TT, port registers within 50 ps of the mean | port skew passes; slew **68.8 ps** at TT, 15 of 4,822 pins over, on the sample merge's leaves (91.8 ps and 33 pins before the third round; 61.2 ps on 5 pins on `11_eco`, which misses hold by 5.4 ps) | top-r23 `10_eco`, 36bc389; `11_eco`, 4f5ad5e |
+| flat timing across both levels | >= 0 | **fails**: setup at SS -33.9 ps across the partition boundary (`tbl_line[12]` into `u_part4`, `scan_in[27]` into `u_part5` at -33.6 ps), +36.6 ps inside `u_part0`; hold -11.1 ps at FF and -7.4 ps at TT across the boundary (`sp6_req_data` into `u_part6`), +3.1 ps inside at FF (`make own-flat-timing`); on `11_eco` hold across the boundary +4.7 ps at FF and setup -35.0 ps at SS on `scan_in[27]` | top-r23 `10_eco`, 36bc389, with part-r9; `11_eco`, 4f5ad5e |
 | throughput | 32 word updates per cycle | 32.000 (`bench_word_updates_per_cycle`, run `test=workload`) | CI bench, c602496 |
 | decision latency | at most 3 cycles | exactly 3, asserted on every decision in all 12 bench runs | CI bench, c602496 |
 | same-word integer updates | one per cycle | no stall, asserted in `test=mixed_kind` | CI bench, c602496 |
@@ -53,7 +53,7 @@ Closed:
 - RTL freeze, at commit b017d12. The last changes zero the home write lanes outside the mask, clear the home port on `rst_n` and gate every `scan_out` bit with `scan_mode`. Later changes go in as ECOs. No RTL changed for top-r22.
 - Partition flow to GDS, with SIGNOFF PASS on its whole run and on its release run (part-r9, 29 checks on the current RTL, bench and limits, the outline goal of 8,700 um2 among them at 8,671.9 um2; run record *Release 1.0: release runs of both levels*) and its hand-off views (`make handoff-part`).
 - Top flow to GDS and through its timing ECO, with its fifth whole sign-off run (top-r23, `10_eco`). Timing closes at the top: setup +4.5 ps and hold +5.2 ps in every mode and at every corner, and the electrical limits, port skew (34.0 ps), DRC, IR, power and the outline pass. The table master and the drain engine are fenced in the band (top-r22), the sample merge's output registers and the reset synchronizers at the spine's foot, and M3 and M5 keep 0.1 um off the partitions' east and west edges.
-- The ECO runs from `make` in four rounds (`make top-eco` to `make top-eco4`; 41, 74, 32 and 70 minutes on top-r23): extraction in its own session, edits listed in a file for the round, clock-pin slew, port-register balance, repair and the route of the touched nets. The third round shifts clock branches within the windows that `make skew-windows` measures (the sample merge's gate 67 ps earlier, the home port's 40 ps later) and gives the root gates' enables the head of the isolation buffer chains; setup at SS went from -43.3 ps on 1,657 endpoints to -41.2 ps on 31. The fourth removes a hold buffer that the third had put on the reset trunk and repairs on an extraction that holds the third round's nets.
+- The ECO runs from `make` in six rounds (`make top-eco` to `make top-eco6`; 41, 74, 32, 70 and 35 minutes for the first five on top-r23), rounds two to six from one make template: extraction in its own session, edits listed in a file for the round, clock-pin slew, port-register balance, repair and the route of the touched nets. The third round shifts clock branches within the windows that `make skew-windows` measures (the sample merge's gate 67 ps earlier, the home port's 40 ps later) and gives the root gates' enables the head of the isolation buffer chains; setup at SS went from -43.3 ps on 1,657 endpoints to -41.2 ps on 31. The fourth removes a hold buffer that the third had put on the reset trunk and repairs on an extraction that holds the third round's nets. The fifth deals a clock branch's sinks out again among its leaves, clears a route spot and sizes boundary cells from flat timing; `make boundary-resize` writes those cells' list from flat timing of the subpartition request paths, and its case (in CI) shows that it refuses a cell that is no input buffer or would keep too little setup. The route of rounds five and six runs again after a pin without access point (DRT-1231), once that pin's cell has lost its nets' wires.
 - Global-route estimate: layer values fitted to top-r21's extraction (`flow/common/estimate_rc.tcl`, `make own-estimate-rc`) for repair at global route, and `make own-estimate`, which compares the estimate with extraction path by path (run record *Top run r21: global-route estimate against extraction*).
 - Clock: the pin stands at the spine's foot, the reset synchronizers stay on the early branch beside it, the root sinks are balanced again on the route estimate after global route, and the ECO balances the port registers on its extraction, so port skew passes. `make clock-groups` gives insertion delay, spread and the derate's cost by group of sinks (run record *Top-r21: clock tree by sink group*).
 - Hold repair runs at SS, TT and FF together at global route, in bounded calls, since one call stalls on a single pin (run record *Top run r22: closure of the spine's mouth, the clock balance and the route estimate*).
@@ -63,10 +63,11 @@ Closed:
 
 Open:
 
-- Routing and LVS at the top: the fourth ECO round's route left 10 markers in one spot of the spine (104 to 106 um, 169 to 171 um), one of them a short between `drn_beat[871]` and a sample-merge net on M5. Two clean-up routes on that database (`make top-reroute`) stalled at 11 and 56 markers and were stopped. The third round's `9_eco` routes clean but misses setup by 41.2 ps.
+- Routing and LVS at the top: the fourth ECO round's route left 10 markers in one spot of the spine (104 to 106 um, 169 to 171 um), one of them a short between `drn_beat[871]` and a sample-merge net on M5. Two clean-up routes on that database (`make top-reroute`) stalled at 11 and 56 markers and were stopped. The fifth round destroyed the wires of all 291 nets in the spot, and its route left 289 markers there after nine passes; the sixth round's route of 24 passes on that database was stopped in its thirteenth pass at 92 markers, running on one worker. The third round's `9_eco` routes clean but misses setup by 41.2 ps.
 - The clock redesign (root gates and their enable registers on the early branch, balancing that shortens late branches) was not done as a new tree; the ECO shifts branches within their measured windows instead. No RTL change was made.
-- Clocks: 15 register clock pins over 60 ps of slew at TT, up to 68.8 ps on the sample merge's leaves, whose long leaf wires set the slew at every corner. Buffers at those pins are timed without the leaf wire at their input in the ECO's own session, and the third round's 18 buffers left hold at -22.2 ps at FF, so the fourth round added none.
-- Flat timing over both netlists fails across the partition boundary: setup at SS -33.9 ps (table-bus and scan inputs of the partitions) and hold at FF -11.1 ps (subpartition request data that passes the top straight into `u_part6`). The top's own sign-off reads the partition through its Liberty models, which fail the hand-off port comparison (no early clock-to-output arc, no derates, `rst_n` as a setup check; run record *Hand-off views and the UPF check*), so it reads that boundary optimistically.
+- Clocks: 15 register clock pins over 60 ps of slew at TT, up to 68.8 ps on the sample merge's leaves, whose long leaf wires set the slew at every corner. Buffers at those pins are timed without the leaf wire at their input in the ECO's own session, and the third round's 18 buffers left hold at -22.2 ps at FF, so the fourth round added none. The fifth round's second version dealt the lower branch's sinks out again among its leaves where they stand and read 61.2 ps on 5 pins; its first version moved the leaves, and the branch nets above them came back from the route at up to 148 fF, with one leaf 656 ps late.
+- Flat timing over both netlists fails across the partition boundary: setup at SS -33.9 ps (table-bus and scan inputs of the partitions) and hold at FF -11.1 ps (subpartition request data that passes the top straight into `u_part6`). The fifth round's boundary sizes cleared that hold (+4.7 ps on `11_eco`); the two scan inputs (-35.0 and -21.8 ps) reach their partition at up to 0.9 ns of slew over nets that were left unbuffered.
+- Partition input slew: the partition's Liberty model carries no slew limit on its inputs and the top's SDC sets none, so 216 partition input pins see over 320 ps at SS (up to 1.07 ns on `scan_mode`), where the first cell inside allows 320 ps, and neither the flow nor sign-off's `electrical` check reads them. Holding them to 320 ps in the fifth round's first version put in 121 buffers whose nets came back from the route with detours and up to 2.4 ns of slew. The top's own sign-off reads the partition through its Liberty models, which fail the hand-off port comparison (no early clock-to-output arc, no derates, `rst_n` as a setup check; run record *Hand-off views and the UPF check*), so it reads that boundary optimistically.
 - Release 1.0 is not made. The partition's release run passes (run record *Release 1.0: release runs of both levels*), and the top's cannot while its items above stay open. `make signoff` from a clean clone with an empty build folder, which rebuilds the top's flow and its four ECO rounds (about eight hours on twelve threads), was not run, so the top's stages stand as `make` built them step by step, with the hash rewrites that the run record of top-r23 lists.
 - Eight mutants survive the default draws (six at the top, two in the partition). None changes a port of the top, and the bench may not look inside the design, so they stand (run record *Bench coverage at both levels*).
 - The top came out at twice its first estimate of 16,000 instances. The specification now plans 34,000 from a count by unit (*Staysail-HPU specification*, section "Size of the top"), most of it the counting filter (12,816 cells with 2,083 flops), the merge chain and the table master. The `cells` setting stays at 32,000, and the size check passes (28,065 of the 48,000 it allows).
@@ -82,7 +83,8 @@ Tools the project needs: Yosys with `read_slang`, OpenROAD and OpenSTA, Verilato
 | `make bench-local` | the twelve bench runs in Verilator, without `signoff` |
 | `make part-place`, `make part-route`, `make part-gds`, `make part-views` | partition stages; each stage writes a checkpoint under `build/staysail_part/` and redoes itself when the content of its inputs changes |
 | `make top-place`, `make top-cts`, `make top-route`, `make top-gds` | top stages, reading the partition's views from its routed database |
-| `make top-eco` to `make top-eco4`, `make top-signoff` | the four rounds of the timing ECO on the routed top (extraction in a session of its own, the round's listed edits, clock-pin slew, port registers, repair, route of the changed nets, fill), whose `10_eco` is the top's final database, and its sign-off run (`TOP_STAGE` names an earlier stage); `make top-reroute` routes the markers of the fourth round again (stopped, not used) |
+| `make top-eco` to `make top-eco6`, `make top-signoff` | the six rounds of the timing ECO on the routed top (extraction in a session of its own, the round's listed edits, clock-pin slew, port registers, repair, route of the changed nets, fill), whose `10_eco` (round four) is the top's final database, and its sign-off run (`TOP_STAGE` names another stage); `make top-reroute` routes the markers of the fourth round again (stopped, not used); rounds five and six are run and recorded, not used |
+| `make boundary-resize`, `make boundary-resize-case` | flat timing of the subpartition request paths on the sign-off runs, and the input buffers that it needs slower, written as the fifth round's list; the generator's failing cases |
 | `make top-cut-nets`, `make clock-groups`, `make skew-windows`, `make own-estimate` | nets across the spine's mouth and row boundaries by stream and unit; the clock tree by sink group with the derate's cost; the slack between clock branches, which bounds a branch's shift; the route estimate against extraction, path by path |
 | `make handoff`, `make pin-map` | GDS, LEF, Liberty for each corner, netlists, SPEF, an SDC for each mode resolved to stand alone, UPF, IR node voltages of each rail and the sequencing logs of both levels under `build/handoff/`; the pin map of the integration notes from the top's DEF |
 | `make handoff-check`, `make handoff-check-case` | each hand-off view read back in a fresh session (slack against sign-off at every corner and mode, GDS against LEF, the partition's Liberty model against its netlist), and the corrupted views that each comparison must reject |
