@@ -304,3 +304,4 @@ The block is handed over with these items open, each listed with its figure in t
 * The last ECO round's route left 10 markers in one spot of the spine, one of them a short between ``drn_beat[871]`` and a sample-merge net on M5, so routing and LVS fail at the top.
 * Flat timing over both netlists fails across the partition boundary, where the top's sign-off reads the partitions through their Liberty models, which carry no early clock-to-output arc and no derate.
 * The partition's Liberty models therefore fail the hand-off's port comparison.
+* The partition's Liberty models carry no slew limit on the inputs, and the top's SDC sets none, so no check of the top reads the slew at a partition input: 216 of them see over 320 ps at SS (up to 1.07 ns on ``scan_mode`` and 0.70 ns on ``rst_n``), where the first cell inside the partition allows 320 ps. An integrator who reuses the partition's views should add such a limit to the partition pins, or time the partitions flat.

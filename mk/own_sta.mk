@@ -17,7 +17,7 @@ STA_MACRO_LIB := $(KIT)/lib/fakeregfile_64x64.lib
 STA_OPENROAD = taskset -c $(STA_CPUS) openroad -no_init -no_splash -exit -threads 1
 STA_TOOL = taskset -c $(STA_CPUS) sta -no_init -no_splash -threads 2 -exit
 
-.PHONY: boundary-resize boundary-resize-case own-flat-timing own-flat-timing-case own-flat-timing-placed own-slvt own-slvt-case own-utilization \
+.PHONY: boundary-resize boundary-resize-case own-partition-slew own-partition-slew-case own-flat-timing own-flat-timing-case own-flat-timing-placed own-slvt own-slvt-case own-utilization \
   own-utilization-case own-ir-maps own-ir-maps-case
 
 # LIBERTY FOR FLAT TIMING
@@ -127,6 +127,27 @@ own-flat-timing-case: $(STA_LIB)/SS/liberty.stamp
 	grep -o '^FLAT TIMING FAIL: .*setup slack -[0-9.]* ps at SS in func' $(STA_CASE)/tight_clock.log
 	! $(call sta_session,SS_func,,TOP_SPEF=) > $(STA_CASE)/no_top_spef.log 2>&1
 	grep -o '^FLAT TIMING FAIL: [0-9]* unannotated' $(STA_CASE)/no_top_spef.log
+
+# PARTITION INPUT SLEW
+# Every input pin of every partition copy against the 320 ps that the partition's first cells allow, at SS on the
+# top's sign-off run. The case reads the same run with a limit no pin reaches, which must pass, and without its
+# parasitics, which must fail.
+partition_slew = env LIB_DIR=$(STA_LIB)/SS MACRO_LIB=$(STA_MACRO_LIB) PARTITION_LIB=$(subst %CORNER%,SS,$(TOP_PARTITION_LIB)) \
+  TOP_NETLIST=$(STA_TOP_NETLIST) TOP_SPEF=$(subst %CORNER%,SS,$(STA_TOP_SPEF)) SDC=$(STA_SDC) LIMIT_PS=320 $(1) \
+  $(STA_TOOL) scripts/sta/partition_input_slew.tcl
+
+own-partition-slew: $(STA_LIB)/SS/liberty.stamp
+	@mkdir -p $(STA_OUT)
+	-$(call partition_slew) > $(STA_OUT)/partition_slew.rpt 2>&1
+	grep -v STA-1212 $(STA_OUT)/partition_slew.rpt | tail -22
+	grep -q '^PARTITION SLEW PASS' $(STA_OUT)/partition_slew.rpt
+
+own-partition-slew-case: $(STA_LIB)/SS/liberty.stamp
+	@mkdir -p $(STA_CASE)
+	$(call partition_slew,LIMIT_PS=100000) > $(STA_CASE)/partition_slew_loose.rpt 2>&1
+	grep '^PARTITION SLEW PASS: [0-9]* partition inputs within 100000 ps' $(STA_CASE)/partition_slew_loose.rpt
+	! $(call partition_slew,TOP_SPEF=$(STA_CASE)/no_such.spef) > $(STA_CASE)/partition_slew_missing.rpt 2>&1
+	grep '^PARTITION SLEW FAIL: missing file' $(STA_CASE)/partition_slew_missing.rpt
 
 # SLVT SHARE
 # The specification's limit is 32% of the standard-cell instances at each level and in all.

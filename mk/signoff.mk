@@ -3,7 +3,7 @@
 # layout. The project's own checks follow, each with the case that shows that it can fail, and then the hand-off
 # set, which takes the sequencing results, and its read-back. Every step runs even when another fails, its log stays
 # under build/signoff_steps, and the summary names each one that failed.
-OWN_CHECKS := own-flat-timing own-scan-shift own-reset-four-state own-sequencing own-idle-power own-slvt \
+OWN_CHECKS := own-flat-timing own-partition-slew own-scan-shift own-reset-four-state own-sequencing own-idle-power own-slvt \
   own-utilization own-ir-maps own-upf handoff-check
 SIGNOFF_STEPS := part-signoff top-signoff $(foreach check,$(filter-out handoff-check,$(OWN_CHECKS)),$(check) $(check)-case) \
   handoff handoff-check handoff-check-case

@@ -179,6 +179,53 @@ the fourth ECO round repaired that pin for the top's own slew limit. The top's s
 through the partition's Liberty model, which carries no early clock-to-output arc and no derate (run record
 *Hand-off views and the UPF check*), so it passes them.
 
+Slew at the partitions' inputs
+------------------------------
+
+``make own-partition-slew`` (``scripts/sta/partition_input_slew.tcl``) reads the top's sign-off netlist and SS
+parasitics with the partition's SS Liberty view and the SDC in ``func``, and reports the slew at every input
+pin of every partition copy against the 320 ps that the partition's first cells allow. The model carries no
+limit on those pins and the SDC sets none, so neither the top's repair nor sign-off's ``electrical`` check reads
+them. On ``10_eco`` it fails: 216 of 1,888 pins over 320 ps, worst 1069.5 ps at ``u_part0/scan_mode``, then
+``u_part4/scan_mode``, ``u_part5/scan_in[3]`` (918.5 ps), ``u_part0/rst_n`` (702.0 ps) and the table bus (up to
+650.5 ps). Its case reads the same run with a limit of 100,000 ps, which must pass, and without parasitics, which
+must fail.
+
+Boundary paths for the fifth ECO round
+--------------------------------------
+
+The partition's Liberty model hides what a boundary path does inside a partition, so the top's own sessions
+cannot choose the top's cells on such a path. ``make boundary-resize`` times the paths from the subpartition
+request ports flat (``scripts/sta/boundary_paths.tcl``, which reads the design as ``flat_timing.tcl`` does,
+through ``scripts/sta/flat_read.tcl``): hold at FF and TT and setup at SS, on the sign-off runs in
+``build/signoff``. ``scripts/sta/boundary_resize.py`` then lists each BUFx2 input buffer with under 5 ps of hold
+at FF or TT as an HB2xp67 (an HB3xp67 under -3 ps at FF or -1 ps at TT), and stops if a chosen cell is not a
+BUFx2 in every input file or keeps under 100 ps of setup at SS. On ``10_eco`` (1,400 endpoints from 1,392
+ports) it chose 547 HB2xp67 and 205 HB3xp67, which ``flow/staysail_top/eco_round5_resize.tcl`` holds. Its case
+(``make boundary-resize-case``, in CI) feeds it a path through an inverter and a path with 50 ps of setup, both of
+which it must refuse, and a good path, whose buffer it must choose. The first run of the case passed the
+inverter, since the TT file's master replaced the FF file's; the generator now checks every file's master.
+
+Flat timing on the fifth round's second version (``11_eco``, flow at commit 4f5ad5e, from a sign-off run with
+``--only slack,clocks,electrical``; SS and FF in ``func`` only, by ``make own-flat-timing``'s session rules with
+``STA_OUT`` and ``TOP_OUT`` pointed at that run):
+
+==============================  =================  =================
+flat timing, ``func``           ``10_eco``         ``11_eco``
+==============================  =================  =================
+setup at SS, worst              -33.9 ps           -35.0 ps
+setup across the boundary       -33.9 ps           -35.0 ps (``scan_in[27]``; then ``scan_in[4]`` -21.8,
+                                                   ``tbl_slot[1]`` -16.1, ``tbl_line[5]`` -7.6)
+setup inside ``u_part0``        +36.6 ps           +36.6 ps
+hold at FF, worst               -11.1 ps           -5.4 ps (a scan hop inside the sample merge, as sign-off)
+hold across the boundary, FF    -11.1 ps           +4.7 ps
+hold inside ``u_part0``, FF     +3.1 ps            +3.1 ps
+==============================  =================  =================
+
+The five table-bus chains that were sized pass; two other table-bus bits now miss. ``11_eco`` is not the final
+database (run record *Top run r23: spine-foot fence, partition edge keepouts and the ECO stage*), so the checks
+above stand on ``10_eco``.
+
 IR maps
 -------
 
@@ -190,7 +237,9 @@ The top's maps (``doc/ir_VDD.png``, ``doc/ir_VDDS.png``) are drawn from top-r23'
 Not run or not met
 ------------------
 
-- Flat timing fails across the partition boundary on the final top (section "Final top").
+- Flat timing fails across the partition boundary on the final top (section "Final top"), and on the fifth
+  round's ``11_eco`` too (section "Boundary paths for the fifth ECO round"). TT and the other modes were not run
+  on ``11_eco``.
 - The development run fails setup and hold (table above). The reset budget is a matter for the constraints, and
   the rest for the top's repair.
 - Flops are found with ``all_registers`` in OpenSTA, which sees no database, so the mean that the SDC computes

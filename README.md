@@ -21,7 +21,7 @@ Register-file figures rest on a typical-only view with a 10% derate and are esti
 | clock at SS, top | 1.0 GHz | **passes**: +4.5 ps after the fourth ECO round (sign-off `slack`, every mode); -41.2 ps after the third round (31 endpoints), -43.3 ps after the second (1,657 endpoints), -86.8 ps routed | top-r23 `10_eco`, 36bc389 |
 | hold, top | >= 0 | **passes**: +5.2 ps (worst of SS, TT and FF, sign-off) | top-r23 `10_eco`, 36bc389 |
 | routing, DRC and LVS, top | clean | **10 router markers** in one spot of the spine (104 to 106 um, 169 to 171 um) with **one short** on M5 (`drn_beat[871]` to a sample-merge net), so routing and LVS fail; 0 opens; DRC passes on its sampled windows; `9_eco` had 0 markers; two clean-up routes stalled at 11 and 56, and laying out the spot's 291 nets again left 289 (`11_eco`) | top-r23 `10_eco`, 36bc389; `11_eco`, 4f5ad5e |
-| electrical, top | Liberty's and the SDC's limits | passes (the third round's two slew pins were repaired by the fourth); the partitions' inputs carry no limit in their Liberty model or the SDC, and **216 of them see over 320 ps at SS** (up to 1.07 ns), which no check of the top reads (pending row `partition_input_slew`) | top-r23 `10_eco`, 36bc389 |
+| electrical, top | Liberty's and the SDC's limits | passes (the third round's two slew pins were repaired by the fourth); the partitions' inputs carry no limit in their Liberty model or the SDC, and **216 of 1,888 see over 320 ps at SS** (up to 1.07 ns), which sign-off's check does not read (`make own-partition-slew` fails; pending row `partition_input_slew`) | top-r23 `10_eco`, 36bc389 |
 | clocks, top | slew at most 60 ps at TT, port registers within 50 ps of the mean | port skew passes; slew **68.8 ps** at TT, 15 of 4,822 pins over, on the sample merge's leaves (91.8 ps and 33 pins before the third round; 61.2 ps on 5 pins on `11_eco`, which misses hold by 5.4 ps) | top-r23 `10_eco`, 36bc389; `11_eco`, 4f5ad5e |
 | flat timing across both levels | >= 0 | **fails**: setup at SS -33.9 ps across the partition boundary (`tbl_line[12]` into `u_part4`, `scan_in[27]` into `u_part5` at -33.6 ps), +36.6 ps inside `u_part0`; hold -11.1 ps at FF and -7.4 ps at TT across the boundary (`sp6_req_data` into `u_part6`), +3.1 ps inside at FF (`make own-flat-timing`); on `11_eco` hold across the boundary +4.7 ps at FF and setup -35.0 ps at SS on `scan_in[27]` | top-r23 `10_eco`, 36bc389, with part-r9; `11_eco`, 4f5ad5e |
 | throughput | 32 word updates per cycle | 32.000 (`bench_word_updates_per_cycle`, run `test=workload`) | CI bench, c602496 |
@@ -59,7 +59,7 @@ Closed:
 - Hold repair runs at SS, TT and FF together at global route, in bounded calls, since one call stalls on a single pin (run record *Top run r22: closure of the spine's mouth, the clock balance and the route estimate*).
 - The timing ECO's crash is explained: extraction rewrote every wire in place and the router then read the untouched nets as open, so extraction now runs in a session of its own (run record *Top run r21: the timing ECO on the routed top*).
 - UPF for both domains (`upf/`), with the clamps named as the cells that the RTL places. `make own-upf` passes on the routed top.
-- The project's own checks, each with a case that shows that it can fail, run by `make signoff`: flat timing across both levels, scan shift through all 36 chains, four-state reset, VDDS-off sequencing, idle power, SLVT share, utilization and channel widths, IR maps and the UPF check. Their run records are in `runs/own_*.rst`. On top-r23's final top (`10_eco`) scan shift, four-state reset, sequencing, idle power, SLVT share, utilization, the IR maps and the UPF check pass with their cases, `make handoff` collects the set, and flat timing and the hand-off read-back's model comparison fail (see Open).
+- The project's own checks, each with a case that shows that it can fail, run by `make signoff`: flat timing across both levels, slew at the partitions' inputs, scan shift through all 36 chains, four-state reset, VDDS-off sequencing, idle power, SLVT share, utilization and channel widths, IR maps and the UPF check. Their run records are in `runs/own_*.rst`. On top-r23's final top (`10_eco`) scan shift, four-state reset, sequencing, idle power, SLVT share, utilization, the IR maps and the UPF check pass with their cases, `make handoff` collects the set, and flat timing and the hand-off read-back's model comparison fail (see Open).
 
 Open:
 
@@ -67,7 +67,7 @@ Open:
 - The clock redesign (root gates and their enable registers on the early branch, balancing that shortens late branches) was not done as a new tree; the ECO shifts branches within their measured windows instead. No RTL change was made.
 - Clocks: 15 register clock pins over 60 ps of slew at TT, up to 68.8 ps on the sample merge's leaves, whose long leaf wires set the slew at every corner. Buffers at those pins are timed without the leaf wire at their input in the ECO's own session, and the third round's 18 buffers left hold at -22.2 ps at FF, so the fourth round added none. The fifth round's second version dealt the lower branch's sinks out again among its leaves where they stand and read 61.2 ps on 5 pins; its first version moved the leaves, and the branch nets above them came back from the route at up to 148 fF, with one leaf 656 ps late.
 - Flat timing over both netlists fails across the partition boundary: setup at SS -33.9 ps (table-bus and scan inputs of the partitions) and hold at FF -11.1 ps (subpartition request data that passes the top straight into `u_part6`). The fifth round's boundary sizes cleared that hold (+4.7 ps on `11_eco`); the two scan inputs (-35.0 and -21.8 ps) reach their partition at up to 0.9 ns of slew over nets that were left unbuffered.
-- Partition input slew: the partition's Liberty model carries no slew limit on its inputs and the top's SDC sets none, so 216 partition input pins see over 320 ps at SS (up to 1.07 ns on `scan_mode`), where the first cell inside allows 320 ps, and neither the flow nor sign-off's `electrical` check reads them. Holding them to 320 ps in the fifth round's first version put in 121 buffers whose nets came back from the route with detours and up to 2.4 ns of slew. The top's own sign-off reads the partition through its Liberty models, which fail the hand-off port comparison (no early clock-to-output arc, no derates, `rst_n` as a setup check; run record *Hand-off views and the UPF check*), so it reads that boundary optimistically.
+- Partition input slew: the partition's Liberty model carries no slew limit on its inputs and the top's SDC sets none, so 216 of 1,888 partition input pins see over 320 ps at SS (`make own-partition-slew`, which fails) (up to 1.07 ns on `scan_mode`), where the first cell inside allows 320 ps, and neither the flow nor sign-off's `electrical` check reads them. Holding them to 320 ps in the fifth round's first version put in 121 buffers whose nets came back from the route with detours and up to 2.4 ns of slew. The top's own sign-off reads the partition through its Liberty models, which fail the hand-off port comparison (no early clock-to-output arc, no derates, `rst_n` as a setup check; run record *Hand-off views and the UPF check*), so it reads that boundary optimistically.
 - Release 1.0 is not made. The partition's release run passes (run record *Release 1.0: release runs of both levels*), and the top's cannot while its items above stay open. `make signoff` from a clean clone with an empty build folder, which rebuilds the top's flow and its four ECO rounds (about eight hours on twelve threads), was not run, so the top's stages stand as `make` built them step by step, with the hash rewrites that the run record of top-r23 lists.
 - Eight mutants survive the default draws (six at the top, two in the partition). None changes a port of the top, and the bench may not look inside the design, so they stand (run record *Bench coverage at both levels*).
 - The top came out at twice its first estimate of 16,000 instances. The specification now plans 34,000 from a count by unit (*Staysail-HPU specification*, section "Size of the top"), most of it the counting filter (12,816 cells with 2,083 flops), the merge chain and the table master. The `cells` setting stays at 32,000, and the size check passes (28,065 of the 48,000 it allows).
