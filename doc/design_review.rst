@@ -19,7 +19,7 @@ top-r23  f7134ef      -43.3 ps    -1.0 ps at FF   0               0            c
 top-r23  36bc389      +4.5 ps     +5.2 ps         10              0            1 short    0.500%, 1.774%, 1.475%
 =======  ===========  ==========  ==============  ==============  ===========  =========  ============================
 
-Top-r21 has 35,270 cells, top-r22 34,312 and top-r23 34,449 after two rounds of its timing ECO and 34,591 after four, and they draw 318.9 mW, 318.4 mW and 318.7 mW on ``test=workload`` at TT (318.8 mW after four rounds). The second top-r23 row is its fourth ECO round (``10_eco``), whose run reads 26 checks passed, with routing and clocks open and LVS failing on the short; slack passes there. Top-r21's last whole run reads SIGNOFF OPEN, with routing, drc, lvs, slack, clocks and electrical open.
+Top-r21 has 35,270 cells, top-r22 34,312 and top-r23 34,449 after two rounds of its timing ECO and 34,591 after four, and they draw 318.9 mW, 318.4 mW and 318.7 mW on ``test=workload`` at TT (318.8 mW after four rounds). The second top-r23 row is its fourth ECO round (``10_eco``), whose run reads 26 checks passed, with routing and clocks open and LVS failing on the short; slack passes there. Two further rounds (``11_eco``, and ``12_eco``, whose route was stopped) brought clock-pin slew to 61.2 ps on 5 pins and the boundary's flat hold to +4.7 ps, but routed the spine's spot worse and missed hold by 5.4 ps, so ``10_eco`` stays the final database (run record *Top run r23: spine-foot fence, partition edge keepouts and the ECO stage*). Top-r21's last whole run reads SIGNOFF OPEN, with routing, drc, lvs, slack, clocks and electrical open.
 Their run records (*Top run r21: detailed route, GDS and the first whole sign-off run*, *Top run r22: closure of the spine's mouth, the clock balance and the route estimate* and *Top run r23: spine-foot fence, partition edge keepouts and the ECO stage*) give each check, and the misses stand in the pending list.
 The project's own netlist simulations ran on top-r21's routed netlists and again on top-r23's final ones: scan shift, four-state reset and sequencing pass, and flat timing fails.
 Idle power was measured again on top-r22's, against the workload run that sign-off's power check reads (*VDDS sequencing and idle power on the netlists*).

@@ -53,7 +53,7 @@ Closed:
 - RTL freeze, at commit b017d12. The last changes zero the home write lanes outside the mask, clear the home port on `rst_n` and gate every `scan_out` bit with `scan_mode`. Later changes go in as ECOs. No RTL changed for top-r22.
 - Partition flow to GDS, with SIGNOFF PASS on its whole run and on its release run (part-r9, 29 checks on the current RTL, bench and limits, the outline goal of 8,700 um2 among them at 8,671.9 um2; run record *Release 1.0: release runs of both levels*) and its hand-off views (`make handoff-part`).
 - Top flow to GDS and through its timing ECO, with its fifth whole sign-off run (top-r23, `10_eco`). Timing closes at the top: setup +4.5 ps and hold +5.2 ps in every mode and at every corner, and the electrical limits, port skew (34.0 ps), DRC, IR, power and the outline pass. The table master and the drain engine are fenced in the band (top-r22), the sample merge's output registers and the reset synchronizers at the spine's foot, and M3 and M5 keep 0.1 um off the partitions' east and west edges.
-- The ECO runs from `make` in six rounds (`make top-eco` to `make top-eco6`; 41, 74, 32, 70 and 35 minutes for the first five on top-r23), rounds two to six from one make template: extraction in its own session, edits listed in a file for the round, clock-pin slew, port-register balance, repair and the route of the touched nets. The third round shifts clock branches within the windows that `make skew-windows` measures (the sample merge's gate 67 ps earlier, the home port's 40 ps later) and gives the root gates' enables the head of the isolation buffer chains; setup at SS went from -43.3 ps on 1,657 endpoints to -41.2 ps on 31. The fourth removes a hold buffer that the third had put on the reset trunk and repairs on an extraction that holds the third round's nets. The fifth deals a clock branch's sinks out again among its leaves, clears a route spot and sizes boundary cells from flat timing; `make boundary-resize` writes those cells' list from flat timing of the subpartition request paths, and its case (in CI) shows that it refuses a cell that is no input buffer or would keep too little setup. The route of rounds five and six runs again after a pin without access point (DRT-1231), once that pin's cell has lost its nets' wires.
+- The ECO runs from `make` in six rounds (`make top-eco` to `make top-eco6`; 41, 74, 32, 70 and 35 minutes for the first five on top-r23, the sixth stopped in its route), rounds two to six from one make template: extraction in its own session, edits listed in a file for the round, clock-pin slew, port-register balance, repair and the route of the touched nets. The third round shifts clock branches within the windows that `make skew-windows` measures (the sample merge's gate 67 ps earlier, the home port's 40 ps later) and gives the root gates' enables the head of the isolation buffer chains; setup at SS went from -43.3 ps on 1,657 endpoints to -41.2 ps on 31. The fourth removes a hold buffer that the third had put on the reset trunk and repairs on an extraction that holds the third round's nets. The fifth deals a clock branch's sinks out again among its leaves, clears a route spot and sizes boundary cells from flat timing; `make boundary-resize` writes those cells' list from flat timing of the subpartition request paths, and its case (in CI) shows that it refuses a cell that is no input buffer or would keep too little setup. The route of rounds five and six runs again after a pin without access point (DRT-1231), once that pin's cell has lost its nets' wires.
 - Global-route estimate: layer values fitted to top-r21's extraction (`flow/common/estimate_rc.tcl`, `make own-estimate-rc`) for repair at global route, and `make own-estimate`, which compares the estimate with extraction path by path (run record *Top run r21: global-route estimate against extraction*).
 - Clock: the pin stands at the spine's foot, the reset synchronizers stay on the early branch beside it, the root sinks are balanced again on the route estimate after global route, and the ECO balances the port registers on its extraction, so port skew passes. `make clock-groups` gives insertion delay, spread and the derate's cost by group of sinks (run record *Top-r21: clock tree by sink group*).
 - Hold repair runs at SS, TT and FF together at global route, in bounded calls, since one call stalls on a single pin (run record *Top run r22: closure of the spine's mouth, the clock balance and the route estimate*).
