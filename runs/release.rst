@@ -48,5 +48,25 @@ the mutants were still running::
     PASS  slack        54 of 54 items passed, 632 s
     PASS  sdc          29 of 29 items passed, 2856 s
 
+The release run of ``10_eco`` was run again to its end, on ten cores with ``-j 10`` (checkout at commit
+1558243, whose pending list adds the row ``partition_input_slew`` and updates the others; the database is the same).
+It reads SIGNOFF FAIL with 27 checks passed, failing ``routing``, ``lvs`` and ``clocks`` on the items that the
+pending list names, in about 24 minutes::
+
+    FAIL  routing      4 of 11 items passed, 400 s
+    FAIL  lvs          6 of 7 items passed, 442 s
+    FAIL  clocks       12 of 15 items passed, 883 s
+    PASS  slack        54 of 54 items passed, 207 s
+    PASS  electrical   19 of 19 items passed, 204 s
+    PASS  mutants      2 of 2 items passed, 1231 s
+    PASS  drc          3 of 3 items passed, 1423 s
+    SIGNOFF FAIL staysail_top (not signed off): 27 passed; failed: routing, lvs, clocks; not applicable: frozen,
+      antenna, rebuilt, faults
+
+DRC ran on 190 of the die's 946 windows, as in every run. The fifth and sixth ECO rounds did not give a database
+that could replace ``10_eco`` (run record *Top run r23: spine-foot fence, partition edge keepouts and the ECO
+stage*).
+
 Release 1.0 is therefore not made. ``make signoff`` from a clean clone with an empty build folder was not run
-either: it rebuilds the top's whole flow and its four ECO rounds, about eight hours on twelve threads.
+either: it rebuilds the top's whole flow and its four ECO rounds up to ``10_eco``, about eight hours on twelve
+threads.

@@ -11,7 +11,7 @@ The floorplan of the routed top (left, run top-r23 at `6_final`, before the timi
 
 ## Targets and results
 
-The design is **not signed off**. The partition has SIGNOFF PASS from `signoff`, and its release run (`--release`) passes too (run part-r9, 29 checks, on the current limits with the outline goal). The top is routed, streamed, patched by four rounds of its timing ECO and through its fifth whole sign-off run in `func`, `func_iso` and `shift` (top-r23: `10_eco`, flow at commit 36bc389, twelve threads, sign-off with `--record`). Timing closes at the top: sign-off's `slack` passes at SS, TT and FF in every mode, and so do the electrical limits, port skew, DRC, IR, power and the outline. Clock-pin slew at TT (68.8 ps on 15 pins of the sample merge's leaves) stays open, and the fourth round's route left 10 markers in one spot of the spine, among them one short, which fails routing and LVS. Sign-off reads SIGNOFF FAIL with 26 checks passed, `lvs` failing on the short and `routing` and `clocks` open, and the top's release run fails on the same items. Flat timing across the partition boundary fails. Two further rounds were run on `10_eco` and did not replace it: the fifth (`11_eco`) dealt the lower sample-merge branch's sinks out again among its leaves (clock-pin slew 61.2 ps on 5 pins), laid out the 291 nets of the route spot again, and sized 761 boundary cells from flat timing (boundary hold +4.7 ps), but its route left 289 markers in the spot and it misses hold by 5.4 ps at FF; the sixth's longer route of that database was stopped at 92 markers, running on one worker. Top-r23's changes and their causes are in the run record *Top run r23: spine-foot fence, partition edge keepouts and the ECO stage*, and every miss stands in `signoff/pending`. Figures name the run in `runs/runs.csv` and its commit.
+The design is **not signed off**. The partition has SIGNOFF PASS from `signoff`, and its release run (`--release`) passes too (run part-r9, 29 checks, on the current limits with the outline goal). The top is routed, streamed, patched by four rounds of its timing ECO and through its fifth whole sign-off run in `func`, `func_iso` and `shift` (top-r23: `10_eco`, flow at commit 36bc389, twelve threads, sign-off with `--record`). Timing closes at the top: sign-off's `slack` passes at SS, TT and FF in every mode, and so do the electrical limits, port skew, DRC, IR, power and the outline. Clock-pin slew at TT (68.8 ps on 15 pins of the sample merge's leaves) stays open, and the fourth round's route left 10 markers in one spot of the spine, among them one short, which fails routing and LVS. Sign-off reads SIGNOFF FAIL with 26 checks passed, `lvs` failing on the short and `routing` and `clocks` open, and the top's release run, run again to its end on `10_eco`, fails on the same three items with 27 checks passed. Flat timing across the partition boundary fails. Two further rounds were run on `10_eco` and did not replace it: the fifth (`11_eco`) dealt the lower sample-merge branch's sinks out again among its leaves (clock-pin slew 61.2 ps on 5 pins), laid out the 291 nets of the route spot again, and sized 761 boundary cells from flat timing (boundary hold +4.7 ps), but its route left 289 markers in the spot and it misses hold by 5.4 ps at FF; the sixth's longer route of that database was stopped at 92 markers, running on one worker. Top-r23's changes and their causes are in the run record *Top run r23: spine-foot fence, partition edge keepouts and the ECO stage*, and every miss stands in `signoff/pending`. Figures name the run in `runs/runs.csv` and its commit.
 Register-file figures rest on a typical-only view with a 10% derate and are estimates.
 
 | target | specification | measured | run, commit |
