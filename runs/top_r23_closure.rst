@@ -349,11 +349,14 @@ route                                      stopped on DRT-1231 in its  1,234 to 
                                            8,571 to 4 in 9 passes
                                            (one net, over
                                            ``u_part6``'s edge)
-sign-off (``--only``)                      setup -1.0 ns at SS, hold   setup passes, hold -5.4 ps
+sign-off                                   setup -1.0 ns at SS, hold   setup passes, hold -5.4 ps
                                            -482 ps, slew 2.39 ns, 113  at FF (3 endpoints),
                                            fF                          electrical passes, clock-pin
                                                                        slew 61.2 ps at TT (5 pins)
 =========================================  ==========================  ==========================
+
+The first version's sign-off was a whole run, stopped once its timing checks had failed; the second's ran with
+``--only slack,clocks,electrical``.
 
 The first version moved the leaf buffers to their groups' centres. The branch nets above them, about 130 um
 through the full spine each, then lost their wires and came back from the round's route at up to 148 fF, with
