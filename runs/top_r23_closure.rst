@@ -409,7 +409,10 @@ Unchecked and open
 - The router markers and the short at (104.6, 170.1) um on ``10_eco``. Laying out all 291 nets of the spot again
   (fifth round) left 289 markers after nine passes, and the sixth round's longer route did not clear them either.
   The spot is dense with the sample merge's logic and repair buffers and the drain bus crosses it; no change of
-  placement there was tried beyond the removal of the per-pin clock buffers.
+  placement there was tried beyond the removal of the per-pin clock buffers. Not tried: putting back the third
+  round's arrangement of the four cells that the fourth round moved there (``last_pick[0]`` an SDFHx1 again,
+  ``_2591_``, ``_2602_`` and ``place6374`` at their ``9_eco`` sites), under which the spot routed clean, or
+  keeping the sample merge's logic out of that stretch of the spine by a region at placement.
 - Flat timing across the partition boundary still fails on ``10_eco`` (see the run record *Own checks: flat
   timing, SLVT share, utilization and IR maps*). On ``11_eco`` the boundary's hold passes and setup fails on two
   scan inputs and two table-bus bits.
