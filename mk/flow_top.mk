@@ -18,7 +18,7 @@ TOP_COMMON := flow/common/settings.tcl flow/common/design_setup.tcl flow/common/
 # A constraint that names nothing is an error of the flow, not a warning to read past.
 top_log_check = ! grep -E 'STA-(0349|0350|0351|0352|0353|0354|0355)|not found' $(1)
 
-.PHONY: top-synth top-floorplan top-pdn top-global top-place top-cts top-route top-gds top-eco top-eco2 top-eco3 top-eco4 top-eco5 top-eco6 top-reroute top-signoff top-bumps top-check top-check-bad top-early top-clean top-cut-nets
+.PHONY: top-synth top-floorplan top-pdn top-global top-place top-cts top-route top-gds top-eco top-eco2 top-eco3 top-eco4 top-eco5 top-eco6 top-eco7 top-reroute top-signoff top-bumps top-check top-check-bad top-early top-clean top-cut-nets
 
 # BUMP MAP
 # Regenerated and committed whenever the partition's size moves the die.
@@ -177,7 +177,7 @@ $(eval $(call top_eco_later_round,10_eco,9_eco,eco_round4,ECO_EDITS=flow/staysai
 # boundary sized as flat timing needs.
 $(eval $(call top_eco_later_round,11_eco,10_eco,eco_round5,ECO_EDITS=flow/staysail_top/eco_round5.tcl \
   CLOCK_SLEW_BUFFER_PS=1000 CLOCK_SLEW_STRONG_PS=1000,flow/staysail_top/eco_edits.tcl flow/staysail_top/eco_round5.tcl \
-  flow/staysail_top/eco_round5_resize.tcl flow/staysail_top/eco_route_retry.tcl,top-eco5))
+  flow/staysail_top/eco_round5_resize.tcl flow/staysail_top/eco_leaves.tcl flow/staysail_top/eco_route_retry.tcl,top-eco5))
 
 # SIXTH ECO ROUND
 # Repair on the fifth round's routed database, whose extraction holds the new leaf nets, with no edits
@@ -185,6 +185,15 @@ $(eval $(call top_eco_later_round,11_eco,10_eco,eco_round5,ECO_EDITS=flow/staysa
 $(eval $(call top_eco_later_round,12_eco,11_eco,eco_round6,ECO_EDITS=flow/staysail_top/eco_round6.tcl \
   CLOCK_SLEW_BUFFER_PS=1000 CLOCK_SLEW_STRONG_PS=1000,flow/staysail_top/eco_edits.tcl flow/staysail_top/eco_round6.tcl \
   flow/staysail_top/eco_route_retry.tcl,top-eco6))
+
+# SEVENTH ECO ROUND: THE FOURTH ROUND AGAIN WITH ITS ROUTE SPOT HELD, AND LEAF CLUSTERS
+# From the third round's 9_eco, which routed the spot of the fourth round's markers clean: the fourth round's
+# edits, the cells of that spot held at their sites and masters, and the sample merge's lower branch dealt out
+# again among its leaves (flow/staysail_top/eco_round7.tcl), without clock-pin slew repair.
+$(eval $(call top_eco_later_round,13_eco,9_eco,eco_round7,ECO_EDITS=flow/staysail_top/eco_round7.tcl \
+  CLOCK_SLEW_BUFFER_PS=1000 CLOCK_SLEW_STRONG_PS=1000,flow/staysail_top/eco_edits.tcl flow/staysail_top/eco_round4.tcl \
+  flow/staysail_top/eco_round7.tcl flow/staysail_top/eco_leaves.tcl flow/staysail_top/eco_spot.tcl \
+  flow/staysail_top/eco_route_retry.tcl,top-eco7))
 
 # ROUTE CLEAN-UP AFTER THE FOURTH ROUND
 # The fourth round's route ended its passes with 10 markers in one spot of the spine (sample-merge cells at
