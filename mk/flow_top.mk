@@ -18,7 +18,7 @@ TOP_COMMON := flow/common/settings.tcl flow/common/design_setup.tcl flow/common/
 # A constraint that names nothing is an error of the flow, not a warning to read past.
 top_log_check = ! grep -E 'STA-(0349|0350|0351|0352|0353|0354|0355)|not found' $(1)
 
-.PHONY: top-synth top-floorplan top-pdn top-global top-place top-cts top-route top-gds top-eco top-eco2 top-eco3 top-eco4 top-eco5 top-eco6 top-eco7 top-reroute top-signoff top-bumps top-check top-check-bad top-early top-clean top-cut-nets
+.PHONY: top-synth top-floorplan top-pdn top-global top-place top-cts top-route top-gds top-eco top-eco2 top-eco3 top-eco4 top-eco5 top-eco6 top-eco7 top-eco8 top-reroute top-signoff top-bumps top-check top-check-bad top-early top-clean top-cut-nets
 
 # BUMP MAP
 # Regenerated and committed whenever the partition's size moves the die.
@@ -177,7 +177,8 @@ $(eval $(call top_eco_later_round,10_eco,9_eco,eco_round4,ECO_EDITS=flow/staysai
 # boundary sized as flat timing needs.
 $(eval $(call top_eco_later_round,11_eco,10_eco,eco_round5,ECO_EDITS=flow/staysail_top/eco_round5.tcl \
   CLOCK_SLEW_BUFFER_PS=1000 CLOCK_SLEW_STRONG_PS=1000,flow/staysail_top/eco_edits.tcl flow/staysail_top/eco_round5.tcl \
-  flow/staysail_top/eco_round5_resize.tcl flow/staysail_top/eco_leaves.tcl flow/staysail_top/eco_route_retry.tcl,top-eco5))
+  flow/staysail_top/eco_round5_resize.tcl flow/staysail_top/eco_leaves.tcl flow/staysail_top/eco_resize.tcl \
+  flow/staysail_top/eco_route_retry.tcl,top-eco5))
 
 # SIXTH ECO ROUND
 # Repair on the fifth round's routed database, whose extraction holds the new leaf nets, with no edits
@@ -194,6 +195,14 @@ $(eval $(call top_eco_later_round,13_eco,9_eco,eco_round7,ECO_EDITS=flow/staysai
   CLOCK_SLEW_BUFFER_PS=1000 CLOCK_SLEW_STRONG_PS=1000,flow/staysail_top/eco_edits.tcl flow/staysail_top/eco_round4.tcl \
   flow/staysail_top/eco_round7.tcl flow/staysail_top/eco_leaves.tcl flow/staysail_top/eco_spot.tcl \
   flow/staysail_top/eco_route_retry.tcl,top-eco7))
+
+# EIGHTH ECO ROUND: THE PARTITION BOUNDARY
+# On the seventh round's 13_eco: partition inputs held to 320 ps of slew, the table bus's slow chains and the
+# boundary's input buffers sized as flat timing needs (flow/staysail_top/eco_round8.tcl), the spot still held.
+$(eval $(call top_eco_later_round,14_eco,13_eco,eco_round8,ECO_EDITS=flow/staysail_top/eco_round8.tcl \
+  CLOCK_SLEW_BUFFER_PS=1000 CLOCK_SLEW_STRONG_PS=1000,flow/staysail_top/eco_edits.tcl flow/staysail_top/eco_round8.tcl \
+  flow/staysail_top/eco_round8_resize.tcl flow/staysail_top/eco_leaves.tcl flow/staysail_top/eco_spot.tcl \
+  flow/staysail_top/eco_resize.tcl flow/staysail_top/eco_route_retry.tcl,top-eco8))
 
 # ROUTE CLEAN-UP AFTER THE FOURTH ROUND
 # The fourth round's route ended its passes with 10 markers in one spot of the spine (sample-merge cells at
@@ -215,7 +224,7 @@ $(TOP)/11_reroute.gds: $(TOP)/11_reroute.odb $(PART)/6_final.gds flow/common/gds
 # SIGN-OFF
 # The whole run at this level reads the partition's views and needs the partition's own run to have passed.
 # TOP_STAGE=6_final judges the routed top before its timing ECO.
-TOP_STAGE ?= 10_eco
+TOP_STAGE ?= 13_eco
 top-signoff: $(TOP)/$(TOP_STAGE).gds $(TOP)/1_synth.v
 	signoff run signoff/staysail_top.toml -D top_stage=$(TOP_STAGE)
 

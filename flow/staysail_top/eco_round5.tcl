@@ -103,18 +103,7 @@ set eco_setup_resize {
 }
 source flow/staysail_top/eco_round5_resize.tcl
 
-proc apply_resizes {pairs} {
-  if {[llength $pairs] % 2 || [llength $pairs] == 0} { error "resize: a list of pairs of an instance and a master" }
-  foreach {name master} $pairs {
-    set inst [eco_find_inst $name]
-    set new [[ord::get_db] findMaster $master]
-    if {$new eq "NULL"} { error "resize: no master $master" }
-    set old [[$inst getMaster] getName]
-    $inst swapMaster $new
-    puts "resize: $name from $old to $master"
-  }
-  return [expr {[llength $pairs] / 2}]
-}
+source flow/staysail_top/eco_resize.tcl
 
 # The round's route runs again where it stops at a pin without access point (eco_route_retry.tcl); the register
 # at whose scan enable pin the first version of this round stopped has its nets cleared before the route.
