@@ -399,28 +399,102 @@ The round was stopped 51 minutes in, in its thirteenth pass, with 92 markers aft
 its last twelve passes would have taken about two hours on one worker, with no sign that the spot would clear.
 ``12_eco`` was therefore not written, and no sign-off of it exists.
 
+Seventh ECO round: the fourth round again with its spot held
+------------------------------------------------------------
+
+The fourth round's spot was not a spot that the router could not route: ``9_eco`` had routed it clean. A
+comparison of the two databases' cells in the box from 101 to 110 um and 166 to 174 um names what the fourth round
+changed there. Its repair swapped eight cells of the sample merge to faster masters of the same footprint and
+made ``last_pick[0]`` an SDFHx2, and the legalization then moved ``_2591_``, ``_2602_`` and ``place6374``
+aside for it. Each changed cell's nets lost their wires, and the route laid them again into a box that the
+drain bus and long repair nets of the sample merge already cross on M5, where it left 10 markers. All four
+attempts after that (two clean-ups and the fifth and sixth rounds) routed that spot's nets again and kept its
+cells as the fourth round had left them.
+
+The seventh round (``make top-eco7``, stage ``13_eco``) therefore starts from ``9_eco`` and makes the fourth
+round's edits again (``flow/staysail_top/eco_round4.tcl``: the hold buffer ``hold10009`` goes). It holds the
+spot as ``9_eco`` has it (``flow/staysail_top/eco_spot.tcl``). The 110 cells that meet the box from 103.4 to
+106.8 um and 168.0 to 171.6 um are do-not-touch and FIRM through the round's repairs and legalizations, and a
+hard placement blockage over the box keeps new and moved cells out of it. Both are released before the fill,
+and the round stops if a held cell moved or changed its master. Sign-off then times those cells as they stand.
+``last_pick[0]`` stays an SDFHx1. On ``10_eco``'s sign-off parasitics, OpenSTA's ``replace_cell`` with that
+master read setup +4.5 ps at SS, which is under the round's 5 ps repair margin, so repair would have sized it
+again. A test on ``9_eco`` placed a buffer at the box's centre and legalized it, and the buffer landed at
+(104.87, 171.72) um, just outside the box.
+
+In the same round the lower sample branch is dealt out again among its leaves, as in the fifth round, with a
+better objective (``flow/staysail_top/eco_leaves.tcl``, which now holds the fifth round's procedures too). On
+``10_eco`` the 15 pins over 60 ps at TT were registers at the spine's foot (y = 40 to 46 um) on
+``clkbuf_leaf_16_sample_clk`` (y = 80 um) and ``clkbuf_leaf_15_sample_clk`` (y = 61 um). The fifth round's
+objective, the least farthest sink, stops caring about a leaf once it is under the worst one, and it left 5
+pins at 61.2 ps on ``clkbuf_leaf_0_sample_clk``, whose 20 sinks spread 33 um from it, while
+``clkbuf_leaf_11_sample_clk`` took two. The seventh round keeps that bound (36.8 um) and takes the least sum
+over the leaves of the square of each leaf's farthest sink. ``clkbuf_leaf_0`` and ``clkbuf_leaf_13`` then reach
+13.7 and 14.5 um, and ``clkbuf_leaf_11`` takes 22 sinks. The four per-pin buffers in the held box stay, and
+their inputs are dealt out like clock pins; the other nine go. Each new leaf net carries the wire capacitance
+that its pins' span gives while the round repairs: 0.24 fF/um of half perimeter and 0.1 fF a sink, the mean of
+``11_eco``'s extraction over the sample clock's 19 leaf nets. In the fifth round that capacitance was missing,
+and its hold repair left -5.4 ps at FF on scan hops across leaves. The round's log::
+
+    FIGURES 7_eco_before setup_wns_ss_ps -41.2 setup_tns_ss_ps -374.9 hold_wns_ff_ps -22.2
+    ECO edits: buffer hold10009 removed
+    leaf clusters: clkbuf_1_0_1_sample_clk, 219 sinks on 11 leaves (objective squares), 9 per-pin buffers
+      dissolved and 4 kept; farthest sink from its leaf 36.8 um, from 89.4 um
+    held spot: 110 cells that meet (103.4 168.0 106.8 171.6) are held at their sites and masters, under a
+      placement blockage
+    FIGURES 7_eco_edited setup_wns_ss_ps -10.7 setup_tns_ss_ps -52.0 hold_wns_ff_ps -3.4
+    [INFO RSZ-0051] Resized 3 instances: 0 up, 0 up match, 0 down, 3 VT
+    [INFO RSZ-0032] Inserted 25 hold buffers.
+    ECO: 25 cells added, 4 changed, 73 nets touched (13 by their pins alone), 0 wires destroyed
+    held spot: 110 cells released unchanged
+
+Setup repair needed three threshold swaps and one pin swap where the fourth round had sized 29 cells. The count
+of destroyed wires reads 0, as it did in the fourth round. The touched nets had no wires left when the count
+was taken, and which step had removed them was not traced. Sign-off's routing check finds none of the 37,851
+signal nets open. The route went from 548 markers after its first pass to 97, 65, 7, 7 and 0 after its sixth,
+and the whole round took 31 minutes on twelve threads, where the fourth round had taken 70.
+
+=========================================  ==============  ==============
+sign-off, top-r23                          10_eco          13_eco
+=========================================  ==============  ==============
+setup at SS, ``func`` and ``func_iso``     +4.5 ps         +4.1 ps
+hold, worst corner                         +5.2 ps (FF)    +1.9 ps (FF)
+electrical                                 passes          passes
+clock-pin slew at TT, worst                68.8 ps         54.8 ps
+pins over 60 ps at TT                      15              0
+port skew, worst corner                    34.0 ps (SS)    33.8 ps (SS)
+router markers                             10, one short   0
+LVS                                        the short       clean
+DRC                                        passes          passes
+static IR drop, worst rail                 1.774%          1.774%
+power on ``test=workload``                 318.8 mW        318.8 mW
+checks passed                              26              29
+=========================================  ==============  ==============
+
+The first sign-off of ``13_eco`` (``--out build/signoff/staysail_top_13eco``) failed ``routing``, ``lvs`` and
+``clocks`` only because their pending rows named nothing that still failed. With those rows removed, ``13_eco``
+is the top's final database (``TOP_STAGE``).
+
+The procedures of the held spot moved from ``eco_round7.tcl`` into ``eco_spot.tcl`` after the round had run,
+and the fifth round's leaf procedures into ``eco_leaves.tcl``. A test that makes each round's edits on its
+input database printed the same edits before and after the move, so the content hashes of ``11_eco`` and
+``13_eco`` were computed again from the new files and written, and neither stage was run again.
+
 Unchecked and open
 ------------------
 
-- Clock-pin slew at TT: 68.8 ps on 15 sample-merge pins on the final database (``10_eco``). The fifth round's
-  second version brought it to 61.2 ps on 5 pins by dealing the lower branch's sinks out again; the pins left
-  over hang 21 to 33 um from a BUFx8 leaf. A stronger or moved leaf would take the branch net above it out of its
-  wires, which the first version showed to be unsafe in the spine.
-- The router markers and the short at (104.6, 170.1) um on ``10_eco``. Laying out all 291 nets of the spot again
-  (fifth round) left 289 markers after nine passes, and the sixth round's longer route did not clear them either.
-  The spot is dense with the sample merge's logic and repair buffers and the drain bus crosses it; no change of
-  placement there was tried beyond the removal of the per-pin clock buffers. Not tried: putting back the third
-  round's arrangement of the four cells that the fourth round moved there (``last_pick[0]`` an SDFHx1 again,
-  ``_2591_``, ``_2602_`` and ``place6374`` at their ``9_eco`` sites), under which the spot routed clean, or
-  keeping the sample merge's logic out of that stretch of the spine by a region at placement.
-- Flat timing across the partition boundary still fails on ``10_eco`` (see the run record *Own checks: flat
-  timing, SLVT share, utilization and IR maps*). On ``11_eco`` the boundary's hold passes and setup fails on two
-  scan inputs and two table-bus bits.
-- The partitions' inputs are held to no slew limit at the top (pending row ``partition_input_slew``): 216 pins
-  over 320 ps at SS on ``10_eco``.
+- ``13_eco`` is the top's final database. Its hold at FF is +1.9 ps, the least margin of any stage that has
+  passed. Its setup at SS is +4.1 ps, on the same paths as ``10_eco``'s.
+- The held spot keeps the third round's cells there, so nothing in it was repaired by the seventh round. Its
+  registers and gates are timed by sign-off like any others, and none of them is among the worst paths.
+- Flat timing across the partition boundary is judged on ``13_eco`` in the run record *Own checks: flat timing,
+  SLVT share, utilization and IR maps*. The fifth round's boundary sizes were made on ``10_eco`` only and are
+  not in ``13_eco``.
+- The partitions' inputs are held to no slew limit at the top (pending row ``partition_input_slew``).
 - The tree stage's late filter gate and the early root gates were not changed; the rounds worked around them with
   clock shifts by branch instead of a new tree.
-- The nets that a round creates, moves or repins carry no parasitics in its own session, in every round.
+- The nets that a round creates, moves or repins carry no extracted parasitics in its own session. The seventh
+  round gives its new leaf nets an estimated wire capacitance; every other such net is timed on its pins alone.
 - Sign-off's DRC ran on 190 of the die's 946 windows, as every run does.
-- ``10_eco`` stays the top's final database (``TOP_STAGE``): ``11_eco`` misses hold by 5.4 ps and routes worse,
-  and ``12_eco`` did not finish its route.
+- ``10_eco``, ``11_eco`` and the unfinished ``12_eco`` stay in the flow as records. ``make top-reroute`` works on
+  ``10_eco`` and is not used.
