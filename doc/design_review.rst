@@ -8,7 +8,7 @@ A second pass over the revised plan found the cases S1 to S6.
 Bench runs are selected with ``+test=`` on the top-level testbench.
 All of them (``random`` in two rounds, seed 1 and seed 2) pass in the Verilator build of the bench, ``make bench-local``.
 The partition has whole sign-off runs from part-r6 to part-r9, and part-r9's run on the current RTL and bench gives SIGNOFF PASS.
-The top has three whole sign-off runs on its routed database, and none is signed off:
+The top has whole sign-off runs on its routed database from top-r21 to top-r23, and top-r23's seventh ECO round gives SIGNOFF PASS:
 
 =======  ===========  ==========  ==============  ==============  ===========  =========  ============================
 run      flow commit  setup, SS   worst hold      router markers  DRC markers  LVS        static drop, VDD VDDS VSS
@@ -17,9 +17,10 @@ top-r21  83f9f75      -100.8 ps   -3.5 ps at TT   1,617           163          4
 top-r22  3678a6e      -64.0 ps    -12.7 ps at FF  7               2            clean      0.849%, 1.774%, 1.475%
 top-r23  f7134ef      -43.3 ps    -1.0 ps at FF   0               0            clean      0.499%, 1.774%, 1.475%
 top-r23  36bc389      +4.5 ps     +5.2 ps         10              0            1 short    0.500%, 1.774%, 1.475%
+top-r23  a454ede      +4.1 ps     +1.9 ps at FF   0               0            clean      0.500%, 1.774%, 1.475%
 =======  ===========  ==========  ==============  ==============  ===========  =========  ============================
 
-Top-r21 has 35,270 cells, top-r22 34,312 and top-r23 34,449 after two rounds of its timing ECO and 34,591 after four, and they draw 318.9 mW, 318.4 mW and 318.7 mW on ``test=workload`` at TT (318.8 mW after four rounds). The second top-r23 row is its fourth ECO round (``10_eco``), whose run reads 26 checks passed, with routing and clocks open and LVS failing on the short; slack passes there. Two further rounds (``11_eco``, and ``12_eco``, whose route was stopped) brought clock-pin slew to 61.2 ps on 5 pins and the boundary's flat hold to +4.7 ps, but routed the spine's spot worse and missed hold by 5.4 ps, so ``10_eco`` stays the final database (run record *Top run r23: spine-foot fence, partition edge keepouts and the ECO stage*). Top-r21's last whole run reads SIGNOFF OPEN, with routing, drc, lvs, slack, clocks and electrical open.
+Top-r21 has 35,270 cells, top-r22 34,312 and top-r23 34,449 after two rounds of its timing ECO, 34,591 after four and 34,582 after the seventh, and they draw 318.9 mW, 318.4 mW and 318.7 mW on ``test=workload`` at TT (318.8 mW after four rounds and after the seventh). The second top-r23 row is its fourth ECO round (``10_eco``), whose run reads 26 checks passed, with routing and clocks open and LVS failing on a short in one spot of the spine. The third is its seventh round (``13_eco``), which makes the fourth round's edits again on the third round's ``9_eco`` with that spot held at ``9_eco``'s cells and the sample merge's lower clock branch dealt out again among its leaves. It reads SIGNOFF PASS with 29 checks passed, clock-pin slew 54.8 ps at TT, and is the final database. The fifth, sixth and eighth rounds were set aside (run record *Top run r23: spine-foot fence, partition edge keepouts and the ECO stage*). Top-r21's last whole run reads SIGNOFF OPEN, with routing, drc, lvs, slack, clocks and electrical open.
 Their run records (*Top run r21: detailed route, GDS and the first whole sign-off run*, *Top run r22: closure of the spine's mouth, the clock balance and the route estimate* and *Top run r23: spine-foot fence, partition edge keepouts and the ECO stage*) give each check, and the misses stand in the pending list.
 The project's own netlist simulations ran on top-r21's routed netlists and again on top-r23's final ones: scan shift, four-state reset and sequencing pass, and flat timing fails.
 Idle power was measured again on top-r22's, against the workload run that sign-off's power check reads (*VDDS sequencing and idle power on the netlists*).

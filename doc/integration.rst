@@ -40,7 +40,7 @@ Positions are pin centres, along the edge from the die's lower-left corner.
 Clock latency
 -------------
 
-The port budgets above count from the mean clock arrival at the block's registers, which the block's own tree sets (run top-r23, ``10_eco``, sign-off ``clocks``).
+The port budgets above count from the mean clock arrival at the block's registers, which the block's own tree sets (run top-r23, ``13_eco``, sign-off ``clocks``).
 The chip's clock at the ``clk`` pin should therefore be aligned with the neighbours' register clocks advanced by this latency.
 
 ======  ================================  ===================================================
@@ -292,7 +292,7 @@ The partition's views matter only to the top.
 Its one input that is not registered at its edge is ``drn_ready``, with a 600 ps input budget (*Staysail-HPU interface*, section "Drain port timing"), and the top drives it from a register.
 
 The partition's set was last collected for run part-r9.
-The top's was collected for top-r23's final database (``10_eco``), a top whose open items stand in the pending list (see Open items).
+The top's was collected for top-r23's final database (``13_eco``), which has SIGNOFF PASS; the items that stay open stand in the pending list (see Open items).
 The set also holds the sequencing simulation's logs and sign-off's node voltages for each rail, VDD, VDDS and VSS at the top and VDDS and VSS in the partition (``*.ir.csv``), from which the maps in the README are drawn.
 
 Open items
@@ -300,8 +300,6 @@ Open items
 
 The block is handed over with these items open, each listed with its figure in the project's pending list.
 
-* Clock-pin slew at TT reaches 68.8 ps on 15 sample-merge registers, against 60 ps.
-* The last ECO round's route left 10 markers in one spot of the spine, one of them a short between ``drn_beat[871]`` and a sample-merge net on M5, so routing and LVS fail at the top.
-* Flat timing over both netlists fails across the partition boundary, where the top's sign-off reads the partitions through their Liberty models, which carry no early clock-to-output arc and no derate.
+* Flat timing over both netlists fails across the partition boundary (setup -36.0 ps at SS, hold -10.0 ps at FF on ``13_eco``), where the top's sign-off reads the partitions through their Liberty models, which carry no early clock-to-output arc and no derate.
 * The partition's Liberty models therefore fail the hand-off's port comparison.
 * The partition's Liberty models carry no slew limit on the inputs, and the top's SDC sets none, so no check of the top reads the slew at a partition input: 216 of them see over 320 ps at SS (up to 1.07 ns on ``scan_mode`` and 0.70 ns on ``rst_n``), where the first cell inside the partition allows 320 ps. An integrator who reuses the partition's views should add such a limit to the partition pins, or time the partitions flat.

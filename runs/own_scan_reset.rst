@@ -125,9 +125,9 @@ The cases were not repeated on it.
 On the final netlists
 ---------------------
 
-Both checks and their cases ran again on the top's sign-off netlist of top-r23 after its fourth ECO round
-(``10_eco``, flow at commit 36bc389; the file is byte for byte the one that sign-off writes for it) with
-part-r9's, and all four targets passed::
+Both checks and their cases ran again on the top's sign-off netlist of top-r23 after its seventh ECO round
+(``13_eco``, flow at commit a454ede; the file is byte for byte the one that sign-off writes for it) with
+part-r9's, and all four targets passed, with the same counts as on the fourth round's ``10_eco``::
 
     scan shift: PASS, 47126 bits checked on 36 chains
     reset four-state: PASS, 34 top outputs known in cycles 73 to 4297, 80 partition outputs in cycles 9 to 4297

@@ -1,8 +1,8 @@
 VDDS sequencing and idle power on the netlists
 ==============================================
 
-The sequencing simulation ran on the final netlists: the top's sign-off netlist of top-r23 after its fourth ECO
-round (``10_eco``, flow at commit 36bc389, ``build/signoff/staysail_top/layout/final.v``) and the partition's of
+The sequencing simulation ran on the final netlists: the top's sign-off netlist of top-r23 after its seventh ECO
+round (``13_eco``, flow at commit a454ede, ``build/signoff/staysail_top/layout/final.v``) and the partition's of
 part-r9. The idle-power figures come from the routed top of top-r22 (flow at commit 3678a6e) and the partition of
 part-r9, with their TT parasitics. Both targets default to the routed top's sign-off outputs and fail while those
 are missing.

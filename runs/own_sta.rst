@@ -156,28 +156,31 @@ of 4.122 um and a band of 40.032 um, so ``own-utilization`` passes on it.
 Final top
 ---------
 
-All four checks and their cases ran again on top-r23's final database (``10_eco``, flow at commit 36bc389) with
-part-r9, against the two sign-off runs.
+All four checks and their cases ran again on top-r23's final database (``13_eco``, the seventh ECO round, flow
+at commit a454ede) with part-r9, against the two sign-off runs. Flat timing read the parasitics of the first
+sign-off run of ``13_eco`` (``build/signoff/staysail_top_13eco``), whose netlist and SPEF files match the
+recorded run's byte for byte but for the SPEF date line; the other three read the recorded run.
 
 ==============================  ==============================================================================
 check                           result
 ==============================  ==============================================================================
-``own-flat-timing``             fails: setup at SS -33.9 ps across the partition boundary (``tbl_line[12]`` into
-                                ``u_part4``, then ``scan_in[27]`` into ``u_part5`` at -33.6 ps), +36.6 ps inside
-                                ``u_part0``; hold -11.1 ps at FF and -7.4 ps at TT, on ``sp6_req_data`` passing
+``own-flat-timing``             fails: setup at SS -36.0 ps across the partition boundary (``scan_in[27]`` into
+                                ``u_part5``, then ``tbl_line[12]`` into ``u_part4`` at -31.2 ps and
+                                ``scan_in[4]`` into ``u_part0`` at -26.3 ps; 12 endpoints), +36.6 ps inside
+                                ``u_part0``; hold -10.0 ps at FF and -9.0 ps at TT, on ``sp6_req_data`` passing
                                 the top into ``u_part6``, +3.1 ps inside at FF; shift passes setup
-``own-slvt``                    passes: partition 1.80%, top 5.91%, both levels 2.35%
+``own-slvt``                    passes: partition 1.80%, top 5.84%, both levels 2.34%
 ``own-utilization``             passes: 52.99% at the partition's floorplan, 56.71% routed; strips 6.030 um,
                                 spine 12.000 um, channels 4.002 um, band 40.032 um
 ``own-ir-maps``                 draws the three maps: top VDD 0.500% (3.50 mV), top VDDS 1.774% (12.42 mV, at
                                 ``u_part6``), partition VDDS 0.279% (1.96 mV)
 ==============================  ==============================================================================
 
-Across the three runs of top-r23 the boundary paths moved with the top's side of them. On ``9_eco`` setup read
--91.0 ps from ``tbl_line[1]``, whose net then ran through an HB1xp67 that drove 17.9 fF with 335 ps of slew, and
-the fourth ECO round repaired that pin for the top's own slew limit. The top's sign-off reads the same paths
-through the partition's Liberty model, which carries no early clock-to-output arc and no derate (run record
-*Hand-off views and the UPF check*), so it passes them.
+On ``10_eco`` flat timing read setup -33.9 ps at SS and hold -11.1 ps at FF and -7.4 ps at TT, on the same
+paths. The top's sign-off passes these paths because it reads them through the partition's Liberty model,
+which has no early clock-to-output arc and no derate (run record *Hand-off views and the UPF check*). The
+worst one shows what the model leaves out. ``scan_in[27]`` reaches ``u_part5`` over a 69 fF net from one BUFx6f,
+and the partition's own hold buffer at that input, an HB4xp67, then takes 559 ps.
 
 Slew at the partitions' inputs
 ------------------------------
@@ -188,8 +191,9 @@ pin of every partition copy against the 320 ps that the partition's first cells 
 limit on those pins and the SDC sets none, so neither the top's repair nor sign-off's ``electrical`` check reads
 them. On ``10_eco`` it fails: 216 of 1,888 pins over 320 ps, worst 1069.5 ps at ``u_part0/scan_mode``, then
 ``u_part4/scan_mode``, ``u_part5/scan_in[3]`` (918.5 ps), ``u_part0/rst_n`` (702.0 ps) and the table bus (up to
-650.5 ps). Its case reads the same run with a limit of 100,000 ps, which must pass, and without parasitics, which
-must fail.
+650.5 ps). On ``13_eco`` it fails the same way: 216 of 1,888 pins, worst 1069.6 ps at ``u_part0/scan_mode``.
+Its case reads the same run with a limit of 100,000 ps, which must pass, and without parasitics, which must
+fail.
 
 Boundary paths for the fifth ECO round
 --------------------------------------

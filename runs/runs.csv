@@ -63,3 +63,4 @@ top-r23,bce0efc,staysail_top,9_eco,-41.2,-315.6,-22.2,,0,4500.0,34567
 top-r23,36bc389,staysail_top,10_eco,4.5,0.0,5.2,,10,4502.5,34591
 top-r23,4f5ad5e,staysail_top,11_eco,4.6,0.0,-5.4,,289,4505.0,34582
 top-r23,a454ede,staysail_top,13_eco,4.1,0.0,1.9,,0,4501.5,34582
+top-r23,d97bf4a,staysail_top,14_eco,-912.9,-19330.0,4.5,,0,4511.8,34706

@@ -480,6 +480,52 @@ and the fifth round's leaf procedures into ``eco_leaves.tcl``. A test that makes
 input database printed the same edits before and after the move, so the content hashes of ``11_eco`` and
 ``13_eco`` were computed again from the new files and written, and neither stage was run again.
 
+Eighth ECO round: the partition boundary
+----------------------------------------
+
+The eighth round (``make top-eco8``, stage ``14_eco``) runs on ``13_eco`` and takes the three causes that flat
+timing and the partition-slew check read off ``13_eco``'s sign-off parasitics (run record *Own checks: flat
+timing, SLVT share, utilization and IR maps*). Its edits are in ``flow/staysail_top/eco_round8.tcl``:
+
+- The design is held to 320 ps of slew while the round repairs (``set_max_transition``). The partition's model
+  carries no limit on its inputs, so that 216 partition inputs are over 320 ps at SS. The worst flat path,
+  ``scan_in[27]`` into ``u_part5``, reaches the partition's own input hold buffer over a 69 fF net.
+- The same nine table-bus cells as in the fifth round are sized.
+- 692 of the boundary's input buffers become hold buffers (534 HB2xp67, 158 HB3xp67), as ``make
+  boundary-resize`` chose them from ``13_eco``'s flat timing (``flow/staysail_top/eco_round8_resize.tcl``).
+- The seventh round's spot stays held.
+
+::
+
+    FIGURES 7_eco_before setup_wns_ss_ps -3.8 setup_tns_ss_ps -8.3 hold_wns_ff_ps 1.9
+    FIGURES 7_eco_edited setup_wns_ss_ps 5.8 setup_tns_ss_ps 0.0 hold_wns_ff_ps 1.9
+    [INFO RSZ-0034] Found 73 slew violations.
+    [INFO RSZ-0038] Inserted 121 buffers in 75 nets.
+    [INFO RSZ-0032] Inserted 3 hold buffers.
+    ECO: 124 cells added, 701 changed, 1596 nets touched (0 by their pins alone), 1472 wires destroyed
+
+The route went from 3,850 markers after its first pass to 321, 202, 1 and 0 after its fifth, and the round took
+24 minutes. After the route, the round's own global-route estimate read setup -896.6 ps at SS.
+
+Sign-off on ``14_eco`` ran with ``--only slack,electrical,clocks`` (``build/signoff/staysail_top_14eco``):
+
+- Setup at SS is -912.9 ps on 108 endpoints, worst from ``scan_in[27]`` to ``u_part5/scan_in[3]``.
+- 162 pins are over the slew limit at SS, up to 1.965 ns at ``wire10173/A``.
+- 80 pins are over their capacitance limit, up to 100.1 fF at ``wire10181/Y``.
+- Hold (+4.5 ps at FF), clock-pin slew (54.8 ps at TT) and port skew (35.0 ps) pass.
+
+The cause is in the new buffers' nets. Repair chose HB1xp67, the smallest cell with a buffer's function, for
+its buffers on those long nets, and their nets came back from the route two and a half to three and a half
+times their half perimeter. ``net10177`` spans 141.5 um from ``wire10181`` to ``u_part6/scan_in[3]`` and was
+routed 487.7 um long. Among all nets with wires, 37 of ``14_eco``'s run over twice their half perimeter plus
+30 um, and none of ``13_eco``'s do. Of the 37, 28 are the new buffers' nets and 9 are nets that lost their
+wires when a new buffer or a resize changed their loads, eight of them in front of a new buffer and one on the
+table bus (``net6950``). All of them run between the band and the partitions' inputs: scan, reset, scan mode,
+sample interval and the table bus. This is the fifth
+round's first version's finding again, on a database with no clock change. New nets that run the spine's
+length in a round come back from incremental global route with detours. The round was set aside, and ``13_eco``
+stays the final database.
+
 Unchecked and open
 ------------------
 
@@ -487,10 +533,14 @@ Unchecked and open
   passed. Its setup at SS is +4.1 ps, on the same paths as ``10_eco``'s.
 - The held spot keeps the third round's cells there, so nothing in it was repaired by the seventh round. Its
   registers and gates are timed by sign-off like any others, and none of them is among the worst paths.
-- Flat timing across the partition boundary is judged on ``13_eco`` in the run record *Own checks: flat timing,
-  SLVT share, utilization and IR maps*. The fifth round's boundary sizes were made on ``10_eco`` only and are
-  not in ``13_eco``.
-- The partitions' inputs are held to no slew limit at the top (pending row ``partition_input_slew``).
+- Flat timing across the partition boundary fails on ``13_eco`` (setup -36.0 ps at SS, hold -10.0 ps at FF), as
+  judged in the run record *Own checks: flat timing, SLVT share, utilization and IR maps*. Three attempts at the
+  boundary have missed. The fifth round's boundary sizes cleared flat hold on ``11_eco``, whose route failed in
+  the spot. Its first version's slew buffers and the eighth round's all came back from the route with detours.
+  Not tried: slew buffers placed by hand along the nets' existing routes, which would keep each new net short
+  and in the spine's tracks, or repair with the hold buffers left out of its buffer list.
+- The partitions' inputs are held to no slew limit at the top (pending row ``partition_input_slew``): 216 pins
+  over 320 ps at SS on ``13_eco``.
 - The tree stage's late filter gate and the early root gates were not changed; the rounds worked around them with
   clock shifts by branch instead of a new tree.
 - The nets that a round creates, moves or repins carry no extracted parasitics in its own session. The seventh
