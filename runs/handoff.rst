@@ -95,6 +95,27 @@ isolation flops, 0 failed). The set now also holds sign-off's node voltages of e
 sequencing simulation's logs on the same netlists. The top's open items (clock-pin slew, the routing spot with
 its short, flat timing) stand in ``signoff/pending``, so this too is the set of a top that is not signed off.
 
+``make handoff`` and ``make handoff-check`` ran again on the final database of the seventh ECO round
+(``13_eco``, flow at commit a454ede), which has SIGNOFF PASS, with its recorded sign-off run and part-r9. The
+UPF check passed on the sign-off power netlist (34,590 instances, 1,565 clamps traced, 16 isolation flops, 0
+failed). Every SDC session passed, with the top's worst slack reproduced against sign-off within the tolerance
+at each corner and mode, and both GDS files matched their LEF. The partition's model failed its port
+comparison at every corner, as before (691 of 921 checks over 1 ps; pending row ``handoff_partition_model``).
+
+=========  ==========  ========  ============  ============  ============  ============
+level      mode        corner    setup (ps)    sign-off      hold (ps)     sign-off
+=========  ==========  ========  ============  ============  ============  ============
+top        func        SS        4.111         4.111         10.651        10.651
+top        func        TT        77.137        87.966        6.337         6.337
+top        func        FF        112.778       129.265       1.926         1.926
+top        shift       SS        4,187.403     4,187.403     10.651        10.651
+top        shift       TT        4,372.196     4,361.367     6.337         6.337
+top        shift       FF        4,479.186     4,462.699     1.926         1.926
+=========  ==========  ========  ============  ============  ============  ============
+
+``func_iso`` reads as ``func``. At TT and FF setup differs from sign-off by the distance between the SS register
+and that corner's own (10.829 and 16.487 ps), inside the tolerance, as in the earlier runs.
+
 Earlier, before the top was routed, ``make handoff-top`` stopped at once on its missing inputs::
 
     hand-off input missing: build/staysail_top/6_final.odb

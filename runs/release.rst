@@ -67,6 +67,44 @@ DRC ran on 190 of the die's 946 windows, as in every run. The fifth and sixth EC
 that could replace ``10_eco`` (run record *Top run r23: spine-foot fence, partition edge keepouts and the ECO
 stage*).
 
-Release 1.0 is therefore not made. ``make signoff`` from a clean clone with an empty build folder was not run
-either: it rebuilds the top's whole flow and its four ECO rounds up to ``10_eco``, about eight hours on twelve
-threads.
+The seventh ECO round gave the top a database that signs off (``13_eco``, run record *Top run r23: spine-foot
+fence, partition edge keepouts and the ECO stage*). Its release run ran on ten cores with ``-j 10`` (flow at commit
+a454ede, checkout at commit f1c3ec8, whose pending list no longer names routing, lvs or clocks) and reads SIGNOFF
+PASS with 30 checks passed, in about 26 minutes::
+
+    PASS  slack        54 of 54 items passed, 132 s
+    PASS  routing      6 of 6 items passed, 429 s
+    PASS  lvs          7 of 7 items passed, 526 s
+    PASS  clocks       15 of 15 items passed, 1030 s
+    PASS  mutants      2 of 2 items passed, 1215 s
+    PASS  drc          3 of 3 items passed, 1562 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        2 of 2 items passed, 0 s
+    SIGNOFF PASS staysail_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+=================================  ======================
+figure                             top-r23 ``13_eco``,
+                                   release run
+=================================  ======================
+setup slack                        +4.11 ps
+hold slack                         +1.93 ps
+clock-pin slew at TT               54.8 ps
+port skew                          33.8 ps
+router markers, DRC markers        0, 0
+power on ``test=workload`` at TT   318.76 mW
+static IR drop, worst net          1.774%
+die area                           90,134.8 um2
+cells at synthesis                 31,074
+=================================  ======================
+
+Both levels' release runs now pass. The release bars cover sign-off's checks. The project's own checks are
+outside them: flat timing across the partition boundary, the slew at the partitions' inputs and the hand-off's
+comparison of the partition's Liberty model against its netlist fail on these databases, and their rows stay
+in ``signoff/pending``.
+
+Release 1.0 is not made. ``make signoff`` from a clean clone with an empty build folder was not run: it rebuilds
+the top's whole flow and the ECO rounds that ``13_eco`` rests on (rounds one to three, then seven). By top-r23's
+stage times that is about seven and a half hours on twelve threads, longer than the time that was left. So ``13_eco`` stands as ``make`` built it step by
+step. After the round had run, its procedures moved into shared files, and the content hashes of ``11_eco`` and
+``13_eco`` were computed again from the new files and written, once a test had shown that the edits print the
+same before and after the move.

@@ -11,37 +11,37 @@ The floorplan of the routed top (left, run top-r23 at `6_final`, before the timi
 
 ## Targets and results
 
-The design is **not signed off**. The partition has SIGNOFF PASS from `signoff`, and its release run (`--release`) passes too (run part-r9, 29 checks, on the current limits with the outline goal). The top is routed, streamed, patched by four rounds of its timing ECO and through its fifth whole sign-off run in `func`, `func_iso` and `shift` (top-r23: `10_eco`, flow at commit 36bc389, twelve threads, sign-off with `--record`). Timing closes at the top: sign-off's `slack` passes at SS, TT and FF in every mode, and so do the electrical limits, port skew, DRC, IR, power and the outline. Clock-pin slew at TT (68.8 ps on 15 pins of the sample merge's leaves) stays open, and the fourth round's route left 10 markers in one spot of the spine, among them one short, which fails routing and LVS. Sign-off reads SIGNOFF FAIL with 26 checks passed, `lvs` failing on the short and `routing` and `clocks` open, and the top's release run, run again to its end on `10_eco`, fails on the same three items with 27 checks passed. Flat timing across the partition boundary fails. Two further rounds were run on `10_eco` and did not replace it: the fifth (`11_eco`) dealt the lower sample-merge branch's sinks out again among its leaves (clock-pin slew 61.2 ps on 5 pins), laid out the 291 nets of the route spot again, and sized 761 boundary cells from flat timing (boundary hold +4.7 ps), but its route left 289 markers in the spot and it misses hold by 5.4 ps at FF; the sixth's longer route of that database was stopped at 92 markers, running on one worker. Top-r23's changes and their causes are in the run record *Top run r23: spine-foot fence, partition edge keepouts and the ECO stage*, and every miss stands in `signoff/pending`. Figures name the run in `runs/runs.csv` and its commit.
+Both levels have SIGNOFF PASS from `signoff`, and the design is **not closed**: the project's own flat timing over both netlists fails across the partition boundary, the partitions' inputs see more slew at the top than their first cells allow, and the partition's Liberty model reads the boundary optimistically (see Open). The partition has SIGNOFF PASS on its whole run and on its release run (`--release`) (run part-r9, 29 checks, on the current limits with the outline goal). The top's final database is top-r23's `13_eco`, from the seventh round of its timing ECO (flow at commit a454ede, twelve threads). Its whole sign-off run in `func`, `func_iso` and `shift` (sign-off with `--record`, pending list at commit f1c3ec8) reads SIGNOFF PASS with 29 checks passed: setup +4.1 ps at SS, hold +1.9 ps at FF, clock-pin slew 54.8 ps at TT, port skew 33.8 ps, 0 router markers, LVS, DRC, IR, power and the outline. The seventh round starts again from the third round's `9_eco`, makes the fourth round's edits, and holds as `9_eco` has it the spot of the spine where the fourth round's route had left 10 markers and a short. It also deals the sample merge's lower clock branch out again among its leaves, for the least sum of squares of each leaf's farthest sink. Both levels' release runs (`--release`) pass: part-r9 with 29 checks and `13_eco` with 30 (run record *Release 1.0: release runs of both levels*). Release 1.0 is not made, since `make signoff` from a clean clone has not been run. The eighth round took the partition boundary (slew buffers at the partitions' inputs, table-bus and boundary sizes from flat timing). Its new nets came back from the route with detours, and setup read -912.9 ps, so it was set aside. Top-r23's changes and their causes are in the run record *Top run r23: spine-foot fence, partition edge keepouts and the ECO stage*, and every miss stands in `signoff/pending`. Figures name the run in `runs/runs.csv` and its commit.
 Register-file figures rest on a typical-only view with a 10% derate and are estimates.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | clock at SS, partition | 1.0 GHz, setup slack >= 0 | +20.7 ps, routed, sign-off `slack` passes at SS, TT, FF in `func` and `shift` | part-r9, 9eb9433 |
 | hold at FF, partition | >= 0 with 8 ps uncertainty | +2.2 ps (sign-off) | part-r9, 9eb9433 |
-| clock at SS, top | 1.0 GHz | **passes**: +4.5 ps after the fourth ECO round (sign-off `slack`, every mode); -41.2 ps after the third round (31 endpoints), -43.3 ps after the second (1,657 endpoints), -86.8 ps routed | top-r23 `10_eco`, 36bc389 |
-| hold, top | >= 0 | **passes**: +5.2 ps (worst of SS, TT and FF, sign-off) | top-r23 `10_eco`, 36bc389 |
-| routing, DRC and LVS, top | clean | **10 router markers** in one spot of the spine (104 to 106 um, 169 to 171 um) with **one short** on M5 (`drn_beat[871]` to a sample-merge net), so routing and LVS fail; 0 opens; DRC passes on its sampled windows; `9_eco` had 0 markers; two clean-up routes stalled at 11 and 56, and laying out the spot's 291 nets again left 289 (`11_eco`) | top-r23 `10_eco`, 36bc389; `11_eco`, 4f5ad5e |
-| electrical, top | Liberty's and the SDC's limits | passes (the third round's two slew pins were repaired by the fourth); the partitions' inputs carry no limit in their Liberty model or the SDC, and **216 of 1,888 see over 320 ps at SS** (up to 1.07 ns), which sign-off's check does not read (`make own-partition-slew` fails; pending row `partition_input_slew`) | top-r23 `10_eco`, 36bc389 |
-| clocks, top | slew at most 60 ps at TT, port registers within 50 ps of the mean | port skew passes; slew **68.8 ps** at TT, 15 of 4,822 pins over, on the sample merge's leaves (91.8 ps and 33 pins before the third round; 61.2 ps on 5 pins on `11_eco`, which misses hold by 5.4 ps) | top-r23 `10_eco`, 36bc389; `11_eco`, 4f5ad5e |
-| flat timing across both levels | >= 0 | **fails**: setup at SS -33.9 ps across the partition boundary (`tbl_line[12]` into `u_part4`, `scan_in[27]` into `u_part5` at -33.6 ps), +36.6 ps inside `u_part0`; hold -11.1 ps at FF and -7.4 ps at TT across the boundary (`sp6_req_data` into `u_part6`), +3.1 ps inside at FF (`make own-flat-timing`); on `11_eco` hold across the boundary +4.7 ps at FF and setup -35.0 ps at SS on `scan_in[27]` | top-r23 `10_eco`, 36bc389, with part-r9; `11_eco`, 4f5ad5e |
+| clock at SS, top | 1.0 GHz | **passes**: +4.1 ps after the seventh ECO round (sign-off `slack`, every mode); +4.5 ps after the fourth, -41.2 ps after the third (31 endpoints), -43.3 ps after the second (1,657 endpoints), -86.8 ps routed | top-r23 `13_eco`, a454ede |
+| hold, top | >= 0 | **passes**: +1.9 ps (worst of SS, TT and FF, at FF, sign-off) | top-r23 `13_eco`, a454ede |
+| routing, DRC and LVS, top | clean | **passes**: 0 router markers, 0 opens and 0 shorts of 37,851 signal nets, LVS clean, DRC passes on its sampled windows; the fourth round's `10_eco` had 10 markers and a short in one spot of the spine, which the seventh round held at `9_eco`'s cells | top-r23 `13_eco`, a454ede |
+| electrical, top | Liberty's and the SDC's limits | passes; the partitions' inputs carry no limit in their Liberty model or the SDC, and **216 of 1,888 see over 320 ps at SS** (up to 1.07 ns), which sign-off's check does not read (`make own-partition-slew` fails; pending row `partition_input_slew`) | top-r23 `13_eco`, a454ede |
+| clocks, top | slew at most 60 ps at TT, port registers within 50 ps of the mean | **passes**: slew 54.8 ps at TT, 0 of 4,822 pins over (68.8 ps on 15 pins on `10_eco`); port skew 33.8 ps at SS | top-r23 `13_eco`, a454ede |
+| flat timing across both levels | >= 0 | **fails**: setup at SS -36.0 ps across the partition boundary (`scan_in[27]` into `u_part5`, `tbl_line[12]` into `u_part4` at -31.2 ps), +36.6 ps inside `u_part0`; hold -10.0 ps at FF and -9.0 ps at TT across the boundary (`sp6_req_data` into `u_part6`), +3.1 ps inside at FF (`make own-flat-timing`); shift passes setup | top-r23 `13_eco`, a454ede, with part-r9 |
 | throughput | 32 word updates per cycle | 32.000 (`bench_word_updates_per_cycle`, run `test=workload`) | CI bench, c602496 |
 | decision latency | at most 3 cycles | exactly 3, asserted on every decision in all 12 bench runs | CI bench, c602496 |
 | same-word integer updates | one per cycle | no stall, asserted in `test=mixed_kind` | CI bench, c602496 |
 | coverage | 90% of lines and branches | top 708 of 709 lines and 307 of 308 branches, partition all (sign-off `coverage`, in CI) | CI, c602496 |
 | mutants | 26 of 30 and 14 of 20 | top 29 of 30 and 15 of 20, partition 29 of 30 and 19 of 20 | CI, c602496 |
-| SLVT share | at most 32% of cells | partition 1.80%, top 5.91%, both levels 2.35% (`make own-slvt`) | part-r9; top-r23 `10_eco`, 36bc389 |
+| SLVT share | at most 32% of cells | partition 1.80%, top 5.84%, both levels 2.34% (`make own-slvt`) | part-r9; top-r23 `13_eco`, a454ede |
 | partition utilization | 53% | 52.99% at floorplan, 56.71% after routing (`make own-utilization`) | part-r9, 61e05b7 |
 | channels and spine | at most 12 um | spine 12.00 um, channels 4.00 um, strips 6.00 um on the placed top (`make own-utilization`) | top-r12; own check at 61e05b7 |
 | static IR drop, partition share | 0.4% of 0.7 V | 0.279% on VDDS (worst node of sign-off's `ir` output), map in `doc/ir_part_VDDS.png` | part-r8 and part-r9, 9eb9433 |
-| static IR drop, top share | 2.0% | VDD 0.500%, VDDS 1.774% (at `u_part6`), VSS 1.475% (sign-off `ir`), maps in `doc/ir_VDD.png` and `doc/ir_VDDS.png` (`make own-ir-maps`) | top-r23 `10_eco`, 36bc389 |
-| static IR drop, both levels | 3% at 1.25 times the FP32 workload's power (2.4% at its power) | the top's share and the partition's add: VDD 0.50% (no partition share), VDDS 1.774% + 0.279% = 2.05%, VSS 1.475% + 0.285% = 1.76% at the workload's power, so 0.63%, 2.57% and 2.20% at 1.25 times (static drop is linear in current) | top-r23 `10_eco`, 36bc389, with part-r9 |
-| power, top | | 318.8 mW on `test=workload` at TT, each partition at its own run's 38.67 mW (sign-off `power`) | top-r23 `10_eco`, 36bc389 |
+| static IR drop, top share | 2.0% | VDD 0.500%, VDDS 1.774% (at `u_part6`), VSS 1.475% (sign-off `ir`), maps in `doc/ir_VDD.png` and `doc/ir_VDDS.png` (`make own-ir-maps`) | top-r23 `13_eco`, a454ede |
+| static IR drop, both levels | 3% at 1.25 times the FP32 workload's power (2.4% at its power) | the top's share and the partition's add: VDD 0.50% (no partition share), VDDS 1.774% + 0.279% = 2.05%, VSS 1.475% + 0.285% = 1.76% at the workload's power, so 0.63%, 2.57% and 2.20% at 1.25 times (static drop is linear in current) | top-r23 `13_eco`, a454ede, with part-r9 |
+| power, top | | 318.8 mW on `test=workload` at TT, each partition at its own run's 38.67 mW (sign-off `power`) | top-r23 `13_eco`, a454ede |
 | idle power | at most 15% of full load | 1.73% (1.767 mW of 102.416 mW standard-cell power, full load on `test=workload` as in sign-off's power) on the final netlists with their TT parasitics (`make own-idle-power`) | own check, top-r23 `10_eco`, 36bc389, with part-r9 |
-| sequencing simulation | no unknown top output, no accept while VDDS is off | passes: no accept and no unknown output while VDDS is off, no unknown output after the first reset, 1,004 of 1,004 home writes replayed against the model (`make own-sequencing`) | own check on the final netlists, top-r23 `10_eco`, 36bc389 |
-| scan shift | every chain | 36 chains, 47,126 bits, none wrong; four-state reset passes too (`make own-scan-shift`, `make own-reset-four-state`) | own check on the final netlists, top-r23 `10_eco`, 36bc389 |
+| sequencing simulation | no unknown top output, no accept while VDDS is off | passes: no accept and no unknown output while VDDS is off, no unknown output after the first reset, 1,004 of 1,004 home writes replayed against the model (`make own-sequencing`) | own check on the final netlists, top-r23 `13_eco`, a454ede |
+| scan shift | every chain | 36 chains, 47,126 bits, none wrong; four-state reset passes too (`make own-scan-shift`, `make own-reset-four-state`) | own check on the final netlists, top-r23 `13_eco`, a454ede |
 | outline | at most 92,000 um2 (top) and 8,700 um2 (partition) | 90,134.8 um2 and 8,671.9 um2 (sign-off `goals` passes at both levels) | top-r23; part-r9 |
 | size, partition | 25,000 instances planned | 27,634 cells after routing (25,319 at synthesis) | part-r9, 9eb9433 |
-| size, top | 34,000 instances planned (first estimate 16,000) | 34,591 cells after the fourth ECO round; 218,408 cells at both levels | top-r23 `10_eco`, 36bc389 |
+| size, top | 34,000 instances planned (first estimate 16,000) | 34,582 cells after the seventh ECO round; 218,408 cells at both levels | top-r23 `13_eco`, a454ede |
 
 ## What is closed and what is open
 
@@ -52,23 +52,21 @@ Closed:
 - Full RTL of both levels, the reference model and the self-checking bench (12 runs, all passing), coverage and mutants above their bars at both levels, judged in CI.
 - RTL freeze, at commit b017d12. The last changes zero the home write lanes outside the mask, clear the home port on `rst_n` and gate every `scan_out` bit with `scan_mode`. Later changes go in as ECOs. No RTL changed for top-r22.
 - Partition flow to GDS, with SIGNOFF PASS on its whole run and on its release run (part-r9, 29 checks on the current RTL, bench and limits, the outline goal of 8,700 um2 among them at 8,671.9 um2; run record *Release 1.0: release runs of both levels*) and its hand-off views (`make handoff-part`).
-- Top flow to GDS and through its timing ECO, with its fifth whole sign-off run (top-r23, `10_eco`). Timing closes at the top: setup +4.5 ps and hold +5.2 ps in every mode and at every corner, and the electrical limits, port skew (34.0 ps), DRC, IR, power and the outline pass. The table master and the drain engine are fenced in the band (top-r22), the sample merge's output registers and the reset synchronizers at the spine's foot, and M3 and M5 keep 0.1 um off the partitions' east and west edges.
-- The ECO runs from `make` in six rounds (`make top-eco` to `make top-eco6`; 41, 74, 32, 70 and 35 minutes for the first five on top-r23, the sixth stopped in its route), rounds two to six from one make template: extraction in its own session, edits listed in a file for the round, clock-pin slew, port-register balance, repair and the route of the touched nets. The third round shifts clock branches within the windows that `make skew-windows` measures (the sample merge's gate 67 ps earlier, the home port's 40 ps later) and gives the root gates' enables the head of the isolation buffer chains; setup at SS went from -43.3 ps on 1,657 endpoints to -41.2 ps on 31. The fourth removes a hold buffer that the third had put on the reset trunk and repairs on an extraction that holds the third round's nets. The fifth deals a clock branch's sinks out again among its leaves, clears a route spot and sizes boundary cells from flat timing; `make boundary-resize` writes those cells' list from flat timing of the subpartition request paths, and its case (in CI) shows that it refuses a cell that is no input buffer or would keep too little setup. The route of rounds five and six runs again after a pin without access point (DRT-1231), once that pin's cell has lost its nets' wires.
+- Top flow to GDS and through its timing ECO, with SIGNOFF PASS on its whole run (top-r23, `13_eco`, 29 checks): setup +4.1 ps and hold +1.9 ps in every mode and at every corner, clock-pin slew 54.8 ps at TT, port skew 33.8 ps, 0 router markers, LVS clean, and DRC, IR, power and the outline pass. The table master and the drain engine are fenced in the band (top-r22), the sample merge's output registers and the reset synchronizers at the spine's foot, and M3 and M5 keep 0.1 um off the partitions' east and west edges. The fourth round's route spot (10 markers and a short in `10_eco`) was closed at its cause: that round's repair had swapped and moved cells where the third round's `9_eco` routed clean, and the seventh round holds them as `9_eco` has them. Clock-pin slew was closed by dealing the lower sample-merge branch's sinks out again among its leaves where they stand.
+- The ECO runs from `make` in eight rounds (`make top-eco` to `make top-eco8`; 41, 74, 32, 70, 35, 31 and 24 minutes for rounds one to five, seven and eight on top-r23, the sixth stopped in its route), rounds two to eight from one make template: extraction in its own session, edits listed in a file for the round, clock-pin slew, port-register balance, repair and the route of the touched nets. The third round shifts clock branches within the windows that `make skew-windows` measures (the sample merge's gate 67 ps earlier, the home port's 40 ps later) and gives the root gates' enables the head of the isolation buffer chains; setup at SS went from -43.3 ps on 1,657 endpoints to -41.2 ps on 31. The fourth removes a hold buffer that the third had put on the reset trunk and repairs on an extraction that holds the third round's nets. The fifth deals a clock branch's sinks out again among its leaves, clears a route spot and sizes boundary cells from flat timing. `make boundary-resize` writes those cells' list from flat timing of the subpartition request paths, and its case (in CI) shows that it refuses a cell that is no input buffer or would keep too little setup. The seventh (`13_eco`, the final database) makes the fourth's edits on `9_eco` with a spot held at its cells (`flow/staysail_top/eco_spot.tcl`) and deals the leaves out for the least sum of squares (`flow/staysail_top/eco_leaves.tcl`), with an estimated wire load on the new leaf nets while it repairs. The route of rounds five to eight runs again after a pin without access point (DRT-1231), once that pin's cell has lost its nets' wires.
 - Global-route estimate: layer values fitted to top-r21's extraction (`flow/common/estimate_rc.tcl`, `make own-estimate-rc`) for repair at global route, and `make own-estimate`, which compares the estimate with extraction path by path (run record *Top run r21: global-route estimate against extraction*).
 - Clock: the pin stands at the spine's foot, the reset synchronizers stay on the early branch beside it, the root sinks are balanced again on the route estimate after global route, and the ECO balances the port registers on its extraction, so port skew passes. `make clock-groups` gives insertion delay, spread and the derate's cost by group of sinks (run record *Top-r21: clock tree by sink group*).
 - Hold repair runs at SS, TT and FF together at global route, in bounded calls, since one call stalls on a single pin (run record *Top run r22: closure of the spine's mouth, the clock balance and the route estimate*).
 - The timing ECO's crash is explained: extraction rewrote every wire in place and the router then read the untouched nets as open, so extraction now runs in a session of its own (run record *Top run r21: the timing ECO on the routed top*).
 - UPF for both domains (`upf/`), with the clamps named as the cells that the RTL places. `make own-upf` passes on the routed top.
-- The project's own checks, each with a case that shows that it can fail, run by `make signoff`: flat timing across both levels, slew at the partitions' inputs, scan shift through all 36 chains, four-state reset, VDDS-off sequencing, idle power, SLVT share, utilization and channel widths, IR maps and the UPF check. Their run records are in `runs/own_*.rst`. On top-r23's final top (`10_eco`) scan shift, four-state reset, sequencing, idle power, SLVT share, utilization, the IR maps and the UPF check pass with their cases, `make handoff` collects the set, and flat timing and the hand-off read-back's model comparison fail (see Open).
+- The project's own checks, each with a case that shows that it can fail, run by `make signoff`: flat timing across both levels, slew at the partitions' inputs, scan shift through all 36 chains, four-state reset, VDDS-off sequencing, idle power, SLVT share, utilization and channel widths, IR maps and the UPF check. Their run records are in `runs/own_*.rst`. On top-r23's final top (`13_eco`) scan shift, four-state reset, sequencing, idle power, SLVT share, utilization, the IR maps and the UPF check pass with their cases, and `make handoff` collects the set. Flat timing, the partition-slew check and the hand-off read-back's model comparison fail (see Open).
 
 Open:
 
-- Routing and LVS at the top: the fourth ECO round's route left 10 markers in one spot of the spine (104 to 106 um, 169 to 171 um), one of them a short between `drn_beat[871]` and a sample-merge net on M5. Two clean-up routes on that database (`make top-reroute`) stalled at 11 and 56 markers and were stopped. The fifth round destroyed the wires of all 291 nets in the spot, and its route left 289 markers there after nine passes; the sixth round's route of 24 passes on that database was stopped in its thirteenth pass at 92 markers, running on one worker. The third round's `9_eco` routes clean but misses setup by 41.2 ps.
 - The clock redesign (root gates and their enable registers on the early branch, balancing that shortens late branches) was not done as a new tree; the ECO shifts branches within their measured windows instead. No RTL change was made.
-- Clocks: 15 register clock pins over 60 ps of slew at TT, up to 68.8 ps on the sample merge's leaves, whose long leaf wires set the slew at every corner. Buffers at those pins are timed without the leaf wire at their input in the ECO's own session, and the third round's 18 buffers left hold at -22.2 ps at FF, so the fourth round added none. The fifth round's second version dealt the lower branch's sinks out again among its leaves where they stand and read 61.2 ps on 5 pins; its first version moved the leaves, and the branch nets above them came back from the route at up to 148 fF, with one leaf 656 ps late.
-- Flat timing over both netlists fails across the partition boundary: setup at SS -33.9 ps (table-bus and scan inputs of the partitions) and hold at FF -11.1 ps (subpartition request data that passes the top straight into `u_part6`). The fifth round's boundary sizes cleared that hold (+4.7 ps on `11_eco`); the two scan inputs (-35.0 and -21.8 ps) reach their partition at up to 0.9 ns of slew over nets that were left unbuffered.
-- Partition input slew: the partition's Liberty model carries no slew limit on its inputs and the top's SDC sets none, so 216 of 1,888 partition input pins see over 320 ps at SS (`make own-partition-slew`, which fails) (up to 1.07 ns on `scan_mode`), where the first cell inside allows 320 ps, and neither the flow nor sign-off's `electrical` check reads them. Holding them to 320 ps in the fifth round's first version put in 121 buffers whose nets came back from the route with detours and up to 2.4 ns of slew. The top's own sign-off reads the partition through its Liberty models, which fail the hand-off port comparison (no early clock-to-output arc, no derates, `rst_n` as a setup check; run record *Hand-off views and the UPF check*), so it reads that boundary optimistically.
-- Release 1.0 is not made. The partition's release run passes (run record *Release 1.0: release runs of both levels*), and the top's cannot while its items above stay open. `make signoff` from a clean clone with an empty build folder, which rebuilds the top's flow and its four ECO rounds (about eight hours on twelve threads), was not run, so the top's stages stand as `make` built them step by step, with the hash rewrites that the run record of top-r23 lists.
+- Flat timing over both netlists fails across the partition boundary on `13_eco`: setup at SS -36.0 ps (scan inputs and the table bus into the partitions) and hold at FF -10.0 ps (subpartition request data that passes the top straight into `u_part6`). Three attempts have missed. The fifth round's boundary sizes cleared that hold on `11_eco` (+4.7 ps), a database whose route failed in the spot. The slew buffers of the fifth round's first version and the eighth round's slew buffers and boundary sizes (`14_eco`) came back from the route with detours of up to 3.4 times a net's half perimeter, and setup fell to -912.9 ps. The worst path shows the cause. `scan_in[27]` reaches `u_part5` over a 69 fF net, and the partition's own input hold buffer then takes 559 ps. Not tried: slew buffers placed by hand along the nets' present routes, and repair with the hold buffers out of its buffer list (the eighth round's repair chose HB1xp67 for its slew buffers).
+- Partition input slew: the partition's Liberty model carries no slew limit on its inputs and the top's SDC sets none, so 216 of 1,888 partition input pins see over 320 ps at SS on `13_eco` (`make own-partition-slew`, which fails) (up to 1.07 ns on `scan_mode`), where the first cell inside allows 320 ps, and neither the flow nor sign-off's `electrical` check reads them. Holding them to 320 ps in the fifth round's first version and in the eighth round put in 121 buffers each time, whose nets came back from the route with detours. The top's own sign-off reads the partition through its Liberty models, which fail the hand-off port comparison (no early clock-to-output arc, no derates, `rst_n` as a setup check; run record *Hand-off views and the UPF check*), so it reads that boundary optimistically.
+- Release 1.0 is not made. Both levels' release runs pass (part-r9; top-r23 `13_eco`, 30 checks, checkout at commit f1c3ec8; run record *Release 1.0: release runs of both levels*). `make signoff` from a clean clone with an empty build folder was not run. It rebuilds the top's flow and the ECO rounds that `13_eco` rests on, about seven and a half hours on twelve threads. So the top's stages stand as `make` built them step by step, with the hash rewrites that the run record of top-r23 lists.
 - Eight mutants survive the default draws (six at the top, two in the partition). None changes a port of the top, and the bench may not look inside the design, so they stand (run record *Bench coverage at both levels*).
 - The top came out at twice its first estimate of 16,000 instances. The specification now plans 34,000 from a count by unit (*Staysail-HPU specification*, section "Size of the top"), most of it the counting filter (12,816 cells with 2,083 flops), the merge chain and the table master. The `cells` setting stays at 32,000, and the size check passes (28,065 of the 48,000 it allows).
 
@@ -83,7 +81,7 @@ Tools the project needs: Yosys with `read_slang`, OpenROAD and OpenSTA, Verilato
 | `make bench-local` | the twelve bench runs in Verilator, without `signoff` |
 | `make part-place`, `make part-route`, `make part-gds`, `make part-views` | partition stages; each stage writes a checkpoint under `build/staysail_part/` and redoes itself when the content of its inputs changes |
 | `make top-place`, `make top-cts`, `make top-route`, `make top-gds` | top stages, reading the partition's views from its routed database |
-| `make top-eco` to `make top-eco6`, `make top-signoff` | the six rounds of the timing ECO on the routed top (extraction in a session of its own, the round's listed edits, clock-pin slew, port registers, repair, route of the changed nets, fill), whose `10_eco` (round four) is the top's final database, and its sign-off run (`TOP_STAGE` names another stage); `make top-reroute` routes the markers of the fourth round again (stopped, not used); rounds five and six are run and recorded, not used |
+| `make top-eco` to `make top-eco8`, `make top-signoff` | the eight rounds of the timing ECO on the routed top (extraction in a session of its own, the round's listed edits, clock-pin slew, port registers, repair, route of the changed nets, fill), whose `13_eco` (round seven, from round three's `9_eco`) is the top's final database, and its sign-off run (`TOP_STAGE` names another stage); `make top-reroute` routes the markers of the fourth round again (stopped, not used); rounds four, five, six and eight are run and recorded, not used |
 | `make boundary-resize`, `make boundary-resize-case` | flat timing of the subpartition request paths on the sign-off runs, and the input buffers that it needs slower, written as the fifth round's list; the generator's failing cases |
 | `make top-cut-nets`, `make clock-groups`, `make skew-windows`, `make own-estimate` | nets across the spine's mouth and row boundaries by stream and unit; the clock tree by sink group with the derate's cost; the slack between clock branches, which bounds a branch's shift; the route estimate against extraction, path by path |
 | `make handoff`, `make pin-map` | GDS, LEF, Liberty for each corner, netlists, SPEF, an SDC for each mode resolved to stand alone, UPF, IR node voltages of each rail and the sequencing logs of both levels under `build/handoff/`; the pin map of the integration notes from the top's DEF |
