@@ -521,7 +521,12 @@ routed 487.7 um long. Among all nets with wires, 37 of ``14_eco``'s run over twi
 30 um, and none of ``13_eco``'s do. Of the 37, 28 are the new buffers' nets and 9 are nets that lost their
 wires when a new buffer or a resize changed their loads, eight of them in front of a new buffer and one on the
 table bus (``net6950``). All of them run between the band and the partitions' inputs: scan, reset, scan mode,
-sample interval and the table bus. This is the fifth
+sample interval and the table bus. Their wires show where the length goes. ``net10177``'s pins lie between x =
+108.9 and 111.2 um, in the spine, and its wires reach from x = 99.5 to 204.6 um and up to y = 229.4 um, 42 um
+past its last pin. The wires leave the spine through a channel, run up the east strip and come back. The
+wires of ``net7414`` reach x = 5.6 um, the west strip. The partitions block M1 to M6, so a net that runs past
+a partition row has the spine, the two edge strips and M7 over the partitions. With the spine's tracks taken,
+the round's incremental global route sent its new nets out to the strips. This is the fifth
 round's first version's finding again, on a database with no clock change. New nets that run the spine's
 length in a round come back from incremental global route with detours. The round was set aside, and ``13_eco``
 stays the final database.
@@ -537,8 +542,9 @@ Unchecked and open
   judged in the run record *Own checks: flat timing, SLVT share, utilization and IR maps*. Three attempts at the
   boundary have missed. The fifth round's boundary sizes cleared flat hold on ``11_eco``, whose route failed in
   the spot. Its first version's slew buffers and the eighth round's all came back from the route with detours.
-  Not tried: slew buffers placed by hand along the nets' existing routes, which would keep each new net short
-  and in the spine's tracks, or repair with the hold buffers left out of its buffer list.
+  Not tried: holding the partitions' inputs to 320 ps from placement on, so that their buffers are placed and
+  routed with the rest in a new top run rather than fitted into a full spine by an ECO; slew buffers placed by
+  hand along the nets' existing routes; repair with the hold buffers left out of its buffer list.
 - The partitions' inputs are held to no slew limit at the top (pending row ``partition_input_slew``): 216 pins
   over 320 ps at SS on ``13_eco``.
 - The tree stage's late filter gate and the early root gates were not changed; the rounds worked around them with
