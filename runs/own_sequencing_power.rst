@@ -157,8 +157,8 @@ On top-r22 the case target passes (5 minutes, reusing the full-load run)::
 Not checked
 -----------
 
-- The idle-power table above is top-r22's. On the final netlists (top-r23 ``10_eco`` with part-r9) the check
-  passes as well: idle 1.767 mW of 102.416 mW at full load, 1.73%.
+- The idle-power table above is top-r22's. On the final netlists (top-r23 ``13_eco`` with part-r9) the check
+  passes as well: idle 1.766 mW of 102.373 mW at full load, 1.73% (1.767 mW of 102.416 mW on ``10_eco``).
 - Sequencing with ``rst_n`` during the VDDS cycle, scan mode while isolated, and a power-down without the
   drain.
 - Activity of the 24.5% of top cell outputs that the SAIF does not list, which OpenSTA propagates. This is the

@@ -36,7 +36,7 @@ Register-file figures rest on a typical-only view with a 10% derate and are esti
 | static IR drop, top share | 2.0% | VDD 0.500%, VDDS 1.774% (at `u_part6`), VSS 1.475% (sign-off `ir`), maps in `doc/ir_VDD.png` and `doc/ir_VDDS.png` (`make own-ir-maps`) | top-r23 `13_eco`, a454ede |
 | static IR drop, both levels | 3% at 1.25 times the FP32 workload's power (2.4% at its power) | the top's share and the partition's add: VDD 0.50% (no partition share), VDDS 1.774% + 0.279% = 2.05%, VSS 1.475% + 0.285% = 1.76% at the workload's power, so 0.63%, 2.57% and 2.20% at 1.25 times (static drop is linear in current) | top-r23 `13_eco`, a454ede, with part-r9 |
 | power, top | | 318.8 mW on `test=workload` at TT, each partition at its own run's 38.67 mW (sign-off `power`) | top-r23 `13_eco`, a454ede |
-| idle power | at most 15% of full load | 1.73% (1.767 mW of 102.416 mW standard-cell power, full load on `test=workload` as in sign-off's power) on the final netlists with their TT parasitics (`make own-idle-power`) | own check, top-r23 `10_eco`, 36bc389, with part-r9 |
+| idle power | at most 15% of full load | 1.73% (1.766 mW of 102.373 mW standard-cell power, full load on `test=workload` as in sign-off's power) on the final netlists with their TT parasitics (`make own-idle-power`) | own check, top-r23 `13_eco`, a454ede, with part-r9 |
 | sequencing simulation | no unknown top output, no accept while VDDS is off | passes: no accept and no unknown output while VDDS is off, no unknown output after the first reset, 1,004 of 1,004 home writes replayed against the model (`make own-sequencing`) | own check on the final netlists, top-r23 `13_eco`, a454ede |
 | scan shift | every chain | 36 chains, 47,126 bits, none wrong; four-state reset passes too (`make own-scan-shift`, `make own-reset-four-state`) | own check on the final netlists, top-r23 `13_eco`, a454ede |
 | outline | at most 92,000 um2 (top) and 8,700 um2 (partition) | 90,134.8 um2 and 8,671.9 um2 (sign-off `goals` passes at both levels) | top-r23; part-r9 |
