@@ -107,4 +107,7 @@ the top's whole flow and the ECO rounds that ``13_eco`` rests on (rounds one to 
 stage times that is about seven and a half hours on twelve threads, longer than the time that was left. So ``13_eco`` stands as ``make`` built it step by
 step. After the round had run, its procedures moved into shared files, and the content hashes of ``11_eco`` and
 ``13_eco`` were computed again from the new files and written, once a test had shown that the edits print the
-same before and after the move.
+same before and after the move. ``13_eco`` was then built once more by ``make top-eco7`` from the committed files
+(commit 67e91ec) on the same ``9_eco``, in 32 minutes on twelve threads. Its database and DEF came out byte for
+byte the same as the ones that sign-off and the release run had read. The GDS differed only in the time stamps
+of its records, and the GDS that sign-off had read was put back, so that the recorded input hashes still hold.
