@@ -66,7 +66,7 @@ Open:
 - The clock redesign (root gates and their enable registers on the early branch, balancing that shortens late branches) was not done as a new tree; the ECO shifts branches within their measured windows instead. No RTL change was made.
 - Flat timing over both netlists fails across the partition boundary on `13_eco`: setup at SS -36.0 ps (scan inputs and the table bus into the partitions) and hold at FF -10.0 ps (subpartition request data that passes the top straight into `u_part6`). Three attempts have missed. The fifth round's boundary sizes cleared that hold on `11_eco` (+4.7 ps), a database whose route failed in the spot. The slew buffers of the fifth round's first version and the eighth round's slew buffers and boundary sizes (`14_eco`) came back from the route with detours of up to 3.4 times a net's half perimeter, and setup fell to -912.9 ps. The worst path shows the cause. `scan_in[27]` reaches `u_part5` over a 69 fF net, and the partition's own input hold buffer then takes 559 ps. The detoured nets left the spine, whose tracks were taken, and ran up an edge strip and back. Not tried: holding the partitions' inputs to 320 ps from placement on in a new top run, so that their buffers are placed and routed with the rest; slew buffers placed by hand along the nets' present routes; repair with the hold buffers out of its buffer list (the eighth round's repair chose HB1xp67 for its slew buffers).
 - Partition input slew: the partition's Liberty model carries no slew limit on its inputs and the top's SDC sets none, so 216 of 1,888 partition input pins see over 320 ps at SS on `13_eco` (`make own-partition-slew`, which fails) (up to 1.07 ns on `scan_mode`), where the first cell inside allows 320 ps, and neither the flow nor sign-off's `electrical` check reads them. Holding them to 320 ps in the fifth round's first version and in the eighth round put in 121 buffers each time, whose nets came back from the route with detours. The top's own sign-off reads the partition through its Liberty models, which fail the hand-off port comparison (no early clock-to-output arc, no derates, `rst_n` as a setup check; run record *Hand-off views and the UPF check*), so it reads that boundary optimistically.
-- Release 1.0 is not made. Both levels' release runs pass (part-r9; top-r23 `13_eco`, 30 checks, checkout at commit f1c3ec8; run record *Release 1.0: release runs of both levels*). `make signoff` from a clean clone with an empty build folder was not run. It rebuilds the top's flow and the ECO rounds that `13_eco` rests on, about seven and a half hours on twelve threads. So the top's stages stand as `make` built them step by step, with the hash rewrites that the run record of top-r23 lists.
+- Release 1.0 is not made. Both levels' release runs pass (part-r9; top-r23 `13_eco`, 30 checks, checkout at commit f1c3ec8; run record *Release 1.0: release runs of both levels*). `make signoff` from a clean clone with an empty build folder was not run. It rebuilds the top's flow and the ECO rounds that `13_eco` rests on, about seven and a half hours on twelve threads. So the top's stages stand as `make` built them step by step, with the hash rewrites that the run record of top-r23 lists. `make top-eco7` run again from the committed files on the same `9_eco` gave a byte-identical `13_eco` database.
 - Eight mutants survive the default draws (six at the top, two in the partition). None changes a port of the top, and the bench may not look inside the design, so they stand (run record *Bench coverage at both levels*).
 - The top came out at twice its first estimate of 16,000 instances. The specification now plans 34,000 from a count by unit (*Staysail-HPU specification*, section "Size of the top"), most of it the counting filter (12,816 cells with 2,083 flops), the merge chain and the table master. The `cells` setting stays at 32,000, and the size check passes (28,065 of the 48,000 it allows).
 
