@@ -406,7 +406,9 @@ The fourth round's spot was not a spot that the router could not route: ``9_eco`
 comparison of the two databases' cells in the box from 101 to 110 um and 166 to 174 um names what the fourth round
 changed there. Its repair swapped eight cells of the sample merge to faster masters of the same footprint and
 made ``last_pick[0]`` an SDFHx2, and the legalization then moved ``_2591_``, ``_2602_`` and ``place6374``
-aside for it. Each changed cell's nets lost their wires, and the route laid them again into a box that the
+aside for it. (The header of ``eco_round7.tcl`` says nine swapped cells; the comparison counts eight threshold
+swaps and the resize of ``last_pick[0]``. The header was left as it is, since it is an input of ``13_eco``.)
+Each changed cell's nets lost their wires, and the route laid them again into a box that the
 drain bus and long repair nets of the sample merge already cross on M5, where it left 10 markers. All four
 attempts after that (two clean-ups and the fifth and sixth rounds) routed that spot's nets again and kept its
 cells as the fourth round had left them.
