@@ -6,7 +6,7 @@ BENCH_JOBS ?= 4
 
 .PHONY: bench bench-part bench-local
 bench:
-	signoff run signoff/staysail_top.toml --only lock,design,bench
+	signoff run signoff/staysail_top.toml -D part_views=$(TOP_PARTITION_VIEWS) --only lock,design,bench
 
 bench-part:
 	signoff run signoff/staysail_part.toml --only lock,design,bench

@@ -26,7 +26,7 @@ ci_bench = signoff run $(1) --only lock,design,bench,coverage,mutants > $(CI_RES
 
 ci-bench-top:
 	@mkdir -p $(CI_RESULTS)
-	$(call ci_bench,signoff/staysail_top.toml,$@)
+	$(call ci_bench,signoff/staysail_top.toml -D part_views=$(TOP_PARTITION_VIEWS),$@)
 	touch $(CI_RESULTS)/$@.passed
 
 ci-bench-part:
@@ -42,7 +42,7 @@ ci-early-part: $(CI_PART)/4_place.odb
 	touch $(CI_RESULTS)/$@.passed
 
 ci-early-top: $(CI_TOP)/1_synth.v
-	signoff run signoff/staysail_top.toml --early $(CI_TOP)/1_synth.v
+	signoff run signoff/staysail_top.toml -D part_views=$(TOP_PARTITION_VIEWS) --early $(CI_TOP)/1_synth.v
 	touch $(CI_RESULTS)/$@.passed
 
 ci-floorplan: $(CI_PART)/4_place.odb

@@ -3,17 +3,23 @@ TOP_CONFIG := flow/staysail_top/config.mk
 top_setting = $(shell sed -n 's/^$(1) *[:?]*= *//p' $(TOP_CONFIG))
 TOP_RTL ?= $(filter-out rtl/staysail_part% rtl/staysail_lane% rtl/staysail_prefix_adder.sv rtl/staysail_fp32_add% \
   rtl/staysail_ram_1r1w.sv model/%,$(wildcard $(shell jq -r '.files[]' designs/staysail_top.json)))
-TOP_PARTITION_VIEWS ?= $(BUILD)/staysail_part/views
+# The top reads the partition's model (part-model in mk/handoff.mk), made from the routed partition's sign-off
+# run: for each corner a late library and, in the flow, an early one for early paths. CI, which stops the
+# partition at placement (PART_VIEW_SOURCE=4_place), reads write_timing_model's views of that placement instead.
+TOP_PARTITION_VIEWS ?= $(if $(filter 6_final,$(PART_VIEW_SOURCE)),$(BUILD)/staysail_part/model_views,$(BUILD)/staysail_part/views)
 TOP_PARTITION_LEF := $(TOP_PARTITION_VIEWS)/staysail_part.lef
 TOP_PARTITION_LIB := $(TOP_PARTITION_VIEWS)/staysail_part_%CORNER%.lib
+TOP_PARTITION_EARLY_LIB := $(if $(filter 6_final,$(PART_VIEW_SOURCE)),$(TOP_PARTITION_VIEWS)/staysail_part_%CORNER%_early.lib)
+TOP_PARTITION_LIBS := $(foreach corner,SS TT FF,$(subst %CORNER%,$(corner),$(TOP_PARTITION_LIB) $(TOP_PARTITION_EARLY_LIB)))
 TOP_CPUS := $(call top_setting,CPUS)
 TOP_TOOLS := $(shell yosys -V; openroad -version 2>&1 | head -1)
 TOP_ENV = CONFIG=$(TOP_CONFIG) KIT=$(KIT) RESULTS=$(TOP) SDC=constraints/staysail_top.sdc \
-  PARTITION_LEF=$(TOP_PARTITION_LEF) PARTITION_LIB=$(TOP_PARTITION_LIB)
+  PARTITION_LEF=$(TOP_PARTITION_LEF) PARTITION_LIB=$(TOP_PARTITION_LIB) PARTITION_EARLY_LIB=$(TOP_PARTITION_EARLY_LIB)
 TOP_YOSYS = env $(TOP_ENV) taskset -c $(TOP_CPUS) yosys -q
 TOP_OPENROAD = env $(TOP_ENV) taskset -c $(TOP_CPUS) openroad -no_init -no_splash -exit -threads $(call top_setting,THREADS)
 TOP_COMMON := flow/common/settings.tcl flow/common/design_setup.tcl flow/common/checks.tcl flow/common/reports.tcl \
-  flow/staysail_top/open.tcl $(TOP_CONFIG) constraints/staysail_top.sdc $(KIT)/kit.stamp $(TOP_PARTITION_LEF)
+  flow/staysail_top/open.tcl $(TOP_CONFIG) constraints/staysail_top.sdc $(KIT)/kit.stamp $(TOP_PARTITION_LEF) \
+  $(TOP_PARTITION_LIBS)
 
 # A constraint that names nothing is an error of the flow, not a warning to read past.
 top_log_check = ! grep -E 'STA-(0349|0350|0351|0352|0353|0354|0355)|not found' $(1)
@@ -226,7 +232,7 @@ $(TOP)/11_reroute.gds: $(TOP)/11_reroute.odb $(PART)/6_final.gds flow/common/gds
 # TOP_STAGE=6_final judges the routed top before its timing ECO.
 TOP_STAGE ?= 13_eco
 top-signoff: $(TOP)/$(TOP_STAGE).gds $(TOP)/1_synth.v
-	signoff run signoff/staysail_top.toml -D top_stage=$(TOP_STAGE)
+	signoff run signoff/staysail_top.toml -D part_views=$(TOP_PARTITION_VIEWS) -D top_stage=$(TOP_STAGE)
 
 # FLOORPLAN TARGETS AND EARLY SIGN-OFF
 top-check: $(TOP)/4_place.odb scripts/check_top_floorplan.tcl
@@ -239,7 +245,7 @@ top-cut-nets: $(TOP)/$(TOP_STAGE).odb scripts/cut_nets.py
 	env DB=$< CUTS="$(TOP_CUTS)" openroad -python -no_init -no_splash -exit scripts/cut_nets.py
 
 top-early: $(TOP)/4_place.odb
-	signoff run signoff/staysail_top.toml --early $(TOP)/4_place.odb
+	signoff run signoff/staysail_top.toml -D part_views=$(TOP_PARTITION_VIEWS) --early $(TOP)/4_place.odb
 
 top-clean:
 	rm -rf $(TOP)/[0-9]* $(TOP)/logs $(TOP)/reports

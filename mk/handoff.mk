@@ -32,9 +32,8 @@ own-upf-case: $(KIT)/kit.stamp
 # HAND-OFF VIEWS
 # Collected from what the flow, sign-off and the sequencing simulation have built. No stage is rebuilt here, and
 # every input must exist. The IR files are sign-off's node voltages of each rail.
-# The LEF and the Liberty views are written again, one session a corner, from the routed database. The
-# partition's Liberty is then rewritten from its own port timing on sign-off's netlist and SPEF, as a late and
-# an early library for each corner.
+# The top's LEF and Liberty views are written again, one session a corner, from the routed database. The
+# partition's LEF, Liberty and functional SDC are those of its model below, which the top's flow read.
 HANDOFF_CORNERS := SS TT FF
 PART_HANDOFF := $(HANDOFF)/staysail_part
 TOP_HANDOFF := $(HANDOFF)/staysail_top
@@ -68,19 +67,56 @@ resolve_sdc = env DESIGN=$(1) MODE=$(2) CORNER=$(3) DB=$(4) SPEF=$(5) LIB_DIR=$(
 
 # PARTITION MODEL
 # write_timing_model leaves the session's derates out of its checks, writes one clock-to-output arc from the late
-# path, and counts the clock latency into the reset's bound. The measured port timing replaces its arcs.
+# path, and counts the clock latency into the reset's bound. The measured port timing replaces its arcs. The
+# model is made once, from the partition's sign-off run, and serves the top's flow, the top's sign-off and the
+# hand-off alike: each corner's late library, and for the flow its early library as well. Every input but the
+# clock carries the 320 ps that the partition's first cells allow (scripts/handoff/limit_inputs.py), so that the
+# top repairs and judges the slew at a partition input like any other.
+PART_MODEL := $(BUILD)/staysail_part/model_views
+PART_MODEL_SESSION := $(PART_MODEL)/session
+PART_INPUT_SLEW_PS := 320
+PART_MODEL_INPUTS = $(PART_HANDOFF_DB) $(PART_SIGNOFF_OUT)/layout/final.v \
+  $(foreach corner,$(HANDOFF_CORNERS),$(PART_SIGNOFF_OUT)/parasitics/$(corner).spef)
+PART_MODEL_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(PART_MODEL)/staysail_part_$(corner).lib \
+  $(PART_MODEL)/staysail_part_$(corner)_early.lib)
+PART_MODEL_FILES := $(PART_MODEL)/staysail_part.lef $(PART_MODEL)/staysail_part_func.sdc $(PART_MODEL_LIBS)
 part_model = env CORNER=$(1) NETLIST=$(PART_SIGNOFF_OUT)/layout/final.v SPEF=$(PART_SIGNOFF_OUT)/parasitics/$(1).spef \
-  LIB_DIR=$(HANDOFF_LIB)/$(1) MACRO_LIB=$(PART_MACRO_LIBS) SDC=$(PART_HANDOFF)/staysail_part_func.sdc \
-  RAW_LIB=$(PART_HANDOFF)/session/views/staysail_part_$(1).lib TABLE=$(PART_HANDOFF)/session/ports_$(1).tsv \
-  $(HANDOFF_STA) scripts/handoff/measure_ports.tcl > $(PART_HANDOFF)/session/measure_$(1).log 2>&1; \
-  grep -E '^(MEASURE|rows)' $(PART_HANDOFF)/session/measure_$(1).log; \
-  grep -q '^MEASURE DONE' $(PART_HANDOFF)/session/measure_$(1).log || exit 1; \
-  env CORNER=$(1) NETLIST=$(PART_SIGNOFF_OUT)/layout/final.v SDC=$(PART_HANDOFF)/staysail_part_func.sdc \
-  RAW_LIB=$(PART_HANDOFF)/session/views/staysail_part_$(1).lib TABLE=$(PART_HANDOFF)/session/ports_$(1).tsv \
-  OUT_LIB=$(PART_HANDOFF)/staysail_part_$(1).lib OUT_EARLY_LIB=$(PART_HANDOFF)/staysail_part_$(1)_early.lib \
-  $(HANDOFF_STA) scripts/handoff/write_model.tcl > $(PART_HANDOFF)/session/model_$(1).log 2>&1; \
-  grep -E '^(MODEL|timing groups)' $(PART_HANDOFF)/session/model_$(1).log; \
-  grep -q '^MODEL DONE' $(PART_HANDOFF)/session/model_$(1).log
+  LIB_DIR=$(HANDOFF_LIB)/$(1) MACRO_LIB=$(PART_MACRO_LIBS) SDC=$(PART_MODEL_SESSION)/staysail_part_func.sdc \
+  RAW_LIB=$(PART_MODEL_SESSION)/views/staysail_part_$(1).lib TABLE=$(PART_MODEL_SESSION)/ports_$(1).tsv \
+  $(HANDOFF_STA) scripts/handoff/measure_ports.tcl > $(PART_MODEL_SESSION)/measure_$(1).log 2>&1; \
+  grep -E '^(MEASURE|rows)' $(PART_MODEL_SESSION)/measure_$(1).log; \
+  grep -q '^MEASURE DONE' $(PART_MODEL_SESSION)/measure_$(1).log || exit 1; \
+  env CORNER=$(1) NETLIST=$(PART_SIGNOFF_OUT)/layout/final.v SDC=$(PART_MODEL_SESSION)/staysail_part_func.sdc \
+  RAW_LIB=$(PART_MODEL_SESSION)/views/staysail_part_$(1).lib TABLE=$(PART_MODEL_SESSION)/ports_$(1).tsv \
+  OUT_LIB=$(PART_MODEL_SESSION)/staysail_part_$(1).lib OUT_EARLY_LIB=$(PART_MODEL_SESSION)/staysail_part_$(1)_early.lib \
+  $(HANDOFF_STA) scripts/handoff/write_model.tcl > $(PART_MODEL_SESSION)/model_$(1).log 2>&1; \
+  grep -E '^(MODEL|timing groups)' $(PART_MODEL_SESSION)/model_$(1).log; \
+  grep -q '^MODEL DONE' $(PART_MODEL_SESSION)/model_$(1).log
+
+.PHONY: part-model
+part-model: $(PART_MODEL_FILES)
+$(PART_MODEL)/model.hash: $(PART_MODEL_INPUTS) flow/staysail_part/views.tcl scripts/handoff/resolve_sdc.tcl \
+  scripts/handoff/measure_ports.tcl scripts/handoff/write_model.tcl scripts/handoff/probe.tcl \
+  scripts/handoff/limit_inputs.py $(PART_COMMON) $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_LIB)/$(corner)/liberty.stamp) FORCE
+	$(call content_hash,$(PART_TOOLS) $(PART_INPUT_SLEW_PS))
+$(PART_MODEL_FILES) &: $(PART_MODEL)/model.hash
+	@$(call handoff_inputs,$(PART_MODEL_INPUTS),$(PART_SIGNOFF_OUT)/report.json)
+	rm -rf $(PART_MODEL_SESSION)
+	mkdir -p $(PART_MODEL_SESSION)
+	ln -s $(abspath $(PART_HANDOFF_DB)) $(PART_MODEL_SESSION)/6_final.odb
+	for corner in ss tt ff; do \
+	  env VIEW_CORNER=$$corner VIEW_SOURCE=6_final CONFIG=$(PART_CONFIG) KIT=$(KIT) RESULTS=$(PART_MODEL_SESSION) \
+	  SDC=constraints/staysail_part.sdc THREADS=1 $(HANDOFF_OPENROAD) -log $(PART_MODEL_SESSION)/views_$$corner.log \
+	  flow/staysail_part/views.tcl > /dev/null || exit 1; \
+	done
+	$(call resolve_sdc,staysail_part,func,$(HANDOFF_SDC_CORNER),$(PART_HANDOFF_DB),$(PART_SIGNOFF_OUT)/parasitics/$(HANDOFF_SDC_CORNER).spef,$(PART_MACRO_LIBS),$(PART_MODEL_SESSION)/staysail_part_func.sdc,,$(PART_MODEL_SESSION)/resolve_func.log)
+	for corner in $(HANDOFF_CORNERS); do \
+	  $(call part_model,$${corner}) || exit 1; \
+	done
+	python3 scripts/handoff/limit_inputs.py $(PART_INPUT_SLEW_PS) $(foreach corner,$(HANDOFF_CORNERS), \
+	  $(PART_MODEL_SESSION)/staysail_part_$(corner).lib $(PART_MODEL)/staysail_part_$(corner).lib \
+	  $(PART_MODEL_SESSION)/staysail_part_$(corner)_early.lib $(PART_MODEL)/staysail_part_$(corner)_early.lib)
+	cp $(PART_MODEL_SESSION)/views/staysail_part.lef $(PART_MODEL_SESSION)/staysail_part_func.sdc $(PART_MODEL)/
 
 # Every input must belong to the sign-off run whose report is named: what it read by content, its own outputs,
 # and what was made from its netlist after it.
@@ -90,29 +126,19 @@ handoff_inputs = python3 scripts/handoff/check_inputs.py $(2) $(1)
 
 handoff: handoff-part handoff-top
 
-handoff-part: $(KIT)/kit.stamp $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_LIB)/$(corner)/liberty.stamp) \
-  scripts/handoff/measure_ports.tcl scripts/handoff/write_model.tcl scripts/handoff/probe.tcl
+handoff-part: $(KIT)/kit.stamp $(PART_MODEL_FILES)
 	@$(call handoff_inputs,$(PART_HANDOFF_INPUTS),$(PART_SIGNOFF_OUT)/report.json)
 	rm -rf $(PART_HANDOFF)
 	mkdir -p $(PART_HANDOFF)/session
-	ln -s $(abspath $(PART_HANDOFF_DB)) $(PART_HANDOFF)/session/6_final.odb
-	for corner in ss tt ff; do \
-	  env VIEW_CORNER=$$corner VIEW_SOURCE=6_final CONFIG=$(PART_CONFIG) KIT=$(KIT) RESULTS=$(PART_HANDOFF)/session \
-	  SDC=constraints/staysail_part.sdc THREADS=1 $(HANDOFF_OPENROAD) -log $(PART_HANDOFF)/session/views_$$corner.log \
-	  flow/staysail_part/views.tcl > /dev/null || exit 1; \
-	done
-	cp $(PART_HANDOFF)/session/views/staysail_part.lef $(PART_HANDOFF)/
+	cp $(PART_MODEL)/staysail_part.lef $(PART_MODEL)/staysail_part_func.sdc $(PART_MODEL_LIBS) $(PART_HANDOFF)/
 	cp $(BUILD)/staysail_part/6_final.gds $(PART_HANDOFF)/staysail_part.gds
 	cp $(PART_SIGNOFF_OUT)/layout/final.v $(PART_HANDOFF)/staysail_part.v
 	cp $(PART_SIGNOFF_OUT)/layout/final.pg.v $(PART_HANDOFF)/staysail_part.pg.v
 	for corner in $(HANDOFF_CORNERS); do \
 	  cp $(PART_SIGNOFF_OUT)/parasitics/$$corner.spef $(PART_HANDOFF)/staysail_part_$$corner.spef; \
 	done
-	for mode in $(PART_MODES); do \
+	for mode in $(filter-out func,$(PART_MODES)); do \
 	  $(call resolve_sdc,staysail_part,$$mode,$(HANDOFF_SDC_CORNER),$(PART_HANDOFF_DB),$(PART_SIGNOFF_OUT)/parasitics/$(HANDOFF_SDC_CORNER).spef,$(PART_MACRO_LIBS),$(PART_HANDOFF)/staysail_part_$$mode.sdc,,$(PART_HANDOFF)/session/resolve_$$mode.log) || exit 1; \
-	done
-	for corner in $(HANDOFF_CORNERS); do \
-	  $(call part_model,$${corner}) || exit 1; \
 	done
 	cp upf/staysail_part.upf $(PART_HANDOFF)/
 	for net in VDDS VSS; do cp $(PART_SIGNOFF_OUT)/ir/$$net.voltage.csv $(PART_HANDOFF)/staysail_part_$$net.ir.csv; done

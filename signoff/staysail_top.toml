@@ -3,7 +3,7 @@ design = "designs/staysail_top.json"
 patience = 4
 
 [vars]
-part_views = "build/staysail_part/views"
+part_views = "build/staysail_part/model_views"
 top_results = "build/staysail_top"
 top_stage = "6_final"
 

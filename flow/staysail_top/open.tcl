@@ -22,7 +22,8 @@ if {[info exists ::env(INPUT_DB)]} {
 }
 
 # TIMING VIEWS
-# The partition comes from its own Liberty at each corner.
+# The partition comes from its own Liberty at each corner: with an early library, the late one times late paths
+# and the early one early paths.
 define_corners {*}$corners
 foreach corner $corners {
   foreach tag $::env(VT_TAGS) {
@@ -30,7 +31,13 @@ foreach corner $corners {
       read_liberty -corner $corner $lib
     }
   }
-  read_liberty -corner $corner [string map [list %CORNER% $corner_tag($corner)] $::env(PARTITION_LIB)]
+  set partition_lib [string map [list %CORNER% $corner_tag($corner)] $::env(PARTITION_LIB)]
+  if {[info exists ::env(PARTITION_EARLY_LIB)] && $::env(PARTITION_EARLY_LIB) ne ""} {
+    read_liberty -corner $corner -max $partition_lib
+    read_liberty -corner $corner -min [string map [list %CORNER% $corner_tag($corner)] $::env(PARTITION_EARLY_LIB)]
+  } else {
+    read_liberty -corner $corner $partition_lib
+  }
 }
 if {![info exists ::env(INPUT_DB)]} {
   read_verilog $::env(NETLIST)

@@ -6,12 +6,13 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 
 # PORT BUFFERS AND REPAIR
 # Every port that switches gets its own buffer, which sits in the strip or the band beside its pin.
-# buffer_ports skips an input under case analysis, so scan_mode is freed for it and held again afterwards.
+# buffer_ports and repair_design both leave a net under case analysis alone, so scan_mode is freed for both, which
+# buffers its tree to the slew limit like any other net, and held again for timing repair.
 estimate_parasitics -placement
 unset_case_analysis [get_ports scan_mode]
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
-set_case_analysis 0 [get_ports scan_mode]
 repair_design
+set_case_analysis 0 [get_ports scan_mode]
 repair_timing -setup -setup_margin 20 -repair_tns 100
 global_connect
 
@@ -21,9 +22,10 @@ write_db $results/4_2_repaired.odb
 
 # With both fences in the band, a cell that global placement left at a partition's foot may find its nearest
 # free site past the fences.
+# optimize_mirroring is left out: on this OpenROAD it flips a few cells differently from run to run, so a
+# placement with it does not repeat.
 detailed_placement -max_displacement {2000 200}
 check_placement -verbose
-optimize_mirroring
 
 # CHECKS
 check_macros
