@@ -24,7 +24,7 @@ TOP_COMMON := flow/common/settings.tcl flow/common/design_setup.tcl flow/common/
 # A constraint that names nothing is an error of the flow, not a warning to read past.
 top_log_check = ! grep -E 'STA-(0349|0350|0351|0352|0353|0354|0355)|not found' $(1)
 
-.PHONY: top-synth top-floorplan top-pdn top-global top-place top-cts top-route top-gds top-eco top-eco2 top-eco3 top-eco4 top-eco5 top-eco6 top-eco7 top-eco8 top-reroute top-signoff top-bumps top-check top-check-bad top-early top-clean top-cut-nets
+.PHONY: top-synth top-floorplan top-pdn top-global top-place top-cts top-route top-gds top-eco top-eco2 top-signoff top-bumps top-check top-check-bad top-early top-clean top-cut-nets
 
 # BUMP MAP
 # Regenerated and committed whenever the partition's size moves the die.
@@ -119,11 +119,17 @@ $(TOP)/6_final.gds: $(TOP)/6_final.odb $(PART)/6_final.gds flow/common/gds.py
 	$(call top_gds,6_final)
 
 # TIMING ECO
-# Extraction in a session of its own, then repair on its SPEF and the route of the touched nets, then the
-# stream of the patched top. A round reads the database in $(1) and runs openroad as $(2), with logs named $(3).
+# Each round reads the routed database of the stage before, extracts it in a session of its own, makes the edits
+# that its file lists (flow/staysail_top/eco_edits.tcl gives their kinds), repairs clock-pin slew, the port
+# registers' skew, design rules, setup and hold on that extraction, and routes the touched nets again. A round
+# writes into a folder of its own, since the scripts name their outputs after the first round. A round is the
+# stage $(1), read from stage $(2), in folder $(3), with the environment $(4), which its hash counts, and the
+# further inputs $(5), under the target $(6). The edits name instances that synthesis or the tree builder names,
+# never a cell that repair made, so that a rebuilt top takes the same edits.
 TOP_ECO_INPUTS := flow/staysail_top/eco_extract.tcl flow/staysail_top/eco.tcl flow/staysail_top/clamps.tcl \
   flow/common/fill.tcl flow/staysail_top/routing.tcl flow/staysail_top/hold_repair.tcl \
-  flow/staysail_top/clock_balance.tcl flow/staysail_top/port_skew.tcl $(TOP_COMMON)
+  flow/staysail_top/clock_balance.tcl flow/staysail_top/port_skew.tcl flow/staysail_top/eco_edits.tcl \
+  flow/staysail_top/eco_route_retry.tcl $(TOP_COMMON)
 define top_eco_round
 	env INPUT_DB=$(1) $(2) -log $(TOP)/logs/$(3)_extract.log flow/staysail_top/eco_extract.tcl
 	$(call top_log_check,$(TOP)/logs/$(3)_extract.log)
@@ -131,19 +137,6 @@ define top_eco_round
 	$(call top_log_check,$(TOP)/logs/$(3).log)
 endef
 
-top-eco: $(TOP)/7_eco.gds
-$(TOP)/7_eco.hash: $(TOP)/6_final.odb $(TOP_ECO_INPUTS) FORCE
-	$(call content_hash,$(TOP_TOOLS))
-$(TOP)/7_eco.odb: $(TOP)/7_eco.hash
-	$(call top_eco_round,$(TOP)/6_final.odb,$(TOP_OPENROAD),7_eco)
-$(TOP)/7_eco.gds: $(TOP)/7_eco.odb $(PART)/6_final.gds flow/common/gds.py
-	$(call top_gds,7_eco)
-
-# LATER ECO ROUNDS
-# Each later round runs the same scripts on the routed database of the round before, whose extraction holds
-# that round's new nets, and writes into a folder of its own, since the scripts name their outputs after the
-# first round. A round is the stage $(1), read from stage $(2), in folder $(3), with the environment $(4),
-# which its hash counts, and the further inputs $(5), under the target $(6).
 define top_eco_later_round
 $(6): $$(TOP)/$(1).gds
 $$(TOP)/$(1).hash: $$(TOP)/$(2).odb $$(TOP_ECO_INPUTS) $(5) FORCE
@@ -157,80 +150,24 @@ $$(TOP)/$(1).odb: $$(TOP)/$(1).hash
 $$(TOP)/$(1).gds: $$(TOP)/$(1).odb $$(PART)/6_final.gds flow/common/gds.py
 	$$(call top_gds,$(1))
 endef
-TOP_ECO4 := $(TOP)/eco_round4
+
+# FIRST ECO ROUND: ISOLATION CHAIN TAPS AND USEFUL SKEW
+# The edits that flow/staysail_top/eco_round1.tcl lists with their reasons, then the repairs. Clock-pin slew is
+# repaired from 70 ps at SS, about TT's limit of 60 ps.
+$(eval $(call top_eco_later_round,7_eco,6_final,eco_round1,ECO_EDITS=flow/staysail_top/eco_round1.tcl \
+  CLOCK_SLEW_BUFFER_PS=70 CLOCK_SLEW_STRONG_PS=60,flow/staysail_top/eco_round1.tcl,top-eco))
 
 # SECOND ECO ROUND
 # The first round's new nets have no extracted parasitics in its own session, so its repairs see them without
-# wire. The same scripts run again on its routed database, whose extraction has them.
-$(eval $(call top_eco_later_round,8_eco,7_eco,eco_round2,,,top-eco2))
-
-# THIRD ECO ROUND: USEFUL SKEW AND ISOLATION TAPS
-# The second round left setup at SS on three groups of paths whose clocks, not their logic, set the slack. The
-# third round makes the edits that flow/staysail_top/eco_round3.tcl lists with their reasons, then repairs as the others
-# do. It also repairs clock-pin slew from 70 ps at SS, about TT's limit of 60 ps, since the second round left 33
-# pins over that limit under its threshold of 100.
-$(eval $(call top_eco_later_round,9_eco,8_eco,eco_round3,ECO_EDITS=flow/staysail_top/eco_round3.tcl \
-  CLOCK_SLEW_BUFFER_PS=70 CLOCK_SLEW_STRONG_PS=60,flow/staysail_top/eco_edits.tcl flow/staysail_top/eco_round3.tcl,top-eco3))
-
-# FOURTH ECO ROUND
-# The edits in flow/staysail_top/eco_round4.tcl, without clock-pin slew repair.
-$(eval $(call top_eco_later_round,10_eco,9_eco,eco_round4,ECO_EDITS=flow/staysail_top/eco_round4.tcl \
-  CLOCK_SLEW_BUFFER_PS=1000 CLOCK_SLEW_STRONG_PS=1000,flow/staysail_top/eco_edits.tcl flow/staysail_top/eco_round4.tcl,top-eco4))
-
-# FIFTH ECO ROUND: LEAF CLUSTERS, THE ROUTE SPOT AND THE PARTITION BOUNDARY
-# The edits in flow/staysail_top/eco_round5.tcl, without clock-pin slew repair: the sample merge's leaves
-# clustered again by position, the fourth round's route spot laid out again, and cells at the partition
-# boundary sized as flat timing needs.
-$(eval $(call top_eco_later_round,11_eco,10_eco,eco_round5,ECO_EDITS=flow/staysail_top/eco_round5.tcl \
-  CLOCK_SLEW_BUFFER_PS=1000 CLOCK_SLEW_STRONG_PS=1000,flow/staysail_top/eco_edits.tcl flow/staysail_top/eco_round5.tcl \
-  flow/staysail_top/eco_round5_resize.tcl flow/staysail_top/eco_leaves.tcl flow/staysail_top/eco_resize.tcl \
-  flow/staysail_top/eco_route_retry.tcl,top-eco5))
-
-# SIXTH ECO ROUND
-# Repair on the fifth round's routed database, whose extraction holds the new leaf nets, with no edits
-# (flow/staysail_top/eco_round6.tcl lists none, so that the SDC is read again after the parasitics).
-$(eval $(call top_eco_later_round,12_eco,11_eco,eco_round6,ECO_EDITS=flow/staysail_top/eco_round6.tcl \
-  CLOCK_SLEW_BUFFER_PS=1000 CLOCK_SLEW_STRONG_PS=1000,flow/staysail_top/eco_edits.tcl flow/staysail_top/eco_round6.tcl \
-  flow/staysail_top/eco_route_retry.tcl,top-eco6))
-
-# SEVENTH ECO ROUND: THE FOURTH ROUND AGAIN WITH ITS ROUTE SPOT HELD, AND LEAF CLUSTERS
-# From the third round's 9_eco, which routed the spot of the fourth round's markers clean: the fourth round's
-# edits, the cells of that spot held at their sites and masters, and the sample merge's lower branch dealt out
-# again among its leaves (flow/staysail_top/eco_round7.tcl), without clock-pin slew repair.
-$(eval $(call top_eco_later_round,13_eco,9_eco,eco_round7,ECO_EDITS=flow/staysail_top/eco_round7.tcl \
-  CLOCK_SLEW_BUFFER_PS=1000 CLOCK_SLEW_STRONG_PS=1000,flow/staysail_top/eco_edits.tcl flow/staysail_top/eco_round4.tcl \
-  flow/staysail_top/eco_round7.tcl flow/staysail_top/eco_leaves.tcl flow/staysail_top/eco_spot.tcl \
-  flow/staysail_top/eco_route_retry.tcl,top-eco7))
-
-# EIGHTH ECO ROUND: THE PARTITION BOUNDARY
-# On the seventh round's 13_eco: partition inputs held to 320 ps of slew, the table bus's slow chains and the
-# boundary's input buffers sized as flat timing needs (flow/staysail_top/eco_round8.tcl), the spot still held.
-$(eval $(call top_eco_later_round,14_eco,13_eco,eco_round8,ECO_EDITS=flow/staysail_top/eco_round8.tcl \
-  CLOCK_SLEW_BUFFER_PS=1000 CLOCK_SLEW_STRONG_PS=1000,flow/staysail_top/eco_edits.tcl flow/staysail_top/eco_round8.tcl \
-  flow/staysail_top/eco_round8_resize.tcl flow/staysail_top/eco_leaves.tcl flow/staysail_top/eco_spot.tcl \
-  flow/staysail_top/eco_resize.tcl flow/staysail_top/eco_route_retry.tcl,top-eco8))
-
-# ROUTE CLEAN-UP AFTER THE FOURTH ROUND
-# The fourth round's route ended its passes with 10 markers in one spot of the spine (sample-merge cells at
-# y = 170 um). The nets at those markers are routed again on the round's database, which keeps its guides.
-TOP_REROUTE_PASSES := 8
-TOP_REROUTE_MARKERS := $(TOP_ECO4)/reports/7_eco_drc.rpt
-top-reroute: $(TOP)/11_reroute.gds
-$(TOP)/11_reroute.hash: $(TOP)/10_eco.odb $(TOP_REROUTE_MARKERS) flow/staysail_top/route_cleanup.tcl \
-  flow/staysail_top/routing.tcl flow/common/fill.tcl $(TOP_COMMON) FORCE
-	$(call content_hash,$(TOP_TOOLS) $(TOP_REROUTE_PASSES))
-$(TOP)/11_reroute.odb: $(TOP)/11_reroute.hash
-	env INPUT_DB=$(TOP)/10_eco.odb STAGE=11_reroute CLEANUP_PASSES=$(TOP_REROUTE_PASSES) \
-	  MARKER_REPORT=$(TOP_REROUTE_MARKERS) $(TOP_OPENROAD) \
-	  -log $(TOP)/logs/11_reroute.log flow/staysail_top/route_cleanup.tcl
-	$(call top_log_check,$(TOP)/logs/11_reroute.log)
-$(TOP)/11_reroute.gds: $(TOP)/11_reroute.odb $(PART)/6_final.gds flow/common/gds.py
-	$(call top_gds,11_reroute)
+# wire. The same scripts run again on its routed database, whose extraction has them
+# (flow/staysail_top/eco_round2.tcl lists no edit).
+$(eval $(call top_eco_later_round,8_eco,7_eco,eco_round2,ECO_EDITS=flow/staysail_top/eco_round2.tcl \
+  CLOCK_SLEW_BUFFER_PS=70 CLOCK_SLEW_STRONG_PS=60,flow/staysail_top/eco_round2.tcl,top-eco2))
 
 # SIGN-OFF
 # The whole run at this level reads the partition's views and needs the partition's own run to have passed.
 # TOP_STAGE=6_final judges the routed top before its timing ECO.
-TOP_STAGE ?= 13_eco
+TOP_STAGE ?= 8_eco
 top-signoff: $(TOP)/$(TOP_STAGE).gds $(TOP)/1_synth.v
 	signoff run signoff/staysail_top.toml -D part_views=$(TOP_PARTITION_VIEWS) -D top_stage=$(TOP_STAGE)
 
@@ -256,32 +193,3 @@ top-check-bad: $(TOP)/4_place.odb scripts/check_top_floorplan.tcl tests/cases/to
 	  openroad -no_init -no_splash -exit -threads 1 tests/cases/top_floorplan_bad.tcl
 	! env $(TOP_ENV) PLACED_DB=$(TOP)/bad_floorplan.odb openroad -no_init -no_splash -exit -threads 1 \
 	  scripts/check_top_floorplan.tcl
-
-# TRIAL: PARTITION INPUT LIMITS
-# The top from top-r23's global placement to global route with every partition input held to 320 ps, and the
-# same measurements on the flow's own global route beside it: partition input slew on the route estimate, and
-# flat timing at SS (setup) and FF (hold) in func on that estimate. Not a stage of the flow.
-TRIAL := $(BUILD)/trial_limits
-TRIAL_CPUS ?= 12-13
-TRIAL_THREADS ?= 2
-trial_measure = mkdir -p $(TRIAL)/$(1); env $(TOP_ENV) RESULTS=$(TRIAL)/$(1)/measure INPUT_DB=$(2) THREADS=1 \
-    taskset -c $(firstword $(subst -, ,$(TRIAL_CPUS))) openroad -no_init -no_splash -exit -threads 1 \
-    scripts/trial/partition_slew_route.tcl > $(TRIAL)/$(1)/partition_slew.log 2>&1; \
-  grep -A10 '^partition inputs' $(TRIAL)/$(1)/partition_slew.log; \
-  env DB=$(2) KIT=$(KIT) PARTITION_LIB=$(subst %CORNER%,SS,$(TOP_PARTITION_LIB)) OUT=$(TRIAL)/$(1)/estimate \
-    taskset -c $(firstword $(subst -, ,$(TRIAL_CPUS))) openroad -no_init -no_splash -exit -threads 1 \
-    scripts/trial/route_estimate.tcl > $(TRIAL)/$(1)/estimate.log 2>&1; \
-  $(MAKE) --no-print-directory STA_OUT=$(TRIAL)/$(1)/sta STA_TOP_NETLIST=$(TRIAL)/$(1)/estimate/top.v \
-    STA_TOP_SPEF=$(TRIAL)/$(1)/estimate/top.spef STA_CPUS=$(TRIAL_CPUS) STA_NOTE="$(1) at global route, estimated" \
-    $(TRIAL)/$(1)/sta/flat/SS_func.log $(TRIAL)/$(1)/sta/flat/FF_func.log
-
-.PHONY: top-trial-limits
-# The trial reads the flow's databases as they stand and builds none of them.
-TRIAL_START_DB ?= $(TOP)/4_1_global.odb
-TRIAL_FLOW_DB ?= $(TOP)/6_1_global_route.odb
-top-trial-limits: $(KIT)/kit.stamp
-	test -s $(TRIAL_START_DB) && test -s $(TRIAL_FLOW_DB)
-	rm -rf $(TRIAL)
-	scripts/trial/partition_limits.sh $(TRIAL)/limited $(TRIAL_START_DB) $(TRIAL_CPUS) $(TRIAL_THREADS)
-	$(call trial_measure,flow,$(TRIAL_FLOW_DB))
-	$(call trial_measure,limited,$(TRIAL)/limited/6_1_global_route.odb)

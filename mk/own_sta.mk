@@ -66,11 +66,11 @@ $(foreach session,$(STA_SESSIONS),$(eval $(call sta_session_rule,$(session))))
 
 # BOUNDARY PATHS FOR AN ECO ROUND
 # Flat timing of the subpartition request paths (hold at FF and TT, setup at SS) on the sign-off runs in
-# TOP_OUT and PART_OUT, and the input buffers that flat timing needs slower, written as a list that the fifth
-# ECO round reads (flow/staysail_top/eco_round5_resize.tcl, committed with this generator). Run by hand on the
-# database that a round starts from; it is no part of the flow.
+# TOP_OUT and PART_OUT, and the input buffers that flat timing needs slower, written as a list that an ECO
+# round can read with flow/staysail_top/eco_resize.tcl (top-r23's fifth round did). Run by hand on the database
+# that a round starts from; it is no part of the flow.
 BOUNDARY_FROM := sp[0-7]_req_.*
-BOUNDARY_LIST ?= flow/staysail_top/eco_round5_resize.tcl
+BOUNDARY_LIST ?= $(STA_OUT)/boundary/resize.tcl
 $(STA_OUT)/boundary/%.tsv: scripts/sta/boundary_paths.tcl scripts/sta/flat_read.tcl $(STA_SDC) $(STA_TOP_NETLIST) \
   $(STA_PART_NETLIST) $(STA_LIB)/SS/liberty.stamp $(STA_LIB)/TT/liberty.stamp $(STA_LIB)/FF/liberty.stamp
 	@mkdir -p $(@D)
