@@ -286,6 +286,9 @@ Both hold the same checks, which carry the partition's own derates and depend on
 They differ in the clock-to-output arcs, from the late or the early path and over the clock's transition and the load, and in the input capacitance, the larger or the smaller pin capacitance of the loads.
 A timer reads the late library for late paths and the early one for early paths (in OpenSTA ``read_liberty -max`` and ``read_liberty -min``), and applies its own derates to the arcs.
 Read alone, the late library times hold at the partition's outputs on the late arcs, up to 101 ps optimistic at SS (run record *Hand-off views and the UPF check*).
+Every input but ``clk`` carries ``max_transition : 320``, the limit of the partition's first cells, so that a timer judges the slew at a partition input like that at any other cell (``scripts/handoff/limit_inputs.py``).
+``write_timing_model`` lists ``VDDS`` and ``VSS`` among the input pins, so they carry the limit too; no transition is computed on a supply net.
+The model is made once, by ``make part-model`` from the partition's sign-off run, and is the one that the top's flow and sign-off read as well (see below).
 
 The project SDCs call the sign-off installation's helper for their port delays, so the set holds them resolved instead, one file for each mode (``func`` and ``shift`` in the partition, ``func``, ``func_iso`` and ``shift`` at the top).
 Each is written by ``write_sdc`` from a session that times the mode as sign-off does at SS.
@@ -295,8 +298,8 @@ At TT and FF the port paths differ from sign-off's by up to 4.5 ps and the top's
 
 ``make handoff-check`` reads every view of the set back in a fresh session.
 At every corner the partition's two libraries give each port's setup and hold slack within 1 ps of the partition's own, both at the point where they were measured (ideal inputs, 4 fF loads) and at one where they were not (inputs through ``BUFx2_ASAP7_75t_L``, 30 ps on the clock, 20 fF loads).
-The top's flow and its sign-off read the flow's views, which are ``write_timing_model``'s as written, so the top's sign-off stays optimistic across the partition boundary.
-Timed through the two libraries, the top's worst boundary paths come within 1.4 ps of flat timing at TT and FF and within 5.5 ps at SS, on a partition pin that sees 919 ps of transition.
+The top's flow reads both libraries at each corner, and the top's sign-off, whose configuration names one Liberty a corner, reads the late one, so its hold at the partitions' outputs leans on the late arcs; ``make own-flat-timing`` judges those paths on both netlists.
+Timed through the two libraries, top-r23's worst boundary paths, read before the flow took this model, came within 1.4 ps of flat timing at TT and FF and within 5.5 ps at SS, on a partition pin that saw 919 ps of transition.
 The top's own checks in ``make handoff-check`` read the same views, so that they compare the SDC alone.
 ``make own-flat-timing`` does not use either model.
 
@@ -312,5 +315,5 @@ Open items
 
 The block is handed over with these items open, each listed with its figure in the project's pending list.
 
-* Flat timing over both netlists fails across the partition boundary (setup -36.0 ps at SS, hold -10.0 ps at FF on ``13_eco``), where the top's sign-off reads the partitions through the flow's Liberty views, which carry no early clock-to-output arc and no derate.
-* The partition's Liberty models carry no slew limit on the inputs, and the top's SDC sets none, so no check of the top reads the slew at a partition input: 216 of them see over 320 ps at SS (up to 1.07 ns on ``scan_mode`` and 0.70 ns on ``rst_n``), where the first cell inside the partition allows 320 ps. An integrator who reuses the partition's views should add such a limit to the partition pins, or time the partitions flat.
+* Flat timing over both netlists fails across the partition boundary (setup -36.0 ps at SS, hold -10.0 ps at FF on ``13_eco``), where the top's flow and sign-off read the partitions through ``write_timing_model``'s views, which carry no early clock-to-output arc and no derate. The flow at this commit reads the measured model instead (top-r24), whose top has not been signed off yet.
+* On ``13_eco`` 216 partition inputs see over 320 ps at SS (up to 1.07 ns on ``scan_mode`` and 0.70 ns on ``rst_n``), where the first cell inside the partition allows 320 ps, since ``write_timing_model``'s views carried no limit and the top's SDC sets none. The partition's model in this set carries the limit on every input, so a timer that reads it judges those pins.

@@ -73,6 +73,10 @@ which the flow wrote from the same database with eight threads.
 Since commit 8a73925 those Liberty views stay in ``session/views`` and the set holds the libraries rewritten from
 them (section *Partition model from its own port timing*).
 The three SPEF files from sign-off are one file, since the kit has one extraction rule set.
+Since top-r24 the model is made by ``make part-model`` into ``build/staysail_part/model_views``, where the top's
+flow and sign-off read it too, with ``max_transition : 320`` on every input but ``clk``, and ``make handoff-part``
+copies it. On part-r9, before the limits were added, ``make part-model`` wrote the same six libraries as
+``make handoff-part`` at commit 8570638, byte for byte; the collection then took 26 seconds.
 The step stops on a missing input and on one older than the routed database, which was seen with a sign-off folder
 that did not exist and with one whose files were dated back::
 

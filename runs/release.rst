@@ -172,3 +172,9 @@ Two consequences follow for the release:
 
 The remedy is a placement that repeats: ``optimize_mirroring`` left out of both levels' placement, or an OpenROAD
 with the upstream fix. It changes the inputs of every top stage, so it goes into the next top run.
+
+Top-r24 takes the remedy at the top only: its placement runs without ``optimize_mirroring``, and its ECO rounds
+name only instances that synthesis gives (run record *Top run r24: the partition's measured model in the flow,
+partition input limits and a repeatable placement*). The partition's placement keeps ``optimize_mirroring``,
+since the partition repeated byte for byte here and a change to it would rerun the partition and its sign-off.
+No second build of top-r24 has been made, so that its top repeats is not shown yet.

@@ -70,3 +70,7 @@ top-trial-limits,4b5ed83,staysail_top,6_1_global_route,-48.7,-44260.6,5.1,0,,449
 clean-build,8f75600,staysail_part,6_final,20.7,0.0,2.2,0,0,3698.6,27634
 clean-build,8f75600,staysail_top,6_1_global_route,-51.0,-46411.0,5.1,,,4479.7,34381
 clean-build,8f75600,staysail_top,6_final,-47.6,-2524.2,-33.0,,45,4479.7,34381
+top-r24,2ae9cee,staysail_top,4_place,9.4,0.0,9.8,,,4361.7,33546
+top-r24,2ae9cee,staysail_top,5_cts,-68.8,-6618.0,-49.7,,,4448.5,34071
+top-r24,2ae9cee,staysail_top,6_1_global_route,-83.5,-4125.6,0.4,0,,4484.0,34390
+top-r24,2ae9cee,staysail_top,6_final,-61.9,-621.4,-7.1,,23,4484.0,34390

@@ -1,0 +1,80 @@
+Top run r24: the partition's measured model in the flow, partition input limits and a repeatable placement
+==========================================================================================================
+
+Top-r24 is the fourth whole run of the top from synthesis, after top-r23. It carries the three changes that the
+partition-limits trial and the clean build called for (run records *Trial: partition input limits from
+placement on* and *Release 1.0: release runs of both levels*, section "Clean build"), and a new ECO of two
+rounds that names no cell of an earlier run. The partition is part-r9, unchanged. The run was built by make from
+an empty top folder on twelve threads (cores 0 to 11). Stage figures come from the stages' own
+``report_stage`` lines, routed figures from ``signoff`` or the own checks as named.
+
+Changes
+-------
+
+- The partition's model. The top's flow read ``write_timing_model``'s views, which carry no early
+  clock-to-output arc, no derate in their checks and no data-transition dependence (pending row
+  ``partition_views_at_top``). ``make part-model`` now makes the hand-off's model once, from the partition's
+  sign-off run, and the flow, the top's sign-off and the hand-off all read it. The flow reads the late library
+  for late paths and the early one for early paths at each corner (``read_liberty -max`` and ``-min`` in
+  ``flow/staysail_top/open.tcl``). The top's sign-off names one Liberty a corner and reads the late one. The
+  libraries that ``make part-model`` wrote before their limits were added equal those of ``make handoff-part``
+  at commit 8570638 byte for byte.
+- Partition input limits. Every input of the model but ``clk`` carries ``max_transition : 320``
+  (``scripts/handoff/limit_inputs.py``), the limit of the partition's first cells, so that the top's repair
+  and sign-off's ``electrical`` check read those pins. ``write_timing_model`` lists ``VDDS`` and ``VSS`` among
+  the inputs, so 235 pins a copy carry it; no transition is computed on a supply net. These two pins are also
+  the 16 that OpenSTA's own check counts beyond the route session's 1,872: OpenROAD lists no supply pin of
+  an instance.
+- ``scan_mode`` for placement's repair. ``repair_design`` leaves a net under case analysis alone, so placement
+  now holds ``scan_mode`` at 0 again only after ``repair_design`` rather than before it.
+- No ``optimize_mirroring`` at the top. In the clean build it flipped three of 42,982 cells the other way, and
+  the rebuilt top diverged from there. The partition's placement keeps it; the partition repeated byte for
+  byte in the clean build.
+- Content hashes. Every top stage now counts the partition's six libraries among its inputs. Before, only
+  synthesis counted the SS library, so a new timing view left the later stages standing.
+- ECO rounds. Top-r23's rounds three to eight named that run's cells (``hold10009``), boxes and clock leaves.
+  They leave the flow with its route clean-up and the trial's scripts. The new first round makes the edits
+  that ``flow/staysail_top/eco_round1.tcl`` lists, which name only instances that synthesis gives, and the
+  second repairs on the first round's extraction with no edit (``flow/staysail_top/eco_round2.tcl``).
+
+The changes alter every top stage's inputs, so the top ran from synthesis. Synthesis and the floorplan came out
+byte for byte as top-r23's. Global placement did not: its timing-driven passes read the new libraries.
+
+Stages to global route
+----------------------
+
+==============================  ===========================  ===========================
+stage                           top-r23                      top-r24
+==============================  ===========================  ===========================
+placement: setup, hold (ps)     +18.6, +10.4                 +9.4, +9.8
+cells after placement           33,450                       33,546
+after the tree: setup (ps)      -101.9 (TNS -1,960.4)        -68.8 (TNS -6,618.0)
+after the tree: hold at FF      -54.8                        -49.7
+global route: setup (ps)        -50.4 (TNS -46,143.5)        -83.5 (TNS -4,125.6)
+global route: hold at FF        +5.1                         +0.4
+cells after global route        34,381                       34,390
+global route overflow           0                            0
+partition inputs over 320 ps    220 of 1,872 (route session) 0 of 1,888 (own check)
+==============================  ===========================  ===========================
+
+The partition input count for top-r24 is ``make own-partition-slew`` on the fitted route estimate of
+``6_1_global_route`` (``estimate_parasitics -global_routing`` written as SPEF), read through the new model.
+
+Setup at global route is worse than top-r23's at its worst and far better in total. The worst paths (a probe
+session on the same estimate, and ``make skew-windows`` on it) are few and of three kinds:
+
+- the enables of the sample merge's and the drain engine's root clock gates, -83.5 and -52.1 ps. Each is
+  launched by a spine isolation flop (``gen_clamp[0]`` and ``gen_clamp[4]``) whose clamp gates hang on a chain of
+  eight or nine BUFx10, about 34 ps a stage, and the enable's clamp gate is at the chain's far end; the gate's
+  clock pin is on the early branch at 407 ps, the flop's at 721 ps. Top-r23's third round met the same paths.
+- the home port's registers capturing ``home_wr_ready`` (-42.9 ps) and five strip isolation flops capturing
+  ``pc_iso_en`` (-28.7 to -0.2 ps), whose clocks arrive before the mean from which the input delays count.
+- the partitions' clock-gate enables behind the subpartition request ports and ``fnc_release``, -57.7 to
+  -8.9 ps, on long nets with weak buffers, and 392 endpoints of the merge chain, the home port and the drain
+  engine within 45 ps, which repair with its worst-path budget did not reach.
+
+The first ECO round takes the first two kinds by the edits of ``flow/staysail_top/eco_round1.tcl``: the two
+enables' clamp gates take their isolation input from the head of the chain, and the home port's branch moves
+40 ps later and the strip isolation flops 20 or 40 ps later, inside the windows that ``make skew-windows``
+measured on the estimate (the home port's captured paths keep at least 5.7 ps of hold at FF, which the round's
+hold repair mends; the flops' launched paths keep over 318 ps of setup).

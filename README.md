@@ -11,7 +11,9 @@ The floorplan of the routed top (left, run top-r23 at `6_final`, before the timi
 
 ## Targets and results
 
-Both levels have SIGNOFF PASS from `signoff`, and the design is **not closed**: the project's own flat timing over both netlists fails across the partition boundary, the partitions' inputs see more slew at the top than their first cells allow, and the partition views that the top's flow and sign-off read are optimistic at the boundary (see Open). The partition has SIGNOFF PASS on its whole run and on its release run (`--release`) (run part-r9, 29 checks, on the current limits with the outline goal). The top's final database is top-r23's `13_eco`, from the seventh round of its timing ECO (flow at commit a454ede, twelve threads). Its whole sign-off run in `func`, `func_iso` and `shift` (sign-off with `--record`, pending list at commit f1c3ec8) reads SIGNOFF PASS with 29 checks passed: setup +4.1 ps at SS, hold +1.9 ps at FF, clock-pin slew 54.8 ps at TT, port skew 33.8 ps, 0 router markers, LVS, DRC, IR, power and the outline. The seventh round starts again from the third round's `9_eco`, makes the fourth round's edits, and holds as `9_eco` has it the spot of the spine where the fourth round's route had left 10 markers and a short. It also deals the sample merge's lower clock branch out again among its leaves, for the least sum of squares of each leaf's farthest sink. Both levels' release runs (`--release`) pass: part-r9 with 29 checks and `13_eco` with 30 (run record *Release 1.0: release runs of both levels*). Release 1.0 is not made. `make signoff` from a clean clone at commit 8f75600 rebuilt the partition byte for byte and passed its sign-off, but the top's rebuild diverges at placement, where `optimize_mirroring` flips a few cells differently from run to run, and its route and ECO rounds then no longer follow `13_eco`'s (run record *Release 1.0: release runs of both levels*, section "Clean build"). A trial to global route with the partitions' inputs held to 320 ps from placement on left none of them over the limit and the boundary's setup 58 ps better on the route estimate (run record *Trial: partition input limits from placement on*). The eighth round took the partition boundary (slew buffers at the partitions' inputs, table-bus and boundary sizes from flat timing). Its new nets came back from the route with detours, and setup read -912.9 ps, so it was set aside. Top-r23's changes and their causes are in the run record *Top run r23: spine-foot fence, partition edge keepouts and the ECO stage*, and every miss stands in `signoff/pending`. Figures name the run in `runs/runs.csv` and its commit.
+Both levels have SIGNOFF PASS from `signoff` on their last signed-off databases, and the design is **not closed**: the project's own flat timing over both netlists fails across the partition boundary on them, and the top's flow has changed since (see Open). The partition has SIGNOFF PASS on its whole run and on its release run (`--release`) (run part-r9, 29 checks, on the current limits with the outline goal). The top's last signed-off database is top-r23's `13_eco`, from the seventh round of its timing ECO (flow at commit a454ede, twelve threads; the ECO rounds as at commit 93c89c3). Its whole sign-off run in `func`, `func_iso` and `shift` (sign-off with `--record`, pending list at commit f1c3ec8) reads SIGNOFF PASS with 29 checks passed: setup +4.1 ps at SS, hold +1.9 ps at FF, clock-pin slew 54.8 ps at TT, port skew 33.8 ps, 0 router markers, LVS, DRC, IR, power and the outline. Both levels' release runs (`--release`) pass: part-r9 with 29 checks and `13_eco` with 30 (run record *Release 1.0: release runs of both levels*). Release 1.0 is not made. `make signoff` from a clean clone at commit 8f75600 rebuilt the partition byte for byte and passed its sign-off, but the top's rebuild diverged at placement, where `optimize_mirroring` flips a few cells differently from run to run, and top-r23's ECO rounds named cells and boxes of its own databases (run record *Release 1.0: release runs of both levels*, section "Clean build"). Top-r23's changes and their causes are in the run record *Top run r23: spine-foot fence, partition edge keepouts and the ECO stage*.
+
+The flow at this commit is top-r24's (run record *Top run r24: the partition's measured model in the flow, partition input limits and a repeatable placement*). The top reads the partition's measured model, a late and an early library at each corner with a 320 ps limit on every input (`make part-model`), in place of `write_timing_model`'s views; placement's repair sees `scan_mode`; the top's placement runs without `optimize_mirroring`; and the ECO has two rounds whose edits name only instances that synthesis gives. R24_STATUS So `make top-signoff` and `make signoff` at this commit judge top-r24's databases, and `13_eco` is the flow's result at commit 93c89c3. Every miss stands in `signoff/pending`. Figures name the run in `runs/runs.csv` and its commit.
 Register-file figures rest on a typical-only view with a 10% derate and are estimates.
 
 | target | specification | measured | run, commit |
@@ -52,23 +54,24 @@ Closed:
 - Full RTL of both levels, the reference model and the self-checking bench (12 runs, all passing), coverage and mutants above their bars at both levels, judged in CI.
 - RTL freeze, at commit b017d12. The last changes zero the home write lanes outside the mask, clear the home port on `rst_n` and gate every `scan_out` bit with `scan_mode`. Later changes go in as ECOs. No RTL changed for top-r22.
 - Partition flow to GDS, with SIGNOFF PASS on its whole run and on its release run (part-r9, 29 checks on the current RTL, bench and limits, the outline goal of 8,700 um2 among them at 8,671.9 um2; run record *Release 1.0: release runs of both levels*) and its hand-off views (`make handoff-part`).
-- Top flow to GDS and through its timing ECO, with SIGNOFF PASS on its whole run (top-r23, `13_eco`, 29 checks): setup +4.1 ps and hold +1.9 ps in every mode and at every corner, clock-pin slew 54.8 ps at TT, port skew 33.8 ps, 0 router markers, LVS clean, and DRC, IR, power and the outline pass. The table master and the drain engine are fenced in the band (top-r22), the sample merge's output registers and the reset synchronizers at the spine's foot, and M3 and M5 keep 0.1 um off the partitions' east and west edges. The fourth round's route spot (10 markers and a short in `10_eco`) was closed at its cause: that round's repair had swapped and moved cells where the third round's `9_eco` routed clean, and the seventh round holds them as `9_eco` has them. Clock-pin slew was closed by dealing the lower sample-merge branch's sinks out again among its leaves where they stand.
-- The ECO runs from `make` in eight rounds (`make top-eco` to `make top-eco8`; 41, 74, 32, 70, 35, 31 and 24 minutes for rounds one to five, seven and eight on top-r23, the sixth stopped in its route), rounds two to eight from one make template: extraction in its own session, edits listed in a file for the round, clock-pin slew, port-register balance, repair and the route of the touched nets. The third round shifts clock branches within the windows that `make skew-windows` measures (the sample merge's gate 67 ps earlier, the home port's 40 ps later) and gives the root gates' enables the head of the isolation buffer chains; setup at SS went from -43.3 ps on 1,657 endpoints to -41.2 ps on 31. The fourth removes a hold buffer that the third had put on the reset trunk and repairs on an extraction that holds the third round's nets. The fifth deals a clock branch's sinks out again among its leaves, clears a route spot and sizes boundary cells from flat timing. `make boundary-resize` writes those cells' list from flat timing of the subpartition request paths, and its case (in CI) shows that it refuses a cell that is no input buffer or would keep too little setup. The seventh (`13_eco`, the final database) makes the fourth's edits on `9_eco` with a spot held at its cells (`flow/staysail_top/eco_spot.tcl`) and deals the leaves out for the least sum of squares (`flow/staysail_top/eco_leaves.tcl`), with an estimated wire load on the new leaf nets while it repairs. The route of rounds five to eight runs again after a pin without access point (DRT-1231), once that pin's cell has lost its nets' wires.
+- Top flow to GDS and through its timing ECO, with SIGNOFF PASS on its whole run (top-r23, `13_eco`, 29 checks, flow at commit 93c89c3): setup +4.1 ps and hold +1.9 ps in every mode and at every corner, clock-pin slew 54.8 ps at TT, port skew 33.8 ps, 0 router markers, LVS clean, and DRC, IR, power and the outline pass. The table master and the drain engine are fenced in the band (top-r22), the sample merge's output registers and the reset synchronizers at the spine's foot, and M3 and M5 keep 0.1 um off the partitions' east and west edges. The fourth round's route spot (10 markers and a short in `10_eco`) was closed at its cause: that round's repair had swapped and moved cells where the third round's `9_eco` routed clean, and the seventh round holds them as `9_eco` has them. Clock-pin slew was closed by dealing the lower sample-merge branch's sinks out again among its leaves where they stand.
+- Top-r23's ECO ran from `make` in eight rounds (41, 74, 32, 70, 35, 31 and 24 minutes for rounds one to five, seven and eight, the sixth stopped in its route; flow at commit 93c89c3): extraction in its own session, edits listed in a file for the round, clock-pin slew, port-register balance, repair and the route of the touched nets. Its third round shifted clock branches within the windows that `make skew-windows` measures and gave the root gates' enables the head of the isolation buffer chains (setup at SS from -43.3 ps on 1,657 endpoints to -41.2 ps on 31); the later rounds removed a hold buffer by name, held a route spot at fixed coordinates and dealt clock leaves out again, so they fit that run's databases alone and left the flow with top-r24. The flow's ECO now has two rounds from the same template (`make top-eco`, `make top-eco2`), whose edits name only instances that synthesis gives (`flow/staysail_top/eco_round1.tcl`, `flow/staysail_top/eco_round2.tcl`). The route of every round runs again after a pin without access point (DRT-1231), once that pin's cell has lost its nets' wires. `make boundary-resize` writes a list of boundary input buffers to size from flat timing of the subpartition request paths, which `flow/staysail_top/eco_resize.tcl` applies, and its case (in CI) shows that it refuses a cell that is no input buffer or would keep too little setup. `flow/staysail_top/eco_leaves.tcl` and `flow/staysail_top/eco_spot.tcl` keep top-r23's leaf clustering and spot holding as procedures for a round's edits; no round of the present flow calls them.
 - Global-route estimate: layer values fitted to top-r21's extraction (`flow/common/estimate_rc.tcl`, `make own-estimate-rc`) for repair at global route, and `make own-estimate`, which compares the estimate with extraction path by path (run record *Top run r21: global-route estimate against extraction*).
 - Clock: the pin stands at the spine's foot, the reset synchronizers stay on the early branch beside it, the root sinks are balanced again on the route estimate after global route, and the ECO balances the port registers on its extraction, so port skew passes. `make clock-groups` gives insertion delay, spread and the derate's cost by group of sinks (run record *Top-r21: clock tree by sink group*).
 - Hold repair runs at SS, TT and FF together at global route, in bounded calls, since one call stalls on a single pin (run record *Top run r22: closure of the spine's mouth, the clock balance and the route estimate*).
 - The timing ECO's crash is explained: extraction rewrote every wire in place and the router then read the untouched nets as open, so extraction now runs in a session of its own (run record *Top run r21: the timing ECO on the routed top*).
 - UPF for both domains (`upf/`), with the clamps named as the cells that the RTL places. `make own-upf` passes on the routed top.
 - The project's own checks, each with a case that shows that it can fail, run by `make signoff`: flat timing across both levels, slew at the partitions' inputs, scan shift through all 36 chains, four-state reset, VDDS-off sequencing, idle power, SLVT share, utilization and channel widths, IR maps and the UPF check. Their run records are in `runs/own_*.rst`. On top-r23's final top (`13_eco`) scan shift, four-state reset, sequencing, idle power, SLVT share, utilization, the IR maps and the UPF check pass with their cases, and `make handoff` collects the set. Flat timing and the partition-slew check fail (see Open).
-- The hand-off's partition model: `make handoff-part` rewrites `write_timing_model`'s Liberty from the partition's own port timing on sign-off's netlist and SPEF, as a late and an early library for each corner, with the partition's derates in its input checks, early clock-to-output arcs, tables over clock and data transition, and `rst_n` bounded without the clock latency. `make handoff-check-ports` compares it with the partition at every port at two points, the probe and a driven point that the generator never measured, and passes at SS, TT and FF with 0 of 921 checks over 1 ps at both (691 of 921 at the probe before; run record *Hand-off views and the UPF check*, section "Partition model from its own port timing").
+- The partition's measured model, which the top's flow, the top's sign-off and the hand-off read: `make part-model` rewrites `write_timing_model`'s Liberty from the partition's own port timing on sign-off's netlist and SPEF, as a late and an early library for each corner, with the partition's derates in its input checks, early clock-to-output arcs, tables over clock and data transition, and `rst_n` bounded without the clock latency. `make handoff-check-ports` compares it with the partition at every port at two points, the probe and a driven point that the generator never measured, and passes at SS, TT and FF with 0 of 921 checks over 1 ps at both (691 of 921 at the probe before; run record *Hand-off views and the UPF check*, section "Partition model from its own port timing"). Every input but `clk` carries the 320 ps that the partition's first cells allow, so the top's repair and sign-off's `electrical` check read the slew at each partition input.
 
 Open:
 
 - The clock redesign (root gates and their enable registers on the early branch, balancing that shortens late branches) was not done as a new tree; the ECO shifts branches within their measured windows instead. No RTL change was made.
-- Flat timing over both netlists fails across the partition boundary on `13_eco`: setup at SS -36.0 ps (scan inputs and the table bus into the partitions) and hold at FF -10.0 ps (subpartition request data that passes the top straight into `u_part6`). Three attempts have missed. The fifth round's boundary sizes cleared that hold on `11_eco` (+4.7 ps), a database whose route failed in the spot. The slew buffers of the fifth round's first version and the eighth round's slew buffers and boundary sizes (`14_eco`) came back from the route with detours of up to 3.4 times a net's half perimeter, and setup fell to -912.9 ps. The worst path shows the cause. `scan_in[27]` reaches `u_part5` over a 69 fF net, and the partition's own input hold buffer then takes 559 ps. The detoured nets left the spine, whose tracks were taken, and ran up an edge strip and back. A fourth way, holding the partitions' inputs to 320 ps from placement on, was tried to global route (`make top-trial-limits`): on the route estimate the boundary's setup at SS went from +8.3 to +66.5 ps, and its hold at FF stayed at -8.2 ps (-7.7 ps on the flow's own run), which is the optimism of the partition views that the top reads (pending row `partition_views_at_top`). Both changes go into the next top run, which reruns every top stage. Not tried: slew buffers placed by hand along the nets' present routes; repair with the hold buffers out of its buffer list (the eighth round's repair chose HB1xp67 for its slew buffers).
-- Partition input slew: the partition's Liberty model carries no slew limit on its inputs and the top's SDC sets none, so 216 of 1,888 partition input pins see over 320 ps at SS on `13_eco` (`make own-partition-slew`, which fails) (up to 1.07 ns on `scan_mode`), where the first cell inside allows 320 ps, and neither the flow nor sign-off's `electrical` check reads them. Holding them to 320 ps in the fifth round's first version and in the eighth round put in 121 buffers each time, whose nets came back from the route with detours. With the limit in the partition's views from placement on, and `scan_mode` freed for placement's repair, which leaves a net under case analysis alone, the trial to global route had none of the 1,872 partition input pins that its route session lists over 320 ps on the route estimate (worst 271.7 ps), against 220 on the flow's own run, with 132 cells more and no overflow (run record *Trial: partition input limits from placement on*). Sizing alone does not do it: the 69 BUFx3 to BUFx6f drivers made BUFx12f on `13_eco`'s parasitics left 145 pins over.
-- The partition views that the top's flow and sign-off read are `write_timing_model`'s (`flow/staysail_part/views.tcl`): no early clock-to-output arc, no derate in the input checks, checks with no data-transition dependence, and `rst_n` bounded with the clock latency. Through them `13_eco`'s boundary reads setup +178.0 ps at SS and hold +6.0 ps at FF; through the hand-off's model, in probe sessions outside make, -30.5 and -10.4 ps, close to flat timing's -36.0 and -10.0 ps (pending row `partition_views_at_top`). The top reads the views at every stage, so they change with the next top run.
-- Release 1.0 is not made. Both levels' release runs pass (part-r9; top-r23 `13_eco`, 30 checks, checkout at commit f1c3ec8; run record *Release 1.0: release runs of both levels*). `make signoff` from a clean clone with an empty build folder (commit 8f75600, started at 02:37 on the machine's clock) rebuilt the partition byte for byte in 21 minutes and passed its sign-off (28 checks; `lock` not applicable there, since the clone had no copy of the lock beside it), and the top to `6_final` in 2 hours 40 minutes. The top does not repeat: `optimize_mirroring` flipped three of 42,982 cells the other way in `4_place`, and from there the clean build's route ended with 45 markers where top-r23's had none, and its first ECO round made other edits (39 cells added and 335 changed, against 42 and 291). The clean build was stopped in that round, with no top sign-off. The ECO rounds' edits were written for top-r23's databases, and two name a cell (`hold10009`) or a box that a rebuilt top may not match, so a clean build can pass only once placement repeats (`optimize_mirroring` left out in the next top run). `make top-eco7` run again from the committed files on the same `9_eco` gave a byte-identical `13_eco` database, as before.
+- Top-r24, the flow at this commit, is not signed off. R24_OPEN
+- Flat timing over both netlists fails across the partition boundary on `13_eco`: setup at SS -36.0 ps (scan inputs and the table bus into the partitions) and hold at FF -10.0 ps (subpartition request data that passes the top straight into `u_part6`). The fifth round's boundary sizes cleared that hold on `11_eco` (+4.7 ps), a database whose route failed in the spot; the slew buffers of the fifth round's first version and of the eighth round came back from the route with detours of up to 3.4 times a net's half perimeter. A fourth way, holding the partitions' inputs to 320 ps from placement on, tried to global route, lifted the boundary's setup at SS from +8.3 to +66.5 ps on the route estimate and left its hold at FF at -8.2 ps, the optimism of the views that top-r23 read (run record *Trial: partition input limits from placement on*). Top-r24 carries that limit and the measured model from synthesis on; its flat timing is not measured yet.
+- Partition input slew: 216 of 1,888 partition input pins see over 320 ps at SS on `13_eco` (`make own-partition-slew`, up to 1.07 ns on `scan_mode`), since `write_timing_model`'s views carry no limit on the inputs and the top's SDC sets none, so neither top-r23's flow nor sign-off's `electrical` check read them. Top-r24's model carries the limit, and placement's repair sees `scan_mode`: on top-r24's route estimate after global route none of the 1,888 is over 320 ps (`make own-partition-slew` on the estimate's SPEF). Its routed figure is not measured yet.
+- `13_eco` was built and signed off through `write_timing_model`'s views (`flow/staysail_part/views.tcl`): no early clock-to-output arc, no derate in the input checks, checks with no data-transition dependence, and `rst_n` bounded with the clock latency. Through them its boundary reads setup +178.0 ps at SS and hold +6.0 ps at FF; through the measured model, in probe sessions outside make, -30.5 and -10.4 ps, close to flat timing's -36.0 and -10.0 ps (pending row `partition_views_at_top`). Top-r24 reads the model at every stage.
+- Release 1.0 is not made. Both levels' release runs pass (part-r9; top-r23 `13_eco`, 30 checks, checkout at commit f1c3ec8; run record *Release 1.0: release runs of both levels*). `make signoff` from a clean clone with an empty build folder (commit 8f75600, started at 02:37 on the machine's clock) rebuilt the partition byte for byte in 21 minutes and passed its sign-off (28 checks; `lock` not applicable there, since the clone had no copy of the lock beside it), and the top to `6_final` in 2 hours 40 minutes. The top does not repeat: `optimize_mirroring` flipped three of 42,982 cells the other way in `4_place`, and from there the clean build's route ended with 45 markers where top-r23's had none, and its first ECO round made other edits (39 cells added and 335 changed, against 42 and 291). The clean build was stopped in that round, with no top sign-off. Top-r23's ECO rounds' edits were written for its databases, and two named a cell (`hold10009`) or a box that a rebuilt top may not match. Top-r24's flow leaves `optimize_mirroring` out of the top's placement and names no such cell; whether its top repeats has not been tried by a second build. The partition's placement still runs `optimize_mirroring`, and repeated byte for byte in the clean build.
 - Eight mutants survive the default draws (six at the top, two in the partition). None changes a port of the top, and the bench may not look inside the design, so they stand (run record *Bench coverage at both levels*).
 - The top came out at twice its first estimate of 16,000 instances. The specification now plans 34,000 from a count by unit (*Staysail-HPU specification*, section "Size of the top"), most of it the counting filter (12,816 cells with 2,083 flops), the merge chain and the table master. The `cells` setting stays at 32,000, and the size check passes (28,065 of the 48,000 it allows).
 
@@ -82,12 +85,12 @@ Tools the project needs: Yosys with `read_slang`, OpenROAD and OpenSTA, Verilato
 | `make signoff` | the whole sign-off run of each level, then every own check with its failing case, with a summary |
 | `make bench-local` | the twelve bench runs in Verilator, without `signoff` |
 | `make part-place`, `make part-route`, `make part-gds`, `make part-views` | partition stages; each stage writes a checkpoint under `build/staysail_part/` and redoes itself when the content of its inputs changes |
-| `make top-place`, `make top-cts`, `make top-route`, `make top-gds` | top stages, reading the partition's views from its routed database |
-| `make top-eco` to `make top-eco8`, `make top-signoff` | the eight rounds of the timing ECO on the routed top (extraction in a session of its own, the round's listed edits, clock-pin slew, port registers, repair, route of the changed nets, fill), whose `13_eco` (round seven, from round three's `9_eco`) is the top's final database, and its sign-off run (`TOP_STAGE` names another stage); `make top-reroute` routes the markers of the fourth round again (stopped, not used); rounds four, five, six and eight are run and recorded, not used |
+| `make part-model` | the partition's measured model from its routed database and sign-off run: LEF, a late and an early Liberty for each corner with the 320 ps input limit, and the functional SDC resolved at SS, under `build/staysail_part/model_views/` |
+| `make top-place`, `make top-cts`, `make top-route`, `make top-gds` | top stages, reading the partition's measured model (CI, with the partition placed only, reads `write_timing_model`'s views of that placement) |
+| `make top-eco`, `make top-eco2`, `make top-signoff` | the two rounds of the timing ECO on the routed top (extraction in a session of its own, the round's listed edits, clock-pin slew, port registers, repair, route of the changed nets, fill), whose `8_eco` is the top's final database, and its sign-off run (`TOP_STAGE` names another stage) |
 | `make boundary-resize`, `make boundary-resize-case` | flat timing of the subpartition request paths on the sign-off runs, and the input buffers that it needs slower, written as the fifth round's list; the generator's failing cases |
-| `make top-trial-limits` | the top from top-r23's global placement to global route with every partition input held to 320 ps, and partition input slew and flat timing on the route estimate of that run and of the flow's own, side by side (run record *Trial: partition input limits from placement on*) |
 | `make top-cut-nets`, `make clock-groups`, `make skew-windows`, `make own-estimate` | nets across the spine's mouth and row boundaries by stream and unit; the clock tree by sink group with the derate's cost; the slack between clock branches, which bounds a branch's shift; the route estimate against extraction, path by path |
-| `make handoff`, `make pin-map` | GDS, LEF, Liberty for each corner (for the partition a late and an early library, rewritten from its own port timing), netlists, SPEF, an SDC for each mode resolved to stand alone, UPF, IR node voltages of each rail and the sequencing logs of both levels under `build/handoff/`; the pin map of the integration notes from the top's DEF |
+| `make handoff`, `make pin-map` | GDS, LEF, Liberty for each corner (for the partition its measured model, a late and an early library), netlists, SPEF, an SDC for each mode resolved to stand alone, UPF, IR node voltages of each rail and the sequencing logs of both levels under `build/handoff/`; the pin map of the integration notes from the top's DEF |
 | `make handoff-check`, `make handoff-check-case` | each hand-off view read back in a fresh session (slack against sign-off at every corner and mode, GDS against LEF, the partition's Liberty models against its netlist at the probe and at a driven point), and the corrupted views that each comparison must reject |
 | `make model` | both Murphi models and their failing variants |
 | `make formal` | the proof that the prefix adder equals `a + b` |
