@@ -78,3 +78,69 @@ enables' clamp gates take their isolation input from the head of the chain, and 
 40 ps later and the strip isolation flops 20 or 40 ps later, inside the windows that ``make skew-windows``
 measured on the estimate (the home port's captured paths keep at least 5.7 ps of hold at FF, which the round's
 hold repair mends; the flops' launched paths keep over 318 ps of setup).
+
+Detailed route
+--------------
+
+``6_final`` ran its 16 passes in 2 hours 10 minutes and ended with 23 markers (20 metal spacing, two end of
+line, one short), where top-r23's route had ended with none. All 23 stand in one spot of the spine, x 99.1 to
+108.4 um and y 166.8 to 184.7 um, on nets of the sample merge, the supply rails and ``delaynet_61_clk``, a net
+of the clock tree's delay chain that runs up the spine there; four are between ``u_sample_merge/net7227`` and
+``u_part2``'s edge. It is the spot where top-r23's fourth ECO round had left its 10 markers (at 104.6,
+170.1 um). The 13th pass took 29 minutes on one thread in one window of that spot, for 55 markers to 49.
+The router's last passes clear the markers that an ECO round's new wires make, so the first round's route meets
+these as well.
+
+==============================  ===========================  ===========================
+routed, before the ECO          top-r23 ``6_final``          top-r24 ``6_final``
+==============================  ===========================  ===========================
+setup at SS (route estimate)    -47.6 ps (TNS -2,511.2)      -61.9 ps (TNS -621.4)
+hold at FF (route estimate)     -33.0 ps                     -7.1 ps
+router markers                  0                            23
+cells                           34,381                       34,390
+==============================  ===========================  ===========================
+
+First ECO round
+---------------
+
+``make top-eco`` on ``6_final``, from ``flow/staysail_top/eco_round1.tcl``, on its own extraction of
+``6_final`` (``report_stage`` figures of the round's session):
+
+==============================  ==========================================================
+step                            result
+==============================  ==========================================================
+before the edits                setup -64.3 ps at SS (TNS -3,094.1 ps), hold -9.8 ps at FF
+chain taps                      6 clamp gates in the fan-in of ``u_cg_sample.u_icg/ENA`` and 12 in that
+                                of ``u_cg_drain.u_icg/ENA`` take their chain's head, 1 to 8 buffers fewer
+clock shifts                    ``u_cg_home.u_icg`` +40 ps, strip isolation flops 1 and 2 +40 ps, 0, 3 and 4
+                                +20 ps, as asked
+after the edits                 setup -26.3 ps (TNS -419.2 ps), hold -12.8 ps at FF
+clock-pin slew, port registers  9 buffers added and 6 leaf buffers made BUFx16f; 2 buffers at one port register
+                                42.1 ps early of the 633.9 ps mean
+design rules                    8 slew misses, 7 buffers
+setup repair                    93 endpoints, 138 cells resized; -2.0 ps left on 3 endpoints
+hold repair                     987 endpoints within the 5 ps margin at the start; four calls of 111 buffers
+                                (443), each stopped at its cap; 609 left, -2.4 ps at worst, most of them
+                                ``sp*_req_data`` bits at the partitions' pins
+edits to route                  482 cells added, 139 changed, 1,276 nets touched, 794 wires destroyed
+==============================  ==========================================================
+
+The hold misses are the ones flat timing found on top-r23 (hold -10.0 ps at FF on ``sp6_req_data`` into
+``u_part6``): a subpartition request bit passes the top from its port straight into the partition's input
+register. Top-r23's flow never saw them, since its views had no early arcs and no derate in their checks. The
+first round's hold repair is capped at four calls, so the second round gives it eight
+(``flow/staysail_top/eco_round2.tcl``).
+
+The round's route stopped twice on a pin without access point (DRT-1231), on the scan enable and scan input of
+two merge-stage registers beside new hold buffers; each time the pin's cell lost its nets' wires and the route
+ran again from its first pass (``flow/staysail_top/eco_route_retry.tcl``, at most three times). The round was
+still routing when this record was written, so its routed figures, its second round and the sign-off of
+top-r24 are not in it.
+
+Not checked
+-----------
+
+- Top-r24 has no sign-off run, no flat timing and no own check on a routed database.
+- The skew windows behind the first round's shifts were measured on the route estimate of
+  ``6_1_global_route``, not on extraction.
+- No second build of top-r24 has been made, so that its top repeats is not shown.
