@@ -43,19 +43,19 @@ byte for byte as top-r23's. Global placement did not: its timing-driven passes r
 Stages to global route
 ----------------------
 
-==============================  ===========================  ===========================
-stage                           top-r23                      top-r24
-==============================  ===========================  ===========================
-placement: setup, hold (ps)     +18.6, +10.4                 +9.4, +9.8
-cells after placement           33,450                       33,546
-after the tree: setup (ps)      -101.9 (TNS -1,960.4)        -68.8 (TNS -6,618.0)
-after the tree: hold at FF      -54.8                        -49.7
-global route: setup (ps)        -50.4 (TNS -46,143.5)        -83.5 (TNS -4,125.6)
-global route: hold at FF        +5.1                         +0.4
-cells after global route        34,381                       34,390
-global route overflow           0                            0
-partition inputs over 320 ps    220 of 1,872 (route session) 0 of 1,888 (own check)
-==============================  ===========================  ===========================
+==============================  =============================  ===========================
+stage                           top-r23                        top-r24
+==============================  =============================  ===========================
+placement: setup, hold (ps)     +18.6, +10.4                   +9.4, +9.8
+cells after placement           33,450                         33,546
+after the tree: setup (ps)      -101.9 (TNS -1,960.4)          -68.8 (TNS -6,618.0)
+after the tree: hold at FF      -54.8                          -49.7
+global route: setup (ps)        -50.4 (TNS -46,143.5)          -83.5 (TNS -4,125.6)
+global route: hold at FF        +5.1                           +0.4
+cells after global route        34,381                         34,390
+global route overflow           0                              0
+partition inputs over 320 ps    220 of 1,872 (route session)   0 of 1,888 (own check)
+==============================  =============================  ===========================
 
 The partition input count for top-r24 is ``make own-partition-slew`` on the fitted route estimate of
 ``6_1_global_route`` (``estimate_parasitics -global_routing`` written as SPEF), read through the new model.
