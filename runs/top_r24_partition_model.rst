@@ -133,14 +133,27 @@ first round's hold repair is capped at four calls, so the second round gives it 
 
 The round's route stopped twice on a pin without access point (DRT-1231), on the scan enable and scan input of
 two merge-stage registers beside new hold buffers; each time the pin's cell lost its nets' wires and the route
-ran again from its first pass (``flow/staysail_top/eco_route_retry.tcl``, at most three times). The round was
-still routing when this record was written, so its routed figures, its second round and the sign-off of
-top-r24 are not in it.
+ran again from its first pass (``flow/staysail_top/eco_route_retry.tcl``, at most three times). The third
+attempt ran its eight passes and did not converge: 5,687, 3,566, 3,513, 3,327, 3,301, 3,270, 3,269 and 3,261
+markers. The round took 71 minutes and wrote ``7_eco`` with 3,261 markers, 2,127 of them in the spine
+(x 96 to 112 um, above y = 20 um), 991 in the south band and 143 elsewhere; 885 name a clock net, most of them
+the sample merge's branch ``clknet_1_0_1_sample_clk`` and its leaves, whose buffers the round's clock-pin slew
+repair had made BUFx16f, and 317 are shorts on VDD or VSS. Its route estimate after the round reads setup
++30.6 ps at SS and hold -64.1 ps at FF, on new wires that the estimate does not fit.
+
+The cause lies before the ECO. The boundary's hold misses (about a thousand request bits) were not in the
+flow's repair at global route, which met hold at FF on its estimate (+0.4 ps) where extraction of
+``6_final`` reads -9.8 ps. They were left to a round that must place and route hundreds of buffers in the
+spine and the band, which are full, beside rerouted clock leaves with their double-spaced rule. The next run
+should repair that hold at global route with a margin that covers the estimate's 10 ps, and keep the ECO's
+clock-pin slew repair off the spine's leaves, so that the ECO is small again. The second round was started on
+``7_eco`` as the flow has it; its result is not in this record.
 
 Not checked
 -----------
 
-- Top-r24 has no sign-off run, no flat timing and no own check on a routed database.
+- Top-r24 has no sign-off run, no flat timing and no own check on a routed database; ``7_eco`` was not
+  extracted or signed off, since its route did not converge.
 - The skew windows behind the first round's shifts were measured on the route estimate of
   ``6_1_global_route``, not on extraction.
 - No second build of top-r24 has been made, so that its top repeats is not shown.
