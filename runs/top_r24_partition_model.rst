@@ -143,10 +143,18 @@ repair had made BUFx16f, and 317 are shorts on VDD or VSS. Its route estimate af
 
 The cause lies before the ECO. The boundary's hold misses (about a thousand request bits) were not in the
 flow's repair at global route, which met hold at FF on its estimate (+0.4 ps) where extraction of
-``6_final`` reads -9.8 ps. They were left to a round that must place and route hundreds of buffers in the
+``6_final`` reads -9.8 ps. Part of that gap is the port delays' reference. The SDC counts every port delay from
+the register whose clock arrives nearest the mean (``at_mean_arrival``), and the repair at global route reads
+the SDC before its parasitics, so it picks that register on other arrivals than sign-off does, which reads its
+parasitics first; the ECO rounds already read the SDC again after theirs for that reason. In a probe session on
+``6_1_global_route`` with the flow's fitted estimate, the SDC read before the parasitics took
+``u_home_port.skid_write[100]``, and the partitions' ``sp_req_data`` pins read +4.1 ps of hold at worst, 7 of
+them under 5 ps; read again after the parasitics it took ``gen_clamp[4].u_clamp_spine.iso`` and the same pins
+read -0.25 ps, 172 of them under 5 ps. They were left to a round that must place and route hundreds of buffers in the
 spine and the band, which are full, beside rerouted clock leaves with their double-spaced rule. The next run
-should repair that hold at global route with a margin that covers the estimate's 10 ps, and keep the ECO's
-clock-pin slew repair off the spine's leaves, so that the ECO is small again. The second round was started on
+should read the SDC again after the parasitics in the repairs after the tree and after global route, repair
+that hold there with a margin that covers what the estimate still misses, and keep the ECO's clock-pin slew
+repair off the spine's leaves, so that the ECO is small again. The second round was started on
 ``7_eco`` as the flow has it; its result is not in this record.
 
 Not checked
