@@ -13,7 +13,7 @@ The floorplan of the routed top (left, run top-r23 at `6_final`, before the timi
 
 Both levels have SIGNOFF PASS from `signoff` on their last signed-off databases, and the design is **not closed**: the project's own flat timing over both netlists fails across the partition boundary on them, and the top's flow has changed since (see Open). The partition has SIGNOFF PASS on its whole run and on its release run (`--release`) (run part-r9, 29 checks, on the current limits with the outline goal). The top's last signed-off database is top-r23's `13_eco`, from the seventh round of its timing ECO (flow at commit a454ede, twelve threads; the ECO rounds as at commit 93c89c3). Its whole sign-off run in `func`, `func_iso` and `shift` (sign-off with `--record`, pending list at commit f1c3ec8) reads SIGNOFF PASS with 29 checks passed: setup +4.1 ps at SS, hold +1.9 ps at FF, clock-pin slew 54.8 ps at TT, port skew 33.8 ps, 0 router markers, LVS, DRC, IR, power and the outline. Both levels' release runs (`--release`) pass: part-r9 with 29 checks and `13_eco` with 30 (run record *Release 1.0: release runs of both levels*). Release 1.0 is not made. `make signoff` from a clean clone at commit 8f75600 rebuilt the partition byte for byte and passed its sign-off, but the top's rebuild diverged at placement, where `optimize_mirroring` flips a few cells differently from run to run, and top-r23's ECO rounds named cells and boxes of its own databases (run record *Release 1.0: release runs of both levels*, section "Clean build"). Top-r23's changes and their causes are in the run record *Top run r23: spine-foot fence, partition edge keepouts and the ECO stage*.
 
-The flow at this commit is top-r24's (run record *Top run r24: the partition's measured model in the flow, partition input limits and a repeatable placement*). The top reads the partition's measured model, a late and an early library at each corner with a 320 ps limit on every input (`make part-model`), in place of `write_timing_model`'s views; placement's repair sees `scan_mode`; the top's placement runs without `optimize_mirroring`; and the ECO has two rounds whose edits name only instances that synthesis gives. Top-r24 ran from an empty folder to `6_final` in 3 hours 25 minutes on twelve threads: setup -61.9 ps at SS and hold -7.1 ps at FF on the route estimate, and 23 router markers in one spot of the spine where top-r23's fourth round had left its markers. Its first ECO round made its edits (18 clamp gates on the chain heads, the home port 40 ps and five strip isolation flops 20 or 40 ps later) and repaired on its own extraction to setup -2.0 ps at SS, with hold at -2.4 ps after 443 hold buffers, the cap of its four calls, mostly on the subpartition request data at the partitions' inputs, which the model's early arcs and derated checks now show to the flow. Its route stopped twice on a pin without access point, ran again, and did not converge: `7_eco` has 3,261 router markers, most in the spine and the south band and 885 on clock nets, after 482 new cells and 1,276 rerouted nets in areas that are full. The boundary's hold misses belong in the repair at global route, which met hold on its estimate where extraction reads -9.8 ps: that repair reads the SDC before its parasitics and so counts the port delays from another register than sign-off does (in a probe session, 172 request pins under 5 ps of hold with sign-off's choice, 7 with the flow's), so the next top run reads it again after them and repairs there. Top-r24 has no sign-off run. So `make top-signoff` and `make signoff` at this commit judge top-r24's databases, and `13_eco` is the flow's result at commit 93c89c3. Every miss stands in `signoff/pending`. Figures name the run in `runs/runs.csv` and its commit.
+The flow at this commit is top-r24's (run record *Top run r24: the partition's measured model in the flow, partition input limits and a repeatable placement*). The top reads the partition's measured model, a late and an early library at each corner with a 320 ps limit on every input (`make part-model`), in place of `write_timing_model`'s views; placement's repair sees `scan_mode`; the top's placement runs without `optimize_mirroring`; and the ECO has two rounds whose edits name only instances that synthesis gives. Top-r24 ran from an empty folder to `6_final` in 3 hours 25 minutes on twelve threads: setup -61.9 ps at SS and hold -7.1 ps at FF on the route estimate, and 23 router markers in one spot of the spine where top-r23's fourth round had left its markers. Its first ECO round made its edits (18 clamp gates on the chain heads, the home port 40 ps and five strip isolation flops 20 or 40 ps later) and repaired on its own extraction to setup -2.0 ps at SS, with hold at -2.4 ps after 443 hold buffers, the cap of its four calls, mostly on the subpartition request data at the partitions' inputs, which the model's early arcs and derated checks now show to the flow. Its route stopped twice on a pin without access point, ran again, and did not converge: `7_eco` has 3,261 router markers, most in the spine and the south band and 885 on clock nets, after 482 new cells and 1,276 rerouted nets in areas that are full. The boundary's hold misses belong in the repair at global route, which met hold on its estimate where extraction reads -9.8 ps: that repair reads the SDC before its parasitics and so counts the port delays from another register than sign-off does (in a probe session, 172 request pins under 5 ps of hold with sign-off's choice, 7 with the flow's), so the next top run reads it again after them and repairs there. Top-r24 has no sign-off run. At this commit `make top-signoff` and `make signoff` therefore judge top-r24's databases, and `13_eco` is the flow's result at commit 93c89c3. Every miss stands in `signoff/pending`. Figures name the run in `runs/runs.csv` and its commit.
 Register-file figures rest on a typical-only view with a 10% derate and are estimates.
 
 | target | specification | measured | run, commit |
@@ -69,7 +69,7 @@ Open:
 - The clock redesign (root gates and their enable registers on the early branch, balancing that shortens late branches) was not done as a new tree; the ECO shifts branches within their measured windows instead. No RTL change was made.
 - Top-r24, the flow at this commit, is not signed off. Its first ECO round's route did not converge (3,261 markers in `7_eco`; run record *Top run r24: the partition's measured model in the flow, partition input limits and a repeatable placement*); its flat timing, partition input slew after routing, sequencing, scan, power and IR have not been run. Until it signs off, `13_eco` (flow at commit 93c89c3) is the top that the figures below and the hand-off set describe.
 - Flat timing over both netlists fails across the partition boundary on `13_eco`: setup at SS -36.0 ps (scan inputs and the table bus into the partitions) and hold at FF -10.0 ps (subpartition request data that passes the top straight into `u_part6`). The fifth round's boundary sizes cleared that hold on `11_eco` (+4.7 ps), a database whose route failed in the spot; the slew buffers of the fifth round's first version and of the eighth round came back from the route with detours of up to 3.4 times a net's half perimeter. A fourth way, holding the partitions' inputs to 320 ps from placement on, tried to global route, lifted the boundary's setup at SS from +8.3 to +66.5 ps on the route estimate and left its hold at FF at -8.2 ps, the optimism of the views that top-r23 read (run record *Trial: partition input limits from placement on*). Top-r24 carries that limit and the measured model from synthesis on; its flat timing is not measured yet.
-- Partition input slew: 216 of 1,888 partition input pins see over 320 ps at SS on `13_eco` (`make own-partition-slew`, up to 1.07 ns on `scan_mode`), since `write_timing_model`'s views carry no limit on the inputs and the top's SDC sets none, so neither top-r23's flow nor sign-off's `electrical` check read them. Top-r24's model carries the limit, and placement's repair sees `scan_mode`: on top-r24's route estimate after global route none of the 1,888 is over 320 ps (`make own-partition-slew` on the estimate's SPEF). Its routed figure is not measured yet.
+- Partition input slew: 216 of 1,888 partition input pins see over 320 ps at SS on `13_eco` (`make own-partition-slew`, up to 1.07 ns on `scan_mode`), since `write_timing_model`'s views carried no limit on the inputs and the top's SDC sets none, so neither top-r23's flow nor sign-off's `electrical` check read them. Top-r24's model carries the limit, and placement's repair sees `scan_mode`: on top-r24's route estimate after global route none of the 1,888 is over 320 ps (`make own-partition-slew` on the estimate's SPEF). Its routed figure is not measured yet.
 - `13_eco` was built and signed off through `write_timing_model`'s views (`flow/staysail_part/views.tcl`): no early clock-to-output arc, no derate in the input checks, checks with no data-transition dependence, and `rst_n` bounded with the clock latency. Through them its boundary reads setup +178.0 ps at SS and hold +6.0 ps at FF; through the measured model, in probe sessions outside make, -30.5 and -10.4 ps, close to flat timing's -36.0 and -10.0 ps (pending row `partition_views_at_top`). Top-r24 reads the model at every stage.
 - Release 1.0 is not made. Both levels' release runs pass (part-r9; top-r23 `13_eco`, 30 checks, checkout at commit f1c3ec8; run record *Release 1.0: release runs of both levels*). `make signoff` from a clean clone with an empty build folder (commit 8f75600, started at 02:37 on the machine's clock) rebuilt the partition byte for byte in 21 minutes and passed its sign-off (28 checks; `lock` not applicable there, since the clone had no copy of the lock beside it), and the top to `6_final` in 2 hours 40 minutes. The top does not repeat: `optimize_mirroring` flipped three of 42,982 cells the other way in `4_place`, and from there the clean build's route ended with 45 markers where top-r23's had none, and its first ECO round made other edits (39 cells added and 335 changed, against 42 and 291). The clean build was stopped in that round, with no top sign-off. Top-r23's ECO rounds' edits were written for its databases, and two named a cell (`hold10009`) or a box that a rebuilt top may not match. Top-r24's flow leaves `optimize_mirroring` out of the top's placement and names no such cell; whether its top repeats has not been tried by a second build. The partition's placement still runs `optimize_mirroring`, and repeated byte for byte in the clean build.
 - Eight mutants survive the default draws (six at the top, two in the partition). None changes a port of the top, and the bench may not look inside the design, so they stand (run record *Bench coverage at both levels*).
