@@ -155,7 +155,10 @@ spine and the band, which are full, beside rerouted clock leaves with their doub
 should read the SDC again after the parasitics in the repairs after the tree and after global route, repair
 that hold there with a margin that covers what the estimate still misses, and keep the ECO's clock-pin slew
 repair off the spine's leaves, so that the ECO is small again. The second round was started on
-``7_eco`` as the flow has it; its result is not in this record.
+``7_eco`` as the flow has it. On that round's extraction setup read -106.2 ps and hold -28.0 ps, and its
+hold repair, with eight calls, finished in its fourth after 443 more buffers (460 cells added, 1,318 nets
+touched). It was stopped at the start of its route, since it was routing on top of 3,261 markers and its
+extraction had read a database with shorts in it.
 
 Not checked
 -----------

@@ -13,7 +13,7 @@ The floorplan of the routed top (left, run top-r23 at `6_final`, before the timi
 
 Both levels have SIGNOFF PASS from `signoff` on their last signed-off databases, and the design is **not closed**: the project's own flat timing over both netlists fails across the partition boundary on them, and the top's flow has changed since (see Open). The partition has SIGNOFF PASS on its whole run and on its release run (`--release`) (run part-r9, 29 checks, on the current limits with the outline goal). The top's last signed-off database is top-r23's `13_eco`, from the seventh round of its timing ECO (flow at commit a454ede, twelve threads; the ECO rounds as at commit 93c89c3). Its whole sign-off run in `func`, `func_iso` and `shift` (sign-off with `--record`, pending list at commit f1c3ec8) reads SIGNOFF PASS with 29 checks passed: setup +4.1 ps at SS, hold +1.9 ps at FF, clock-pin slew 54.8 ps at TT, port skew 33.8 ps, 0 router markers, LVS, DRC, IR, power and the outline. Both levels' release runs (`--release`) pass: part-r9 with 29 checks and `13_eco` with 30 (run record *Release 1.0: release runs of both levels*). Release 1.0 is not made. `make signoff` from a clean clone at commit 8f75600 rebuilt the partition byte for byte and passed its sign-off, but the top's rebuild diverged at placement, where `optimize_mirroring` flips a few cells differently from run to run, and top-r23's ECO rounds named cells and boxes of its own databases (run record *Release 1.0: release runs of both levels*, section "Clean build"). Top-r23's changes and their causes are in the run record *Top run r23: spine-foot fence, partition edge keepouts and the ECO stage*.
 
-The flow at this commit is top-r24's (run record *Top run r24: the partition's measured model in the flow, partition input limits and a repeatable placement*). The top reads the partition's measured model, a late and an early library at each corner with a 320 ps limit on every input (`make part-model`), in place of `write_timing_model`'s views; placement's repair sees `scan_mode`; the top's placement runs without `optimize_mirroring`; and the ECO has two rounds whose edits name only instances that synthesis gives. Top-r24 ran from an empty folder to `6_final` in 3 hours 25 minutes on twelve threads: setup -61.9 ps at SS and hold -7.1 ps at FF on the route estimate, and 23 router markers in one spot of the spine where top-r23's fourth round had left its markers. Its first ECO round made its edits (18 clamp gates on the chain heads, the home port 40 ps and five strip isolation flops 20 or 40 ps later) and repaired on its own extraction to setup -2.0 ps at SS, with hold at -2.4 ps after 443 hold buffers, the cap of its four calls, mostly on the subpartition request data at the partitions' inputs, which the model's early arcs and derated checks now show to the flow. Its route stopped twice on a pin without access point, ran again, and did not converge: `7_eco` has 3,261 router markers, most in the spine and the south band and 885 on clock nets, after 482 new cells and 1,276 rerouted nets in areas that are full. The boundary's hold misses belong in the repair at global route, which met hold on its estimate where extraction reads -9.8 ps: that repair reads the SDC before its parasitics and so counts the port delays from another register than sign-off does (in a probe session, 172 request pins under 5 ps of hold with sign-off's choice, 7 with the flow's), so the next top run reads it again after them and repairs there. Top-r24 has no sign-off run. At this commit `make top-signoff` and `make signoff` therefore judge top-r24's databases, and `13_eco` is the flow's result at commit 93c89c3. Every miss stands in `signoff/pending`. Figures name the run in `runs/runs.csv` and its commit.
+The flow at this commit is top-r24's (run record *Top run r24: the partition's measured model in the flow, partition input limits and a repeatable placement*). The top reads the partition's measured model, a late and an early library at each corner with a 320 ps limit on every input (`make part-model`), in place of `write_timing_model`'s views; placement's repair sees `scan_mode`; the top's placement runs without `optimize_mirroring`; and the ECO has two rounds whose edits name only instances that synthesis gives. Top-r24 ran from an empty folder to `6_final` in 3 hours 25 minutes on twelve threads: setup -61.9 ps at SS and hold -7.1 ps at FF on the route estimate, and 23 router markers in one spot of the spine where top-r23's fourth round had left its markers. Its first ECO round made its edits (18 clamp gates on the chain heads, the home port 40 ps and five strip isolation flops 20 or 40 ps later) and repaired on its own extraction to setup -2.0 ps at SS, with hold at -2.4 ps after 443 hold buffers, the cap of its four calls, mostly on the subpartition request data at the partitions' inputs, which the model's early arcs and derated checks now show to the flow. Its route stopped twice on a pin without access point, ran again, and did not converge: `7_eco` has 3,261 router markers, most in the spine and the south band and 885 on clock nets, after 482 new cells and 1,276 rerouted nets in areas that are full. The boundary's hold misses belong in the repair at global route, which met hold on its estimate where extraction reads -9.8 ps: that repair reads the SDC before its parasitics and so counts the port delays from another register than sign-off does (in a probe session, 172 request pins under 5 ps of hold with sign-off's choice, 7 with the flow's), so the next top run reads it again after them and repairs there. The second round, started on `7_eco`, was stopped at its route. Top-r24 has no sign-off run. At this commit `make top-signoff` and `make signoff` therefore judge top-r24's databases, and `13_eco` is the flow's result at commit 93c89c3. Every miss stands in `signoff/pending`. Figures name the run in `runs/runs.csv` and its commit.
 Register-file figures rest on a typical-only view with a 10% derate and are estimates.
 
 | target | specification | measured | run, commit |
