@@ -1,6 +1,9 @@
 Top run r23: spine-foot fence, partition edge keepouts and the ECO stage
 ========================================================================
 
+The ECO rounds, files and make targets that this record names are those of the flow at commit 93c89c3; the
+flow since top-r24 no longer has rounds three to eight or the route clean-up.
+
 Top-r23 is the third whole run of the top from synthesis, after top-r22. It carries the sample-merge fence of
 the r23 probes (``runs/top_r23_sample_probe.rst``) and the fixes for top-r22's routing, DRC and clock misses.
 The partition is part-r9, unchanged. Stage figures come from the stages' own ``report_stage`` lines, routed

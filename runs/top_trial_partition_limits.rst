@@ -1,6 +1,9 @@
 Trial: partition input limits from placement on
 ===============================================
 
+The trial's make target and scripts are those of commit 4b5ed83 to 93c89c3; top-r24 took its changes into the
+flow, and they left it.
+
 On ``13_eco`` 216 of the 1,888 partition inputs see over 320 ps of transition at SS, where the partition's first
 cells allow 320 ps, and flat timing misses across the boundary on the same nets (run record *Own checks: flat
 timing, SLVT share, utilization and IR maps*). Two ECO rounds that buffered those nets in the routed spine came
