@@ -75,3 +75,4 @@ top-r24,2ae9cee,staysail_top,5_cts,-68.8,-6618.0,-49.7,,,4448.5,34071
 top-r24,2ae9cee,staysail_top,6_1_global_route,-83.5,-4125.6,0.4,0,,4484.0,34390
 top-r24,2ae9cee,staysail_top,6_final,-61.9,-621.4,-7.1,,23,4484.0,34390
 top-r24,6f10b7b,staysail_top,7_eco,30.6,0.0,-64.1,,3261,4533.6,34872
+top-r24-trial-sdc,727a249+patch,staysail_top,6_1_global_route,-83.5,-2085.6,0.4,,,4594.1,35469

@@ -151,7 +151,14 @@ parasitics first; the ECO rounds already read the SDC again after theirs for tha
 ``u_home_port.skid_write[100]``, and the partitions' ``sp_req_data`` pins read +4.1 ps of hold at worst, 7 of
 them under 5 ps; read again after the parasitics it took ``gen_clamp[4].u_clamp_spine.iso`` and the same pins
 read -0.25 ps, 172 of them under 5 ps. They were left to a round that must place and route hundreds of buffers in the
-spine and the band, which are full, beside rerouted clock leaves with their double-spaced rule. The next run
+spine and the band, which are full, beside rerouted clock leaves with their double-spaced rule. A trial outside make then ran the repair after global route once more from top-r24's ``6_1_balanced``, on
+twelve threads, with the SDC read again after the parasitics and nothing else changed (a copy of
+``flow/staysail_top/route_repair.tcl`` at commit 727a249 with those two lines added). Its hold repair saw 1,372
+endpoints within the margin, against 276 in the flow's run, mostly the partitions' ``sp_req_data`` pins, and
+mended them in six of its calls with 1,303 buffers, ending at +5.0 ps, where the flow's run ended at +5.0 ps
+with 224. The stage then had 35,469 cells against 34,390, and setup at SS read -83.5 ps at worst with a TNS of
+-2,085.6 ps, against -83.5 and -4,125.6 ps. It was not routed in detail, so whether those buffers route in the
+spine and the band is not shown. The next run
 should read the SDC again after the parasitics in the repairs after the tree and after global route, repair
 that hold there with a margin that covers what the estimate still misses, and keep the ECO's clock-pin slew
 repair off the spine's leaves, so that the ECO is small again. The second round was started on
