@@ -24,7 +24,7 @@ TOP_COMMON := flow/common/settings.tcl flow/common/design_setup.tcl flow/common/
 # A constraint that names nothing is an error of the flow, not a warning to read past.
 top_log_check = ! grep -E 'STA-(0349|0350|0351|0352|0353|0354|0355)|not found' $(1)
 
-.PHONY: top-synth top-floorplan top-pdn top-global top-place top-cts top-route top-gds top-eco top-eco2 top-signoff top-bumps top-check top-check-bad top-early top-clean top-cut-nets
+.PHONY: top-synth top-floorplan top-pdn top-global top-place top-cts top-route top-gds top-eco top-eco2 top-eco3 top-signoff top-bumps top-check top-check-bad top-early top-clean top-cut-nets
 
 # BUMP MAP
 # Regenerated and committed whenever the partition's size moves the die.
@@ -185,6 +185,14 @@ $(eval $(call top_eco_later_round,8_eco,7_eco,eco_round2,ECO_EDITS=flow/staysail
   ECO_INPUT_DRC=$(TOP)/eco_round1/reports/7_eco_drc.rpt CLOCK_SLEW_BUFFER_PS=70 CLOCK_SLEW_STRONG_PS=60,\
   flow/staysail_top/eco_round2.tcl $(TOP)/eco_round1/reports/7_eco_drc.rpt,top-eco2))
 $(TOP)/eco_round1/reports/7_eco_drc.rpt: $(TOP)/7_eco.odb ;
+
+# THIRD ECO ROUND
+# The second round's repairs see its own new nets without wires as well, so the same scripts run once more on its
+# routed database (flow/staysail_top/eco_round3.tcl), with the second round's markers.
+$(eval $(call top_eco_later_round,9_eco,8_eco,eco_round3,ECO_EDITS=flow/staysail_top/eco_round3.tcl \
+  ECO_INPUT_DRC=$(TOP)/eco_round2/reports/7_eco_drc.rpt CLOCK_SLEW_BUFFER_PS=70 CLOCK_SLEW_STRONG_PS=60,\
+  flow/staysail_top/eco_round3.tcl flow/staysail_top/eco_round2.tcl $(TOP)/eco_round2/reports/7_eco_drc.rpt,top-eco3))
+$(TOP)/eco_round2/reports/7_eco_drc.rpt: $(TOP)/8_eco.odb ;
 
 # SIGN-OFF
 # The whole run at this level reads the partition's views and needs the partition's own run to have passed.

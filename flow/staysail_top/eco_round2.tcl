@@ -47,5 +47,6 @@ proc detailed_route {args} {
     }
   }
   puts "marker nets: [llength $cleared] nets named by $::env(ECO_INPUT_DRC) lose their wires: $cleared"
-  eco_detailed_route_with_retry {*}$args
+  # The route writes its markers after every pass, so that a pass that runs long names the nets it works on.
+  eco_detailed_route_with_retry {*}$args -drc_report_iter_step 1
 }
