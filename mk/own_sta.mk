@@ -13,6 +13,11 @@ STA_PART_NETLIST ?= $(PART_OUT)/layout/final.v
 STA_PART_SPEF ?= $(PART_OUT)/parasitics/%CORNER%.spef
 STA_NOTE ?=
 STA_SDC := constraints/staysail_top.sdc
+# Flat timing reads the top's sign-off constraints for each mode and corner, which keep the port budgets'
+# reference register that sign-off picks among the top's own registers (scripts/sta/flat_read.tcl). Runs without
+# a sign-off run behind them (own-flat-timing-placed) read the SDC itself.
+STA_SESSION_SDC ?= $(TOP_OUT)/timing/%MODE%/%CORNER%/effective.sdc
+STA_SDC_UNITS ?= ns
 STA_MACRO_LIB := $(KIT)/lib/fakeregfile_64x64.lib
 STA_OPENROAD = taskset -c $(STA_CPUS) openroad -no_init -no_splash -exit -threads 1
 STA_TOOL = taskset -c $(STA_CPUS) sta -no_init -no_splash -threads 2 -exit
@@ -47,13 +52,15 @@ STA_CHECKS.FF := hold
 sta_corner = $(firstword $(subst _, ,$(1)))
 sta_mode = $(patsubst $(call sta_corner,$(1))_%,%,$(1))
 sta_spef = $(subst %CORNER%,$(call sta_corner,$(1)),$(2))
+sta_sdc = $(subst %MODE%,$(call sta_mode,$(1)),$(subst %CORNER%,$(call sta_corner,$(1)),$(STA_SESSION_SDC)))
 sta_session = env CORNER=$(call sta_corner,$(1)) MODE=$(call sta_mode,$(1)) CHECKS="$(STA_CHECKS.$(call sta_corner,$(1)))" \
   TOP_NETLIST=$(STA_TOP_NETLIST) TOP_SPEF=$(call sta_spef,$(1),$(STA_TOP_SPEF)) PART_NETLIST=$(STA_PART_NETLIST) \
   PART_SPEF=$(call sta_spef,$(1),$(STA_PART_SPEF)) LIB_DIR=$(STA_LIB)/$(call sta_corner,$(1)) \
-  MACRO_LIB=$(STA_MACRO_LIB) SDC=$(STA_SDC) INPUT_NOTE="$(STA_NOTE)" $(3) $(STA_TOOL) scripts/sta/flat_timing.tcl
+  MACRO_LIB=$(STA_MACRO_LIB) SDC=$(call sta_sdc,$(1)) SDC_UNITS=$(STA_SDC_UNITS) INPUT_NOTE="$(STA_NOTE)" $(3) \
+  $(STA_TOOL) scripts/sta/flat_timing.tcl
 
 define sta_session_rule
-$(STA_OUT)/flat/$(1).log: scripts/sta/flat_timing.tcl scripts/sta/flat_read.tcl $(STA_SDC) $(STA_TOP_NETLIST) $(STA_PART_NETLIST) \
+$(STA_OUT)/flat/$(1).log: scripts/sta/flat_timing.tcl scripts/sta/flat_read.tcl $(call sta_sdc,$(1)) $(STA_TOP_NETLIST) $(STA_PART_NETLIST) \
   $(call sta_spef,$(1),$(STA_TOP_SPEF)) $(call sta_spef,$(1),$(STA_PART_SPEF)) \
   $(STA_LIB)/$(call sta_corner,$(1))/liberty.stamp
 	@mkdir -p $$(@D)
@@ -115,7 +122,8 @@ $(STA_OUT)/placed_top/top.v: $(STA_PLACED_DB) scripts/sta/placed_top.tcl $(KIT)/
 
 own-flat-timing-placed: $(STA_OUT)/placed_top/top.v
 	$(MAKE) --no-print-directory -k own-flat-timing STA_OUT=$(STA_OUT)/placed STA_TOP_NETLIST=$< \
-	  STA_TOP_SPEF=$(STA_OUT)/placed_top/top.spef STA_NOTE="development: $(STA_PLACED_DB) with estimated parasitics"
+	  STA_TOP_SPEF=$(STA_OUT)/placed_top/top.spef STA_SESSION_SDC=$(STA_SDC) STA_SDC_UNITS=ps \
+	  STA_NOTE="development: $(STA_PLACED_DB) with estimated parasitics"
 
 # Each case must fail the flat check with its own finding.
 STA_CASE := $(STA_OUT)/cases
@@ -127,6 +135,8 @@ own-flat-timing-case: $(STA_LIB)/SS/liberty.stamp
 	grep -o '^FLAT TIMING FAIL: .*setup slack -[0-9.]* ps at SS in func' $(STA_CASE)/tight_clock.log
 	! $(call sta_session,SS_func,,TOP_SPEF=) > $(STA_CASE)/no_top_spef.log 2>&1
 	grep -o '^FLAT TIMING FAIL: [0-9]* unannotated' $(STA_CASE)/no_top_spef.log
+	! $(call sta_session,SS_func,,SDC=tests/cases/sta_no_reference.sdc) > $(STA_CASE)/no_reference.log 2>&1
+	grep -o '^FLAT TIMING FAIL: .*names no reference register for the port budgets' $(STA_CASE)/no_reference.log
 
 # PARTITION INPUT SLEW
 # Every input pin of every partition copy against the 320 ps that the partition's first cells allow, at SS on the

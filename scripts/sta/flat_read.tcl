@@ -59,7 +59,25 @@ set sta_recovery_removal_checks_enabled 1
 set sta_gated_clock_checks_enabled 1
 set ::env(SIGNOFF_MODE) $mode
 set ::clock_tree_built 1
-source $::env(SDC)
+# The top's port budgets count from the register nearest the mean clock arrival of the top's own registers, as
+# its sign-off run picks it with each partition as a macro. Read with both netlists, the SDC would take that mean
+# over the partitions' registers too and pick one of theirs, which moves every port path by the difference of the
+# two means (top-r26's 8_eco: u_part5/u_queue/entry_data[126] at FF, where sign-off took
+# u_drain_engine/pass_parts[1]). With SDC_UNITS=ns, SDC is the sign-off run's own constraints for this mode and
+# corner (its timing/MODE/CORNER/effective.sdc, written in ns), which keep sign-off's reference register.
+if {[info exists ::env(SDC_UNITS)] && $::env(SDC_UNITS) eq "ns"} {
+  set_cmd_units -time ns -capacitance fF -resistance kohm
+  source $::env(SDC)
+  set_cmd_units -time ps -capacitance fF -resistance kohm
+  set channel [open $::env(SDC)]
+  set references [lsort -unique [lmap {- pin} [regexp -all -inline {reference_pin \[get_pins \{([^\}]+)\}} \
+    [read $channel]] { set pin }]]
+  close $channel
+  puts "port budgets: the sign-off run's constraints, [llength $references] reference register(s): [join $references {, }]"
+  if {![llength $references]} { fail "$::env(SDC) names no reference register for the port budgets" }
+} else {
+  source $::env(SDC)
+}
 if {[info exists ::env(SDC_OVERLAY)] && $::env(SDC_OVERLAY) ne ""} { source $::env(SDC_OVERLAY) }
 foreach clock [all_clocks] {
   if {![get_property $clock is_propagated]} { set_propagated_clock $clock }
