@@ -24,7 +24,7 @@ TOP_COMMON := flow/common/settings.tcl flow/common/design_setup.tcl flow/common/
 # A constraint that names nothing is an error of the flow, not a warning to read past.
 top_log_check = ! grep -E 'STA-(0349|0350|0351|0352|0353|0354|0355)|not found' $(1)
 
-.PHONY: top-synth top-floorplan top-pdn top-global top-place top-cts top-route top-gds top-eco top-eco2 top-eco3 top-signoff top-bumps top-check top-check-bad top-early top-clean top-cut-nets
+.PHONY: top-synth top-floorplan top-pdn top-global top-place top-cts top-route top-gds top-eco top-eco2 top-eco3 top-eco4 top-signoff top-bumps top-check top-check-bad top-early top-clean top-cut-nets
 
 # BUMP MAP
 # Regenerated and committed whenever the partition's size moves the die.
@@ -193,6 +193,13 @@ $(eval $(call top_eco_later_round,9_eco,8_eco,eco_round3,ECO_EDITS=flow/staysail
   ECO_INPUT_DRC=$(TOP)/eco_round2/reports/7_eco_drc.rpt CLOCK_SLEW_BUFFER_PS=70 CLOCK_SLEW_STRONG_PS=60,\
   flow/staysail_top/eco_round3.tcl flow/staysail_top/eco_round2.tcl $(TOP)/eco_round2/reports/7_eco_drc.rpt,top-eco3))
 $(TOP)/eco_round2/reports/7_eco_drc.rpt: $(TOP)/8_eco.odb ;
+
+# FOURTH ECO ROUND
+# As the third, on the third round's routed database (flow/staysail_top/eco_round4.tcl), with its markers.
+$(eval $(call top_eco_later_round,10_eco,9_eco,eco_round4,ECO_EDITS=flow/staysail_top/eco_round4.tcl \
+  ECO_INPUT_DRC=$(TOP)/eco_round3/reports/7_eco_drc.rpt CLOCK_SLEW_BUFFER_PS=70 CLOCK_SLEW_STRONG_PS=60,\
+  flow/staysail_top/eco_round4.tcl flow/staysail_top/eco_round2.tcl $(TOP)/eco_round3/reports/7_eco_drc.rpt,top-eco4))
+$(TOP)/eco_round3/reports/7_eco_drc.rpt: $(TOP)/9_eco.odb ;
 
 # SIGN-OFF
 # The whole run at this level reads the partition's views and needs the partition's own run to have passed.
