@@ -40,15 +40,15 @@ Positions are pin centres, along the edge from the die's lower-left corner.
 Clock latency
 -------------
 
-The port budgets above count from the mean clock arrival at the block's registers, which the block's own tree sets (run top-r23, ``13_eco``, sign-off ``clocks``).
+The port budgets above count from the mean clock arrival at the block's registers, which the block's own tree sets (run top-r26, ``10_eco``, sign-off ``clocks``).
 The chip's clock at the ``clk`` pin should therefore be aligned with the neighbours' register clocks advanced by this latency.
 
 ======  ================================  ===================================================
 corner  mean arrival at the registers     port registers, farthest from the mean (365 of them)
 ======  ================================  ===================================================
-SS      629.1 ps                          34.0 ps
-TT      472.7 ps                          24.4 ps
-FF      385.2 ps                          27.5 ps
+SS      661.4 ps                          32.4 ps
+TT      491.8 ps                          20.4 ps
+FF      395.3 ps                          18.3 ps
 ======  ================================  ===================================================
 
 Resets
@@ -162,7 +162,7 @@ The map committed now is for the die of 210.222 x 428.760 um and holds 36 VDD, 3
 The die follows the partition's abstract, so the map is regenerated whenever the partition size changes.
 The static drop inside the block is at most 3% of 0.7 V on each rail at 1.25 times the full-rate FP32 workload's power, counted from the bumps.
 
-The rail currents follow from sign-off's power on the workload run at TT (run top-r23), with each partition at the 38.67 mW of its own run.
+The rail currents follow from sign-off's power on the workload run at TT (run top-r26, ``10_eco``: 318.77 mW), with each partition at the 38.67 mW of its own run.
 The average per bump assumes that the bumps of a net share its current evenly.
 
 =======  ===========  ==============  ===============  =====  ====================
@@ -223,7 +223,7 @@ The nets from the partition pins to the clamps must be kept from buffering in ev
 Sequencing results
 ------------------
 
-``make own-sequencing`` runs the power-down and power-up sequence above, four-state in Icarus, on the final netlists of both levels (top-r23 after its fourth ECO round, with part-r9).
+``make own-sequencing`` runs the power-down and power-up sequence above, four-state in Icarus, on the final netlists of both levels (top-r26 after its fourth ECO round, ``10_eco``, with part-r9).
 Every flop, latch, clock gate and register file of the partitions loses its state while VDDS is off, and every output of ``u_part0`` to ``u_part7`` is driven unknown for those cycles.
 
 ======================================================  ==============================================
@@ -307,13 +307,13 @@ The partition's views matter only to the top.
 Its one input that is not registered at its edge is ``drn_ready``, with a 600 ps input budget (*Staysail-HPU interface*, section "Drain port timing"), and the top drives it from a register.
 
 The partition's set was last collected for run part-r9.
-The top's was collected for top-r23's final database (``13_eco``), which has SIGNOFF PASS; the items that stay open stand in the pending list (see Open items).
+The top's was collected for top-r26's final database (``10_eco``), which has SIGNOFF PASS, and flat timing over both levels passes on it.
 The set also holds the sequencing simulation's logs and sign-off's node voltages for each rail, VDD, VDDS and VSS at the top and VDDS and VSS in the partition (``*.ir.csv``), from which the maps in the README are drawn.
 
 Open items
 ----------
 
-The block is handed over with these items open, each listed with its figure in the project's pending list.
+The block is handed over with these items open.
 
-* Flat timing over both netlists fails across the partition boundary (setup -36.0 ps at SS, hold -10.0 ps at FF on ``13_eco``), where the top's flow and sign-off read the partitions through ``write_timing_model``'s views, which carry no early clock-to-output arc and no derate. The flow at this commit reads the measured model instead (top-r24), whose top has not been signed off yet.
-* On ``13_eco`` 216 partition inputs see over 320 ps at SS (up to 1.07 ns on ``scan_mode`` and 0.70 ns on ``rst_n``), where the first cell inside the partition allows 320 ps, since ``write_timing_model``'s views carried no limit and the top's SDC sets none. The partition's model in this set carries the limit on every input, so a timer that reads it judges those pins.
+* Sign-off times each partition copy through the model's late library at every corner, so its hold at the partition's outputs leans on the late clock-to-output arcs, up to 9 ps later than the early library; flat timing over both netlists judges those paths and passes on ``10_eco`` (+5.7 ps across the boundary at FF).
+* ``make signoff`` from a clean clone has not been run on this flow, so the routed top's repeatability is not shown; the top repeated byte for byte through the repair at global route in a second build.

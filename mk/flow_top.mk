@@ -203,8 +203,9 @@ $(TOP)/eco_round3/reports/7_eco_drc.rpt: $(TOP)/9_eco.odb ;
 
 # SIGN-OFF
 # The whole run at this level reads the partition's views and needs the partition's own run to have passed.
+# TOP_STAGE names the stage judged: by default the fourth ECO round's 10_eco, which top-r26 signed off;
 # TOP_STAGE=6_final judges the routed top before its timing ECO.
-TOP_STAGE ?= 7_eco
+TOP_STAGE ?= 10_eco
 top-signoff: $(TOP)/$(TOP_STAGE).gds $(TOP)/1_synth.v
 	signoff run signoff/staysail_top.toml -D part_views=$(TOP_PARTITION_VIEWS) -D top_stage=$(TOP_STAGE)
 

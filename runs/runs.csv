@@ -85,3 +85,6 @@ top-r26-padding,77fd68d,staysail_top,6_1_global_route,-36.8,-7482.4,4.5,0,,4494.
 top-r26,324211a,staysail_top,6_1_global_route,-30.6,-9210.8,2.8,0,,4494.6,34490
 top-r26,324211a,staysail_top,6_final,-7.2,-13.5,-7.5,,1,4494.6,34490
 top-r26,324211a,staysail_top,7_eco,-21.3,-1347.0,-37.1,,2,4501.5,34550
+top-r26,364a3d3,staysail_top,8_eco,-16.6,-1321.0,-9.8,,0,4509.3,34620
+top-r26,364a3d3,staysail_top,9_eco,-2.7,-2.7,5.1,,0,4512.9,34654
+top-r26,763ac64,staysail_top,10_eco,5.8,0.0,5.0,,0,4512.9,34654
