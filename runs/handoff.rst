@@ -133,6 +133,28 @@ top        shift       FF        4,479.186     4,462.699     1.926         1.926
 ``func_iso`` reads as ``func``. At TT and FF setup differs from sign-off by the distance between the SS register
 and that corner's own (10.829 and 16.487 ps), inside the tolerance, as in the earlier runs.
 
+``make handoff`` and ``make handoff-check`` ran again on top-r26's ``10_eco``, the fourth ECO round, which has
+SIGNOFF PASS with flat timing passing on it, with its recorded sign-off run (commit 763ac64) and part-r9, on
+cores 11 to 14 beside the release runs. ``make handoff`` took about 6 minutes and ``make handoff-check`` 22. The
+UPF check passed on the sign-off power netlist (34,662 instances, 8 partitions, 1,565 clamps traced, 16 isolation
+flops, 0 failed), the top's manifest lists 20 files, both GDS files matched their LEF, every SDC session of both
+levels read back, and the partition's model passed its port comparison at every corner, at the probe and at the
+driven point, with the derates of both levels' SDCs.
+
+=========  ==========  ========  ============  ============  ============  ============
+level      mode        corner    setup (ps)    sign-off      hold (ps)     sign-off
+=========  ==========  ========  ============  ============  ============  ============
+top        func        SS        5.767         5.767         14.175        14.175
+top        func        TT        105.534       110.238       7.710         7.710
+top        func        FF        156.201       163.478       5.047         5.047
+top        shift       SS        4,204.013     4,204.013     14.175        14.175
+top        shift       TT        4,405.353     4,400.649     7.710         7.710
+top        shift       FF        4,506.081     4,498.804     5.047         5.047
+=========  ==========  ========  ============  ============  ============  ============
+
+``func_iso`` reads as ``func``. At TT and FF setup differs from sign-off by 4.704 and 7.277 ps, the distance
+between the SS reference register and that corner's own, within the tolerance of 4.929 and 7.376 ps.
+
 Earlier, before the top was routed, ``make handoff-top`` stopped at once on its missing inputs::
 
     hand-off input missing: build/staysail_top/6_final.odb

@@ -305,6 +305,17 @@ extraction did not hold; the fourth put in none, and its sign-off read the +5.8 
 The first round's clock-pin slew buffers and strong leaves on the sample merge's tree were the first of those
 losses, and on ``8_eco`` that tree still launched the worst setup path at 726 ps at SS, 65 ps after the mean.
 
+Release runs
+------------
+
+``signoff run --release`` of both levels at commit 763ac64, each into a folder of its own (``--out``), so that the
+recorded runs under ``build/signoff`` stayed as they were: ``signoff/staysail_part.toml`` on part-r9 (three
+threads) read SIGNOFF PASS with 29 checks, and ``signoff/staysail_top.toml -D top_stage=10_eco`` (eight threads),
+reading part-r9's recorded run for its ``levels`` check, read SIGNOFF PASS with 30 checks, its ``record`` check
+among them, which compared the 20 figures that the recorded run had written to ``runs/signoff.csv``. Both ran
+beside the own checks and ended within 27 minutes. Release 1.0 is not made on them alone: ``make signoff`` from a
+clean clone has not been run on this flow.
+
 Sign-off's reading of the partition at hold
 -------------------------------------------
 
@@ -367,7 +378,8 @@ four-state reset                passes: 34 top outputs known from cycle 73, 80 p
 sequencing                      passes: no isolation error and no unknown output; the replay matched 1,004 of
                                 1,004 home writes over 3,163 cycles
 IR maps                         VDD 0.569%, VDDS 1.774% at the top and 0.279% in the partition
-IDLE_POWER_ROW
+idle power                      passes: 1.72%, 1.760 mW idle against 102.387 mW of standard-cell power at full
+                                load on ``test=workload``, at TT with parasitics
 ==============================  ==========================================================
 
 On ``9_eco`` flat timing had failed only on the top's own setup path (-2.7 ps), with hold at FF +2.6 ps and

@@ -7,7 +7,7 @@ The design has 16 hot lines per partition (`HOT_LINES`, on `fakeregfile_64x64`),
 
 <img src="doc/layout_top.png" height="300" alt="floorplan of the routed top"> <img src="doc/layout_part.png" height="300" alt="routed partition">
 
-The floorplan of the routed top (left, run top-r23 at `6_final`, before the timing ECO) shows the eight partitions in two columns with their four register files each, the spine between the columns (pale yellow), the channels between the rows (pale blue), the strips along the die edges (pale pink) and the south band (beige). The top's cells are coloured by unit where they are placed: counting filter red, table master blue, drain engine orange, merge chain green, sample merge purple, home port brown, table bus cyan, configuration olive, clamps and isolation flops pink, clock gates and reset synchronizers black (drawn as 3 um marks). Gates of flattened units have lost their unit's name, so each takes the unit of the nearest named cells that it drives. Grey is the rest: buffers, the clock tree, the scan-output gates and 96 gates that reach no named cell (3,938 of the top's 34,381 cells, fillers, decaps and taps not drawn). The three fences (filter, band logic and the spine's foot) are outlined in black. The routed partition (right: the four register files in the middle third, M5 and M6 shown; run part-r9) also gives the register files in the top's picture. Pictures made by `make pictures` (the top's stage is `TOP_PICTURE_STAGE`, by default `TOP_STAGE`; the committed top picture was drawn with `TOP_PICTURE_STAGE=6_final`), which also draws the south end of the spine, where top-r21's routing markers gathered (`doc/layout_top_spine_south.png`, top-r22).
+The floorplan of the routed top (left, run top-r26 at `10_eco`, the signed-off top after its fourth ECO round) shows the eight partitions in two columns with their four register files each, the spine between the columns (pale yellow), the channels between the rows (pale blue), the strips along the die edges (pale pink) and the south band (beige). The top's cells are coloured by unit where they are placed: counting filter red, table master blue, drain engine orange, merge chain green, sample merge purple, home port brown, table bus cyan, configuration olive, clamps and isolation flops pink, clock gates and reset synchronizers black (drawn as 3 um marks). Gates of flattened units have lost their unit's name, so each takes the unit of the nearest named cells that it drives. Grey is the rest: buffers, the clock tree, the scan-output gates and 96 gates that reach no named cell (4,208 of the top's 34,654 cells, fillers, decaps and taps not drawn). The three fences (filter, band logic and the spine's foot) are outlined in black. The routed partition (right: the four register files in the middle third, M5 and M6 shown; run part-r9) also gives the register files in the top's picture. Pictures made by `make pictures` (the top's stage is `TOP_PICTURE_STAGE`, by default `TOP_STAGE`; the committed top picture was drawn with the default, `10_eco`), which also draws the south end of the spine, where top-r21's routing markers gathered (`doc/layout_top_spine_south.png`, top-r22).
 
 ## Targets and results
 
@@ -38,7 +38,7 @@ Register-file figures rest on a typical-only view with a 10% derate and are esti
 | static IR drop, top share | 2.0% | VDD 0.569%, VDDS 1.774% (at `u_part6`), VSS 1.475% (sign-off `ir`), maps in `doc/ir_VDD.png` and `doc/ir_VDDS.png` (`make own-ir-maps`) | top-r26 `10_eco`, 763ac64 |
 | static IR drop, both levels | 3% at 1.25 times the FP32 workload's power (2.4% at its power) | the top's share and the partition's add: VDD 0.57% (no partition share), VDDS 1.774% + 0.279% = 2.05%, VSS 1.475% + 0.285% = 1.76% at the workload's power, so 0.71%, 2.57% and 2.20% at 1.25 times (static drop is linear in current) | top-r26 `10_eco`, 763ac64, with part-r9 |
 | power, top | | 318.8 mW on `test=workload` at TT, each partition at its own run's 38.67 mW (sign-off `power`) | top-r26 `10_eco`, 763ac64 |
-| idle power | at most 15% of full load | 1.73% (1.766 mW of 102.373 mW standard-cell power, full load on `test=workload` as in sign-off's power) on the final netlists with their TT parasitics (`make own-idle-power`) | own check, top-r23 `13_eco`, a454ede, with part-r9 |
+| idle power | at most 15% of full load | 1.72% (1.760 mW of 102.387 mW standard-cell power, full load on `test=workload` as in sign-off's power) on the final netlists with their TT parasitics (`make own-idle-power`) | own check, top-r26 `10_eco`, 763ac64, with part-r9 |
 | sequencing simulation | no unknown top output, no accept while VDDS is off | passes: no accept and no unknown output while VDDS is off, no unknown output after the first reset, 1,004 of 1,004 home writes replayed against the model (`make own-sequencing`) | own check on the final netlists, top-r26 `10_eco`, 763ac64 |
 | scan shift | every chain | 36 chains, 47,126 bits, none wrong; four-state reset passes too (`make own-scan-shift`, `make own-reset-four-state`) | own check on the final netlists, top-r26 `10_eco`, 763ac64 |
 | outline | at most 92,000 um2 (top) and 8,700 um2 (partition) | 90,134.8 um2 and 8,671.9 um2 (sign-off `goals` passes at both levels) | top-r26 `10_eco`; part-r9 |
