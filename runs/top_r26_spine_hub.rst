@@ -144,7 +144,7 @@ Sign-off of the first round
 ``signoff run signoff/staysail_top.toml -D top_stage=7_eco --record`` on twelve threads (its last third on
 three), reading the partition's model: SIGNOFF FAIL, 24 checks passed; routing, slack, clocks and electrical
 failed. The lock was not compared, since the worktree that ran it had no copy beside it. Its figures are not
-carried into ``runs/signoff.csv``, which keeps those of ``13_eco``.
+carried into ``runs/signoff.csv``; those of ``10_eco`` are (below).
 
 ==============================  ====================================  ====================================
 check                           top-r25 ``7_eco``                     top-r26 ``7_eco``
