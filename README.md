@@ -66,10 +66,10 @@ Closed:
 
 Open:
 
-- The clock redesign (root gates and their enable registers on the early branch, balancing that shortens late branches) was not done as a new tree; the ECO shifts branches within their measured windows instead. No RTL change was made.
+- The clock redesign (root gates and their enable registers on the early branch, balancing that shortens late branches) was not done as a new tree; the ECO shifts branches within their measured windows instead. No RTL change was made. Pending row `clock_tree_design`.
 - The sample merge's clock hub in the spine (x 102 to 107 um, y 160 to 186 um) still gathers every router marker that a route leaves: the second ECO round's route spent 80 minutes in single-threaded passes there, on sample-merge nets, the merge chain's `out_beat` nets and the via stacks of the spine's VDD strap at x 102.9 um. The cause, two hubs (the clock tree's root and the sample merge's buffer registers) in one spot under a strap column, is not removed; moving the tree's root off the sample merge, or a keep-out under the strap, needs a run from placement.
 - Sign-off times each partition copy through one Liberty file a corner, the measured model's late library, under the early derate for hold. At the partition's outputs that reads hold up to 9 ps later than the early library and flat timing do (`u_part7/smp_line[15]` at FF on `7_eco`: 215.1 ps against 208.6 and 208.1 ps). The top's flow reads both libraries, and flat timing, which passes on `10_eco` (+5.7 ps across the boundary at FF), is the check that judges the boundary's hold.
-- Release 1.0 is not made. The release runs (`--release`) of both levels on this flow's databases are in the run record *Top run r26: the clock hub in the spine and the long nets of failing paths*, section "Release runs". `make signoff` from a clean clone with an empty build folder has not been run on this flow: the last one (commit 8f75600, top-r23's flow) rebuilt the partition byte for byte in 21 minutes and passed its sign-off, and diverged at the top's placement, where `optimize_mirroring` flipped three cells (run record *Release 1.0: release runs of both levels*, section "Clean build"). Top-r24's flow leaves `optimize_mirroring` out of the top's placement. A second build of top-r26's flow (commit 324211a, a fresh worktree and a build folder of its own) repeated the first byte for byte through the repair at global route; its detailed route and ECO rounds were not run, so the routed top's repeatability is not shown. The partition's placement still runs `optimize_mirroring`, and repeated byte for byte in the clean build.
+- Release 1.0 is not made. The release runs (`--release`) of both levels on this flow's databases are in the run record *Top run r26: the clock hub in the spine and the long nets of failing paths*, section "Release runs". `make signoff` from a clean clone with an empty build folder has not been run on this flow: the last one (commit 8f75600, top-r23's flow) rebuilt the partition byte for byte in 21 minutes and passed its sign-off, and diverged at the top's placement, where `optimize_mirroring` flipped three cells (run record *Release 1.0: release runs of both levels*, section "Clean build"). Top-r24's flow leaves `optimize_mirroring` out of the top's placement. A second build of top-r26's flow (commit 324211a, a fresh worktree and a build folder of its own) repeated the first byte for byte through the repair at global route; its detailed route and ECO rounds were not run, so the routed top's repeatability is not shown (pending row `clean_build`). The partition's placement still runs `optimize_mirroring`, and repeated byte for byte in the clean build.
 - Eight mutants survive the default draws (six at the top, two in the partition). None changes a port of the top, and the bench may not look inside the design, so they stand (run record *Bench coverage at both levels*).
 - The top came out at twice its first estimate of 16,000 instances. The specification now plans 34,000 from a count by unit (*Staysail-HPU specification*, section "Size of the top"), most of it the counting filter (12,816 cells with 2,083 flops), the merge chain and the table master. The `cells` setting stays at 32,000, and the size check passes (27,912 of the 48,000 it allows, top-r26 `10_eco`).
 
