@@ -69,17 +69,20 @@ resolve_sdc = env DESIGN=$(1) MODE=$(2) CORNER=$(3) DB=$(4) SPEF=$(5) LIB_DIR=$(
 # write_timing_model leaves the session's derates out of its checks, writes one clock-to-output arc from the late
 # path, and counts the clock latency into the reset's bound. The measured port timing replaces its arcs. The
 # model is made once, from the partition's sign-off run, and serves the top's flow, the top's sign-off and the
-# hand-off alike: each corner's late library, and for the flow its early library as well. Every input but the
-# clock carries the 320 ps that the partition's first cells allow (scripts/handoff/limit_inputs.py), so that the
-# top repairs and judges the slew at a partition input like any other.
+# hand-off alike: each corner's late library, and for the flow its early library as well. Each corner has
+# sessions of its own, and the three corners run side by side on three cores. Every input but the clock carries
+# the 320 ps that the partition's first cells allow (scripts/handoff/limit_inputs.py), so that the top repairs
+# and judges the slew at a partition input like any other.
 PART_MODEL := $(BUILD)/staysail_part/model_views
 PART_MODEL_SESSION := $(PART_MODEL)/session
 PART_INPUT_SLEW_PS := 320
+PART_MODEL_CPUS := 12-14
 PART_MODEL_INPUTS = $(PART_HANDOFF_DB) $(PART_SIGNOFF_OUT)/layout/final.v \
   $(foreach corner,$(HANDOFF_CORNERS),$(PART_SIGNOFF_OUT)/parasitics/$(corner).spef)
 PART_MODEL_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(PART_MODEL)/staysail_part_$(corner).lib \
   $(PART_MODEL)/staysail_part_$(corner)_early.lib)
 PART_MODEL_FILES := $(PART_MODEL)/staysail_part.lef $(PART_MODEL)/staysail_part_func.sdc $(PART_MODEL_LIBS)
+$(PART_MODEL_FILES): HANDOFF_CPUS := $(PART_MODEL_CPUS)
 part_model = env CORNER=$(1) NETLIST=$(PART_SIGNOFF_OUT)/layout/final.v SPEF=$(PART_SIGNOFF_OUT)/parasitics/$(1).spef \
   LIB_DIR=$(HANDOFF_LIB)/$(1) MACRO_LIB=$(PART_MACRO_LIBS) SDC=$(PART_MODEL_SESSION)/staysail_part_func.sdc \
   RAW_LIB=$(PART_MODEL_SESSION)/views/staysail_part_$(1).lib TABLE=$(PART_MODEL_SESSION)/ports_$(1).tsv \
@@ -104,15 +107,15 @@ $(PART_MODEL_FILES) &: $(PART_MODEL)/model.hash
 	rm -rf $(PART_MODEL_SESSION)
 	mkdir -p $(PART_MODEL_SESSION)
 	ln -s $(abspath $(PART_HANDOFF_DB)) $(PART_MODEL_SESSION)/6_final.odb
-	for corner in ss tt ff; do \
+	pids=; for corner in ss tt ff; do \
 	  env VIEW_CORNER=$$corner VIEW_SOURCE=6_final CONFIG=$(PART_CONFIG) KIT=$(KIT) RESULTS=$(PART_MODEL_SESSION) \
 	  SDC=constraints/staysail_part.sdc THREADS=1 $(HANDOFF_OPENROAD) -log $(PART_MODEL_SESSION)/views_$$corner.log \
-	  flow/staysail_part/views.tcl > /dev/null || exit 1; \
-	done
+	  flow/staysail_part/views.tcl > /dev/null & pids="$$pids $$!"; \
+	done; status=0; for pid in $$pids; do wait $$pid || status=1; done; exit $$status
 	$(call resolve_sdc,staysail_part,func,$(HANDOFF_SDC_CORNER),$(PART_HANDOFF_DB),$(PART_SIGNOFF_OUT)/parasitics/$(HANDOFF_SDC_CORNER).spef,$(PART_MACRO_LIBS),$(PART_MODEL_SESSION)/staysail_part_func.sdc,,$(PART_MODEL_SESSION)/resolve_func.log)
-	for corner in $(HANDOFF_CORNERS); do \
-	  $(call part_model,$${corner}) || exit 1; \
-	done
+	pids=; for corner in $(HANDOFF_CORNERS); do \
+	  ( $(call part_model,$${corner}) ) & pids="$$pids $$!"; \
+	done; status=0; for pid in $$pids; do wait $$pid || status=1; done; exit $$status
 	python3 scripts/handoff/limit_inputs.py $(PART_INPUT_SLEW_PS) $(foreach corner,$(HANDOFF_CORNERS), \
 	  $(PART_MODEL_SESSION)/staysail_part_$(corner).lib $(PART_MODEL)/staysail_part_$(corner).lib \
 	  $(PART_MODEL_SESSION)/staysail_part_$(corner)_early.lib $(PART_MODEL)/staysail_part_$(corner)_early.lib)
