@@ -92,3 +92,6 @@ part-r10,123557c,staysail_part,6_final,13.5,0.0,0.2,0,0,3686.8,27473
 top-r27,123557c,staysail_top,4_place,5.2,0.0,13.0,,,4378.0,33738
 top-r27,123557c,staysail_top,5_cts,-84.7,-920.6,-59.1,,,4466.4,34286
 top-r27,123557c,staysail_top,6_1_global_route,-50.3,-19018.8,-8.3,0,,4517.5,34748
+top-r28,2080869,staysail_top,4_place,5.2,0.0,13.0,,,4378.0,33738
+top-r28,2080869,staysail_top,5_cts,-84.7,-920.6,-59.1,,,4466.4,34286
+top-r28,2080869,staysail_top,6_1_global_route,-50.3,-19018.8,-8.3,0,,4517.5,34748

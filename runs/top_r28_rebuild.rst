@@ -1,0 +1,81 @@
+Top run r28: the mended RTL laid out again on a new machine
+=============================================================
+
+The build folder was empty at the start of this run: part-r10's and top-r27's databases were gone. The partition
+and the top were therefore built again with ``make`` from commit 2080869, whose RTL, constraints, flow scripts and
+sign-off configuration equal those of commit 123557c (part-r10 and top-r27). The commits between them change the
+README, the run records and the run list, and run the partition model's three corners side by side.
+
+Partition
+---------
+
+``make part-signoff`` rebuilt part-r10 from synthesis to GDS and ran its sign-off: SIGNOFF PASS, 29 checks
+passed, 5 not applicable (frozen, antenna, rebuilt, levels, faults), lock compared. Sign-off's ``record`` check
+compared the run's figures with the rows of ``runs/signoff.csv`` that part-r10 wrote and passed all 20, so the
+rebuild gives part-r10's figures: setup +13.477 ps at SS, hold +0.158 ps at FF, 49.78 mW on the FP32 window, IR
+0.360% (2.519 mV), 27,473 placed cells, 25,279 at synthesis, utilization 56.57%. Whether the databases are equal
+byte for byte was not checked, since part-r10's own files are gone.
+
+A release run of the same database (``signoff run signoff/staysail_part.toml --release -j 3 --out
+build/signoff_release/staysail_part``, on three cores, 42 minutes) read SIGNOFF PASS with the same 29 checks and
+the same figures. The partition has no open item, so the release bars add nothing that fails.
+
+``make part-model`` now writes each corner's views and measures each corner's ports in sessions of their own, the
+three corners side by side on cores 12 to 14: about 4 minutes, where one corner after another took about 13.
+
+Top up to global route
+----------------------
+
+``make top-route`` ran synthesis to detailed route on twelve threads (cores 0 to 11). Every stage figure up to
+global route equals top-r27's:
+
+======================  ==================  ==================  =============  ===================
+stage                   setup at SS         hold at FF          cells          database written
+======================  ==================  ==================  =============  ===================
+``4_place``             +5.2 ps             +13.0 ps            33,738         02:01
+``5_cts``               -84.7 ps            -59.1 ps            34,286         02:18
+``6_1_global_route``    -50.3 ps            -8.3 ps             34,748         03:06
+======================  ==================  ==================  =============  ===================
+
+Synthesis started at 01:48, so the top took 1 hour 18 minutes to the end of global route.
+
+Global route ended with no overflow; M7 stands at 11.54% of its resources, M3 at 23.87%, M2 at 17.82%. The
+figures of the stage reports agree to the tenth of a picosecond and to the cell; the databases of top-r27 are
+gone, so they were not compared byte for byte.
+
+Detailed route
+--------------
+
+The detailed route of ``6_final`` started at 03:10 after 2 minutes 44 seconds of pin access. Its passes, with the
+markers after each and the time that the router reports for it:
+
+====  ========  ===========  ====================
+pass  markers   minutes      top-r26's markers
+====  ========  ===========  ====================
+0     23,336    20.2         19,083
+1     6,822     22.4         5,917
+2     6,776     18.5         5,379
+3     1,544     14.4         981
+4     1,143     8.5          468
+5     1,054     6.4          338
+6     1,023     7.5          316
+7     871       6.1          278
+8     750       7.3          211
+9     578       9.0          159
+10    273       7.9          26
+11    188       7.0          25
+12    156       8.5          23
+====  ========  ===========  ====================
+
+Top-r27's route had 578 markers after pass 9 as well. The first pass used 3 hours 42 minutes of processor time
+in 20 minutes, eleven of the twelve threads busy, so it was not held up by one region: it had more work than
+top-r26's whole route, which ran its 17 passes in 74 minutes on another machine. From pass 10 on, each pass kept
+about two threads busy for 7 to 9 minutes. The marker counts fall as top-r26's and top-r25's did, but two to ten
+times as high from pass 3 on. Two things differ from top-r26 and were not separated: this machine, and the grid, whose M7 over
+each partition now holds three straps a period (VSS, VDDS, VSS) where top-r26's held two, with half as many
+again V6 and V7 arrays. The partitions keep M1 to M6, so every top wire over a partition runs on M7, and the
+partition grid reaches into the 4 um channels through its halo.
+
+When this record was written the route was in pass 13, so top-r28 has no routed database, no ECO round, no
+sign-off and no own check yet. The worst paths at global route are top-r27's, given in the run record *Partition
+run r10 and top run r27: the mended RTL and the grid for the FP32 scatter*.
