@@ -65,6 +65,10 @@ pass  markers   minutes      top-r26's markers
 10    273       7.9          26
 11    188       7.0          25
 12    156       8.5          23
+13    147       6.5          23
+14    105       8.0          1
+15    78        6.5          1
+16    47        33.9         1
 ====  ========  ===========  ====================
 
 Top-r27's route had 578 markers after pass 9 as well. The first pass used 3 hours 42 minutes of processor time
@@ -76,6 +80,9 @@ each partition now holds three straps a period (VSS, VDDS, VSS) where top-r26's 
 again V6 and V7 arrays. The partitions keep M1 to M6, so every top wire over a partition runs on M7, and the
 partition grid reaches into the 4 um channels through its halo.
 
-When this record was written the route was in pass 13, so top-r28 has no routed database, no ECO round, no
-sign-off and no own check yet. The worst paths at global route are top-r27's, given in the run record *Partition
+Pass 16, the router's pass on guides and tiles, ran on one thread for 34 minutes. The route ended at 06:29 with
+47 markers (``reports/6_route_drc.rpt``), and ``6_final`` was written with fill: setup -31.6 ps at SS and hold
+-13.8 ps at FF on placement estimates, 34,748 cells. When this record was written, the sign-off run of
+``6_final`` and the first ECO round had just started, so top-r28 has no sign-off, no ECO round and no own check
+yet. The worst paths at global route are top-r27's, given in the run record *Partition
 run r10 and top run r27: the mended RTL and the grid for the FP32 scatter*.
