@@ -82,7 +82,16 @@ partition grid reaches into the 4 um channels through its halo.
 
 Pass 16, the router's pass on guides and tiles, ran on one thread for 34 minutes. The route ended at 06:29 with
 47 markers (``reports/6_route_drc.rpt``), and ``6_final`` was written with fill: setup -31.6 ps at SS and hold
--13.8 ps at FF on placement estimates, 34,748 cells. When this record was written, the sign-off run of
-``6_final`` and the first ECO round had just started, so top-r28 has no sign-off, no ECO round and no own check
-yet. The worst paths at global route are top-r27's, given in the run record *Partition
-run r10 and top run r27: the mended RTL and the grid for the FP32 scatter*.
+-13.8 ps at FF on placement estimates, 34,748 cells.
+
+All 47 markers lie in the spine between x 102.5 and 105.3 um and y 153 and 202 um, 45 of them between y 160 and
+190 um: 37 on M3, 4 on M2, 3 on M1 and 3 on V3; 26 metal spacing, 9 end-of-line keep-out, 6 shorts, 3 end-of-line
+spacing and 3 cut spacing. 26 of them pair a sample-merge net with VDD or VSS, at the via stacks of the M5 strap
+pair at x 102.9 and 103.1 um. That is the spot of the clock hub among the sample merge's cells where top-r23's to
+top-r26's markers stood (run record *Top run r26: the clock hub in the spine and the long nets of failing paths*).
+The grid there is top-r26's: the M5 and M6 straps did not change, and the partition grid does not reach the
+spine. Where the markers of the earlier passes lay, and so where their time went, was not recorded.
+
+When this record was written, the sign-off run of ``6_final`` and the first ECO round had just started, so
+top-r28 has no sign-off, no ECO round and no own check yet. The worst paths at global route are top-r27's, given
+in the run record *Partition run r10 and top run r27: the mended RTL and the grid for the FP32 scatter*.
