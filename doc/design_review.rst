@@ -88,7 +88,7 @@ Idle power was measured again on top-r22's, against the workload run that sign-o
      - The top grid's 1.8% share of the IR drop cannot be met with one source point per bump. The macros alone draw 1.3 W/mm2 over a partition, which gives about 2.2% with point sources.
      - serious
      - Each bump feeds source points over its pad footprint on M9, most M8 and M9 straps over the partitions are VDDS and VSS, and the split is 2.0% top and 0.4% partition.
-     - signoff ir at both levels with the committed bump map. The partition meets its 0.4% share in part-r8 (0.285% on VDDS) after two grid changes from 0.57% in part-r6. The routed top met its 2.0% share at the whole workload run's average power in top-r21 to top-r26 (top-r26: VDD 0.569%, VDDS 1.774%, VSS 1.475%). At the full-rate FP32 scatter's power, which sign-off now takes, the partition reads 0.353% on VDDS (part-r10), and top-r27's grid reads VDDS 1.83% and VSS 1.85% in a probe with sign-off's solver on the unrouted top; the routed top is not yet measured there.
+     - signoff ir at both levels with the committed bump map. The partition meets its 0.4% share in part-r8 (0.285% on VDDS) after two grid changes from 0.57% in part-r6. The routed top met its 2.0% share at the whole workload run's average power in top-r21 to top-r26 (top-r26: VDD 0.569%, VDDS 1.774%, VSS 1.475%). At the full-rate FP32 scatter's power, which sign-off now takes, the partition reads 0.353% on VDDS (part-r10), and the routed top on that grid reads VDD 1.725%, VDDS 1.767% and VSS 1.77% (top-r28 at ``6_final``, before its timing ECO): 2.12% on VDDS and 2.13% on VSS over both levels, against 2.4%.
    * - R12
      - The plan called 50,000 a cell limit, while the size check allows 1.5 times the ``cells`` setting.
      - minor

@@ -169,15 +169,15 @@ The die follows the partition's abstract, so the map is regenerated whenever the
 The static drop inside the block is at most 3% of 0.7 V on each rail at 1.25 times the full-rate FP32 scatter's power, counted from the bumps.
 
 The rail currents below are at the full-rate FP32 scatter, where each partition draws the 49.78 mW of its sign-off run on the workload run's FP32 window (run part-r10).
-VDD is the top's own cells at the whole run's average (run top-r26, ``10_eco``: 9.4 mW), since the top has not yet been measured on the FP32 window, and VSS returns both.
+VDD is the top's own cells on the same window (11.2 mW, run top-r28 at ``6_final``, the routed top before its timing ECO), and VSS returns both.
 The average per bump assumes that the bumps of a net share its current evenly.
 
 =======  ===========  ==============  ===============  =====  ====================
 net      power        current         at 1.25 times    bumps  per bump, 1.25 times
 =======  ===========  ==============  ===============  =====  ====================
-VDD      9.4 mW       13.4 mA         16.8 mA          36     0.47 mA
+VDD      11.2 mW      16.0 mA         20.0 mA          36     0.56 mA
 VDDS     398.2 mW     569 mA          711 mA           36     19.8 mA
-VSS      407.6 mW     582 mA          728 mA           32     22.7 mA
+VSS      409.4 mW     585 mA          731 mA           32     22.8 mA
 =======  ===========  ==============  ===============  =====  ====================
 
 The block has no level shifters, because both rails are at the same voltage.

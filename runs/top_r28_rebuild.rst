@@ -92,6 +92,29 @@ top-r26's markers stood (run record *Top run r26: the clock hub in the spine and
 The grid there is top-r26's: the M5 and M6 straps did not change, and the partition grid does not reach the
 spine. Where the markers of the earlier passes lay, and so where their time went, was not recorded.
 
-When this record was written, the sign-off run of ``6_final`` and the first ECO round had just started, so
-top-r28 has no sign-off, no ECO round and no own check yet. The worst paths at global route are top-r27's, given
+Sign-off of ``6_final``
+-----------------------
+
+A whole sign-off run of ``6_final`` (``signoff run signoff/staysail_top.toml -D top_stage=6_final`` on cores 8 to
+14, beside the first ECO round) is not the top's sign-off: it judges the routed top before its timing ECO, so that
+the top's IR and power at the FP32 window are measured on a routed database. ``ir`` and ``power`` passed:
+
+=======  ================  ==========================  ==========================================
+net      worst drop        power on the FP32 window    where
+=======  ================  ==========================  ==========================================
+VDD      12.07 mV, 1.725%  11.2 mW (the top's cells)   the spine's north end, x 106 um, y 269 um
+VDDS     12.37 mV, 1.767%  398 mW (8 x 49.78 mW)       ``u_part6``
+VSS      12.4 mV, 1.77%    409 mW                      worst node not read
+=======  ================  ==========================  ==========================================
+
+With the partition's own 0.353% (VDDS) and 0.360% (VSS), the drop over both levels is 2.12% and 2.13%, against
+2.4% at the FP32 window's power (3% at 1.25 times). The grid probe of top-r27 had read 1.83% and 1.85% on the
+unrouted top. The VDD drop has grown from top-r26's 0.569% at 9.4 mW, since VDD's M9 straps now reach M7 through
+one M8 strap in 24.
+
+The run failed ``slack``, ``lvs`` (the route's six shorts), ``routing`` (the 47 markers) and ``clocks``; the
+other figures of that run are in the section below once it ended.
+
+When this record was written, the first ECO round was routing, so top-r28 has no ECO round, no sign-off and no
+own check yet. The worst paths at global route are top-r27's, given
 in the run record *Partition run r10 and top run r27: the mended RTL and the grid for the FP32 scatter*.

@@ -37,9 +37,9 @@ Register-file figures rest on a typical-only view with a 10% derate and are esti
 | partition utilization | 53% | 52.99% at floorplan (`make own-utilization`, part-r9); 56.57% after routing (sign-off `placement`, part-r10) | part-r9, 61e05b7; part-r10, 123557c |
 | channels and spine | at most 12 um | spine 12.00 um, channels 4.00 um, strips 6.03 um at most (`make own-utilization`) | top-r26 `10_eco`, 763ac64 |
 | static IR drop, partition share | 0.4% of 0.7 V at the FP32 window's power | VDDS 0.353%, VSS 0.360% at 49.78 mW (sign-off `ir`), map in `doc/ir_part_VDDS.png` | part-r10, 123557c |
-| static IR drop, top share | 2.0% at the FP32 window's power | not yet measured by sign-off on a routed top at that power. On top-r27's grid a probe with sign-off's solver and resistances, partitions at 49.78 mW and no top cells, reads VDDS 1.83% and VSS 1.85% (top-r26's grid: 2.34% and 1.98%); with 13 mW spread over the placed top cells as well, VDD 1.49%, VSS 1.85%, VDDS 1.83%. Top-r26 `10_eco` read VDD 0.569%, VDDS 1.774%, VSS 1.475% at the whole run's average power, which is no longer the target; maps `doc/ir_VDD.png` and `doc/ir_VDDS.png` are of that run | probe on top-r27 `3_pdn`, 123557c; top-r26 `10_eco`, 763ac64 |
-| static IR drop, both levels | 3% at 1.25 times the full-rate FP32 scatter's power (2.4% at its power) | open until the top's share is measured at the FP32 window: with the probe's figures, VDDS 1.83% + 0.353% = 2.18% and VSS 1.85% + 0.360% = 2.21% against 2.4% | part-r10; probe on top-r27 |
-| power, top | | 318.8 mW on the whole `test=workload` run at TT, each partition at its own run's 38.67 mW (sign-off `power`, before the FP32 window); the partition now reads 49.78 mW on the FP32 window | top-r26 `10_eco`, 763ac64; part-r10 |
+| static IR drop, top share | 2.0% at the FP32 window's power | **passes** on the routed top before its timing ECO: VDD 1.725% (12.07 mV) with the top's cells at 11.2 mW, VDDS 1.767% (12.37 mV) with eight partitions at 49.78 mW each, VSS 1.77% (sign-off `ir` on the FP32 window, within a whole sign-off run that fails on other checks); maps `doc/ir_VDD.png` and `doc/ir_VDDS.png` (`make own-ir-maps`). An ECO round changes cells but not the grid | top-r28 `6_final`, 2080869 |
+| static IR drop, both levels | 3% at 1.25 times the full-rate FP32 scatter's power (2.4% at its power) | **passes** on these figures: VDDS 1.767% + 0.353% = 2.12% and VSS 1.77% + 0.360% = 2.13% against 2.4% | part-r10; top-r28 `6_final` |
+| power, top | | 409 mW on the FP32 window at TT: eight partitions at 49.78 mW each and 11.2 mW of the top's cells (sign-off `power` and `ir`) | top-r28 `6_final`, 2080869; part-r10 |
 | idle power | at most 15% of full load | 1.72% (1.760 mW of 102.387 mW standard-cell power, full load on `test=workload` as in sign-off's power) on the final netlists with their TT parasitics (`make own-idle-power`) | own check, top-r26 `10_eco`, 763ac64, with part-r9 |
 | sequencing simulation | no unknown top output, no accept while VDDS is off | passes: no accept and no unknown output while VDDS is off, no unknown output after the first reset, 1,004 of 1,004 home writes replayed against the model (`make own-sequencing`) | own check on the final netlists, top-r26 `10_eco`, 763ac64 |
 | scan shift | every chain | 36 chains, 47,126 bits, none wrong; four-state reset passes too (`make own-scan-shift`, `make own-reset-four-state`) | own check on the final netlists, top-r26 `10_eco`, 763ac64 |
@@ -68,7 +68,7 @@ Closed:
 
 Open:
 
-- The top at this commit is not signed off (pending row `top_signoff`). Top-r27 and top-r28 were laid out from empty build folders on the mended RTL and the new grid, with equal figures to global route; the run records give the stages that they reached before this commit. Top-r28's detailed route kept two to ten times as many markers as top-r26's from its fourth pass on, and its first three passes took 18 to 22 minutes each; the cause (this machine, or the partition grid's third M7 strap a period) was not separated. No top on this RTL has had an ECO round, sign-off, own checks, release run or hand-off set, and the README's top rows, pictures and IR maps are top-r26's.
+- The top at this commit is not signed off (pending row `top_signoff`). Top-r27 and top-r28 were laid out from empty build folders on the mended RTL and the new grid, with equal figures to global route; the run records give the stages that they reached before this commit. Top-r28's detailed route kept two to ten times as many markers as top-r26's from its fourth pass on, and its first three passes took 18 to 22 minutes each; the cause (this machine, or the partition grid's third M7 strap a period) was not separated. A sign-off run of top-r28's `6_final`, the routed top before its timing ECO, gave the top's IR and power rows and maps; on this RTL no ECO round has ended and no top has passed sign-off, own checks, a release run or a hand-off set, and the other top rows and the pictures are top-r26's.
 - The top's Liberty in the hand-off set is `write_timing_model`'s as written: it carries late arcs only and is not compared with the top's own timing, so chip-level hold at the top's ports must be timed from the top's netlist and SPEF (integration notes, open items).
 - Weaknesses found while the mends were tested, left as they are: after `vdds_rst_n`, a FENCE can complete and a read declined without wait can reach the home bank while home writes of adds accepted before the reset are still unacknowledged (the interface now states this exception); the eviction class comes last in the drain engine, so a chosen eviction can wait thousands of cycles behind read drains (2,369 in `config_ops`), which delays installs but holds no request.
 - The clock redesign (root gates and their enable registers on the early branch, balancing that shortens late branches) was not done as a new tree; the ECO shifts branches within their measured windows instead. No RTL change was made. Pending row `clock_tree_design`.
