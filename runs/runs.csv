@@ -96,3 +96,4 @@ top-r28,2080869,staysail_top,4_place,5.2,0.0,13.0,,,4378.0,33738
 top-r28,2080869,staysail_top,5_cts,-84.7,-920.6,-59.1,,,4466.4,34286
 top-r28,2080869,staysail_top,6_1_global_route,-50.3,-19018.8,-8.3,0,,4517.5,34748
 top-r28,2080869,staysail_top,6_final,-31.6,-312.2,-13.8,,47,4517.5,34748
+top-r28,2080869,staysail_top,6_final (sign-off),-47.3,,-3.3,,47,4517.5,34748

@@ -112,9 +112,30 @@ With the partition's own 0.353% (VDDS) and 0.360% (VSS), the drop over both leve
 unrouted top. The VDD drop has grown from top-r26's 0.569% at 9.4 mW, since VDD's M9 straps now reach M7 through
 one M8 strap in 24.
 
-The run failed ``slack``, ``lvs`` (the route's six shorts), ``routing`` (the 47 markers) and ``clocks``; the
-other figures of that run are in the section below once it ended.
+The run failed ``slack`` (43 of 54 items), ``lvs`` (6 of 7), ``routing`` (4 of 13) and ``clocks`` (12 of 15),
+and passed the other checks that had ended when this record was written; ``drc`` was still running, and the
+failing items of ``lvs``, ``routing`` and ``clocks`` were not read. Its timing, read from the session files of
+``slack``:
 
-When this record was written, the first ECO round was routing, so top-r28 has no ECO round, no sign-off and no
-own check yet. The worst paths at global route are top-r27's, given
+==========  ===================  ===================  ===================
+mode        SS setup / hold      TT setup / hold      FF setup / hold
+==========  ===================  ===================  ===================
+func        -47.3 / -2.4 ps      +89.1 / -2.0 ps      +152.4 / -3.3 ps
+func_iso    -47.3 / -2.4 ps      +89.1 / -2.0 ps      +152.4 / -3.3 ps
+shift       +4,185 / -2.4 ps     +4,376 / -2.0 ps     +4,486 / -3.3 ps
+==========  ===================  ===================  ===================
+
+The worst setup path runs from ``u_sample_merge/sample_index0[4]`` to the counting filter's counter
+``u_filter/bank0[415]``: 923 ps of data, of which 394 ps are eight placement buffers (two BUFx2 with fanouts of 18
+and 24 take 65 and 68 ps), and the launch on the sample merge's gated clock arrives 89 ps after the capture on
+the filter's gated clock. Both branches carry the tree builder's delay chains (seven and eight BUFx12).
+
+First ECO round
+---------------
+
+``make top-eco`` started from ``6_final`` on cores 0 to 7, beside the sign-off run. Its extraction read setup
+-47.3 ps at SS, as sign-off did, and hold -9.2 ps at FF. Repair on that extraction resized 238 cells and added 82
+hold buffers: setup -31.1 ps at ``u_filter/candidate_valid``, hold +5.1 ps, both on the round's own extraction,
+which has no wires for the new nets. Its route was running when this record was written, so top-r28 has no
+routed ECO round, no sign-off and no own check yet. The worst paths at global route are top-r27's, given
 in the run record *Partition run r10 and top run r27: the mended RTL and the grid for the FP32 scatter*.
