@@ -186,6 +186,8 @@ puts "ECO: $added cells added, $changed changed, $vt_swapped threshold-voltage s
 # passes to reach 6, so a round runs as many.
 set route_passes 16
 global_route -end_incremental -allow_congestion
+# The database before the detailed route, for a route tried apart from the repairs.
+write_db $results/7_eco_preroute.odb
 detailed_route -output_drc $reports/7_eco_drc.rpt -verbose 1 -droute_end_iter $route_passes
 check_antennas -report_file $reports/7_eco_antenna.rpt
 

@@ -1,8 +1,10 @@
 # EDITS OF THE FIRST ECO ROUND (7_eco, from 6_final)
-# The router retry and the marker nets of the second round (eco_round2.tcl): each signal net that the detailed
+# The route's pin check and the marker nets of the second round (eco_round2.tcl): each signal net that the detailed
 # route's marker report (ECO_INPUT_DRC, reports/6_route_drc.rpt) names loses its wires before the route. Top-r28's
 # route left 47 markers in the spine's clock hub.
 source flow/staysail_top/eco_round2.tcl
+# The scan enable pin of this port register had no access point in the round's first route (eco_route_retry.tcl).
+set eco_route_clear_cells {home_wr_data[111]$_SDFFE_PN0P_}
 
 # CLOCK SHIFT OF THE COUNTING FILTER
 # On top-r28's routed top (sign-off's extraction of 6_final, scripts/sta/skew_windows.tcl), the filter's branch

@@ -8,7 +8,7 @@ set eco_clock_skew {}
 set eco_clock_stage_ps 20
 # Hold repair gets eight calls, as in the first round (flow/staysail_top/eco_round1.tcl).
 set eco_hold_calls 8
-# The router runs again where it stops at a pin without access point (eco_route_retry.tcl).
+# The route stops with the cell to name where it meets a pin without access point (eco_route_retry.tcl).
 set eco_route_clear_cells {}
 source flow/staysail_top/eco_route_retry.tcl
 
