@@ -24,6 +24,14 @@ set setup_margin_ps 5
 set hold_margin_ps 5
 set eco_hold_calls 4
 set block [ord::get_db_block]
+# A placement estimate comes first, and the extraction then replaces it on every net that it holds. Each net
+# that a later step makes or changes is estimated again from placement, so the round's repairs see its wire.
+# Without it such a net had no wire at all: top-r28's first round put a hold buffer (HB4xp67) beside its driver
+# to drive a 75 um wire and read it as met, where sign-off read 398 ps of slew and -204.5 ps of setup. On that
+# round's 7_eco, with the estimate first, every figure before any change equalled the extraction's alone (worst
+# slack -204.53 ps both ways), and a buffer inserted at that wire's far end left the net of hold10509 at 13.2 fF
+# from placement (19.4 extracted).
+estimate_parasitics -placement
 foreach corner $corners {
   read_spef -corner $corner $results/7_eco_input.spef
 }
@@ -73,7 +81,8 @@ if {[info exists ::env(ECO_EDITS)] && $::env(ECO_EDITS) ne ""} {
 # CLOCK PIN SLEW AND PORT REGISTER SKEW
 # The global-route stage repaired clock-pin slew on route estimates; the extraction shows what it left. Port
 # registers that the extraction shows early get buffers at their clock pins before the timing repair, which
-# then sees their new arrivals. New nets have no extracted parasitics, so their arrivals count pin loads alone.
+# then sees their new arrivals. New nets have no extracted parasitics, so their arrivals count a placement
+# estimate.
 repair_clock_pin_slew $::env(CLOCK_SLEW_BUFFER_PS) $::env(CLOCK_SLEW_STRONG_PS) $::env(CLOCK_SLEW_BUFFER) \
   $::env(CLOCK_SLEW_STRONG)
 balance_port_registers ss $::env(PORT_SKEW_EARLY_PS) $::env(PORT_SKEW_TARGET_PS) $::env(CLOCK_BALANCE_MIN_STAGE_PS) \
