@@ -99,3 +99,4 @@ top-r28,2080869,staysail_top,6_final,-31.6,-312.2,-13.8,,47,4517.5,34748
 top-r28,2080869,staysail_top,6_final (sign-off),-47.3,,-3.3,,47,4517.5,34748
 top-r28,2080869,staysail_top,7_eco (first version),71.8,0.0,-62.2,,2365,4530.0,34859
 top-r28,c6025fd,staysail_top,7_eco repair on own extraction (route stopped),2.9,0.0,5.2,,,,
+top-r28,036b954,staysail_top,7_eco (sign-off),-204.5,-148300.0,-45.5,,0,4526.9,34835

@@ -22,16 +22,16 @@ staysail_top,bench_fp32_window_start_ns,2312
 staysail_top,bench_idle_end_ns,2084
 staysail_top,bench_idle_start_ns,84
 staysail_top,bench_word_updates_per_cycle,32
-staysail_top,cell_area_um2,4512.89
+staysail_top,cell_area_um2,4526.9
 staysail_top,core_area_um2,90021.3
 staysail_top,die_area_um2,90134.8
-staysail_top,excepted_endpoints,6282
+staysail_top,excepted_endpoints,6290
 staysail_top,exceptions,7
-staysail_top,hold_slack_ns,0.005047
-staysail_top,max_delays_ns,12.3227
+staysail_top,hold_slack_ns,-0.045499
+staysail_top,max_delays_ns,12.3239
 staysail_top,period_ns,1
-staysail_top,power_mw,318.771
-staysail_top,setup_slack_ns,0.005767
-staysail_top,synth_cells,31074
-staysail_top,timed_endpoints,35037
-staysail_top,wire_length_um,369288
+staysail_top,power_mw,409.55
+staysail_top,setup_slack_ns,-0.204532
+staysail_top,synth_cells,31232
+staysail_top,timed_endpoints,35061
+staysail_top,wire_length_um,370848

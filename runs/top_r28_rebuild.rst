@@ -256,7 +256,71 @@ detailed route's 47 markers name, all in the spine's clock hub; the router's mar
 (``-drc_report_iter_step 1``, from ``eco_round2.tcl``); one BUFx2 in front of the filter's clock gate, whose clock
 net is routed again with its non-default rule; and four clock buffers at port registers. The first version had
 none of these and read 6,654 after pass 0 with more cells changed (111 added and 31 changed, against 87 and 7).
-Which of them makes the router's first pass behave as on an unrouted top was not separated; each can be tried on
-its own from ``6_final`` with the round's own repair, which repeats exactly at twelve threads. The third version's
-route was in its third pass when this record was written; it cannot end, nor its sign-off run, before the
-session does.
+The third version's route was stopped in its third pass.
+
+First ECO round, fourth version
+-------------------------------
+
+All three versions' routes had stopped in pass 0 with DRT-1231 at the scan enable of ``home_wr_data[111]``'s
+register, and the router retry had run the router a second time in the same session. Their logs show what that
+second call does: it skips reading the design ("Reading design." appears once) and goes on with the first call's
+half-routed one. The first version's second call reported 2,361 violations at 10% of its pass 0, the count at
+which its first call had stopped at 60%, and ended that pass with 7,233; the second and third versions' stopped at
+6,981 and read 20,057 after it. The marker counts above (6,654, 20,057, 9,411) are those of such second calls,
+not of the round's edits.
+
+The fourth version (commit 036b954) takes the retry out: the round clears the four nets of that register before
+its route (``eco_route_clear_cells`` in ``flow/staysail_top/eco_round1.tcl``), and a route that still meets a pin
+without access point stops the round with an error that names the cell. Its edits and repair repeated the second
+version's to the figure (12 threads, cores 0 to 7 and 0 to 11): 87 cells added, 7 changed, 2,130 threshold-voltage
+swaps kept in place with their wires, 81 wires destroyed and the 26 marker nets cleared. The route ran once, with
+no DRT-1231, and took 2 hours 15 minutes:
+
+==========  ======  =====  =====  ===  ===  ===  ===  ===  ===  ===  ==  ==  ==  ==  ==  ==
+pass        0       1      2      3    4    5    6    7    8    9    10  11  12  13  14  15  16
+markers     13,073  2,443  1,585  376  265  212  185  184  180  172  26  16  16  2   2   2   0
+==========  ======  =====  =====  ===  ===  ===  ===  ===  ===  ===  ==  ==  ==  ==  ==  ==
+
+Pass 0 works over the whole top (its progress read 3,778 markers at 20%, as the stopped calls had), so a round's
+route costs about as much as the detailed route's first passes whatever the round changes. After pass 1, 1,678 of
+the 2,443 markers lay in the filter fence and 641 in the spine's clock hub; from pass 7 on, all of them lay in the
+hub, on the sample merge's nets. The route ended with **0 markers** and ``check_antennas`` found no violation.
+
+Sign-off of the fourth version's ``7_eco`` (``--record``, seven jobs on cores 8 to 14, commit 036b954) gave
+SIGNOFF FAIL: 26 checks passed, among them routing (0 opens, 0 shorts), DRC, LVS, IR, power, placement,
+equivalence and the bench, and ``slack``, ``clocks`` and ``electrical`` failed:
+
+==============================  ==================================================================================
+check                           reading
+==============================  ==================================================================================
+setup at SS                     -204.5 ps, 2,258 of 11,490 endpoints, -148.3 ns in all;
+                                worst ``u_vdds_rst_sync.stage2`` to ``u_cg_bus.u_icg/ENA``
+hold at FF                      -45.5 ps, 41 endpoints (scan hops, ``gen_merge[3]`` to ``tbl_clear``); -38.6 ps at
+                                TT, -27.2 ps at SS
+slew at SS                      10 pins over 320 ps, worst 543.7 ps (``_08787_/A``)
+capacitance                     1 pin over, ``wire10499/Y`` at 32.5 fF against 23.0 fF
+clock-pin slew at TT            23 of 4,826 pins over 60 ps, worst 133.5 ps (``tbl_cmd[1]``)
+==============================  ==================================================================================
+
+The round's own extraction had read +2.9 ps of setup and +5.2 ps of hold after its repairs. The difference lies in
+the nets that the round made: its repairs time them without wires, since their parasitics come only with the next
+extraction (``flow/staysail_top/eco.tcl``). On the worst path, hold buffer ``hold10509`` (HB4xp67) stands beside
+the driver it was inserted after (``place6771``, y 74.8 um) and drives a 75 um wire to ``_09200_`` (y 159.3 um):
+21.1 fF at 398 ps of slew and 223 ps of delay. ``wire10499`` and ``wire10500``, which the round's design repair
+inserted and which are HB1xp67 cells in ``7_eco``, drive 32.5 fF and reach 531 and 428 ps of slew. On the worst
+hold path at FF, the capture clock of ``tbl_clear`` passes ``clock_slew_3``, which the round's clock-pin slew
+repair placed beside that register, 126 um from its clock gate ``u_cg_bus.u_icg``: the gate's output net, new in
+the round, and the buffer take 121.9 ps from the gate to the register's clock pin. The round's repairs need a wire
+load on the nets that they make, from placement, before each later step judges them.
+
+The second round (``make top-eco2``, unchanged, eight cores) started from this ``7_eco``: on its own extraction
+its design repair resized three cells and added one buffer, and its swap of the failing paths' cells to SLVT (720
+cells, SLVT share 13.0%) took setup at SS from -204.5 to -23.7 ps, hold at FF -40.5 ps before its own repair. It was stopped in its
+setup repair, since its own new nets would have had no wires either.
+
+Each round now estimates parasitics from placement before it reads its extraction (commit 321ab76): the nets
+that the extraction holds keep their figures, and a net that a step makes or changes is estimated again from
+placement. A scratch session on this ``7_eco`` with the second round's extraction read the same figures with and
+without the estimate (worst slack -204.53 ps, ``hold10509/Y`` at 398.5 ps of slew); with it, a buffer inserted at
+the far end of ``hold10509``'s wire left that net at 13.2 fF from placement, where the extraction reads 19.4 fF.
+The first round runs again with this change; it had not ended when this record was written.
