@@ -105,7 +105,7 @@ $(TOP)/6_1_balanced.odb: $(TOP)/6_1_balanced.hash
 	$(call top_log_check,$(TOP)/logs/6_1_global_route.log)
 $(TOP)/6_1_global_route.hash: $(TOP)/6_1_balanced.odb flow/staysail_top/route_repair.tcl flow/staysail_top/clamps.tcl \
   flow/staysail_top/clock_padding.tcl flow/staysail_top/routing.tcl flow/staysail_top/hold_repair.tcl \
-  flow/staysail_top/upper_layers.tcl flow/common/estimate_rc.tcl $(TOP_COMMON) FORCE
+  flow/staysail_top/upper_layers.tcl flow/staysail_top/eco_vt_swap.tcl flow/common/estimate_rc.tcl $(TOP_COMMON) FORCE
 	$(call content_hash,$(TOP_TOOLS))
 $(TOP)/6_1_global_route.odb: $(TOP)/6_1_global_route.hash
 	env INPUT_DB=$(TOP)/6_1_balanced.odb $(TOP_OPENROAD) -log $(TOP)/logs/6_1_route_repair.log flow/staysail_top/route_repair.tcl

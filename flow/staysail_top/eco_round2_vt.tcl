@@ -3,5 +3,5 @@
 # with the first round's setup repair (eco_round1.tcl): the failing paths' cells swapped to SLVT in bulk and
 # threshold-voltage-only repair, so that no cell of the filter fence moves.
 source flow/staysail_top/eco_round2.tcl
-set eco_vt_swap {5 3000 8}
+set eco_vt_swap {5 3000 8 20}
 set eco_setup_sequence vt_swap

@@ -17,7 +17,9 @@
 #   first global route (commit d477750, with the edits above); the paths that the filter launches keep over
 #   80 ps of setup, and the hold of the paths that it captures at FF is 5.3 ps within the branch, which does
 #   not move, and 6.2 ps from the sample merge's scan hops, which hold repair mends. The branch moves 40 ps
-#   later. On that route the repair after global route ended at -68.3 ps with a TNS of -34,893.6 ps over 1,800
+#   later. On top-r28's routed top (sign-off's extraction of 6_final, scripts/sta/skew_windows.tcl) it still
+#   captured the index at -47.3 ps at SS, while the paths that it captures kept 20.5 ps of hold at FF and those
+#   that it launches over 80 ps of setup, so it moves 20 ps more, 60 ps in all. On that route the repair after global route ended at -68.3 ps with a TNS of -34,893.6 ps over 1,800
 #   endpoints, nearly all of them filter bank registers, where top-r24's had ended at -3,597.1 ps over 392 with
 #   the same paths before repair: sizing reached them or not by the order of its passes.
 # Top-r24 made the first three kinds of edit in its first ECO round on the routed database, where they took
@@ -29,7 +31,7 @@
 set route_chain_taps {u_cg_sample.u_icg/ENA u_cg_drain.u_icg/ENA}
 set route_clock_skew {
   u_cg_home.u_icg 40
-  u_cg_filter.u_icg 40
+  u_cg_filter.u_icg 60
   gen_clamp[1].u_clamp_strip_high.iso$_DFF_P_ 40
   gen_clamp[2].u_clamp_strip_high.iso$_DFF_P_ 40
   gen_clamp[0].u_clamp_strip_high.iso$_DFF_P_ 20

@@ -40,6 +40,16 @@ set_thread_count 2
 unset_case_analysis [get_ports scan_mode]
 repair_design -slew_margin 20 -cap_margin 10 -verbose
 set_case_analysis 0 [get_ports scan_mode]
+# Setup repair takes one worst path an iteration, and on top-r28 its 150 iterations ended at -50.3 ps, nearly all
+# of the failing endpoints the counting filter's counters behind the sample index's buffer trees, which then
+# missed setup by -47.3 ps at sign-off of the routed top. The first ECO round's threshold-voltage swap of the
+# failing paths (eco_vt_swap.tcl) took that routed top from -35.1 to -16.8 ps on its own extraction. Made here,
+# before the detailed route, it is timed by the repair below and routed with every other net: each cell that
+# drives a net on the worst path of an endpoint within the repair's margin becomes SLVT, eight passes, unless
+# its output keeps under 20 ps of hold slack.
+source flow/staysail_top/eco_vt_swap.tcl
+eco_vt_swap_failing 10 3000 8 20
+report_stage 6_1_vt_swapped
 repair_timing -setup -setup_margin 10 -repair_tns 0 -skip_gate_cloning -skip_pin_swap -verbose \
   -max_iterations 150
 
@@ -61,5 +71,9 @@ source flow/staysail_top/upper_layers.tcl
 estimate_parasitics -global_routing
 lift_to_upper_layers [long_failing_nets 60 20 200]
 estimate_parasitics -global_routing
+# That route moves every net: on top-r29, setup repair ended at -52.1 ps, and after hold repair and that route
+# setup read -98.2 ps. A swap keeps each cell's place and metal, so the cells of the paths that still fail are
+# swapped once more, with the same hold guard.
+eco_vt_swap_failing 0 3000 4 20
 report_stage 6_1_global_route
 write_db $results/6_1_global_route.odb
