@@ -100,3 +100,7 @@ top-r28,2080869,staysail_top,6_final (sign-off),-47.3,,-3.3,,47,4517.5,34748
 top-r28,2080869,staysail_top,7_eco (first version),71.8,0.0,-62.2,,2365,4530.0,34859
 top-r28,c6025fd,staysail_top,7_eco repair on own extraction (route stopped),2.9,0.0,5.2,,,,
 top-r28,036b954,staysail_top,7_eco (sign-off),-204.5,-148300.0,-45.5,,0,4526.9,34835
+part-r10,d2d15de,staysail_part,6_final (sign-off; rebuild on a new machine),13.5,0.0,0.2,0,0,3686.8,27473
+top-r29,b817218,staysail_top,4_place,5.2,0.0,13.0,,,4378.0,33738
+top-r29,b817218,staysail_top,5_cts,-84.7,-920.6,-59.1,,,4466.4,34286
+top-r29,b817218,staysail_top,6_1_global_route,-50.8,-810.1,-11.2,0,,4518.3,34767

@@ -16,12 +16,13 @@
 #   tree clocks about 100 ps later (766 against 665 ps at SS), through the bank decode, at -56.7 ps on top-r25's
 #   first global route (commit d477750, with the edits above); the paths that the filter launches keep over
 #   80 ps of setup, and the hold of the paths that it captures at FF is 5.3 ps within the branch, which does
-#   not move, and 6.2 ps from the sample merge's scan hops, which hold repair mends. The branch moves 40 ps
-#   later. On top-r28's routed top (sign-off's extraction of 6_final, scripts/sta/skew_windows.tcl) it still
-#   captured the index at -47.3 ps at SS, while the paths that it captures kept 20.5 ps of hold at FF and those
-#   that it launches over 80 ps of setup, so it moves 20 ps more, 60 ps in all. On that route the repair after global route ended at -68.3 ps with a TNS of -34,893.6 ps over 1,800
-#   endpoints, nearly all of them filter bank registers, where top-r24's had ended at -3,597.1 ps over 392 with
-#   the same paths before repair: sizing reached them or not by the order of its passes.
+#   not move, and 6.2 ps from the sample merge's scan hops, which hold repair mends. On that route the repair
+#   after global route ended at -68.3 ps with a TNS of -34,893.6 ps over 1,800 endpoints, nearly all of them
+#   filter bank registers, where top-r24's had ended at -3,597.1 ps over 392 with the same paths before repair:
+#   sizing reached them or not by the order of its passes. The branch moved 40 ps later from then on. On
+#   top-r28's routed top (sign-off's extraction of 6_final, scripts/sta/skew_windows.tcl) it still captured the
+#   index at -47.3 ps at SS, while the paths that it captures kept 20.5 ps of hold at FF and those that it
+#   launches over 80 ps of setup, so it now moves 60 ps later.
 # Top-r24 made the first three kinds of edit in its first ECO round on the routed database, where they took
 # setup at SS from -64.3 to -26.3 ps on its extraction, and the 482 cells and 1,276 nets that the round then
 # added or rerouted in the full spine and band left the route with 3,261 markers. Made here, before timing
