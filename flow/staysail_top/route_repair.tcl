@@ -71,9 +71,10 @@ source flow/staysail_top/upper_layers.tcl
 estimate_parasitics -global_routing
 lift_to_upper_layers [long_failing_nets 60 20 200]
 estimate_parasitics -global_routing
-# That route moves every net: on top-r29, setup repair ended at -52.1 ps, and after hold repair and that route
-# setup read -98.2 ps. A swap keeps each cell's place and metal, so the cells of the paths that still fail are
-# swapped once more, with the same hold guard.
+# That route moves every net, so the paths that fail after it are not all those that setup repair saw (on
+# top-r29, setup repair ended at -43.2 ps). A swap keeps each cell's place and metal, so the cells of the paths
+# that still fail are swapped once more, with the same hold guard.
+report_stage 6_1_long_nets
 eco_vt_swap_failing 0 3000 4 20
 report_stage 6_1_global_route
 write_db $results/6_1_global_route.odb
