@@ -105,14 +105,31 @@ same path as in the first version, through six placement buffers of the isolatio
 ``home_wr_ready`` at -22.2 ps, and the filter's ``bank1[970]`` at -14.2 ps. The worst slack equals top-r28's, and
 the total is 23 times smaller.
 
-Detailed route
---------------
+Second build from the balanced route
+------------------------------------
 
 The detailed route of this ``6_1_global_route`` started at 06:52 on twelve threads and was stopped at 06:58, when a
 comment in ``flow/staysail_top/route_edits.tcl`` was put right. Each stage redoes itself when the content of its
-inputs changes, so the top then ran again from the tree (``6_1_balanced`` onward) with the flow of the commit that
-lands with this record. Top-r28's detailed route took 3 hours 19 minutes, so this run's route was not expected to
-end within the session, and no routed figure of top-r29 is part of this record.
+inputs changes, so the top ran again from the tree (``6_1_balanced`` onward) with commit 13e6221, which also
+reports the stage after the long nets' route (``6_1_long_nets``). The new ``6_1_global_route.odb`` equals the first
+build's byte for byte, and its figures are the same. The new report separates the last swap's gain:
+
+=======================  ===================  ===================  ============
+stage                    setup at SS          TNS at SS            hold at FF
+=======================  ===================  ===================  ============
+``6_1_long_nets``        -50.9 ps             -2,696.6 ps          -7.6 ps
+``6_1_global_route``     -50.8 ps             -810.1 ps            -11.2 ps
+=======================  ===================  ===================  ============
+
+The last swap took the total from -2,696.6 to -810.1 ps and moved hold at FF from -7.6 to -11.2 ps, within its
+guard of 20 ps on each cell, and the worst slack by 0.1 ps only. The global route with its rebalancing and edits
+took 10 minutes (``6_1_balanced``), and the repair 45 (``6_1_global_route``).
+
+Detailed route
+--------------
+
+The detailed route of the second build started at 07:53 on twelve threads. Top-r28's took 3 hours 19 minutes, so
+it was not expected to end within the session, and no routed figure of top-r29 is part of this record.
 
 What this run does not show
 ---------------------------

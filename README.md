@@ -13,7 +13,7 @@ The floorplan of the routed top (left, run top-r26 at `10_eco`, the signed-off t
 
 The RTL at this commit carries five mends made after the last signed-off top: partition drain requests are taken in rotating order, so a held read is released after a bounded number of drains; an FP32 update stalls only on an update of one of its own lanes; a sample that meets a halving makes no install candidate; a CONFIG that subpartition 0 sees declined at the assertion of `vdds_rst_n` writes no register; and an eviction that ends while `enable` is low keeps its line hot. Sign-off now judges power and IR on the workload run's full-rate FP32 window, and the top's grid was changed to meet the IR limit there. This RTL and grid are laid out as part-r10 and top-r27 (run record *Partition run r10 and top run r27: the mended RTL and the grid for the FP32 scatter*), and again, on a new machine from an empty build folder, as part-r10's rebuild and top-r28 (run record *Top run r28: the mended RTL laid out again on a new machine*).
 
-The partition signs off on it: part-r10, SIGNOFF PASS (`--record`, lock compared, commit 123557c); rebuilt from empty build folders at commits 2080869 and d2d15de, on two new machines, it gave the same figures (sign-off's `record` check, 20 of 20) and SIGNOFF PASS with 29 checks, and passed its release run at commit 2080869. The top at this commit is not signed off (pending row `top_signoff`). Its latest layout, top-r29 (commit b817218), reached global route: global route now moves the counting filter's clock branch 60 ps later and swaps the cells of the failing paths to SLVT in bulk, before setup repair and again after the long nets' route, keeping each cell whose output has under 20 ps of hold slack. It read setup -50.8 ps at SS with a TNS of -810.1 ps and hold -11.2 ps at FF, with no overflow, where top-r28's global route, without the swap, read -50.3 ps, -19,018.8 ps and -8.3 ps. Its detailed route did not end in the session that built it (run record *Top run r29: the threshold-voltage swap and the filter's shift at global route*). The furthest that a top on this RTL has got is top-r28's first ECO round (commit 036b954): its route ended with 0 markers after 16 passes (2 hours 15 minutes), and a sign-off run of that `7_eco` passed 26 checks, routing, DRC, LVS, IR and power among them, and failed `slack` (setup -204.5 ps at SS, hold -45.5 ps at FF), `clocks` (23 clock pins over 60 ps of slew at TT, 133.5 ps at worst) and `electrical` (10 pins over the slew limit, 1 over the capacitance limit), since the round's repairs timed the nets that they made without wires. Each round now estimates such nets from placement, and no round has ended with that change (run record *Top run r28: the mended RTL laid out again on a new machine*). The last signed-off top, top-r26's `10_eco` (29 checks, `--record`, lock compared), and part-r9 are the layout of the RTL and flow at commit 763ac64, which rebuild them with `make`, ECO rounds included; that top carries the RTL before the five mends above, so it still has the hang of a held read behind other subpartitions' reads of lower slots. Rows below marked top-r26 come from that top and hold for that RTL, not for this one; on it the project's own flat timing, scan shift, four-state reset, sequencing, partition input slew, SLVT share, utilization, UPF and IR maps passed. Release 1.0 is not made (see Open).
+The partition signs off on it: part-r10, SIGNOFF PASS (`--record`, lock compared, commit 123557c); rebuilt from empty build folders at commits 2080869 and d2d15de, on two new machines, it gave the same figures (sign-off's `record` check, 20 of 20) and SIGNOFF PASS with 29 checks, and passed its release run at commit 2080869. The top at this commit is not signed off (pending row `top_signoff`). Its latest layout, top-r29 (commit b817218), reached global route: global route now moves the counting filter's clock branch 60 ps later and swaps the cells of the failing paths to SLVT in bulk, before setup repair and again after the long nets' route, keeping each cell whose output has under 20 ps of hold slack. It read setup -50.8 ps at SS with a TNS of -810.1 ps and hold -11.2 ps at FF, with no overflow (a second build from the balanced route, at commit 13e6221, gave the same database byte for byte), where top-r28's global route, without the swap, read -50.3 ps, -19,018.8 ps and -8.3 ps. Its detailed route did not end in the session that built it (run record *Top run r29: the threshold-voltage swap and the filter's shift at global route*). The furthest that a top on this RTL has got is top-r28's first ECO round (commit 036b954): its route ended with 0 markers after 16 passes (2 hours 15 minutes), and a sign-off run of that `7_eco` passed 26 checks, routing, DRC, LVS, IR and power among them, and failed `slack` (setup -204.5 ps at SS, hold -45.5 ps at FF), `clocks` (23 clock pins over 60 ps of slew at TT, 133.5 ps at worst) and `electrical` (10 pins over the slew limit, 1 over the capacitance limit), since the round's repairs timed the nets that they made without wires. Each round now estimates such nets from placement, and no round has ended with that change (run record *Top run r28: the mended RTL laid out again on a new machine*). The last signed-off top, top-r26's `10_eco` (29 checks, `--record`, lock compared), and part-r9 are the layout of the RTL and flow at commit 763ac64, which rebuild them with `make`, ECO rounds included; that top carries the RTL before the five mends above, so it still has the hang of a held read behind other subpartitions' reads of lower slots. Rows below marked top-r26 come from that top and hold for that RTL, not for this one; on it the project's own flat timing, scan shift, four-state reset, sequencing, partition input slew, SLVT share, utilization, UPF and IR maps passed. Release 1.0 is not made (see Open).
 
 The top's flow is top-r26's (run record *Top run r26: the clock hub in the spine and the long nets of failing paths*), with top-r27's grid, with setup repair that skips pin swaps, with global route moving the counting filter's clock branch 60 ps later and swapping the failing paths' cells to SLVT in bulk, and with a first ECO round that repairs setup by threshold-voltage swaps alone. Top-r26 started from top-r25's tree (run record *Top run r25: the boundary's hold and the useful-skew edits at global route*), whose edits at global route it keeps, and reads the partition's measured model at every stage. Top-r23's to top-r25's router markers had all stood in one spot of the spine, which holds the clock tree's hub among the sample merge's cells. From global route on, every driver of a clock net with the tree's non-default rule and every clock gate keeps six free sites on each side in each legalization, and after the repair at global route the long nets of paths under 20 ps of setup slack are routed again on M4 to M7. Its global route came out at setup -30.6 ps at SS and hold +2.8 ps with no overflow, and the detailed route left one marker. Its timing ECO then ran four rounds from `make` (`7_eco` to `10_eco`), each repairing on an extraction of the round before in a session of its own and routing only what it changed: sign-off read setup -21.3, -16.6, -2.7 and +5.8 ps at SS, hold -37.1, -9.8, +5.1 and +5.0 ps, and 2, 0, 0 and 0 router markers after rounds one to four. The second round's route took 1 hour 54 minutes, most of it in single-threaded passes at the clock hub; the fourth round changed two cells. Flat timing now counts the port budgets from the reference register that the top's sign-off picks, where before it took the mean over the partitions' registers as well and moved every port path. A second build of the top from a fresh worktree came out byte for byte as the first from synthesis through the repair at global route; it was not routed. Figures name the run in `runs/runs.csv` and its commit.
 Register-file figures rest on a typical-only view with a 10% derate and are estimates.
