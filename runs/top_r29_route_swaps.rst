@@ -121,8 +121,9 @@ stage                    setup at SS          TNS at SS            hold at FF
 ``6_1_global_route``     -50.8 ps             -810.1 ps            -11.2 ps
 =======================  ===================  ===================  ============
 
-The last swap took the total from -2,696.6 to -810.1 ps and moved hold at FF from -7.6 to -11.2 ps, within its
-guard of 20 ps on each cell, and the worst slack by 0.1 ps only. The global route with its rebalancing and edits
+The last swap took the total from -2,696.6 to -810.1 ps and the SLVT share from 14.0% to 14.6%, and moved the worst
+slack by 0.1 ps only. Hold at FF went from -7.6 to -11.2 ps, though each swapped cell had kept at least 20 ps of
+hold slack; which endpoint and cells moved it was not read. The global route with its rebalancing and edits
 took 10 minutes (``6_1_balanced``), and the repair 45 (``6_1_global_route``).
 
 Detailed route
