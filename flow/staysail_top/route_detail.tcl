@@ -14,7 +14,10 @@ set_propagated_clock [all_clocks]
 # sign-off run counts it.
 source flow/staysail_top/routing.tcl
 set detailed_route_passes 16
-detailed_route -output_drc $reports/6_route_drc.rpt -verbose 1 -droute_end_iter $detailed_route_passes
+# The router writes its markers after every pass (6_route_drc.rpt-N), so that where each pass spends its time can be
+# read after the run.
+detailed_route -output_drc $reports/6_route_drc.rpt -verbose 1 -droute_end_iter $detailed_route_passes \
+  -drc_report_iter_step 1
 write_db $results/6_2_detail_route.odb
 check_antennas -report_file $reports/6_antenna.rpt
 
