@@ -106,3 +106,9 @@ top-r29,b817218,staysail_top,5_cts,-84.7,-920.6,-59.1,,,4466.4,34286
 top-r29,b817218,staysail_top,6_1_global_route,-50.8,-810.1,-11.2,0,,4518.3,34767
 top-r29,b817218,staysail_top,6_1_global_route (first version: swap without hold guard; detailed route stopped),-98.2,-12894.6,-9.1,0,,4521.5,34798
 top-r29,13e6221,staysail_top,6_1_long_nets,-50.9,-2696.6,-7.6,0,,4518.3,34767
+part-r10,3a5920e,staysail_part,6_final (sign-off; rebuild on a new machine),13.5,0.0,0.2,0,0,3686.8,27473
+top-r30,3a5920e,staysail_top,4_place,5.2,0.0,13.0,,,4378.0,33738
+top-r30,3a5920e,staysail_top,5_cts,-84.7,-920.6,-59.1,,,4466.4,34286
+top-r30,3a5920e,staysail_top,6_1_long_nets,-50.9,-2696.6,-7.6,0,,4518.3,34767
+top-r30,3a5920e,staysail_top,6_1_global_route,-50.8,-810.1,-11.2,0,,4518.3,34767
+top-r30,3a5920e,staysail_top,6_1_global_route (probe: fresh session on the written database),,,-7.6,,,,
