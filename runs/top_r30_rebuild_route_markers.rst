@@ -24,7 +24,8 @@ Top to global route
 
 ``make top-route`` ran on twelve threads (cores 0 to 11). Synthesis started at 16:14, ``5_cts`` was written at
 16:50, ``6_1_balanced`` at 17:05 and ``6_1_global_route`` at 18:02, so the top took 1 hour 48 minutes to the end
-of global route. Every stage report equals top-r29's to the tenth of a picosecond and to the cell:
+of global route. Every figure that top-r29's record and run list give for these stages came out the same, to the
+tenth of a picosecond and to the cell:
 
 =======================  ===================  ===================  ============  ===========  ========
 stage                    setup at SS          TNS at SS            hold at FF    SLVT share   cells
@@ -70,6 +71,11 @@ pass  markers   minutes  top-r28's markers  top-r28's minutes
 ====  ========  =======  =================  =================
 0     23,798    23.5     23,336             20.2
 1     7,053     28.2     6,822              22.4
+2     6,503     17.9     6,776              18.5
+3     1,662     14.6     1,544              14.4
+====  ========  =======  =================  =================
+0     23,798    23.5     23,336             20.2
+1     7,053     28.2     6,822              22.4
 ====  ========  =======  =================  =================
 
 The marker report after each pass from pass 1 on (``reports/6_route_drc.rpt-N.rpt``; the router writes none after
@@ -79,6 +85,10 @@ top-r28's record:
 
 ====  ========  ==================  ===============  ==========
 pass  markers   south band, filter  spine clock hub  elsewhere
+====  ========  ==================  ===============  ==========
+1     7,053     2,965               2,570            1,518
+2     6,503     2,593               2,482            1,428
+3     1,662     122                 1,490            50
 ====  ========  ==================  ===============  ==========
 1     7,053     2,965               2,570            1,518
 ====  ========  ==================  ===============  ==========
