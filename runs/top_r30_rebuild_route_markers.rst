@@ -73,24 +73,24 @@ pass  markers   minutes  top-r28's markers  top-r28's minutes
 1     7,053     28.2     6,822              22.4
 2     6,503     17.9     6,776              18.5
 3     1,662     14.6     1,544              14.4
+4     1,189     7.8      1,143              8.5
 ====  ========  =======  =================  =================
-0     23,798    23.5     23,336             20.2
-1     7,053     28.2     6,822              22.4
-====  ========  =======  =================  =================
+
+The route was still running when this record was written, and the table holds the passes that had ended by
+then. Each pass so far took about as long as top-r28's and left about as many markers.
 
 The marker report after each pass from pass 1 on (``reports/6_route_drc.rpt-N.rpt``; the router writes none after
-pass 0) was binned by the centre of each marker. The bins are the south band around the filter fence (x 40 to
-170 um, y 0 to 45 um) and the spine's clock hub (x 100 to 120 um, y 140 to 200 um), which are the regions of
-top-r28's record:
+pass 0) was counted by ``scripts/route_markers.py``, which places each marker by the centre of its box. The
+regions are the south band around the filter fence (x 40 to 170 um, y 0 to 45 um) and the spine's clock hub (x 100
+to 120 um, y 140 to 200 um), as in top-r28's record:
 
 ====  ========  ==================  ===============  ==========
-pass  markers   south band, filter  spine clock hub  elsewhere
+pass  markers   south band  spine clock hub  elsewhere
 ====  ========  ==================  ===============  ==========
 1     7,053     2,965               2,570            1,518
 2     6,503     2,593               2,482            1,428
 3     1,662     122                 1,490            50
-====  ========  ==================  ===============  ==========
-1     7,053     2,965               2,570            1,518
+4     1,189     1                   1,187            1
 ====  ========  ==================  ===============  ==========
 
 After pass 1, 1,518 markers lay outside both regions, 1,234 of them in the spine (x 100 to 120 um) above and below
