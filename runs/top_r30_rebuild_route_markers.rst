@@ -74,10 +74,17 @@ pass  markers   minutes  top-r28's markers  top-r28's minutes
 2     6,503     17.9     6,776              18.5
 3     1,662     14.6     1,544              14.4
 4     1,189     7.8      1,143              8.5
+5     1,017     8.5      1,054              6.4
+6     904       8.9      1,023              7.5
+7     901       7.3      871                6.1
+8     774       9.3      750                7.3
+9     652       9.6      578                9.0
+10    327       8.2      273                7.9
 ====  ========  =======  =================  =================
 
 The route was still running when this record was written, and the table holds the passes that had ended by
-then. Each pass so far took about as long as top-r28's and left about as many markers.
+then. Passes 0 to 10 took 143.8 minutes in all, 12% longer than top-r28's 128.2, and each left
+between 12% fewer and 20% more markers than the same pass of top-r28's.
 
 The marker report after each pass from pass 1 on (``reports/6_route_drc.rpt-N.rpt``; the router writes none after
 pass 0) was counted by ``scripts/route_markers.py``, which places each marker by the centre of its box. The
@@ -85,12 +92,18 @@ regions are the south band around the filter fence (x 40 to 170 um, y 0 to 45 um
 to 120 um, y 140 to 200 um), as in top-r28's record:
 
 ====  ========  ==================  ===============  ==========
-pass  markers   south band  spine clock hub  elsewhere
+pass  markers   south band          spine clock hub  elsewhere
 ====  ========  ==================  ===============  ==========
 1     7,053     2,965               2,570            1,518
 2     6,503     2,593               2,482            1,428
 3     1,662     122                 1,490            50
 4     1,189     1                   1,187            1
+5     1,017     0                   1,017            0
+6     904       0                   904              0
+7     901       0                   901              0
+8     774       0                   774              0
+9     652       0                   652              0
+10    327       0                   327              0
 ====  ========  ==================  ===============  ==========
 
 After pass 1, 1,518 markers lay outside both regions, 1,234 of them in the spine (x 100 to 120 um) above and below
@@ -98,8 +111,8 @@ the hub; by layer they were on M3 (676), M2 (343) and V3 (192). M7, the only lay
 the partitions, held 39 of the 7,053 markers. After pass 1, then, the markers are not on the partition grid's M7
 straps, one of the two changes that top-r28's record did not separate, but in the filter's band and the spine.
 
-From pass 3 on, the filter's band is nearly clear and the spine's clock hub holds almost all the markers, so
-the later passes, which top-r28's record found to keep about two threads busy for 7 to 9 minutes each, work
+From pass 3 on, the filter's band is nearly clear and the spine's clock hub holds almost all the markers, and
+from pass 5 on all of them, so the later passes, which top-r28's record found to keep about two threads busy for 7 to 9 minutes each, work
 there. The 1,490 hub markers after pass 3 lie between x 102 and 108 um and y 150 and 190 um, 718 of them
 between y 160 and 170 um and 399 between y 180 and 190 um. By type they are 549 end-of-line keep-outs, 467 shorts, 215
 metal spacings, 130 end-of-line spacings and 109 cut spacings; by layer 742 on M3, 276 on M2, 164 on M5 and 155
