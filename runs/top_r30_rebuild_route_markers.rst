@@ -112,14 +112,15 @@ the partitions, held 39 of the 7,053 markers. After pass 1, then, the markers ar
 straps, one of the two changes that top-r28's record did not separate, but in the filter's band and the spine.
 
 From pass 3 on, the filter's band is nearly clear and the spine's clock hub holds almost all the markers, and
-from pass 5 on all of them, so the later passes, which top-r28's record found to keep about two threads busy for 7 to 9 minutes each, work
-there. The 1,490 hub markers after pass 3 lie between x 102 and 108 um and y 150 and 190 um, 718 of them
-between y 160 and 170 um and 399 between y 180 and 190 um. By type they are 549 end-of-line keep-outs, 467 shorts, 215
-metal spacings, 130 end-of-line spacings and 109 cut spacings; by layer 742 on M3, 276 on M2, 164 on M5 and 155
-on M4. About half their nets are the sample merge's (1,520 of the 2,863 signal-net names that the markers list, counted
-once for each marker that names them), then unnamed top nets and the merge chain's ``drn_beat`` nets (147). Only 102
-of the 1,490 name VDD or VSS, so the strap column's via stacks are not the main cause there; the crowding of the
-sample merge's wires in the 12 um spine is.
+from pass 5 on all of them, so the later passes, which top-r28's record found to keep about two threads busy for 7
+to 9 minutes each, work there. The 1,490 hub markers after pass 3 lie between x 102 and 108 um and y 150 and 190
+um, 718 of them between y 160 and 170 um and 399 between y 180 and 190 um. By type they are 549 end-of-line
+keep-outs, 467 shorts, 215 metal spacings, 130 end-of-line spacings and 109 cut spacings; by layer 742 on M3, 276
+on M2, 164 on M5 and 155 on M4. About half their nets are the sample merge's (1,520 of the 2,863 signal-net names
+that the markers list, counted once for each marker that names them), then unnamed top nets and the merge chain's
+``drn_beat`` nets (147). Only 102 of the 1,490 name VDD or VSS, so the strap column's via stacks are not the main
+source of the markers; the counts point to the sample merge's and the merge chain's own wires in the 12 um spine.
+No change to the spine was tried.
 
 What this run does not show
 ---------------------------

@@ -72,7 +72,7 @@ Open:
 - The top's Liberty in the hand-off set is `write_timing_model`'s as written: it carries late arcs only and is not compared with the top's own timing, so chip-level hold at the top's ports must be timed from the top's netlist and SPEF (integration notes, open items).
 - Weaknesses found while the mends were tested, left as they are: after `vdds_rst_n`, a FENCE can complete and a read declined without wait can reach the home bank while home writes of adds accepted before the reset are still unacknowledged (the interface now states this exception); the eviction class comes last in the drain engine, so a chosen eviction can wait thousands of cycles behind read drains (2,369 in `config_ops`), which delays installs but holds no request.
 - The clock redesign (root gates and their enable registers on the early branch, balancing that shortens late branches) was not done as a new tree; the ECO shifts branches within their measured windows instead. No RTL change was made. Pending row `clock_tree_design`.
-- The sample merge's clock hub in the spine (x 102 to 107 um, y 160 to 186 um) still gathers every router marker that a route leaves: the second ECO round's route spent 80 minutes in single-threaded passes there, on sample-merge nets, the merge chain's `out_beat` nets and the via stacks of the spine's VDD strap at x 102.9 um. The cause, two hubs (the clock tree's root and the sample merge's buffer registers) in one spot under a strap column, is not removed; moving the tree's root off the sample merge, or a keep-out under the strap, needs a run from placement. Top-r30's detailed route shows where its time goes: from pass 3 on, nearly all its markers lie in that hub (1,490 of 1,662 after pass 3, and all of them after passes 5 to 10), on the sample merge's and the merge chain's wires on M2 to M5, and only 102 of them name VDD or VSS (run record *Top run r30: top-r29's flow built again, and the detailed route's markers pass by pass*).
+- The sample merge's clock hub in the spine (x 102 to 107 um, y 160 to 186 um) still gathers every router marker that a route leaves: the second ECO round's route spent 80 minutes in single-threaded passes there, on sample-merge nets, the merge chain's `out_beat` nets and the via stacks of the spine's VDD strap at x 102.9 um. The cause, two hubs (the clock tree's root and the sample merge's buffer registers) in one spot, is not removed; moving the tree's root off the sample merge, or a keep-out under the strap, needs a run from placement. Top-r30's detailed route shows where its time goes: from pass 3 on, nearly all its markers lie in that hub (1,490 of 1,662 after pass 3, and all of them after passes 5 to 10), on the sample merge's and the merge chain's wires on M2 to M5, and only 102 of them name VDD or VSS (run record *Top run r30: top-r29's flow built again, and the detailed route's markers pass by pass*).
 - Sign-off times each partition copy through one Liberty file a corner, the measured model's late library, under the early derate for hold. At the partition's outputs that reads hold up to 9 ps later than the early library and flat timing do (`u_part7/smp_line[15]` at FF on `7_eco`: 215.1 ps against 208.6 and 208.1 ps). The top's flow reads both libraries, and flat timing, which passes on `10_eco` (+5.7 ps across the boundary at FF), is the check that judges the boundary's hold.
 - Release 1.0 is not made. The release runs (`--release`) of both levels on this flow's databases are in the run record *Top run r26: the clock hub in the spine and the long nets of failing paths*, section "Release runs". `make signoff` from a clean clone with an empty build folder has not been run on this flow: the last one (commit 8f75600, top-r23's flow) rebuilt the partition byte for byte in 21 minutes and passed its sign-off, and diverged at the top's placement, where `optimize_mirroring` flipped three cells (run record *Release 1.0: release runs of both levels*, section "Clean build"). Top-r24's flow leaves `optimize_mirroring` out of the top's placement. A second build of top-r26's flow (commit 324211a, a fresh worktree and a build folder of its own) repeated the first byte for byte through the repair at global route; its detailed route and ECO rounds were not run, so the routed top's repeatability is not shown (pending row `clean_build`). The partition's placement still runs `optimize_mirroring`, and repeated byte for byte in the clean build.
 - Nine mutants survive the default draws (seven at the top, two in the partition). None changes a port of the top, and the bench may not look inside the design, so they stand (run record *Bench coverage at both levels*).
