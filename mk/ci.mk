@@ -5,7 +5,7 @@ CI_PART := $(BUILD)/staysail_part
 CI_TOP := $(BUILD)/staysail_top
 CI_RESULTS := $(BUILD)/ci
 CI_STEPS := ci-bench-top ci-bench-part ci-flow ci-early-part ci-early-top ci-floorplan ci-floorplan-cases \
-  ci-constraint-case ci-boundary-case
+  ci-constraint-case ci-boundary-case ci-eco-parasitics-case
 CHECK_FLOORPLAN := openroad -no_init -no_splash -exit -threads 1 scripts/check_floorplan.tcl
 
 .PHONY: ci $(CI_STEPS)
@@ -76,4 +76,9 @@ ci-constraint-case: $(CI_PART)/4_place.odb
 ci-boundary-case:
 	@mkdir -p $(CI_RESULTS)
 	$(MAKE) --no-print-directory boundary-resize-case
+	touch $(CI_RESULTS)/$@.passed
+
+# An ECO round's order of parasitics and direct edits, and the order that must stop repair_design.
+ci-eco-parasitics-case: eco-parasitics-case
+	@mkdir -p $(CI_RESULTS)
 	touch $(CI_RESULTS)/$@.passed

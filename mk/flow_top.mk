@@ -145,7 +145,8 @@ TOP_ECO_INPUTS := flow/staysail_top/eco_extract.tcl flow/staysail_top/eco.tcl fl
   flow/staysail_top/clock_padding.tcl \
   flow/common/fill.tcl flow/staysail_top/routing.tcl flow/staysail_top/hold_repair.tcl \
   flow/staysail_top/clock_balance.tcl flow/staysail_top/port_skew.tcl flow/staysail_top/eco_edits.tcl \
-  flow/staysail_top/eco_route_retry.tcl flow/staysail_top/eco_vt_swap.tcl $(TOP_COMMON)
+  flow/staysail_top/eco_route_retry.tcl flow/staysail_top/eco_vt_swap.tcl flow/staysail_top/eco_parasitics.tcl \
+  $(TOP_COMMON)
 define top_eco_round
 	env INPUT_DB=$(1) $(2) -log $(TOP)/logs/$(3)_extract.log flow/staysail_top/eco_extract.tcl
 	$(call top_log_check,$(TOP)/logs/$(3)_extract.log)
@@ -169,6 +170,24 @@ $$(TOP)/$(1).gds.hash: $$(TOP)/$(1).odb $$(TOP)/$(1).def $$(PART)/6_final.gds $$
 $$(TOP)/$(1).gds: $$(TOP)/$(1).gds.hash
 	$$(call top_gds,$(1))
 endef
+
+# ECO PARASITICS CASE
+# A round's order of parasitics and direct edits (flow/staysail_top/eco_parasitics.tcl), tried on the placed
+# partition by tests/cases/eco_parasitics.tcl: with the parasitics read again after a direct edit, repair_design
+# runs and the edit's new net has a wire; without, repair_design must stop with EST-0104.
+ECO_CASE_OUT := $(BUILD)/eco_parasitics_case
+eco_case = env CONFIG=$(PART_CONFIG) KIT=$(KIT) RESULTS=$(ECO_CASE_OUT)/$(1) SDC=constraints/staysail_part.sdc THREADS=1 \
+  ECO_CASE=$(1) CASE_DB=$(PART)/4_place.odb taskset -c $(PART_CPUS) openroad -no_init -no_splash -exit \
+  tests/cases/eco_parasitics.tcl > $(ECO_CASE_OUT)/$(1).log 2>&1
+.PHONY: eco-parasitics-case
+eco-parasitics-case: $(PART)/4_place.odb tests/cases/eco_parasitics.tcl flow/staysail_top/eco_parasitics.tcl \
+  flow/staysail_top/clock_balance.tcl
+	@rm -rf $(ECO_CASE_OUT)
+	@mkdir -p $(ECO_CASE_OUT)
+	$(call eco_case,reread) || { tail -5 $(ECO_CASE_OUT)/reread.log; exit 1; }
+	grep '^ECO PARASITICS PASS: ' $(ECO_CASE_OUT)/reread.log
+	! $(call eco_case,skip_reread)
+	grep '^ECO PARASITICS FAIL: repair_design stopped: EST-0104' $(ECO_CASE_OUT)/skip_reread.log
 
 # FIRST ECO ROUND
 # Repairs on the routed database's extraction, with the edits, hold budget and repair moves that

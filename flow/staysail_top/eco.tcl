@@ -13,6 +13,7 @@ source flow/staysail_top/hold_repair.tcl
 source flow/staysail_top/clock_balance.tcl
 source flow/staysail_top/port_skew.tcl
 source flow/staysail_top/eco_vt_swap.tcl
+source flow/staysail_top/eco_parasitics.tcl
 
 # TIMING ECO ON THE ROUTED TOP
 # Repair reads the parasitics that eco_extract.tcl wrote from this same database in its own session. Only the
@@ -24,17 +25,9 @@ set setup_margin_ps 5
 set hold_margin_ps 5
 set eco_hold_calls 4
 set block [ord::get_db_block]
-# A placement estimate comes first, and the extraction then replaces it on every net that it holds. Each net
-# that a later step makes or changes is estimated again from placement, so the round's repairs see its wire.
-# Without it such a net had no wire at all: top-r28's first round put a hold buffer (HB4xp67) beside its driver
-# to drive a 75 um wire and read it as met, where sign-off read 398 ps of slew and -204.5 ps of setup. On that
-# round's 7_eco, with the estimate first, every figure before any change equalled the extraction's alone (worst
-# slack -204.53 ps both ways), and a buffer inserted at that wire's far end left the net of hold10509 at 13.2 fF
-# from placement (19.4 extracted).
-estimate_parasitics -placement
-foreach corner $corners {
-  read_spef -corner $corner $results/7_eco_input.spef
-}
+# Each net is timed from the extraction where it holds the net, and from placement otherwise
+# (eco_parasitics.tcl).
+eco_read_parasitics $results/7_eco_input.spef $corners
 report_stage 7_eco_before
 
 proc net_pins {net} {
@@ -73,6 +66,7 @@ if {[info exists ::env(ECO_EDITS)] && $::env(ECO_EDITS) ne ""} {
   source $::env(ECO_EDITS)
   apply_chain_taps $eco_chain_taps
   apply_clock_skew $eco_clock_skew $::env(CLOCK_BALANCE_BUFFER) $eco_clock_stage_ps
+  eco_read_parasitics $results/7_eco_input.spef $corners
   read_sdc $::env(SDC)
   set_propagated_clock [all_clocks]
   report_stage 7_eco_edited
@@ -82,11 +76,15 @@ if {[info exists ::env(ECO_EDITS)] && $::env(ECO_EDITS) ne ""} {
 # The global-route stage repaired clock-pin slew on route estimates; the extraction shows what it left. Port
 # registers that the extraction shows early get buffers at their clock pins before the timing repair, which
 # then sees their new arrivals. New nets have no extracted parasitics, so their arrivals count a placement
-# estimate.
-repair_clock_pin_slew $::env(CLOCK_SLEW_BUFFER_PS) $::env(CLOCK_SLEW_STRONG_PS) $::env(CLOCK_SLEW_BUFFER) \
-  $::env(CLOCK_SLEW_STRONG)
+# estimate. Both edit the database directly, as do the fillers' removal and a round's listed edits, so the
+# parasitics are read again before the first repair (eco_parasitics.tcl).
+if {[repair_clock_pin_slew $::env(CLOCK_SLEW_BUFFER_PS) $::env(CLOCK_SLEW_STRONG_PS) $::env(CLOCK_SLEW_BUFFER) \
+       $::env(CLOCK_SLEW_STRONG)] > 0} {
+  eco_read_parasitics $results/7_eco_input.spef $corners
+}
 balance_port_registers ss $::env(PORT_SKEW_EARLY_PS) $::env(PORT_SKEW_TARGET_PS) $::env(CLOCK_BALANCE_MIN_STAGE_PS) \
   $::env(CLOCK_BALANCE_BUFFER)
+eco_read_parasitics $results/7_eco_input.spef $corners
 
 set_thread_count 2
 unset_case_analysis [get_ports scan_mode]
