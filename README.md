@@ -13,7 +13,7 @@ The floorplan of the routed top (left, run top-r26 at `10_eco`, the signed-off t
 
 The RTL at this commit carries five mends made after the last signed-off top: partition drain requests are taken in rotating order, so a held read is released after a bounded number of drains; an FP32 update stalls only on an update of one of its own lanes; a sample that meets a halving makes no install candidate; a CONFIG that subpartition 0 sees declined at the assertion of `vdds_rst_n` writes no register; and an eviction that ends while `enable` is low keeps its line hot. Sign-off now judges power and IR on the workload run's full-rate FP32 window, and the top's grid was changed to meet the IR limit there. This RTL and grid are laid out as part-r10 and top-r27 (run record *Partition run r10 and top run r27: the mended RTL and the grid for the FP32 scatter*), and again, on a new machine from an empty build folder, as part-r10's rebuild and top-r28 (run record *Top run r28: the mended RTL laid out again on a new machine*).
 
-The partition signs off on it: part-r10, SIGNOFF PASS (`--record`, lock compared, commit 123557c); rebuilt from empty build folders at commits 2080869, d2d15de and 3a5920e, on three new machines, it gave the same figures (sign-off's `record` check, 20 of 20) and SIGNOFF PASS with 29 checks, and passed its release run at commit 2080869. The top at this commit is not signed off (pending row `top_signoff`). Its latest layout is top-r30 (commit 3a5920e), the flow of top-r29 built again from an empty build folder. Global route now moves the counting filter's clock branch 60 ps later. It also swaps the cells of the failing paths to SLVT in bulk, before setup repair and again after the long nets' route, and keeps each cell whose output has under 20 ps of hold slack. Global route read setup -50.8 ps at SS with a TNS of -810.1 ps and hold -11.2 ps at FF, with no overflow, equal to top-r29's at every stage. Top-r28's global route, without the swap, had read -50.3 ps, -19,018.8 ps and -8.3 ps. A fresh session on the written database reads hold -7.6 ps at FF. Top-r30's detailed route was still running when this README was written (run record *Top run r30: top-r29's flow built again, and the detailed route's markers pass by pass*). The furthest that a top on this RTL has got is top-r28's first ECO round (commit 036b954): its route ended with 0 markers after 16 passes (2 hours 15 minutes), and a sign-off run of that `7_eco` passed 26 checks, routing, DRC, LVS, IR and power among them, and failed `slack` (setup -204.5 ps at SS, hold -45.5 ps at FF), `clocks` (23 clock pins over 60 ps of slew at TT, 133.5 ps at worst) and `electrical` (10 pins over the slew limit, 1 over the capacitance limit), since the round's repairs timed the nets that they made without wires. Each round now estimates such nets from placement, and no round has ended with that change (run record *Top run r28: the mended RTL laid out again on a new machine*). The last signed-off top, top-r26's `10_eco` (29 checks, `--record`, lock compared), and part-r9 are the layout of the RTL and flow at commit 763ac64, which rebuild them with `make`, ECO rounds included; that top carries the RTL before the five mends above, so it still has the hang of a held read behind other subpartitions' reads of lower slots. Rows below marked top-r26 come from that top and hold for that RTL, not for this one; on it the project's own flat timing, scan shift, four-state reset, sequencing, partition input slew, SLVT share, utilization, UPF and IR maps passed. Release 1.0 is not made (see Open).
+The partition signs off on it: part-r10, SIGNOFF PASS (`--record`, lock compared, commit 123557c); rebuilt from empty build folders at commits 2080869, d2d15de and 3a5920e, on three new machines, it gave the same figures (sign-off's `record` check, 20 of 20) and SIGNOFF PASS with 29 checks, and passed its release run at commit 2080869. The top at this commit is not signed off (pending row `top_signoff`). Its latest layout is top-r30 (commit 3a5920e), the flow of top-r29 built again from an empty build folder. Global route now moves the counting filter's clock branch 60 ps later. It also swaps the cells of the failing paths to SLVT in bulk, before setup repair and again after the long nets' route, and keeps each cell whose output has under 20 ps of hold slack. Global route read setup -50.8 ps at SS with a TNS of -810.1 ps and hold -11.2 ps at FF, with no overflow, equal to top-r29's at every stage. Top-r28's global route, without the swap, had read -50.3 ps, -19,018.8 ps and -8.3 ps. A fresh session on the written database reads hold -7.6 ps at FF. Top-r30's detailed route was still running when this README was written (run record *Top run r30: top-r29's flow built again, and the detailed route's markers pass by pass*). The furthest that a top on this RTL has got is top-r28's first ECO round (commit 036b954): its route ended with 0 markers after 16 passes (2 hours 15 minutes), and a sign-off run of that `7_eco` passed 26 checks, routing, DRC, LVS, IR and power among them, and failed `slack` (setup -204.5 ps at SS, hold -45.5 ps at FF), `clocks` (23 clock pins over 60 ps of slew at TT, 133.5 ps at worst) and `electrical` (10 pins over the slew limit, 1 over the capacitance limit), since the round's repairs timed the nets that they made without wires (run record *Top run r28: the mended RTL laid out again on a new machine*). Each round now times the nets that it makes from placement, and reads its parasitics again after the edits that it makes in the database directly, before its first repair (`flow/staysail_top/eco_parasitics.tcl`; `make eco-parasitics-case`, in CI, shows that the resizer stops with EST-0104 without that read). No ECO round has run to its end with this order. The last signed-off top, top-r26's `10_eco` (29 checks, `--record`, lock compared), and part-r9 are the layout of the RTL and flow at commit 763ac64, which rebuild them with `make`, ECO rounds included; that top carries the RTL before the five mends above, so it still has the hang of a held read behind other subpartitions' reads of lower slots. Rows below marked top-r26 come from that top and hold for that RTL, not for this one; on it the project's own flat timing, scan shift, four-state reset, sequencing, partition input slew, SLVT share, utilization, UPF and IR maps passed. Release 1.0 is not made (see Open).
 
 The top's flow is top-r26's (run record *Top run r26: the clock hub in the spine and the long nets of failing paths*), with top-r27's grid, with setup repair that skips pin swaps, with global route moving the counting filter's clock branch 60 ps later and swapping the failing paths' cells to SLVT in bulk, and with a first ECO round that repairs setup by threshold-voltage swaps alone. Top-r26 started from top-r25's tree (run record *Top run r25: the boundary's hold and the useful-skew edits at global route*), whose edits at global route it keeps, and reads the partition's measured model at every stage. Top-r23's to top-r25's router markers had all stood in one spot of the spine, which holds the clock tree's hub among the sample merge's cells. From global route on, every driver of a clock net with the tree's non-default rule and every clock gate keeps six free sites on each side in each legalization, and after the repair at global route the long nets of paths under 20 ps of setup slack are routed again on M4 to M7. Its global route came out at setup -30.6 ps at SS and hold +2.8 ps with no overflow, and the detailed route left one marker. Its timing ECO then ran four rounds from `make` (`7_eco` to `10_eco`), each repairing on an extraction of the round before in a session of its own and routing only what it changed: sign-off read setup -21.3, -16.6, -2.7 and +5.8 ps at SS, hold -37.1, -9.8, +5.1 and +5.0 ps, and 2, 0, 0 and 0 router markers after rounds one to four. The second round's route took 1 hour 54 minutes, most of it in single-threaded passes at the clock hub; the fourth round changed two cells. Flat timing now counts the port budgets from the reference register that the top's sign-off picks, where before it took the mean over the partitions' registers as well and moved every port path. A second build of the top from a fresh worktree came out byte for byte as the first from synthesis through the repair at global route; it was not routed. Figures name the run in `runs/runs.csv` and its commit.
 Register-file figures rest on a typical-only view with a 10% derate and are estimates.
@@ -57,7 +57,7 @@ Closed:
 - RTL freeze, at commit b017d12. The five mends since then (see Targets and results), each with a bench step that fails on the RTL before it, are laid out by a new run of the flow (part-r10, top-r27) and not as an ECO on top-r26's database. The RTL and scripts at commit 763ac64 still rebuild top-r26's signed-off database, its ECO rounds (`make top-eco` to `make top-eco4`) included.
 - Partition flow to GDS, with SIGNOFF PASS on its whole run on the mended RTL (part-r10, 28 checks, `--record`, commit 123557c: setup +13.5 ps, hold +0.158 ps, IR 0.353% on VDDS and 0.360% on VSS at the FP32 window's 49.78 mW, outline 8,671.9 um2). Rebuilt from an empty build folder at commit 2080869, it gave the same figures and passed its release run (`--release`, 29 checks; run record *Top run r28: the mended RTL laid out again on a new machine*), and rebuilt so again at commits d2d15de and 3a5920e, it passed sign-off with the same figures (run records *Top run r29: the threshold-voltage swap and the filter's shift at global route* and *Top run r30: top-r29's flow built again, and the detailed route's markers pass by pass*). Part-r9 passed its release run as well (run record *Release 1.0: release runs of both levels*). Part-r10's hand-off views were not rebuilt.
 - On the RTL and flow at commit 763ac64: top flow to GDS and through its timing ECO, with SIGNOFF PASS on its whole run (top-r26, `10_eco`, 29 checks, flow and checkout at commit 763ac64, `--record`, lock compared): setup +5.8 ps and hold +5.0 ps in every mode and at every corner, 0 pins over the slew limit, clock-pin slew 55.3 ps at TT, port skew 32.4 ps, 0 router markers, LVS clean, and DRC, IR, power and the outline pass (run record *Top run r26: the clock hub in the spine and the long nets of failing paths*). The earlier signed-off top, top-r23's `13_eco` (flow at commit 93c89c3), came from ECO rounds that named that run's own cells and boxes, and flat timing failed on it; it is superseded.
-- The timing ECO runs from `make` in four rounds (`make top-eco` to `make top-eco4`, `7_eco` to `10_eco`; 58 minutes, 1 hour 54 minutes, 31 minutes and 14 minutes of route for top-r26): extraction in a session of its own, the round's listed edits (none in the present flow), clock-pin slew, port-register balance, design, setup and hold repair on that extraction, and the route of the changed nets alone. A threshold-voltage swap keeps its place and its wires, the nets that the round before left markers on are routed anew, the route writes its markers after every pass, and a route that meets a pin without access point (DRT-1231) stops the round and names the cell, whose nets the round's file of edits then clears before the route (the router, run a second time in one session, goes on with the first call's half-routed design). Each round's extraction matched the sign-off of the round before to the picosecond on its worst paths. Each round estimates parasitics from placement before it reads its extraction, so that the nets that its repairs make or change are timed with a placement wire, and the rest keep their extracted figures. The chain taps and clock shifts, which name only instances that synthesis gives, are made at global route (`flow/staysail_top/route_edits.tcl`). Top-r23's eight rounds named that run's cells and boxes; `flow/staysail_top/eco_leaves.tcl`, `flow/staysail_top/eco_spot.tcl` and `make boundary-resize` keep its leaf clustering, spot holding and boundary sizing for a round's edits, and no round of the present flow calls them.
+- The timing ECO runs from `make` in four rounds (`make top-eco` to `make top-eco4`, `7_eco` to `10_eco`; 58 minutes, 1 hour 54 minutes, 31 minutes and 14 minutes of route for top-r26): extraction in a session of its own, the round's listed edits (none in the present flow), clock-pin slew, port-register balance, design, setup and hold repair on that extraction, and the route of the changed nets alone. A threshold-voltage swap keeps its place and its wires, the nets that the round before left markers on are routed anew, the route writes its markers after every pass, and a route that meets a pin without access point (DRT-1231) stops the round and names the cell, whose nets the round's file of edits then clears before the route (the router, run a second time in one session, goes on with the first call's half-routed design). Each round's extraction matched the sign-off of the round before to the picosecond on its worst paths. Each round times every net of the routed database from its extraction and every net that it makes from placement: the estimate of the whole design comes first, the extraction then replaces it, and the nets made since are estimated again. The parasitics are read so again after the fillers' removal, the round's listed edits and the clock-pin and port-register buffers, which the round makes in the database directly, since the resizer's next command otherwise stops with EST-0104 (`make eco-parasitics-case` shows both orders on the placed partition). No round has run to its end with this order. The chain taps and clock shifts, which name only instances that synthesis gives, are made at global route (`flow/staysail_top/route_edits.tcl`). Top-r23's eight rounds named that run's cells and boxes; `flow/staysail_top/eco_leaves.tcl`, `flow/staysail_top/eco_spot.tcl` and `make boundary-resize` keep its leaf clustering, spot holding and boundary sizing for a round's edits, and no round of the present flow calls them.
 - Global-route estimate: layer values fitted to top-r21's extraction (`flow/common/estimate_rc.tcl`, `make own-estimate-rc`) for repair at global route, and `make own-estimate`, which compares the estimate with extraction path by path (run record *Top run r21: global-route estimate against extraction*).
 - Clock: the pin stands at the spine's foot, the reset synchronizers stay on the early branch beside it, the root sinks are balanced again on the route estimate after global route, and the ECO balances the port registers on its extraction, so port skew passes. `make clock-groups` gives insertion delay, spread and the derate's cost by group of sinks (run record *Top-r21: clock tree by sink group*).
 - Hold repair runs at SS, TT and FF together at global route, in bounded calls, since one call stalls on a single pin (run record *Top run r22: closure of the spine's mouth, the clock balance and the route estimate*).
@@ -74,7 +74,7 @@ Open:
 - The clock redesign (root gates and their enable registers on the early branch, balancing that shortens late branches) was not done as a new tree; the ECO shifts branches within their measured windows instead. No RTL change was made. Pending row `clock_tree_design`.
 - The sample merge's clock hub in the spine (x 102 to 107 um, y 160 to 186 um) still gathers every router marker that a route leaves: the second ECO round's route spent 80 minutes in single-threaded passes there, on sample-merge nets, the merge chain's `out_beat` nets and the via stacks of the spine's VDD strap at x 102.9 um. The cause, two hubs (the clock tree's root and the sample merge's buffer registers) in one spot, is not removed; moving the tree's root off the sample merge, or a keep-out under the strap, needs a run from placement. Top-r30's detailed route shows where its time goes: from pass 3 on, nearly all its markers lie in that hub (1,490 of 1,662 after pass 3, and all of them after passes 5 to 10), on the sample merge's and the merge chain's wires on M2 to M5, and only 102 of them name VDD or VSS (run record *Top run r30: top-r29's flow built again, and the detailed route's markers pass by pass*).
 - Sign-off times each partition copy through one Liberty file a corner, the measured model's late library, under the early derate for hold. At the partition's outputs that reads hold up to 9 ps later than the early library and flat timing do (`u_part7/smp_line[15]` at FF on `7_eco`: 215.1 ps against 208.6 and 208.1 ps). The top's flow reads both libraries, and flat timing, which passes on `10_eco` (+5.7 ps across the boundary at FF), is the check that judges the boundary's hold.
-- Release 1.0 is not made. The release runs (`--release`) of both levels on this flow's databases are in the run record *Top run r26: the clock hub in the spine and the long nets of failing paths*, section "Release runs". `make signoff` from a clean clone with an empty build folder has not been run on this flow: the last one (commit 8f75600, top-r23's flow) rebuilt the partition byte for byte in 21 minutes and passed its sign-off, and diverged at the top's placement, where `optimize_mirroring` flipped three cells (run record *Release 1.0: release runs of both levels*, section "Clean build"). Top-r24's flow leaves `optimize_mirroring` out of the top's placement. A second build of top-r26's flow (commit 324211a, a fresh worktree and a build folder of its own) repeated the first byte for byte through the repair at global route; its detailed route and ECO rounds were not run, so the routed top's repeatability is not shown (pending row `clean_build`). The partition's placement still runs `optimize_mirroring`, and repeated byte for byte in the clean build.
+- Release 1.0 is not made. The release runs (`--release`) of both levels on this flow's databases are in the run record *Top run r26: the clock hub in the spine and the long nets of failing paths*, section "Release runs". `make signoff` from a clean clone with an empty build folder has not run to its end on this flow. At commit c7a4302 it stopped in the top's first ECO round, whose resizer refused the round's direct edits (EST-0104); 2 of its 25 steps passed, and the steps that read the top's layout failed for want of it. The rounds read their parasitics again after those edits since commit 8b6ae3f, and `make signoff` has not been run from a clean clone since. It builds the partition, the top and four ECO rounds before the top's sign-off, which takes more than one working session on this machine (see the top's bullet above). The clean build before (commit 8f75600, top-r23's flow) rebuilt the partition byte for byte in 21 minutes and passed its sign-off, and diverged at the top's placement, where `optimize_mirroring` flipped three cells (run record *Release 1.0: release runs of both levels*, section "Clean build"). Top-r24's flow leaves `optimize_mirroring` out of the top's placement. A second build of top-r26's flow (commit 324211a, a fresh worktree and a build folder of its own) repeated the first byte for byte through the repair at global route; its detailed route and ECO rounds were not run, so the routed top's repeatability is not shown (pending row `clean_build`). The partition's placement still runs `optimize_mirroring`, and repeated byte for byte in the clean build.
 - Nine mutants survive the default draws (seven at the top, two in the partition). None changes a port of the top, and the bench may not look inside the design, so they stand (run record *Bench coverage at both levels*).
 - The top came out at twice its first estimate of 16,000 instances. The specification now plans 34,000 from a count by unit (*Staysail-HPU specification*, section "Size of the top"), most of it the counting filter (12,816 cells with 2,083 flops), the merge chain and the table master. The `cells` setting stays at 32,000, and the size check passes (27,912 of the 48,000 it allows, top-r26 `10_eco`).
 
@@ -84,7 +84,7 @@ Tools the project needs: Yosys with `read_slang`, OpenROAD and OpenSTA, Verilato
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench, design, coverage and mutants at both levels through `signoff`, the partition through legal placement, early sign-off of both levels, and the floorplan checks with their failing cases |
+| `make ci` | the test command: bench, design, coverage and mutants at both levels through `signoff`, the partition through legal placement, early sign-off of both levels, the floorplan checks with their failing cases, and the ECO round's order of parasitics and direct edits with the order that must fail (`make eco-parasitics-case`) |
 | `make signoff` | the whole sign-off run of each level, then every own check with its failing case, with a summary |
 | `make bench-local` | the twelve bench runs in Verilator, without `signoff` |
 | `make part-place`, `make part-route`, `make part-gds`, `make part-views` | partition stages; each stage writes a checkpoint under `build/staysail_part/` and redoes itself when the content of its inputs changes |
