@@ -1,0 +1,101 @@
+Top run r31: the ECO round's parasitics after its direct edits
+==============================================================
+
+``make signoff`` from a clean clone at commit c7a4302 stopped in the top's first ECO round: ``eco.tcl`` ended with
+``[ERROR EST-0104] inconsistent parasitics state`` after its extraction (``7_eco_extract``) had passed. Every later
+step that reads the top's layout then failed for want of it (2 of the run's 25 steps passed). This record gives
+the cause, the change to the rounds (commit 8b6ae3f), the case that shows it (commit 6796845), and top-r31, the
+top built again from an empty build folder with that change, as far as it got in this session.
+
+Cause
+-----
+
+Each round reads the placement estimate of the whole design and then its extraction (``read_spef``), so that
+the resizer estimates from placement the nets that its repairs make. Once the estimate has run, OpenROAD's
+estimator records every net that the database changes, and the next resizer command (``repair_design``,
+``repair_timing``) stops with EST-0104 while it holds a change that was made outside the resizer. The round makes
+some changes in the database directly before its first repair: it removes the fillers, makes its listed edits,
+and puts buffers at the clock pins whose slew is over 70 ps at SS and at the port registers that arrive early.
+``repair_design`` then refused to start.
+
+Probes on the placed partition (``build/staysail_part/4_1_global.odb``, cores 9 to 14, one thread each) showed
+the rule:
+
+- estimate, SPEF, ``repair_design``, ``repair_timing``: both run;
+- estimate, SPEF, a clock buffer made in the database, ``repair_design``: EST-0104;
+- estimate, SPEF, one cell's threshold voltage swapped by ``replace_cell``, ``repair_design``: EST-0104;
+- estimate, SPEF, the same clock buffer, estimate and SPEF again, ``repair_design``: runs;
+- estimate, SPEF, ``repair_design``, then the swap or the buffer, ``repair_timing``: runs.
+
+Once a resizer command has ended, the estimator records no further change made outside it, so the round's
+threshold-voltage swap, which comes after ``repair_design``, does not stop its ``repair_timing``.
+
+A second fault lay under the first: ``read_spef`` replaces the parasitics of every net, so a net that the SPEF does
+not hold has none after it, even with the estimate first. A buffer's new net read 0.0000 fF of wire after the
+read, and 0.1250 fF with the estimate alone.
+
+Change
+------
+
+``flow/staysail_top/eco_parasitics.tcl`` gives ``eco_read_parasitics``: the placement estimate of the whole
+design, then the extraction at each corner, then a placement estimate of each net that was made since its first
+call. ``eco.tcl`` calls it at the start, after a round's listed edits (before it reads the constraints again),
+after the clock-pin slew buffers when there are any, and after the port-register buffers, before
+``repair_design``.
+
+``make eco-parasitics-case`` (in CI as ``ci-eco-parasitics-case``) runs the order on the placed partition, with
+the estimate's SPEF at twice its capacitance (``*C_UNIT 2 FF``) standing in for the extraction. With the read after
+a buffer made in the database, the new net carried 0.1269 fF of estimated wire, the net that the first register
+drives (``_0170_``) carried the stand-in's 24.8261 fF against its estimate of 12.4130 fF, and ``repair_design``
+ran. Without the read, ``repair_design`` stopped with EST-0104. Two changed copies of the procedure were seen to
+fail it: with the SPEF read ahead of the estimate, ``_0170_`` read 12.4130 fF; without the per-net estimate, the new
+net had no wire. The case takes 3 minutes 43 seconds on one thread. CI from a fresh clone with an empty HOME
+(cores 12 to 14) passed 10 of 10 on commit 8b6ae3f (1,914 s) and on commit 6796845 (1,695 s).
+
+Partition
+---------
+
+The build folder was empty at the start of this session. ``make part-gds`` rebuilt part-r10 in 55 minutes on
+eight threads (cores 0 to 7), 0 markers. ``signoff run signoff/staysail_part.toml -j 12`` (cores 0 to 11) read
+SIGNOFF PASS with 29 checks, its ``record`` check 20 of 20. ``make part-model`` wrote the measured model, one
+session a corner.
+
+Top to global route
+-------------------
+
+``make top-route`` ran on twelve threads (cores 0 to 11) from 06:25. ``5_cts`` was written at 07:07,
+``6_1_balanced`` at 07:18 and ``6_1_global_route`` at 08:07. The SHA-256 of ``6_1_global_route.odb`` is
+``9761baf8470ca33acad27906fcedf902434584343003eb387dfdfab5d2cc48ac``, the same as top-r30's, so the top repeats
+byte for byte through global route on a third machine, and its figures are top-r30's: setup -50.8 ps at SS, TNS
+-810.1 ps, hold -11.2 ps at FF in the stage's own session, no overflow.
+
+The first round's script on global route
+----------------------------------------
+
+The routed top is hours away from an empty build folder, so the first round's script was run on
+``6_1_global_route.odb`` to see that it now passes the point where it stopped. A SPEF of the placement estimate
+(written in 23 s) stood in for the extraction, the round's files of edits were those of ``make top-eco``
+(``eco_round1.tcl``, no marker report), and a wrapper ended the session where the round writes
+``7_eco_preroute.odb``, before its detailed route. It ran on three threads (cores 12 to 14) in 18 minutes:
+
+=========================  ===============  ===============  ============  ========
+step                       setup at SS      TNS at SS        hold at FF    cells
+=========================  ===============  ===============  ============  ========
+``7_eco_before``           -36.1 ps         -479.8 ps        -13.8 ps      34,767
+``7_eco_edited``           -40.6 ps         -821.4 ps        -13.8 ps      34,767
+``7_eco_vt_swapped``       -39.0 ps         -789.3 ps        -26.9 ps      34,790
+before the route           -38.7 ps         -262.7 ps        +5.3 ps       34,827
+=========================  ===============  ===============  ============  ========
+
+The procedure ran four times: 0 new nets at the start and after the (empty) listed edits, 14 after 14 clock-pin
+slew buffers (and 3 leaf buffers made BUFx16f), and 22 after 8 port-register buffers. ``repair_design``,
+the threshold-voltage swap (1 cell), ``repair_timing``, hold repair and the legalization all ran; the round added
+60 cells and changed 13. These figures come from placement parasitics and judge nothing; they show only that the
+round's repairs now run.
+
+What is open
+------------
+
+The top's detailed route (``6_final``) started at 08:07 and had not ended when this record was written. No ECO
+round has run on a routed top with the change, and no top on the mended RTL is signed off (pending row
+``top_signoff``). ``make signoff`` from a clean clone has not been run again (pending row ``clean_build``).
