@@ -115,3 +115,5 @@ top-r30,3a5920e,staysail_top,6_1_global_route (probe: fresh session on the writt
 part-r10,8b6ae3f,staysail_part,6_final (sign-off; rebuild on a new machine),13.5,0.0,0.2,0,0,3686.8,27473
 top-r31,6796845,staysail_top,6_1_global_route (byte for byte top-r30's),-50.8,-810.1,-11.2,0,,4518.3,34767
 top-r31,6796845,staysail_top,7_eco script on 6_1_global_route before its route (probe: placement SPEF for the extraction),-38.7,-262.7,5.3,,,4525.0,34827
+top-r31,6796845,staysail_top,6_final,-36.1,-479.8,-13.8,0,22,4518.3,34767
+top-r31,6796845,staysail_top,7_eco_before (first ECO round on its extraction),-67.3,-2437.9,-13.5,,,4518.3,34767

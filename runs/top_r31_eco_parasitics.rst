@@ -93,9 +93,28 @@ the threshold-voltage swap (1 cell), ``repair_timing``, hold repair and the lega
 60 cells and changed 13. These figures come from placement parasitics and judge nothing; they show only that the
 round's repairs now run.
 
+Detailed route
+--------------
+
+The detailed route ran from 08:07 to 11:22 on twelve threads: pin access and passes 0 to 16 took 3 hours 10
+minutes 35 seconds by the router's count, and left **22 markers**, 21 of them in the spine's clock hub (south
+band 0, elsewhere 1; M3 13, M2 5, M1 2, M5 1, V2 1; ``scripts/route_markers.py``). Passes 1 to 9 gave top-r30's
+marker counts exactly (7,053, 6,503, 1,662, 1,189, 1,017, 904, 901, 774, 652), and pass 10 its 327; passes 11 to
+15 read 228, 143, 129, 124 and 58. Pass 16 alone, all in the hub, took about 32 minutes. ``6_final`` reads setup
+-36.1 ps at SS (TNS -479.8 ps) and hold -13.8 ps at FF on its route estimate, with 34,767 cells.
+
+The first ECO round on the routed top
+-------------------------------------
+
+``make top-eco`` started at 11:23. Its extraction (``7_eco_extract``) wrote a SPEF of 71.8 MB, and ``eco.tcl`` then
+read setup **-67.3 ps** at SS (TNS -2,437.9 ps) and hold -13.5 ps at FF on it (``7_eco_before``). The procedure
+read the parasitics four times: 0 new nets at the start and after the round's (empty) listed edits, 18 after 18
+clock-pin slew buffers (and 5 leaf buffers made BUFx16f), and 21 after 3 port-register buffers. ``repair_design``
+then ran, where the round at commit c7a4302 had stopped with EST-0104.
+
 What is open
 ------------
 
-The top's detailed route (``6_final``) started at 08:07 and had not ended when this record was written. No ECO
-round has run on a routed top with the change, and no top on the mended RTL is signed off (pending row
-``top_signoff``). ``make signoff`` from a clean clone has not been run again (pending row ``clean_build``).
+The first round was still repairing when this record was written; its route, the later rounds and the top's
+sign-off have not run, and no top on the mended RTL is signed off (pending row ``top_signoff``). ``make signoff``
+from a clean clone has not been run again (pending row ``clean_build``).
