@@ -117,3 +117,4 @@ top-r31,6796845,staysail_top,6_1_global_route (byte for byte top-r30's),-50.8,-8
 top-r31,6796845,staysail_top,7_eco script on 6_1_global_route before its route (probe: placement SPEF for the extraction),-38.7,-262.7,5.3,,,4525.0,34827
 top-r31,6796845,staysail_top,6_final,-36.1,-479.8,-13.8,0,22,4518.3,34767
 top-r31,6796845,staysail_top,7_eco_before (first ECO round on its extraction),-67.3,-2437.9,-13.5,,,4518.3,34767
+top-r31,6796845,staysail_top,7_eco before its route (the round's own session: setup after setup repair, hold after hold repair),-8.2,-921.8,5.1,,,,

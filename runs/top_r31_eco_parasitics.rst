@@ -110,11 +110,26 @@ The first ECO round on the routed top
 read setup **-67.3 ps** at SS (TNS -2,437.9 ps) and hold -13.5 ps at FF on it (``7_eco_before``). The procedure
 read the parasitics four times: 0 new nets at the start and after the round's (empty) listed edits, 18 after 18
 clock-pin slew buffers (and 5 leaf buffers made BUFx16f), and 21 after 3 port-register buffers. ``repair_design``
-then ran, where the round at commit c7a4302 had stopped with EST-0104.
+then ran, where the round at commit c7a4302 had stopped with EST-0104, and inserted 3 buffers on 6 nets. The
+round's later steps ran in its own session, on its extraction and the placement estimates of its new nets:
+
+=============================================  ===============  ===============  ============
+step                                           setup at SS      TNS at SS        hold at FF
+=============================================  ===============  ===============  ============
+``7_eco_before``                               -67.3 ps         -2,437.9 ps      -13.5 ps
+``7_eco_vt_swapped`` (8 passes, 206 cells)     -57.6 ps         -969.3 ps        -9.8 ps
+after setup repair (88 cells resized, 82 Vt)   -8.2 ps          -921.8 ps
+after hold repair (50 buffers, one call)                                         +5.1 ps
+=============================================  ===============  ===============  ============
+
+Setup repair ended with 85 endpoints still failing (RSZ-0062), the worst ``gen_merge[0]``'s top-row register
+``out_beat[46]``. The round then added 74 cells, changed 11, kept 255 threshold-voltage swaps in place with their
+wires, and destroyed the wires of 73 of the 147 nets that it touched, and its detailed route started at about
+12:00. Sign-off reads its own extraction of the routed round, so these figures are the round's, not sign-off's.
 
 What is open
 ------------
 
-The first round was still repairing when this record was written; its route, the later rounds and the top's
+The first round's route was running when this record was written; its end, the later rounds and the top's
 sign-off have not run, and no top on the mended RTL is signed off (pending row ``top_signoff``). ``make signoff``
 from a clean clone has not been run again (pending row ``clean_build``).

@@ -13,7 +13,7 @@ The floorplan of the routed top (left, run top-r26 at `10_eco`, the signed-off t
 
 The RTL at this commit carries five mends made after the last signed-off top: partition drain requests are taken in rotating order, so a held read is released after a bounded number of drains; an FP32 update stalls only on an update of one of its own lanes; a sample that meets a halving makes no install candidate; a CONFIG that subpartition 0 sees declined at the assertion of `vdds_rst_n` writes no register; and an eviction that ends while `enable` is low keeps its line hot. Sign-off now judges power and IR on the workload run's full-rate FP32 window, and the top's grid was changed to meet the IR limit there. This RTL and grid are laid out as part-r10 and top-r27 (run record *Partition run r10 and top run r27: the mended RTL and the grid for the FP32 scatter*), and again, on a new machine from an empty build folder, as part-r10's rebuild and top-r28 (run record *Top run r28: the mended RTL laid out again on a new machine*).
 
-The partition signs off on it: part-r10, SIGNOFF PASS (`--record`, lock compared, commit 123557c); rebuilt from empty build folders at commits 2080869, d2d15de and 3a5920e, on three new machines, it gave the same figures (sign-off's `record` check, 20 of 20) and SIGNOFF PASS with 29 checks, and passed its release run at commit 2080869. The top at this commit is not signed off (pending row `top_signoff`). Its latest layout is top-r30 (commit 3a5920e), the flow of top-r29 built again from an empty build folder. Global route now moves the counting filter's clock branch 60 ps later. It also swaps the cells of the failing paths to SLVT in bulk, before setup repair and again after the long nets' route, and keeps each cell whose output has under 20 ps of hold slack. Global route read setup -50.8 ps at SS with a TNS of -810.1 ps and hold -11.2 ps at FF, with no overflow, equal to top-r29's at every stage. Top-r28's global route, without the swap, had read -50.3 ps, -19,018.8 ps and -8.3 ps. A fresh session on the written database reads hold -7.6 ps at FF. Top-r30's detailed route did not end: its build folder was lost with its machine (run record *Top run r30: top-r29's flow built again, and the detailed route's markers pass by pass*). Top-r31 (commit 6796845) built the partition and the top again from an empty build folder, and its `6_1_global_route.odb` is byte for byte top-r30's; its detailed route left 22 markers after 17 passes (3 hours 11 minutes), 21 of them in the spine's clock hub, and its first ECO round, which read setup -67.3 ps at SS and hold -13.5 ps at FF on its extraction, was past its first repair when this README was written (run record *Top run r31: the ECO round's parasitics after its direct edits*). The furthest that a top on this RTL has got is top-r28's first ECO round (commit 036b954): its route ended with 0 markers after 16 passes (2 hours 15 minutes), and a sign-off run of that `7_eco` passed 26 checks, routing, DRC, LVS, IR and power among them, and failed `slack` (setup -204.5 ps at SS, hold -45.5 ps at FF), `clocks` (23 clock pins over 60 ps of slew at TT, 133.5 ps at worst) and `electrical` (10 pins over the slew limit, 1 over the capacitance limit), since the round's repairs timed the nets that they made without wires (run record *Top run r28: the mended RTL laid out again on a new machine*). Each round now times the nets that it makes from placement, and reads its parasitics again after the edits that it makes in the database directly, before its first repair (`flow/staysail_top/eco_parasitics.tcl`; `make eco-parasitics-case`, in CI, shows that the resizer stops with EST-0104 without that read). No ECO round has run to its end with this order. The last signed-off top, top-r26's `10_eco` (29 checks, `--record`, lock compared), and part-r9 are the layout of the RTL and flow at commit 763ac64, which rebuild them with `make`, ECO rounds included; that top carries the RTL before the five mends above, so it still has the hang of a held read behind other subpartitions' reads of lower slots. Rows below marked top-r26 come from that top and hold for that RTL, not for this one; on it the project's own flat timing, scan shift, four-state reset, sequencing, partition input slew, SLVT share, utilization, UPF and IR maps passed. Release 1.0 is not made (see Open).
+The partition signs off on it: part-r10, SIGNOFF PASS (`--record`, lock compared, commit 123557c); rebuilt from empty build folders at commits 2080869, d2d15de and 3a5920e, on three new machines, it gave the same figures (sign-off's `record` check, 20 of 20) and SIGNOFF PASS with 29 checks, and passed its release run at commit 2080869. The top at this commit is not signed off (pending row `top_signoff`). Its latest layout is top-r30 (commit 3a5920e), the flow of top-r29 built again from an empty build folder. Global route now moves the counting filter's clock branch 60 ps later. It also swaps the cells of the failing paths to SLVT in bulk, before setup repair and again after the long nets' route, and keeps each cell whose output has under 20 ps of hold slack. Global route read setup -50.8 ps at SS with a TNS of -810.1 ps and hold -11.2 ps at FF, with no overflow, equal to top-r29's at every stage. Top-r28's global route, without the swap, had read -50.3 ps, -19,018.8 ps and -8.3 ps. A fresh session on the written database reads hold -7.6 ps at FF. Top-r30's detailed route did not end: its build folder was lost with its machine (run record *Top run r30: top-r29's flow built again, and the detailed route's markers pass by pass*). Top-r31 (commit 6796845) built the partition and the top again from an empty build folder, and its `6_1_global_route.odb` is byte for byte top-r30's; its detailed route left 22 markers after 17 passes (3 hours 11 minutes), 21 of them in the spine's clock hub, and its first ECO round, which read setup -67.3 ps at SS and hold -13.5 ps at FF on its extraction, was routing its repairs when this README was written (run record *Top run r31: the ECO round's parasitics after its direct edits*). The furthest that a top on this RTL has got is top-r28's first ECO round (commit 036b954): its route ended with 0 markers after 16 passes (2 hours 15 minutes), and a sign-off run of that `7_eco` passed 26 checks, routing, DRC, LVS, IR and power among them, and failed `slack` (setup -204.5 ps at SS, hold -45.5 ps at FF), `clocks` (23 clock pins over 60 ps of slew at TT, 133.5 ps at worst) and `electrical` (10 pins over the slew limit, 1 over the capacitance limit), since the round's repairs timed the nets that they made without wires (run record *Top run r28: the mended RTL laid out again on a new machine*). Each round now times the nets that it makes from placement, and reads its parasitics again after the edits that it makes in the database directly, before its first repair (`flow/staysail_top/eco_parasitics.tcl`; `make eco-parasitics-case`, in CI, shows that the resizer stops with EST-0104 without that read). No ECO round has run to its end with this order. The last signed-off top, top-r26's `10_eco` (29 checks, `--record`, lock compared), and part-r9 are the layout of the RTL and flow at commit 763ac64, which rebuild them with `make`, ECO rounds included; that top carries the RTL before the five mends above, so it still has the hang of a held read behind other subpartitions' reads of lower slots. Rows below marked top-r26 come from that top and hold for that RTL, not for this one; on it the project's own flat timing, scan shift, four-state reset, sequencing, partition input slew, SLVT share, utilization, UPF and IR maps passed. Release 1.0 is not made (see Open).
 
 The top's flow is top-r26's (run record *Top run r26: the clock hub in the spine and the long nets of failing paths*), with top-r27's grid, with setup repair that skips pin swaps, with global route moving the counting filter's clock branch 60 ps later and swapping the failing paths' cells to SLVT in bulk, and with a first ECO round that repairs setup by threshold-voltage swaps alone. Top-r26 started from top-r25's tree (run record *Top run r25: the boundary's hold and the useful-skew edits at global route*), whose edits at global route it keeps, and reads the partition's measured model at every stage. Top-r23's to top-r25's router markers had all stood in one spot of the spine, which holds the clock tree's hub among the sample merge's cells. From global route on, every driver of a clock net with the tree's non-default rule and every clock gate keeps six free sites on each side in each legalization, and after the repair at global route the long nets of paths under 20 ps of setup slack are routed again on M4 to M7. Its global route came out at setup -30.6 ps at SS and hold +2.8 ps with no overflow, and the detailed route left one marker. Its timing ECO then ran four rounds from `make` (`7_eco` to `10_eco`), each repairing on an extraction of the round before in a session of its own and routing only what it changed: sign-off read setup -21.3, -16.6, -2.7 and +5.8 ps at SS, hold -37.1, -9.8, +5.1 and +5.0 ps, and 2, 0, 0 and 0 router markers after rounds one to four. The second round's route took 1 hour 54 minutes, most of it in single-threaded passes at the clock hub; the fourth round changed two cells. Flat timing now counts the port budgets from the reference register that the top's sign-off picks, where before it took the mean over the partitions' registers as well and moved every port path. A second build of the top from a fresh worktree came out byte for byte as the first from synthesis through the repair at global route; it was not routed. Figures name the run in `runs/runs.csv` and its commit.
 Register-file figures rest on a typical-only view with a 10% derate and are estimates.
@@ -68,7 +68,7 @@ Closed:
 
 Open:
 
-- The top at this commit is not signed off (pending row `top_signoff`). On this RTL no top has passed sign-off, own checks, a release run or a hand-off set, and the top rows other than IR and power, and the pictures, are top-r26's. Top-r30 (commit 3a5920e, top-r29's flow) reached global route at setup -50.8 ps at SS (TNS -810.1 ps) and hold -11.2 ps at FF; its worst path runs from `u_part4`'s spine isolation flop through six placement buffers of its isolation chain and a clamp gate into the merge chain's top row, and global route's chain taps serve only the root clock gates' enables. Top-r31 (commit 6796845) repeated it byte for byte through global route, and its detailed route ended with 22 markers (21 in the spine's clock hub). Its first ECO round read setup -67.3 ps at SS (TNS -2,437.9 ps) and hold -13.5 ps at FF on its extraction, and ran `repair_design` after its direct edits, where the round at commit c7a4302 had stopped with EST-0104; that round's route, the later rounds and the top's sign-off are the open steps (run record *Top run r31: the ECO round's parasitics after its direct edits*). `runs/signoff.csv` holds the top's figures of top-r28's `7_eco` sign-off run, which failed (setup -204.5 ps, hold -45.5 ps), so the `record` check of a top run compares with that run until a top on this RTL passes and is recorded. Top-r28's detailed route took 3 hours 19 minutes to 47 markers, its first ECO round's route 2 hours 15 minutes to 0, and sign-off of that `7_eco` failed `slack`, `clocks` and `electrical` on nets that the round made and timed without wires (each round now estimates those from placement). A rebuild from an empty build folder takes 1 hour 11 minutes for the partition with its sign-off and model, and 1 hour 48 minutes for the top to global route (top-r30: 51 minutes to the balanced route, 57 for the repair at global route), so with a detailed route of over three hours and an ECO round of over three, the top cannot be laid out and signed off within one working session on this machine; it needs a build folder that is kept between sessions. Why top-r28's detailed route took two to ten times top-r26's markers from its fourth pass on (this machine, or the partition grid's third M7 strap a period) was not separated. Top-r30's route writes its markers after every pass: after pass 1 they lay in the filter's band and in the spine, and 39 of 7,053 lay on M7, the only layer of the top's wires over the partitions (run records *Top run r28: the mended RTL laid out again on a new machine* and *Top run r30: top-r29's flow built again, and the detailed route's markers pass by pass*).
+- The top at this commit is not signed off (pending row `top_signoff`). On this RTL no top has passed sign-off, own checks, a release run or a hand-off set, and the top rows other than IR and power, and the pictures, are top-r26's. Top-r30 (commit 3a5920e, top-r29's flow) reached global route at setup -50.8 ps at SS (TNS -810.1 ps) and hold -11.2 ps at FF; its worst path runs from `u_part4`'s spine isolation flop through six placement buffers of its isolation chain and a clamp gate into the merge chain's top row, and global route's chain taps serve only the root clock gates' enables. Top-r31 (commit 6796845) repeated it byte for byte through global route, and its detailed route ended with 22 markers (21 in the spine's clock hub). Its first ECO round read setup -67.3 ps at SS (TNS -2,437.9 ps) and hold -13.5 ps at FF on its extraction, and ran `repair_design` after its direct edits, where the round at commit c7a4302 had stopped with EST-0104; its repairs left setup -8.2 ps at SS (85 endpoints failing) and hold +5.1 ps at FF in its own session, and its route was running when this README was written. That route, the later rounds and the top's sign-off are the open steps (run record *Top run r31: the ECO round's parasitics after its direct edits*). `runs/signoff.csv` holds the top's figures of top-r28's `7_eco` sign-off run, which failed (setup -204.5 ps, hold -45.5 ps), so the `record` check of a top run compares with that run until a top on this RTL passes and is recorded. Top-r28's detailed route took 3 hours 19 minutes to 47 markers, its first ECO round's route 2 hours 15 minutes to 0, and sign-off of that `7_eco` failed `slack`, `clocks` and `electrical` on nets that the round made and timed without wires (each round now estimates those from placement). A rebuild from an empty build folder takes 1 hour 11 minutes for the partition with its sign-off and model, and 1 hour 48 minutes for the top to global route (top-r30: 51 minutes to the balanced route, 57 for the repair at global route), so with a detailed route of over three hours and an ECO round of over three, the top cannot be laid out and signed off within one working session on this machine; it needs a build folder that is kept between sessions. Why top-r28's detailed route took two to ten times top-r26's markers from its fourth pass on (this machine, or the partition grid's third M7 strap a period) was not separated. Top-r30's route writes its markers after every pass: after pass 1 they lay in the filter's band and in the spine, and 39 of 7,053 lay on M7, the only layer of the top's wires over the partitions (run records *Top run r28: the mended RTL laid out again on a new machine* and *Top run r30: top-r29's flow built again, and the detailed route's markers pass by pass*).
 - The top's Liberty in the hand-off set is `write_timing_model`'s as written: it carries late arcs only and is not compared with the top's own timing, so chip-level hold at the top's ports must be timed from the top's netlist and SPEF (integration notes, open items).
 - Weaknesses found while the mends were tested, left as they are: after `vdds_rst_n`, a FENCE can complete and a read declined without wait can reach the home bank while home writes of adds accepted before the reset are still unacknowledged (the interface now states this exception); the eviction class comes last in the drain engine, so a chosen eviction can wait thousands of cycles behind read drains (2,369 in `config_ops`), which delays installs but holds no request.
 - The clock redesign (root gates and their enable registers on the early branch, balancing that shortens late branches) was not done as a new tree; the ECO shifts branches within their measured windows instead. No RTL change was made. Pending row `clock_tree_design`.
