@@ -117,7 +117,7 @@ round's later steps ran in its own session, on its extraction and the placement 
 step                                           setup at SS      TNS at SS        hold at FF
 =============================================  ===============  ===============  ============
 ``7_eco_before``                               -67.3 ps         -2,437.9 ps      -13.5 ps
-``7_eco_vt_swapped`` (8 passes, 206 cells)     -57.6 ps         -969.3 ps        -9.8 ps
+``7_eco_vt_swapped`` (8 passes, 176 cells)     -57.6 ps         -969.3 ps        -9.8 ps
 after setup repair (88 cells resized, 82 Vt)   -8.2 ps          -921.8 ps
 after hold repair (50 buffers, one call)                                         +5.1 ps
 =============================================  ===============  ===============  ============
